@@ -1,0 +1,397 @@
+Bowhead-RSE specification
+=========================
+
+Bowhead-RSE is the ray-summation engine of the channel emulator. A pass starts
+at a tick, every 640 cycles, and reads up to 512 rays, one a cycle, from the
+ray tables. For each ray the top advances the ray's 32-bit Doppler phase, turns
+the phase into a 16-bit complex phasor, scales it by the ray's amplitude and
+reads the gains at the ray's departure and arrival angle bins. Eight hardened
+tiles ``rse_tile``, one per receive antenna, multiply the phasor by their
+receive gain and by one transmit gain in each of ``LANES`` lanes, and sum the
+rays of each cluster into one tap per link. The taps go to a ping-pong tap
+buffer that the convolver reads.
+
+Everything runs on one clock ``clk``, 1.2288 GHz (813.8 ps) in mode ``func``
+and 100 MHz in scan shift (mode ``shift``). The kit is ASAP7. Ports, registers,
+the configuration packet and the cycle-exact behaviour at the ports are given
+in the interface note (``doc/interface.rst``); this note gives the function and
+the structure behind them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+   * - top
+     - ``bowhead_rse``
+     - 1
+     - 16,000 of its own
+   * - tile
+     - ``rse_tile``
+     - 8, ``u_tile_0`` to ``u_tile_7``
+     - 25,000
+
+The sizing parameter ``LANES`` lives in package ``rse_pkg``. The engine serves
+8 x ``LANES`` links. ``LANES`` is set after the first synthesis to the value
+(3 or 4) whose tile size lies nearest 25,000 cells.
+
+Memories
+--------
+
+All seven are ``fakeram_256x128`` behind the wrapper ``rse_sram_256x128``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - contents
+     - access in a pass
+   * - ``u_ray_even``, ``u_ray_odd``
+     - ray words of even and odd rays
+     - read every other cycle, written back in a free cycle
+   * - ``u_tx_gain``
+     - transmit gains by departure bin
+     - one read per ray
+   * - ``u_rx_gain_lo``, ``u_rx_gain_hi``
+     - receive gains of antennas 0 to 3 and 4 to 7 by arrival bin
+     - one read each per ray
+   * - ``u_tap_0``, ``u_tap_1``
+     - taps, ping-pong
+     - active buffer: tap writer; idle buffer: read port
+
+Ray word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - phase, unsigned, one turn is 2^32
+   * - 63:32
+     - phase increment per pass
+   * - 79:64
+     - amplitude, unsigned, 65535 is just under 1.0
+   * - 87:80
+     - departure bin (transmit gain address)
+   * - 95:88
+     - arrival bin (receive gain address)
+   * - 96
+     - cluster end
+   * - 127:97
+     - kept as written
+
+Gain words hold four complex gains, entry k in bits ``24k+23:24k`` with the
+in-phase part in the low 12 bits and the quadrature part above, both signed
+(2047 is just under 1.0). In ``u_tx_gain`` entry k is transmit antenna k. In
+``u_rx_gain_lo`` entry k is receive antenna k, in ``u_rx_gain_hi`` receive
+antenna k+4. Bits 127:96 are not used.
+
+Arithmetic
+----------
+
+Every step below is exact in the reference model (``model/rse_model.sv``) and
+in the RTL. ``>>>`` is an arithmetic right shift (rounding toward minus
+infinity).
+
+Phase update
+~~~~~~~~~~~~
+
+The phasor of a pass uses the stored phase p. The stored phase then becomes
+``(p + increment) mod 2^32``. Every pass writes back all ``RAY_COUNT`` rays,
+whatever the cluster rule decides.
+
+Phasor
+~~~~~~
+
+The quadrant is ``q = p[31:30]`` and the residual angle ``r = p[29:0]``. A
+CORDIC in rotation mode with 18-bit signed x and y and a 32-bit signed angle z
+runs 16 micro-rotations:
+
+::
+
+   x = 79500, y = 0, z = r
+   for i = 0 .. 15
+       if z >= 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+       else:       x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+
+All three updates of one micro-rotation use the values before it. ``A[i]`` is
+``round(2^32 * atan(2^-i) / (2 pi))``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - A[i]
+     - i
+     - A[i]
+   * - 0
+     - 536870912
+     - 8
+     - 2670163
+   * - 1
+     - 316933406
+     - 9
+     - 1335087
+   * - 2
+     - 167458907
+     - 10
+     - 667544
+   * - 3
+     - 85004756
+     - 11
+     - 333772
+   * - 4
+     - 42667331
+     - 12
+     - 166886
+   * - 5
+     - 21354465
+     - 13
+     - 83443
+   * - 6
+     - 10679838
+     - 14
+     - 41722
+   * - 7
+     - 5340245
+     - 15
+     - 20861
+
+The start value 79500 times the CORDIC gain (1.64676) is 130917, so x and y
+stay inside 18 bits with room for the truncation of each shift. The quadrant
+then gives ``(u, v)``: q = 0 gives (x, y), q = 1 gives (-y, x), q = 2 gives
+(-x, -y) and q = 3 gives (y, -x). The phasor is ``P_I = (u + 2) >>> 2`` and
+``P_Q = (v + 2) >>> 2``, signed 16 bits, never saturated.
+
+Amplitude scaling
+~~~~~~~~~~~~~~~~~
+
+With amplitude a (unsigned 16 bits), ``S_I = (P_I * a + 32768) >>> 16`` and
+likewise ``S_Q``. S is signed 16 bits and cannot overflow. The tiles receive
+``{S_Q, S_I}``.
+
+Receive product (tile)
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the tile's receive gain g (signed 12-bit ``g_I``, ``g_Q``):
+
+::
+
+   R_I = (S_I*g_I - S_Q*g_Q + 1024) >>> 11
+   R_Q = (S_I*g_Q + S_Q*g_I + 1024) >>> 11
+
+R is signed 18 bits. Because ``|S|`` is at most 32767, ``|R|`` stays below
+46342 and R is never saturated.
+
+Lane product and accumulation (tile)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With lane k's transmit gain t (signed 12-bit ``t_I``, ``t_Q``), the product
+keeps full precision in 31 bits:
+
+::
+
+   L_I = R_I*t_I - R_Q*t_Q
+   L_Q = R_I*t_Q + R_Q*t_I
+
+Each lane holds 40-bit accumulators for I and Q. On the first ray of a cluster
+the accumulator loads L (sign-extended), and on every other ray of the cluster
+it adds L. No clear cycle is needed.
+
+Tap rounding (tile)
+~~~~~~~~~~~~~~~~~~~
+
+At a cluster's last ray each lane rounds accumulator bits 39:15 to the nearest
+integer, ties to even, and saturates to 16 bits:
+
+::
+
+   t = acc >>> 15
+   f = acc[14:0]
+   if f > 16384 or (f == 16384 and t is odd):  t = t + 1
+   tap = min(max(t, -32768), 32767)
+
+A disabled lane's field of the tap word is zero.
+
+Cluster rule
+~~~~~~~~~~~~
+
+Rays of a pass are grouped into clusters by the cluster-end bit of each ray
+word, up to 32 clusters. The last ray of the pass also ends a cluster, whether
+or not its bit is set. A cluster end counts only if it comes at least eight
+rays after the previous counted end; the first cluster of a pass has no lower
+bound. The rule is applied in order of ray index:
+
+::
+
+   ends = 0, last = none, bad = no
+   for i = 0 .. RAY_COUNT-1
+       if ends == 32:
+           ray i is left over: not sent to the tiles, bad = yes
+           continue
+       ray i is sent to the tiles, first of its cluster if it follows a counted end
+       end = ray i's cluster-end bit, or i == RAY_COUNT-1
+       if end and (ends == 0 or i - last >= 8):
+           ray i is the last of cluster number ends; ends = ends + 1; last = i
+       else if end:
+           bad = yes     (an early end is dropped; at the last ray the
+                          cluster cannot close and its taps are not written)
+
+A counted end writes the cluster's eight tap words (one per tile) at address
+``{cluster[4:0], tile[2:0]}`` of the active tap buffer. A pass with
+``bad = yes`` sets ``cfg_status[1]``, and the next pass does not swap the tap
+buffers, so the convolver keeps the last good taps. Left-over rays are still
+read and have their phases advanced. Because counted ends are at least eight
+rays apart, a tile's output word is never reloaded before the top has
+collected it.
+
+Masks
+~~~~~
+
+The shadow ``TILE_MASK`` and ``LANE_MASK`` of a pass decide which tiles and
+lanes run. A disabled tile's tap words are written as zero by the tap writer.
+A disabled lane's field is written as zero.
+
+Ray pipeline
+------------
+
+Stage numbers count edges after the edge at which the sequencer's read of a ray
+is clocked into its ray table (edge T+6+i for ray i, see the interface note).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - ray i read from table ``i % 2`` at address ``i / 2``
+   * - 1
+     - ray word registered beside its macro
+   * - 2
+     - phase update and cluster rule registered; angle bins delayed
+   * - 3 or 4
+     - write-back of the ray word with the new phase, in the first edge from 3
+       on at which that macro is not read
+   * - 2 to 10
+     - phasor: quadrant, 16 micro-rotations two per stage, rounding
+   * - 11 to 12
+     - amplitude scaling; receive gains read at 11
+   * - 13
+     - transmit gains read
+   * - 13 to 15
+     - trunk, three register stages to every tile
+   * - 16
+     - tile input registers (tile edge c)
+   * - 23
+     - tile output word loaded (c+7)
+   * - 24 to 31
+     - the top collects the eight tile words, one an edge, in a fixed slot order
+   * - up to 36
+     - last word of the cluster written to the tap buffer
+
+The final column of this table is set by the RTL and recorded in the
+verification runs; the locked bound is 48 edges from the last ray's read to
+the last tap write.
+
+Tile
+----
+
+A tile registers its inputs, forms the receive product in two stages, copies
+it with each lane's own transmit gain into that lane's operand registers, forms
+the lane product in two stages, accumulates in a one-cycle loop and rounds at
+the cluster end. The tap word and ``tap_valid`` are registered outputs.
+
+Clocking and clock gates
+------------------------
+
+Every clock gate is the wrapper ``rse_clock_gate`` around the kit's
+integrated clock gate, with its test enable on ``scan_en``. A gate's enable
+comes from a register beside it, computed one cycle ahead. A gate that serves
+pipeline stages is enabled by the OR of the valid bits of every stage it
+clocks and of the valid bit one cycle ahead, so the first ray is captured and
+the last drains. Reset opens every gate, so that synchronous resets reach every
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - gate
+     - open while
+   * - top
+     - one per tile, driving the tile's ``clk``
+     - tile enabled in the shadow mask and pass window open
+   * - top
+     - ray pipeline
+     - pass window open
+   * - top
+     - trunk and return path, one per arm
+     - pass window open
+   * - top
+     - configuration assembly
+     - a beat is accepted or pending
+   * - top
+     - tap read port
+     - a read request is in flight
+   * - tile
+     - input and receive stages
+     - ray in these stages or arriving
+   * - tile
+     - each lane
+     - lane enabled and a ray in the lane or arriving
+   * - tile
+     - output word
+     - cluster end arriving
+
+A gated register holds its value, so every multiplier operand is steady while
+its lane, its tile or the engine is idle. Only the reset tree, valid bits,
+counters and port input registers run on the free clock. Registers and clock
+buffers are never SLVT.
+
+Reset
+-----
+
+``rst_n`` passes the two-register synchronizer ``rse_sync`` on the west edge,
+then a pipelined synchronous reset tree with one register stage per tile
+branch. Every register with a reset resets synchronously. Datapath registers
+have no reset. The port timing of reset is in the interface note.
+
+Scan
+----
+
+The design is full scan. Scan flops are swapped in after the floorplan and
+stitched by location after the first global placement, four chains in a tile
+and sixteen at the top, each top chain passing through two tile chains and a
+share of the top's own registers. The RTL declares the scan ports with outputs
+tied low. In shift mode ``scan_en`` is 1 and every clock gate passes the clock.
+After the last shift cycle ``scan_en`` falls, and at least one full 10 ns cycle
+passes before the first capture pulse at the functional clock, so the fall of
+``scan_en`` is timed at 10 ns in mode ``shift``.
+
+Power
+-----
+
+Idle is the clock root, the free-running registers and leakage; the targets are
+15% of full load at idle (tables loaded, no pass) and 35% at partial load (two
+lanes in four tiles, 240 rays). SLVT is kept to 25% of cells and used only on
+paths that need it.
+
+Floorplan
+---------
+
+The outline is an L whose north-east notch, 40% of the width and half the
+height, holds the convolver. A horizontal spine, 12 um tall, runs just below
+half the height and carries the ray trunk outward and the tap return chains to
+the tap writer at the inner corner. The south row holds, west to east, the hub
+with the five table SRAMs, ``u_tile_0``, ``u_tile_1``, the tap buffer pair,
+``u_tile_2`` and ``u_tile_3``. The west arm above the spine holds
+``u_tile_4`` to ``u_tile_7``, mirrored about the x axis. Every tile has its
+pins on the edge that faces the spine. Configuration, tick, reset and scan pins
+are on the west edge; the tap port faces the notch. Tiles route up to M6, the
+top up to M7, and M8 and M9 carry the top's power.

@@ -237,7 +237,8 @@ of a packet that is only missing its ``cfg_tlast``.
      - the beat is dropped (never taken as a header), a half word is
        discarded, then beats are dropped up to ``cfg_tlast``
    * - ``cfg_tlast`` before the last data beat
-     - the packet ends there, a half word is discarded
+     - the packet ends there; a word completed by that beat is written, a
+       half word is discarded
    * - no ``cfg_tlast`` on the last data beat
      - the last word is written, then beats are dropped up to ``cfg_tlast``
 
@@ -282,9 +283,12 @@ Registers
      - bits 31:4 zero
 
 Any other address is an unknown target. A register write takes effect two
-edges after its beat is accepted. ``ENABLE``, ``RAY_COUNT``, ``TILE_MASK`` and
-``LANE_MASK`` are copied into shadow registers when a pass starts, and the pass
-uses only the copies.
+edges after its beat is accepted. ``RAY_COUNT``, ``TILE_MASK`` and ``LANE_MASK`` are
+copied into shadow registers when a pass starts, and the pass uses only the
+copies, including writes accepted at edges T and T+1. Once a pass has started,
+a write of ``ENABLE`` affects only later ticks. A write whose value is out of
+range sets the packet error bit and changes nothing; this includes a
+``STATUS_CLEAR`` with any of bits 31:4 set.
 
 Status
 ~~~~~~
@@ -325,7 +329,8 @@ T-1:
 2. ``ENABLE`` is 0: the tick is ignored, and no bit is set.
 3. The ray tables are not loaded: the tick is ignored and sets the refused bit.
    The ray tables become loaded when, since the last reset, one table-write
-   packet to table 0 and one to table 1 have ended without a fault.
+   packet to table 0 and one to table 1 have ended without a fault, whatever
+   their length and address. They stay loaded until the next reset.
 4. Otherwise the tick starts a pass.
 
 A tick that starts a pass opens the pass window at edge T+1. The window stays

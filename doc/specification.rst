@@ -95,7 +95,7 @@ antenna k+4. Bits 127:96 are not used.
 Arithmetic
 ----------
 
-Every step below is exact in the reference model (``model/rse_model.sv``) and
+Every step below is exact in the reference model (``model/rse_model_pkg.sv``) and
 in the RTL. ``>>>`` is an arithmetic right shift (rounding toward minus
 infinity).
 
@@ -186,8 +186,9 @@ With the tile's receive gain g (signed 12-bit ``g_I``, ``g_Q``):
    R_I = (S_I*g_I - S_Q*g_Q + 1024) >>> 11
    R_Q = (S_I*g_Q + S_Q*g_I + 1024) >>> 11
 
-R is signed 18 bits. Because ``|S|`` is at most 32767, ``|R|`` stays below
-46342 and R is never saturated.
+R is signed 18 bits and is never saturated. For any 16-bit S and 12-bit g
+the magnitude of R stays at or below 65520, and for phasors, whose magnitude
+is at most 32767, below 46342.
 
 Lane product and accumulation (tile)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

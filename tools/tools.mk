@@ -1,0 +1,52 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# SYNTHESIS
+# The script reads SYNTH_TOP, SYNTH_SOURCES, SYNTH_SDC, SYNTH_OUT, THREADS
+# and PLATFORM_DIR from the environment.
+synthesis_command = $(GATESYN) tools/synth.tcl
+
+# LAYOUT
+# $(1) is an OpenROAD Tcl script, $(2) its log.
+layout_command = $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+layout_hooks = PNR_HOOK_PLACE_REPORTS=tools/hooks/place_reports.tcl
+
+# SIMULATION
+# $(1) is the top module, $(2) the source files, $(3) the seed.
+simulation_command = $(POPPY) sim $(2) --top $(1) --seed $(3)
+
+# EQUIVALENCE
+# The checker refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the real build folder with its inputs one folder
+# below. $(1) is the top, $(2) the sources, $(3) the netlist, $(4) the
+# synthesis stages, $(5) the folder, $(6) the Liberty files. For a netlist
+# with stitched chains, $(7) names the scan outputs, which are taken off the
+# reference and a copy of the netlist, and $(8) the scan enable, held at 0.
+define equivalence_recipe
+	rm -rf $(5) && mkdir -p $(5)/inputs
+	$(GATESYN) ref --top $(1) $(foreach lib,$(6),--lib $(lib)) $(foreach port,$(7),--remove-port $(port)) \
+	  --findings $(5)/inputs/findings.txt -o $(5)/inputs/reference.v $(2)
+	$(if $(7),sed $(foreach port,$(7),-e '/^ *$(port),$$/d' -e '/^ *output .*[] ]$(port);$$/d' -e '/^ *assign $(port)\[/d'),cat) $(3) > $(5)/inputs/netlist.v
+	cp -r $(4) $(5)/inputs/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+	  "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(6),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  $(if $(8),"constants: {$(8): 0}") \
+	  "hints: ['inputs/stages']" \
+	  "budget_wall_s: 1800" \
+	  "threads: $(THREADS)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(5)/job.yaml
+	cd $$(realpath $(5)) && $(EQCHECK) --config job.yaml
+endef

@@ -24,12 +24,17 @@ be run again alone. The tools behind each stage are listed in
    * - picture
      - ``make LEVEL-picture``
      - ``reports/2_place.png``
-   * - equivalence
-     - ``make LEVEL-eqcheck``
-     - ``eqcheck/``
+   * - equivalence of the synthesized netlist
+     - ``make LEVEL-equivalence``
+     - ``equivalence/``
+   * - equivalence of the placed netlist
+     - ``make LEVEL-equivalence-place``
+     - ``equivalence_place/``
 
-``make synthesis``, ``floorplan``, ``place``, ``picture`` and ``eqcheck`` run the
-stage for ``LEVEL`` (default ``rse_tile``). ``THREADS`` (default 4) is passed
+``make synthesis``, ``floorplan``, ``place``, ``picture``, ``equivalence`` and
+``equivalence-place`` run the stage for ``LEVEL`` (default ``rse_tile``). The
+placed netlist holds the scan chains, so its check holds ``scan_en`` at 0 and
+leaves the scan outputs out of both designs. ``THREADS`` (default 4) is passed
 to every tool. ``make sim`` and ``make model-check`` run the top testbench and
 the reference model's test in the simulator, with ``SEED`` (default 1).
 
@@ -93,7 +98,7 @@ every flop. After global placement the flops are stitched by location into
 four chains of equal length: the core is cut into four upright strips, and
 each chain runs down the west half of its strip and back up the east half, so
 that both of its ends lie near the north edge. ``scan_en`` is then buffered as
-a tree by location, with at most 24 pins on a leaf buffer and four buffers
+a tree by location, with at most 32 pins on a leaf buffer and four buffers
 below each other buffer. Placement then repairs slew and capacitance and
 legalizes.
 

@@ -1,0 +1,84 @@
+source $::env(FLOW_COMMON)/setup.tcl
+source $::env(FLOW_COMMON)/scan_swap.tcl
+source $::env(FLOW_COMMON)/pins.tcl
+read_stage synth
+read_constraints
+
+# CORE SIZE
+# The core holds the synthesized cells, with every flop already counted as
+# its scan twin, at 58% utilization. Its height is fixed at 408 rows (110.16
+# um) to match the south row of the top; the width follows from the area.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set utilization 0.58
+set row_height 0.27
+set site_width 0.054
+set rows 408
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(ceil($cell_area / $utilization / $core_height / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+puts [format "core: cells %.1f um2 / %.2f = %.1f um2, %d sites x %d rows = %.3f x %.2f um" \
+  $cell_area $utilization [expr {$cell_area / $utilization}] $sites $rows $core_width $core_height]
+
+# The margin of four rows round the core leaves room for the pins on the
+# north edge and for the top's power connections.
+set margin [expr {4 * $row_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# SCAN SWAP
+scan_swap scan_en
+
+# TAPS
+# A tap every 25 um keeps every cell within 12.5 um of one, against 30 um
+# allowed, and each row end is capped.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# POWER GRID
+# Standard-cell grid: rails on M1 and M2, upright straps on M5 and level
+# straps on M6, which also carry the block's supply pins.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# A VDD and a VSS strap repeat every 20 rows (5.4 um) on M5 and M6.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+pdngen
+
+# PINS
+# Every pin is on the north edge, which faces the spine in both rows of the
+# top, in bus order from west to east: clock and reset, the ray, the lane
+# enables, scan in, then the tap word and scan out.
+set pin_order [ordered_ports {
+  clk rst ray_valid_next ray_valid ray_first ray_last ray_phasor* ray_rx_gain* ray_tx_gain*
+  lane_en* scan_en scan_in* tap_valid tap_word* scan_out*
+}]
+set_io_pin_constraint -region top:* -group -order -pin_names $pin_order
+place_pins -hor_layers M4 -ver_layers {M3 M5}
+
+# ROUTING LAYERS
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+# REPORTS
+report_design_area > $reports/floorplan_area.txt
+write_stage 1_floorplan

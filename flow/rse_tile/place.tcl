@@ -1,0 +1,46 @@
+source $::env(FLOW_COMMON)/setup.tcl
+source $::env(FLOW_COMMON)/scan_stitch.tcl
+source $::env(FLOW_COMMON)/scan_enable_tree.tcl
+read_stage 1_floorplan
+read_constraints
+
+# GLOBAL PLACEMENT
+# The scan enable is left alone here and buffered by location below.
+set scan_enable [get_nets -of_objects [get_ports scan_en]]
+set_dont_touch $scan_enable
+global_placement -timing_driven -density 0.65
+unset_dont_touch $scan_enable
+
+# SCAN CHAINS
+foreach line [scan_stitch 4 scan_in scan_out] {
+  puts "scan stitch: $line"
+}
+
+# SCAN ENABLE
+# A leaf buffer drives at most 32 scan enable pins, about 25 fF with the wire;
+# four cuts of 1,768 pins give 64 leaves of about 28.
+lassign [scan_enable_tree scan_en BUFx4_ASAP7_75t_R 32] loads buffers
+puts "scan enable tree: $loads loads, $buffers buffers"
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+set chain_file [open $reports/scan_chains.txt w]
+foreach length [scan_chain_lengths 4 scan_in scan_out] chain {0 1 2 3} {
+  puts $chain_file "chain $chain: $length flops"
+}
+close $chain_file
+# Clocks are ideal before the tree; the SDC adds the uncertainty and derates.
+estimate_parasitics -placement
+report_design_area > $reports/place_area.txt
+report_wns > $reports/place_timing.txt
+report_tns >> $reports/place_timing.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $reports/place_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+run_hook place_reports
+write_stage 2_place
+write_verilog $build/2_place.v

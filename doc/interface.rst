@@ -505,3 +505,4 @@ Timing at the tile ports: when ``ray_valid`` is sampled high at edge c,
 the same ray at c+2. If ``ray_last`` is set at c, ``tap_word`` is loaded at
 edge c+7 and ``tap_valid`` is sampled high at edge c+8 only. ``tap_word`` holds
 its value until the next load. Two loads are at least eight edges apart.
+``tap_word`` is undefined after reset until the first ``tap_valid``.

@@ -1,0 +1,133 @@
+// One transmit lane of a tile: operands, lane product, accumulator and tap rounding.
+module rse_lane (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+  input  logic               lane_enable,
+  input  logic [5:0]         stage_valid,         // tile stages 0 to 5
+  input  logic               accumulate_first,    // first ray of its cluster in stage 5
+  input  logic signed [17:0] rx_product_i,
+  input  logic signed [17:0] rx_product_q,
+  input  logic [23:0]        tx_gain,             // {Q, I}, sampled at edge c+2
+  output logic [31:0]        tap                  // rounded accumulator, {Q, I}
+);
+
+  // LANE CLOCK GATE
+  // Stages 0 to 4 hold the rays that the lane registers take at the next edge.
+  logic gate_enable;
+  logic lane_clk;
+
+  always_ff @(posedge clk) begin
+    gate_enable <= rst | (lane_enable & (|stage_valid[4:0]));
+  end
+
+  rse_clock_gate u_lane_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(scan_en),
+    .gated_clk(lane_clk)
+  );
+
+  // TRANSMIT GAIN INPUT (EDGE C+2)
+  logic signed [11:0] tx_gain_i;
+  logic signed [11:0] tx_gain_q;
+
+  always_ff @(posedge lane_clk) begin
+    tx_gain_i <= tx_gain[11:0];
+    tx_gain_q <= tx_gain[23:12];
+  end
+
+  // OPERANDS (EDGE C+3)
+  logic signed [17:0] operand_r_i;
+  logic signed [17:0] operand_r_q;
+  logic signed [11:0] operand_t_i;
+  logic signed [11:0] operand_t_q;
+
+  always_ff @(posedge lane_clk) begin
+    operand_r_i <= rx_product_i;
+    operand_r_q <= rx_product_q;
+    operand_t_i <= tx_gain_i;
+    operand_t_q <= tx_gain_q;
+  end
+
+  // PRODUCT ROWS (EDGE C+4)
+  logic [30:0] rows_real_sum;
+  logic [30:0] rows_real_carry;
+  logic [30:0] rows_imag_sum;
+  logic [30:0] rows_imag_carry;
+  logic [30:0] product_real_sum;
+  logic [30:0] product_real_carry;
+  logic [30:0] product_imag_sum;
+  logic [30:0] product_imag_carry;
+
+  rse_tile_multiply u_multiply (
+    .a_i(operand_r_i),
+    .a_q(operand_r_q),
+    .b_i(operand_t_i),
+    .b_q(operand_t_q),
+    .real_sum(rows_real_sum),
+    .real_carry(rows_real_carry),
+    .imag_sum(rows_imag_sum),
+    .imag_carry(rows_imag_carry)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    product_real_sum <= rows_real_sum;
+    product_real_carry <= rows_real_carry;
+    product_imag_sum <= rows_imag_sum;
+    product_imag_carry <= rows_imag_carry;
+  end
+
+  // LANE PRODUCT (EDGE C+5)
+  // The 31-bit sum wraps exactly as the full-precision product needs.
+  logic signed [30:0] lane_product_i;
+  logic signed [30:0] lane_product_q;
+
+  always_ff @(posedge lane_clk) begin
+    lane_product_i <= product_real_sum + product_real_carry;
+    lane_product_q <= product_imag_sum + product_imag_carry;
+  end
+
+  // ACCUMULATORS (EDGE C+6)
+  // The gate also opens for rays in earlier stages, so the loop holds unless stage 5 is valid.
+  logic signed [39:0] accumulator_i;
+  logic signed [39:0] accumulator_q;
+
+  always_ff @(posedge lane_clk) begin
+    if (stage_valid[5]) begin
+      accumulator_i <= accumulate_first ? 40'(lane_product_i) : accumulator_i + 40'(lane_product_i);
+      accumulator_q <= accumulate_first ? 40'(lane_product_q) : accumulator_q + 40'(lane_product_q);
+    end
+  end
+
+  // TAP ROUNDING
+  assign tap[15:0] = round_tap(accumulator_i);
+  assign tap[31:16] = round_tap(accumulator_q);
+
+  // Bits 39:15 to nearest, ties to even, saturated to 16 bits
+  function automatic logic [15:0] round_tap(input logic signed [39:0] value);
+    logic signed [24:0] truncated;
+    logic round_up;
+    logic signed [25:0] rounded;
+
+    truncated = value[39:15];
+    round_up = value[14] & ((|value[13:0]) | value[15]);
+    rounded = 26'(truncated) + 26'(round_up);
+
+    if (rounded > 26'sd32767) begin
+      return 16'h7FFF;
+    end else if (rounded < -26'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return rounded[15:0];
+    end
+  endfunction
+
+  // ASSERTIONS
+  // The gate enable lags lane_enable by one edge, so the operands hold from the edge after.
+  operand_steady: assert property (
+    @(posedge clk) disable iff (rst)
+    $past(!rst && !lane_enable, 2) |-> $stable({operand_r_i, operand_r_q, operand_t_i, operand_t_q})
+  );
+
+endmodule

@@ -1,0 +1,174 @@
+// Summation tile for one receive antenna, with one lane per transmit antenna.
+module rse_tile
+  import rse_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                ray_valid_next,
+  input  logic                ray_valid,
+  input  logic                ray_first,
+  input  logic                ray_last,
+  input  logic [31:0]         ray_phasor,         // {Q, I}
+  input  logic [23:0]         ray_rx_gain,        // {Q, I}
+  input  logic [24*LANES-1:0] ray_tx_gain,        // two edges after the phasor
+  input  logic [LANES-1:0]    lane_en,
+  output logic [127:0]        tap_word,
+  output logic                tap_valid,
+  input  logic                scan_en,
+  input  logic [3:0]          scan_in,
+  output logic [3:0]          scan_out
+);
+
+  // CONTROL PIPELINE
+  // Stage k is the register loaded at edge c+k for a ray sampled at edge c.
+  logic [5:0] stage_valid;
+  logic [5:0] stage_first;
+  logic [6:0] stage_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+      stage_first <= '0;
+      stage_last <= '0;
+    end else begin
+      stage_valid <= {stage_valid[4:0], ray_valid};
+      stage_first <= {stage_first[4:0], ray_valid & ray_first};
+      stage_last <= {stage_last[5:0], ray_valid & ray_last};
+    end
+  end
+
+  // INPUT AND RECEIVE CLOCK GATE
+  logic input_gate_enable;
+  logic input_clk;
+
+  always_ff @(posedge clk) begin
+    input_gate_enable <= rst | ray_valid_next | ray_valid | stage_valid[0];
+  end
+
+  rse_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(input_gate_enable),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  // INPUT REGISTERS (EDGE C)
+  logic signed [15:0] phasor_i;
+  logic signed [15:0] phasor_q;
+  logic signed [11:0] rx_gain_i;
+  logic signed [11:0] rx_gain_q;
+
+  always_ff @(posedge input_clk) begin
+    phasor_i <= ray_phasor[15:0];
+    phasor_q <= ray_phasor[31:16];
+    rx_gain_i <= ray_rx_gain[11:0];
+    rx_gain_q <= ray_rx_gain[23:12];
+  end
+
+  // RECEIVE PRODUCT ROWS (EDGE C+1)
+  // The receive product fits in 29 bits, so the rows are kept modulo 2^29.
+  logic [30:0] rows_real_sum;
+  logic [30:0] rows_real_carry;
+  logic [30:0] rows_imag_sum;
+  logic [30:0] rows_imag_carry;
+  logic [28:0] rx_real_sum;
+  logic [28:0] rx_real_carry;
+  logic [28:0] rx_imag_sum;
+  logic [28:0] rx_imag_carry;
+
+  rse_tile_multiply u_rx_multiply (
+    .a_i(18'(phasor_i)),
+    .a_q(18'(phasor_q)),
+    .b_i(rx_gain_i),
+    .b_q(rx_gain_q),
+    .real_sum(rows_real_sum),
+    .real_carry(rows_real_carry),
+    .imag_sum(rows_imag_sum),
+    .imag_carry(rows_imag_carry)
+  );
+
+  always_ff @(posedge input_clk) begin
+    rx_real_sum <= rows_real_sum[28:0];
+    rx_real_carry <= rows_real_carry[28:0];
+    rx_imag_sum <= rows_imag_sum[28:0];
+    rx_imag_carry <= rows_imag_carry[28:0];
+  end
+
+  // RECEIVE PRODUCT (EDGE C+2)
+  logic [28:0] rx_sum_i;
+  logic [28:0] rx_sum_q;
+  logic signed [17:0] rx_product_i;
+  logic signed [17:0] rx_product_q;
+
+  assign rx_sum_i = rx_real_sum + rx_real_carry + 29'd1024;
+  assign rx_sum_q = rx_imag_sum + rx_imag_carry + 29'd1024;
+
+  always_ff @(posedge input_clk) begin
+    rx_product_i <= rx_sum_i[28:11];
+    rx_product_q <= rx_sum_q[28:11];
+  end
+
+  // LANES
+  logic [31:0] lane_tap [LANES];
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    rse_lane u_lane (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .lane_enable(lane_en[k]),
+      .stage_valid(stage_valid),
+      .accumulate_first(stage_first[5]),
+      .rx_product_i(rx_product_i),
+      .rx_product_q(rx_product_q),
+      .tx_gain(ray_tx_gain[24*k +: 24]),
+      .tap(lane_tap[k])
+    );
+  end
+
+  // OUTPUT WORD CLOCK GATE
+  logic output_gate_enable;
+  logic output_clk;
+
+  always_ff @(posedge clk) begin
+    output_gate_enable <= rst | stage_last[5];
+  end
+
+  rse_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(output_gate_enable),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  // TAP WORD (EDGE C+7)
+  logic [32*LANES-1:0] tap_fields;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_tap
+    always_ff @(posedge output_clk) begin
+      tap_fields[32*k +: 32] <= lane_en[k] ? lane_tap[k] : 32'h0;
+    end
+  end
+
+  assign tap_word = 128'(tap_fields);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tap_valid <= 1'b0;
+    end else begin
+      tap_valid <= stage_last[6];
+    end
+  end
+
+  // SCAN
+  assign scan_out = '0;
+
+  // ASSERTIONS
+  // Loads are at least eight edges apart
+  tap_valid_spacing: assert property (
+    @(posedge clk) disable iff (rst)
+    tap_valid |-> !($past(tap_valid, 1) || $past(tap_valid, 2) || $past(tap_valid, 3) || $past(tap_valid, 4)
+                    || $past(tap_valid, 5) || $past(tap_valid, 6) || $past(tap_valid, 7))
+  );
+
+endmodule

@@ -1,0 +1,21 @@
+// Simulation model of the kit's integrated clock gate.
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  // ENABLE LATCH
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  // GATED CLOCK
+  assign GCLK = CLK & enable_latch;
+
+endmodule

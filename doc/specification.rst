@@ -304,7 +304,8 @@ Tile
 ----
 
 A tile registers its inputs, forms the receive product in two stages, copies
-it with each lane's own transmit gain into that lane's operand registers, forms
+it with each lane's own transmit gain (already recoded into radix-4 Booth
+digits) into that lane's operand registers, forms
 the lane product in two stages, accumulates in a one-cycle loop and rounds at
 the cluster end. The tap word and ``tap_valid`` are registered outputs.
 

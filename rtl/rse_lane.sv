@@ -4,13 +4,29 @@ module rse_lane (
   input  logic               rst,
   input  logic               scan_en,
   input  logic               lane_enable,
-  input  logic [5:0]         stage_valid,         // tile stages 0 to 5
-  input  logic               accumulate_first,    // first ray of its cluster in stage 5
+  input  logic [4:0]         stage_valid,         // tile stages 0 to 4
+  input  logic               stage_first,         // first ray of its cluster in stage 4
   input  logic signed [17:0] rx_product_i,
   input  logic signed [17:0] rx_product_q,
   input  logic [23:0]        tx_gain,             // {Q, I}, sampled at edge c+2
   output logic [31:0]        tap                  // rounded accumulator, {Q, I}
 );
+
+  // ACCUMULATE FLAGS
+  // Each lane keeps its own copy of the stage 5 flags, so that no flag fans
+  // out across the lanes to their accumulators.
+  logic accumulate_valid;
+  logic accumulate_first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accumulate_valid <= 1'b0;
+      accumulate_first <= 1'b0;
+    end else begin
+      accumulate_valid <= stage_valid[4];
+      accumulate_first <= stage_first;
+    end
+  end
 
   // LANE CLOCK GATE
   // Stages 0 to 4 hold the rays that the lane registers take at the next edge.
@@ -38,44 +54,52 @@ module rse_lane (
   end
 
   // OPERANDS (EDGE C+3)
+  // The transmit gain is held as Booth digits, recoded in the stage before, so
+  // that the recoding and its fanout stay out of the product rows stage.
+  logic [17:0]        tx_digits_i;
+  logic [17:0]        tx_digits_q;
   logic signed [17:0] operand_r_i;
   logic signed [17:0] operand_r_q;
-  logic signed [11:0] operand_t_i;
-  logic signed [11:0] operand_t_q;
+  logic [17:0]        operand_t_i;
+  logic [17:0]        operand_t_q;
 
   always_ff @(posedge lane_clk) begin
     operand_r_i <= rx_product_i;
     operand_r_q <= rx_product_q;
-    operand_t_i <= tx_gain_i;
-    operand_t_q <= tx_gain_q;
+    operand_t_i <= tx_digits_i;
+    operand_t_q <= tx_digits_q;
   end
 
   // PRODUCT ROWS (EDGE C+4)
-  logic [30:0] rows_real_sum;
-  logic [30:0] rows_real_carry;
-  logic [30:0] rows_imag_sum;
-  logic [30:0] rows_imag_carry;
-  logic [30:0] product_real_sum;
-  logic [30:0] product_real_carry;
-  logic [30:0] product_imag_sum;
-  logic [30:0] product_imag_carry;
+  // The multiplier leaves three carry-save rows per part for the second stage.
+  logic [2:0][30:0] rows_real;
+  logic [2:0][30:0] rows_imag;
+  logic [2:0][30:0] product_rows_real;
+  logic [2:0][30:0] product_rows_imag;
+  logic [30:0]      product_real;
+  logic [30:0]      product_imag;
 
   rse_tile_multiply u_multiply (
+    .b_i(tx_gain_i),
+    .b_q(tx_gain_q),
+    .digits_i(tx_digits_i),
+    .digits_q(tx_digits_q),
     .a_i(operand_r_i),
     .a_q(operand_r_q),
-    .b_i(operand_t_i),
-    .b_q(operand_t_q),
-    .real_sum(rows_real_sum),
-    .real_carry(rows_real_carry),
-    .imag_sum(rows_imag_sum),
-    .imag_carry(rows_imag_carry)
+    .held_digits_i(operand_t_i),
+    .held_digits_q(operand_t_q),
+    .round_bias(1'b0),
+    .real_rows(rows_real),
+    .imag_rows(rows_imag),
+    .held_real_rows(product_rows_real),
+    .held_imag_rows(product_rows_imag),
+    .product_real(product_real),
+    .product_imag(product_imag)
   );
 
   always_ff @(posedge lane_clk) begin
-    product_real_sum <= rows_real_sum;
-    product_real_carry <= rows_real_carry;
-    product_imag_sum <= rows_imag_sum;
-    product_imag_carry <= rows_imag_carry;
+    product_rows_real <= rows_real;
+    product_rows_imag <= rows_imag;
   end
 
   // LANE PRODUCT (EDGE C+5)
@@ -84,8 +108,8 @@ module rse_lane (
   logic signed [30:0] lane_product_q;
 
   always_ff @(posedge lane_clk) begin
-    lane_product_i <= product_real_sum + product_real_carry;
-    lane_product_q <= product_imag_sum + product_imag_carry;
+    lane_product_i <= product_real;
+    lane_product_q <= product_imag;
   end
 
   // ACCUMULATORS (EDGE C+6)
@@ -94,7 +118,7 @@ module rse_lane (
   logic signed [39:0] accumulator_q;
 
   always_ff @(posedge lane_clk) begin
-    if (stage_valid[5]) begin
+    if (accumulate_valid) begin
       accumulator_i <= accumulate_first ? 40'(lane_product_i) : accumulator_i + 40'(lane_product_i);
       accumulator_q <= accumulate_first ? 40'(lane_product_q) : accumulator_q + 40'(lane_product_q);
     end

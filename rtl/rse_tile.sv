@@ -21,8 +21,8 @@ module rse_tile
 
   // CONTROL PIPELINE
   // Stage k is the register loaded at edge c+k for a ray sampled at edge c.
-  logic [5:0] stage_valid;
-  logic [5:0] stage_first;
+  logic [4:0] stage_valid;
+  logic [4:0] stage_first;
   logic [6:0] stage_last;
 
   always_ff @(posedge clk) begin
@@ -31,8 +31,8 @@ module rse_tile
       stage_first <= '0;
       stage_last <= '0;
     end else begin
-      stage_valid <= {stage_valid[4:0], ray_valid};
-      stage_first <= {stage_first[4:0], ray_valid & ray_first};
+      stage_valid <= {stage_valid[3:0], ray_valid};
+      stage_first <= {stage_first[3:0], ray_valid & ray_first};
       stage_last <= {stage_last[5:0], ray_valid & ray_last};
     end
   end
@@ -67,41 +67,49 @@ module rse_tile
 
   // RECEIVE PRODUCT ROWS (EDGE C+1)
   // The receive product fits in 29 bits, so the rows are kept modulo 2^29.
-  logic [30:0] rows_real_sum;
-  logic [30:0] rows_real_carry;
-  logic [30:0] rows_imag_sum;
-  logic [30:0] rows_imag_carry;
-  logic [28:0] rx_real_sum;
-  logic [28:0] rx_real_carry;
-  logic [28:0] rx_imag_sum;
-  logic [28:0] rx_imag_carry;
+  // The multiplier adds the rounding constant 2^10 into its rows.
+  logic [2:0][30:0] rows_real;
+  logic [2:0][30:0] rows_imag;
+  logic [2:0][28:0] rx_rows_real;
+  logic [2:0][28:0] rx_rows_imag;
+  logic [2:0][30:0] held_rows_real;
+  logic [2:0][30:0] held_rows_imag;
+  logic [30:0]      rx_sum_i;
+  logic [30:0]      rx_sum_q;
+  logic [17:0]      rx_digits_i;
+  logic [17:0]      rx_digits_q;
 
   rse_tile_multiply u_rx_multiply (
-    .a_i(18'(phasor_i)),
-    .a_q(18'(phasor_q)),
     .b_i(rx_gain_i),
     .b_q(rx_gain_q),
-    .real_sum(rows_real_sum),
-    .real_carry(rows_real_carry),
-    .imag_sum(rows_imag_sum),
-    .imag_carry(rows_imag_carry)
+    .digits_i(rx_digits_i),
+    .digits_q(rx_digits_q),
+    .a_i(18'(phasor_i)),
+    .a_q(18'(phasor_q)),
+    .held_digits_i(rx_digits_i),
+    .held_digits_q(rx_digits_q),
+    .round_bias(1'b1),
+    .real_rows(rows_real),
+    .imag_rows(rows_imag),
+    .held_real_rows(held_rows_real),
+    .held_imag_rows(held_rows_imag),
+    .product_real(rx_sum_i),
+    .product_imag(rx_sum_q)
   );
 
-  always_ff @(posedge input_clk) begin
-    rx_real_sum <= rows_real_sum[28:0];
-    rx_real_carry <= rows_real_carry[28:0];
-    rx_imag_sum <= rows_imag_sum[28:0];
-    rx_imag_carry <= rows_imag_carry[28:0];
+  for (genvar r = 0; r < 3; r++) begin : g_rx_row
+    always_ff @(posedge input_clk) begin
+      rx_rows_real[r] <= rows_real[r][28:0];
+      rx_rows_imag[r] <= rows_imag[r][28:0];
+    end
+
+    assign held_rows_real[r] = 31'(rx_rows_real[r]);
+    assign held_rows_imag[r] = 31'(rx_rows_imag[r]);
   end
 
   // RECEIVE PRODUCT (EDGE C+2)
-  logic [28:0] rx_sum_i;
-  logic [28:0] rx_sum_q;
   logic signed [17:0] rx_product_i;
   logic signed [17:0] rx_product_q;
-
-  assign rx_sum_i = rx_real_sum + rx_real_carry + 29'd1024;
-  assign rx_sum_q = rx_imag_sum + rx_imag_carry + 29'd1024;
 
   always_ff @(posedge input_clk) begin
     rx_product_i <= rx_sum_i[28:11];
@@ -118,7 +126,7 @@ module rse_tile
       .scan_en(scan_en),
       .lane_enable(lane_en[k]),
       .stage_valid(stage_valid),
-      .accumulate_first(stage_first[5]),
+      .stage_first(stage_first[4]),
       .rx_product_i(rx_product_i),
       .rx_product_q(rx_product_q),
       .tx_gain(ray_tx_gain[24*k +: 24]),

@@ -1,72 +1,107 @@
-// Complex product of an 18-bit and a 12-bit operand, left in carry-save form for the next stage.
+// Complex product of an 18-bit and a 12-bit operand in three parts, with the caller's pipeline registers between them.
 module rse_tile_multiply (
-  input  logic signed [17:0] a_i,
-  input  logic signed [17:0] a_q,
   input  logic signed [11:0] b_i,
   input  logic signed [11:0] b_q,
-  output logic [30:0]        real_sum,       // real_sum + real_carry = a_i*b_i - a_q*b_q, modulo 2^31
-  output logic [30:0]        real_carry,
-  output logic [30:0]        imag_sum,       // imag_sum + imag_carry = a_i*b_q + a_q*b_i, modulo 2^31
-  output logic [30:0]        imag_carry
+  output logic [17:0]        digits_i,        // b_i in radix-4 digits, {negate, two, one} each
+  output logic [17:0]        digits_q,
+  input  logic signed [17:0] a_i,
+  input  logic signed [17:0] a_q,
+  input  logic [17:0]        held_digits_i,   // digits_i as the caller holds them
+  input  logic [17:0]        held_digits_q,
+  input  logic               round_bias,      // adds 2^10 to both parts
+  output logic [2:0][30:0]   real_rows,       // rows add up to a_i*b_i - a_q*b_q, modulo 2^31
+  output logic [2:0][30:0]   imag_rows,       // rows add up to a_i*b_q + a_q*b_i, modulo 2^31
+  input  logic [2:0][30:0]   held_real_rows,  // real_rows one stage later
+  input  logic [2:0][30:0]   held_imag_rows,
+  output logic [30:0]        product_real,
+  output logic [30:0]        product_imag
 );
 
   localparam int WIDTH = 31;
   localparam int DIGITS = 6;                 // radix-4 digits of a 12-bit operand
-  localparam int ROWS = 2 * DIGITS + 2;      // two products and their negation bits
+  localparam int ROWS = 2 * DIGITS + 1;      // two products and a row for the last negation bits
 
   typedef logic [WIDTH-1:0] row_t;
 
-  // PARTS
-  assign {real_carry, real_sum} = product_sum(a_i, b_i, a_q, b_q, 1'b1);
-  assign {imag_carry, imag_sum} = product_sum(a_i, b_q, a_q, b_i, 1'b0);
+  // RECODING
+  assign digits_i = recode(b_i);
+  assign digits_q = recode(b_q);
 
-  // Booth rows of x1*y1 +/- x2*y2, reduced by carry-save adders to two rows {carry, sum}
-  function automatic logic [2*WIDTH-1:0] product_sum(
-    input logic signed [17:0] x1,
-    input logic signed [11:0] y1,
-    input logic signed [17:0] x2,
-    input logic signed [11:0] y2,
-    input logic               subtract
+  // ROWS
+  assign real_rows = product_rows(a_i, held_digits_i, a_q, held_digits_q, 1'b1, round_bias);
+  assign imag_rows = product_rows(a_i, held_digits_q, a_q, held_digits_i, 1'b0, round_bias);
+
+  // SUM
+  assign product_real = row_sum(held_real_rows);
+  assign product_imag = row_sum(held_imag_rows);
+
+  // Radix-4 Booth digits of y as {negate, two, one}
+  function automatic logic [3*DIGITS-1:0] recode(input logic signed [11:0] y);
+    logic [12:0] bits;
+    logic [2:0] digit;
+    logic [3*DIGITS-1:0] digits;
+
+    bits = {y, 1'b0};
+
+    for (int j = 0; j < DIGITS; j++) begin
+      digit = bits[2*j +: 3];
+      digits[3*j] = digit[1] ^ digit[0];
+      digits[3*j+1] = (digit[2] & ~digit[1] & ~digit[0]) | (~digit[2] & digit[1] & digit[0]);
+      digits[3*j+2] = digit[2];
+    end
+
+    return digits;
+  endfunction
+
+  // Booth rows of x1*y1 +/- x2*y2 from the digits of y1 and y2, reduced by carry-save adders to three rows
+  function automatic logic [2:0][WIDTH-1:0] product_rows(
+    input logic signed [17:0]    x1,
+    input logic [3*DIGITS-1:0]   y1,
+    input logic signed [17:0]    x2,
+    input logic [3*DIGITS-1:0]   y2,
+    input logic                  subtract,
+    input logic                  bias
   );
-    logic [12:0] digits1;
-    logic [12:0] digits2;
-    row_t rows [3*ROWS-4];
-
-    digits1 = {y1, 1'b0};
-    digits2 = {y2, 1'b0};
-    rows[2*DIGITS] = '0;
-    rows[2*DIGITS+1] = '0;
+    logic [DIGITS-1:0] negate1;
+    logic [DIGITS-1:0] negate2;
+    row_t rows [3*ROWS-6];
 
     // partial products
     for (int j = 0; j < DIGITS; j++) begin
-      rows[j] = booth_row(x1, digits1[2*j +: 3], digits1[2*j+2], 2*j);
-      rows[DIGITS+j] = booth_row(x2, digits2[2*j +: 3], digits2[2*j+2] ^ subtract, 2*j);
-      rows[2*DIGITS][2*j] = digits1[2*j+2];
-      rows[2*DIGITS+1][2*j] = digits2[2*j+2] ^ subtract;
+      negate1[j] = y1[3*j+2];
+      negate2[j] = y2[3*j+2] ^ subtract;
+      rows[j] = booth_row(x1, y1[3*j], y1[3*j+1], negate1[j], 2*j);
+      rows[DIGITS+j] = booth_row(x2, y2[3*j], y2[3*j+1], negate2[j], 2*j);
     end
 
-    // carry-save reduction, oldest rows first
-    for (int k = 0; k < ROWS - 2; k++) begin
+    // The +1 of a negated row sits in the empty low bits of the next row of
+    // its product. The last two and the bias share one row at weight 2^10.
+    for (int j = 1; j < DIGITS; j++) begin
+      rows[j][2*j-2] = negate1[j-1];
+      rows[DIGITS+j][2*j-2] = negate2[j-1];
+    end
+    rows[2*DIGITS] = '0;
+    rows[2*DIGITS][2*DIGITS-2] = negate1[DIGITS-1] ^ negate2[DIGITS-1] ^ bias;
+    rows[2*DIGITS][2*DIGITS-1] = (negate1[DIGITS-1] & negate2[DIGITS-1]) | (negate1[DIGITS-1] & bias) | (negate2[DIGITS-1] & bias);
+
+    // carry-save reduction, oldest rows first, stopping at three rows
+    for (int k = 0; k < ROWS - 3; k++) begin
       rows[ROWS+2*k] = rows[3*k] ^ rows[3*k+1] ^ rows[3*k+2];
       rows[ROWS+2*k+1] = ((rows[3*k] & rows[3*k+1]) | (rows[3*k] & rows[3*k+2]) | (rows[3*k+1] & rows[3*k+2])) << 1;
     end
 
-    return {rows[3*ROWS-5], rows[3*ROWS-6]};
+    return {rows[3*ROWS-7], rows[3*ROWS-8], rows[3*ROWS-9]};
   endfunction
 
-  // One row x * digit << shift, inverted for a negative digit; the +1 of the negation is a separate bit
+  // One row x * digit << shift, inverted for a negative digit; the +1 of the negation is placed by the caller
   function automatic row_t booth_row(
     input logic signed [17:0] x,
-    input logic [2:0]         digit,
+    input logic               one,
+    input logic               two,
     input logic               invert,
     input int                 shift
   );
-    logic one;
-    logic two;
     row_t magnitude;
-
-    one = digit[1] ^ digit[0];
-    two = (digit[2] & ~digit[1] & ~digit[0]) | (~digit[2] & digit[1] & digit[0]);
 
     if (one) begin
       magnitude = WIDTH'(x);
@@ -77,6 +112,17 @@ module rse_tile_multiply (
     end
 
     return (invert ? ~magnitude : magnitude) << shift;
+  endfunction
+
+  // Last carry-save row and the carry-propagate adder
+  function automatic row_t row_sum(input logic [2:0][WIDTH-1:0] rows);
+    row_t sum;
+    row_t carry;
+
+    sum = rows[0] ^ rows[1] ^ rows[2];
+    carry = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+
+    return sum + carry;
   endfunction
 
 endmodule

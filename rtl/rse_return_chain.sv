@@ -56,25 +56,26 @@ module rse_return_chain
   );
 
   // WEST CHAIN
-  // Stages from the far end: u_tile_4, u_tile_5, u_tile_0, u_tile_6,
-  // u_tile_1, u_tile_7 (west to east along the spine).
+  // Stages from the far end in the order of the tiles along the spine:
+  // u_tile_4, u_tile_5, u_tile_6, u_tile_0, u_tile_7, u_tile_1 (west to
+  // east), so that each word crosses every point of the spine once.
   logic [127:0] stage_tile_4;
   logic [127:0] stage_tile_5;
-  logic [127:0] stage_tile_0;
   logic [127:0] stage_tile_6;
-  logic [127:0] stage_tile_1;
+  logic [127:0] stage_tile_0;
   logic [127:0] stage_tile_7;
+  logic [127:0] stage_tile_1;
 
   always_ff @(posedge clk_west) begin
     stage_tile_4 <= tile_word[4];
     stage_tile_5 <= tile_valid[5] ? tile_word[5] : stage_tile_4;
-    stage_tile_0 <= tile_valid[0] ? tile_word[0] : stage_tile_5;
-    stage_tile_6 <= tile_valid[6] ? tile_word[6] : stage_tile_0;
-    stage_tile_1 <= tile_valid[1] ? tile_word[1] : stage_tile_6;
-    stage_tile_7 <= tile_valid[7] ? tile_word[7] : stage_tile_1;
+    stage_tile_6 <= tile_valid[6] ? tile_word[6] : stage_tile_5;
+    stage_tile_0 <= tile_valid[0] ? tile_word[0] : stage_tile_6;
+    stage_tile_7 <= tile_valid[7] ? tile_word[7] : stage_tile_0;
+    stage_tile_1 <= tile_valid[1] ? tile_word[1] : stage_tile_7;
   end
 
-  assign west_word = stage_tile_7;
+  assign west_word = stage_tile_1;
 
   // EAST CHAIN
   // Stages from the far end: u_tile_3, u_tile_2.

@@ -104,10 +104,10 @@ module rse_tap_writer
 
   always_comb begin
     case (slot)
-      3'd0:    slot_tile = 3'd7;
-      3'd1:    slot_tile = 3'd1;
-      3'd2:    slot_tile = 3'd6;
-      3'd3:    slot_tile = 3'd0;
+      3'd0:    slot_tile = 3'd1;
+      3'd1:    slot_tile = 3'd7;
+      3'd2:    slot_tile = 3'd0;
+      3'd3:    slot_tile = 3'd6;
       3'd4:    slot_tile = 3'd5;
       3'd5:    slot_tile = 3'd4;
       3'd6:    slot_tile = 3'd2;

@@ -30,12 +30,32 @@ be run again alone. The tools behind each stage are listed in
    * - equivalence of the placed netlist
      - ``make LEVEL-equivalence-place``
      - ``equivalence_place/``
+   * - clock tree
+     - ``make LEVEL-clock``
+     - ``3_cts.odb``, ``3_cts.def``, ``reports/3_cts_*``
+   * - routing
+     - ``make LEVEL-route``
+     - ``4_route.odb``, ``4_route.def``, ``4_route.spef``, ``reports/4_route_*``
+   * - final
+     - ``make LEVEL-final``
+     - ``5_final.odb``, ``5_final.def``, ``5_final.v``, ``5_final.spef``
+   * - GDS
+     - ``make LEVEL-gds``
+     - ``5_final.gds``
+   * - timing of the final layout
+     - ``make LEVEL-timing``
+     - ``reports/timing_5_final_SS.txt``, ``_FF.txt``
+   * - equivalence of the final netlist
+     - ``make LEVEL-equivalence-final``
+     - ``equivalence_final/``
 
-``make synthesis``, ``floorplan``, ``place``, ``picture``, ``equivalence`` and
-``equivalence-place`` run the stage for ``LEVEL`` (default ``rse_tile``). The
-placed netlist holds the scan chains, so its check holds ``scan_en`` at 0 and
-leaves the scan outputs out of both designs. ``THREADS`` (default 4) is passed
-to every tool. ``make sim`` and ``make model-check`` run the top testbench and
+``make synthesis``, ``floorplan``, ``place``, ``picture``, ``equivalence``,
+``equivalence-place`` and ``equivalence-final`` run the stage for ``LEVEL``
+(default ``rse_tile``). The placed and final netlists hold the scan chains, so
+their checks hold ``scan_en`` at 0 and leave the scan outputs out of both
+designs. ``THREADS`` (default 4) is passed to every tool. The tile's targets
+for the stages after placement and its views are listed in its own sections
+below. ``make sim`` and ``make model-check`` run the top testbench and
 the reference model's test in the simulator, with ``SEED`` (default 1).
 
 A stage runs again when the content of its inputs changes, not their dates.
@@ -43,7 +63,10 @@ Each stage has a stamp in ``build/LEVEL/stamps/`` that holds the sha256 of its
 input files and settings. The stamp is rewritten only when that sum changes,
 and the stage's output depends on the stamp alone. A level adds its stages by
 setting its sources and constraints in ``flow/LEVEL/rules.mk`` and calling the
-``level_rules`` template of the Makefile.
+``level_rules`` template of the Makefile. The templates ``layout_stage``
+(a stage after placement, with the Liberty corners of its session),
+``view_rules`` (abstract and timing views of a stage), ``timing_rules`` and
+``gds_rules`` add the later steps.
 
 Tile
 ----
@@ -51,12 +74,15 @@ Tile
 Floorplan
 ~~~~~~~~~
 
-The core is sized from the synthesized netlist at 58% utilization (cells over
-core). Because the flops are swapped for their scan twins after the
-floorplan, each flop is counted at its twin's area. The core height is fixed
-at 408 rows (110.16 um), so that the tile stands as tall as the south row of
-the top, and the width follows from the area. A margin of four rows (1.08 um)
-surrounds the core.
+The core is sized from the synthesized netlist so that the routed tile has
+58% utilization (cells and taps over core), as sign-off counts it. Because
+the flops are swapped for their scan twins after the floorplan, each flop is
+counted at its twin's area. Taps, the scan enable tree, the clock tree, hold
+buffers and timing repair then add to the cells. In the first complete runs
+they added 6.6% to 7.9% of the sizing area by the end of routing, so the core
+is sized for 8% growth. The core height is fixed at 408 rows (110.16 um), so
+that the tile stands as tall as the south row of the top, and the width
+follows from the area. A margin of four rows (1.08 um) surrounds the core.
 
 .. list-table::
    :header-rows: 1
@@ -64,18 +90,22 @@ surrounds the core.
    * - item
      - LANES = 4
    * - synthesized cells
-     - 16,963, 2,304.7 um2
-   * - scan twins (1,764 flops)
-     - +128.4 um2
+     - 15,524, 2,271.5 um2
+   * - scan twins (2,122 flops)
+     - +154.7 um2
    * - cell area for sizing
-     - 2,433.1 um2
+     - 2,426.2 um2
+   * - with 8% growth
+     - 2,620.3 um2
    * - core at 58%
-     - 4,195 um2, 706 sites x 408 rows = 38.124 x 110.16 um
+     - 4,518 um2, 760 sites x 408 rows = 41.040 x 110.16 um
    * - die
-     - 40.284 x 112.32 um
+     - 43.200 x 112.32 um
+   * - routed tile
+     - 2,578 um2 of cells and taps, 57.0%
 
-The first cut of the plan (60 x 112 um) assumed 25,000 cells. At 16,963
-cells the tile is about two thirds of that width, and the top's outline is
+The first cut of the plan (60 x 112 um) assumed 25,000 cells. At 15,524
+cells the tile is about 70% of that width, and the top's outline is
 re-derived from these figures.
 
 Every pin is on the north edge, which faces the spine in both rows of the top
@@ -98,9 +128,10 @@ every flop. After global placement the flops are stitched by location into
 four chains of equal length: the core is cut into four upright strips, and
 each chain runs down the west half of its strip and back up the east half, so
 that both of its ends lie near the north edge. ``scan_en`` is then buffered as
-a tree by location, with at most 32 pins on a leaf buffer and four buffers
-below each other buffer. Placement then repairs slew and capacitance and
-legalizes.
+a tree by location, with at most 40 pins on a leaf buffer and four buffers
+below each other buffer. Every other input but the clock then gets a buffer
+of its own, so that no pin meets logic directly, and placement repairs slew
+and capacitance and legalizes.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -145,3 +176,112 @@ checked with no help from the top. Inputs are driven by ``BUFx4`` and
 outputs carry 15 fF (75 um of wire and a buffer's input). In ``func``
 ``scan_en`` is held at 0; in ``shift`` it is free with the same input budget
 on the 10 ns clock.
+
+The drivers are set in ``func.sdc`` and ``shift.sdc`` only. ``views.sdc``
+holds the functional clock, derates, case analysis, loads and budgets without
+them, because a timing model counts the driving cell into every arc and the
+top then times its own buffer in front of the pin again.
+
+Clock tree
+~~~~~~~~~~
+
+Six clock gates hold all registers but the free-running ones: the input and
+receive stages (266 registers), one per lane (424 each) and the output word
+(128). The reset tree, valid bits and gate enables (32 registers) run on the
+free clock. The tree is built from the root in LVT buffers (``BUFx12`` at the
+root, ``BUFx4`` to ``BUFx12`` below), through each gate, and the gated
+branches are balanced against the free one. Its wires are estimated with M5's
+resistance and capacitance, the middle of the clock's layers M4 to M6, in
+place of the platform's average clock wire, which is about 2.7 times as
+resistive. The
+skew limit is 20 ps, so that the tree does not spend skew on data paths: the
+port budgets count from the mean clock arrival, and the top sees one latency
+for the whole tile. Once built, the tree is kept as it is (``set_dont_touch``
+on its buffers), so that no repair makes a clock buffer SLVT or moves a
+latency. Every stage from here on fails if a register, clock gate or clock
+buffer is SLVT.
+
+Behind the tree the SDC is read again with ``clock_tree_built`` set, so that
+the port budgets follow the tree. Setup is then repaired at SS and hold at
+FF. Hold keeps 6 ps in hand, which is how much worse flat timing of a block
+inside its top has read than the block alone; the tile has no SRAM, so no
+larger margin is needed.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M6 and the clock on M4 to M6. Global routing holds a
+quarter of each layer back for the detailed router. Its log gives the usage
+and overflow of each layer, and it stops the flow before detailed routing if
+any overflow remains, with the overflowing places in
+``reports/4_route_congestion.rpt``.
+Timing is repaired once more on the global routes. There hold keeps 12 ps in
+hand, because extraction read hold at FF up to 6 ps worse than the global
+routes. Detailed routing then counts the router's violations, and the
+database is written before extraction, which drops the router's patches.
+
+Final layout and views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The final stage fills every gap in the rows with filler cells of the
+neighbours' threshold implant. Decap cells are not used, because their M1 can
+break spacing to wires routed before them. It writes the database, DEF,
+netlist and SPEF; the GDS is streamed by KLayout from the DEF with the
+platform's cell layouts (``flow/common/gds.py``), and the merge fails if any
+placed cell has no layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - writes (under ``build/rse_tile/``)
+   * - ``make rse_tile-views-place``
+     - ``views_place/rse_tile.lef``, ``views_place/rse_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - ``make rse_tile-views``
+     - ``rse_tile.lef``, ``rse_tile_SS.lib``, ``rse_tile_TT.lib``, ``rse_tile_FF.lib``
+
+The views of the placed tile let the top start with the tile's real outline
+and pins; their clock is ideal, so their arcs leave out the tile's clock
+latency. The views of the final tile are the hand-off. Each timing view is
+written in a session with only its own corner loaded, from ``views.sdc``,
+with the extracted parasitics of the final layout. The abstract blocks every
+layer up to M6 over the whole tile and carries the supply pins on the M6
+straps.
+
+Results
+~~~~~~~
+
+Results of the run of the current RTL. Setup and hold of the final layout are
+from ``make rse_tile-timing``, one corner a session on the extracted
+parasitics; the earlier stages time SS and FF together on estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells (no taps or fill)
+     - utilization
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - placement
+     - 16,315
+     - 56%
+     - met (ideal clock)
+     - not repaired
+   * - clock tree
+     - 16,669
+     - 57%
+     - +22.6
+     - +6.8
+   * - final, extracted
+     - 16,789
+     - 57.0%
+     - +24.7, TNS 0
+     - +10.5
+
+The clock reaches the registers 161 to 178 ps after the clock pin at SS and
+94 to 105 ps at FF, without derates. Global routing started with 242 tracks
+of overflow and ended with none; detailed routing left no violation. SLVT
+makes up 5.8% of the cells. The final netlist is proven equal to the RTL with
+``scan_en`` at 0. Sign-off's slack and electrical checks pass on the final
+layout (setup +32 ps, hold +9.6 ps); its other checks were not run.

@@ -1,8 +1,5 @@
-# DRIVERS AND LOADS
-# Every input comes from a register in the top through one buffer on the
-# spine, and every output drives about 75 um of wire to a return register.
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+# LOADS
+# Every output drives about 75 um of wire to a return register.
 set_load 15 [all_outputs]
 
 # PORT BUDGETS

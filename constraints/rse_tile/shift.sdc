@@ -10,3 +10,6 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 source [file join [file dirname [info script]] interfaces.sdc]
+
+# DRIVERS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]

@@ -37,7 +37,7 @@ proc scan_swap {enable_port} {
   set left 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
+    if {[$master isSequential] && ![$master isBlock] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
       puts "scan swap: no twin for [$inst getName] ([$master getName])"
       incr left
     }

@@ -15,19 +15,47 @@ if {[info exists ::env(MACRO_LEFS)]} {
   }
 }
 
-# Setup timing is at SS. Sequential cells come in RVT and LVT only, as in
-# synthesis, so no repair step can make a register or clock gate SLVT.
-foreach vt {RVT LVT SLVT} {
-  foreach group {INVBUF_ SIMPLE_ AO_ OA_} date {220122 211120 211120 211120} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}${vt}_SS_nldm_${date}.lib.gz
+# CORNERS
+# CORNERS names the Liberty corners of the session (SS, TT, FF; default SS).
+# Setup is timed at SS and hold at FF. With more than one corner each gets
+# its own libraries. Sequential cells come in RVT and LVT only, as in
+# synthesis, so no repair step can make a register or clock gate SLVT. A
+# macro's view for a corner is MACRO_LIBS_CORNER where that is set, else
+# MACRO_LIBS.
+set corners SS
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
+}
+
+proc corner_libraries {corner} {
+  global platform
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF_ SIMPLE_ AO_ OA_} date {220122 211120 211120 211120} {
+      lappend files $platform/lib/NLDM/asap7sc7p5t_${group}${vt}_${corner}_nldm_${date}.lib.gz
+    }
   }
+  foreach vt {RVT LVT} {
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  if {[info exists ::env(MACRO_LIBS_$corner)] && $::env(MACRO_LIBS_$corner) ne ""} {
+    lappend files {*}$::env(MACRO_LIBS_$corner)
+  } elseif {[info exists ::env(MACRO_LIBS)]} {
+    lappend files {*}$::env(MACRO_LIBS)
+  }
+  return $files
 }
-foreach vt {RVT LVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-if {[info exists ::env(MACRO_LIBS)]} {
-  foreach lib $::env(MACRO_LIBS) {
-    read_liberty $lib
+
+if {[llength $corners] == 1} {
+  foreach file [corner_libraries $corners] {
+    read_liberty $file
+  }
+} else {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
   }
 }
 

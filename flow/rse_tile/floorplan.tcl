@@ -6,8 +6,11 @@ read_constraints
 
 # CORE SIZE
 # The core holds the synthesized cells, with every flop already counted as
-# its scan twin, at 58% utilization. Its height is fixed at 408 rows (110.16
-# um) to match the south row of the top; the width follows from the area.
+# its scan twin, at 58% utilization of the routed tile. Taps, the scan enable
+# tree, the clock tree and timing repair add about 8% to the synthesized
+# area by the end of routing (doc/flow.rst), so the core is sized for that
+# growth. Its height is fixed at 408 rows (110.16 um) to match the south row
+# of the top; the width follows from the area.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,14 +24,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set utilization 0.58
+set growth 1.08
 set row_height 0.27
 set site_width 0.054
 set rows 408
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($cell_area / $utilization / $core_height / $site_width))}]
+set core_area [expr {$cell_area * $growth / $utilization}]
+set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
-puts [format "core: cells %.1f um2 / %.2f = %.1f um2, %d sites x %d rows = %.3f x %.2f um" \
-  $cell_area $utilization [expr {$cell_area / $utilization}] $sites $rows $core_width $core_height]
+puts [format "core: cells %.1f um2 x %.2f / %.2f = %.1f um2, %d sites x %d rows = %.3f x %.2f um" \
+  $cell_area $growth $utilization $core_area $sites $rows $core_width $core_height]
 
 # The margin of four rows round the core leaves room for the pins on the
 # north edge and for the top's power connections.

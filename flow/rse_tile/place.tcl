@@ -17,10 +17,18 @@ foreach line [scan_stitch 4 scan_in scan_out] {
 }
 
 # SCAN ENABLE
-# A leaf buffer drives at most 32 scan enable pins, about 25 fF with the wire;
-# four cuts of 1,768 pins give 64 leaves of about 28.
-lassign [scan_enable_tree scan_en BUFx4_ASAP7_75t_R 32] loads buffers
+# A leaf buffer drives at most 40 scan enable pins, about 30 fF with the wire;
+# three cuts of 2,128 pins give 64 leaves of about 33. At 32 a fourth cut
+# gave 256 leaves of eight and 341 buffers.
+lassign [scan_enable_tree scan_en BUFx4_ASAP7_75t_R 40] loads buffers
 puts "scan enable tree: $loads loads, $buffers buffers"
+
+# INPUT BUFFERS
+# Every input pin gets a buffer of its own, so that no port meets logic
+# directly. This comes after the scan stitch, which joins scan_in to the
+# first flop of each chain, and after the scan enable tree; the clock and
+# the scan enable, held by case analysis, are left out.
+buffer_ports -inputs
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

@@ -108,75 +108,80 @@ module rse_cfg_parser
     fault = 1'b0;
     packet_done = 1'b0;
 
-    case (state)
-      EXPECT_HEADER: begin
-        if (tag_header && (operation == OP_REGISTER) && (target <= REG_STATUS_CLEAR)) begin
-          if (!beat_last) begin
-            fault = 1'b1;
-            state_next = DROP;
-          end else if (!value_legal) begin
-            fault = 1'b1;
-          end else begin
-            take_register = 1'b1;
-          end
-        end else if (tag_header && (operation == OP_TABLE) && (target <= TABLE_RX_GAIN_HI)) begin
-          if (beat_last) begin
-            fault = 1'b1;
-          end else begin
-            start_table = 1'b1;
-            state_next = EXPECT_LOW;
-          end
-        end else begin
-          fault = 1'b1;
-          state_next = beat_last ? EXPECT_HEADER : DROP;
-        end
-      end
-
-      EXPECT_LOW: begin
-        if (!tag_data) begin
-          fault = 1'b1;
-          state_next = beat_last ? EXPECT_HEADER : DROP;
-        end else if (beat_last) begin
-          fault = 1'b1;
-          state_next = EXPECT_HEADER;
-        end else begin
-          state_next = EXPECT_HIGH;
-        end
-      end
-
-      EXPECT_HIGH: begin
-        if (!tag_data) begin
-          fault = 1'b1;
-          state_next = beat_last ? EXPECT_HEADER : DROP;
-        end else begin
-          take_high = 1'b1;
-          if (words_left == '0) begin
-            if (beat_last) begin
-              packet_done = 1'b1;
-              state_next = EXPECT_HEADER;
-            end else begin
+    // The assembly gate also passes the first edge after reset, when no beat
+    // is registered, so every step waits for a beat.
+    if (beat_valid) begin
+      case (state)
+        EXPECT_HEADER: begin
+          if (tag_header && (operation == OP_REGISTER) && (target <= REG_STATUS_CLEAR)) begin
+            if (!beat_last) begin
               fault = 1'b1;
               state_next = DROP;
+            end else if (!value_legal) begin
+              fault = 1'b1;
+            end else begin
+              take_register = 1'b1;
             end
+          end else if (tag_header && (operation == OP_TABLE) && (target <= TABLE_RX_GAIN_HI)) begin
+            if (beat_last) begin
+              fault = 1'b1;
+            end else begin
+              start_table = 1'b1;
+              state_next = EXPECT_LOW;
+            end
+          end else begin
+            fault = 1'b1;
+            state_next = beat_last ? EXPECT_HEADER : DROP;
+          end
+        end
+
+        EXPECT_LOW: begin
+          if (!tag_data) begin
+            fault = 1'b1;
+            state_next = beat_last ? EXPECT_HEADER : DROP;
           end else if (beat_last) begin
             fault = 1'b1;
             state_next = EXPECT_HEADER;
           end else begin
-            state_next = EXPECT_LOW;
+            state_next = EXPECT_HIGH;
           end
         end
-      end
 
-      default: begin
-        if (beat_last) begin
-          state_next = EXPECT_HEADER;
+        EXPECT_HIGH: begin
+          if (!tag_data) begin
+            fault = 1'b1;
+            state_next = beat_last ? EXPECT_HEADER : DROP;
+          end else begin
+            take_high = 1'b1;
+            if (words_left == '0) begin
+              if (beat_last) begin
+                packet_done = 1'b1;
+                state_next = EXPECT_HEADER;
+              end else begin
+                fault = 1'b1;
+                state_next = DROP;
+              end
+            end else if (beat_last) begin
+              fault = 1'b1;
+              state_next = EXPECT_HEADER;
+            end else begin
+              state_next = EXPECT_LOW;
+            end
+          end
         end
-      end
-    endcase
+
+        default: begin
+          if (beat_last) begin
+            state_next = EXPECT_HEADER;
+          end
+        end
+      endcase
+    end
   end
 
-  // The assembly gate passes an edge only after an accepted beat or in reset,
-  // so these registers need no enable of their own.
+  // The assembly gate passes an edge only after an accepted beat, in reset
+  // and at the first edge after reset, so these registers need no enable of
+  // their own.
   always_ff @(posedge assembly_clk) begin
     if (rst) begin
       state <= EXPECT_HEADER;
@@ -222,20 +227,20 @@ module rse_cfg_parser
       loaded_even <= 1'b0;
       loaded_odd <= 1'b0;
     end else begin
-      table_write <= beat_valid && take_high;
+      table_write <= take_high;
 
       // One strobe for each register address, decoded here to keep the
       // tick judging short.
       for (int r = 0; r <= REG_STATUS_CLEAR; r++) begin
-        register_write[r] <= beat_valid && take_register && (target == 4'(r));
+        register_write[r] <= take_register && (target == 4'(r));
       end
-      packet_fault <= beat_valid && fault;
+      packet_fault <= fault;
 
-      if (beat_valid && packet_done && (table_select == TABLE_RAY_EVEN[2:0])) begin
+      if (packet_done && (table_select == TABLE_RAY_EVEN[2:0])) begin
         loaded_even <= 1'b1;
       end
 
-      if (beat_valid && packet_done && (table_select == TABLE_RAY_ODD[2:0])) begin
+      if (packet_done && (table_select == TABLE_RAY_ODD[2:0])) begin
         loaded_odd <= 1'b1;
       end
     end
@@ -247,7 +252,7 @@ module rse_cfg_parser
   // A flop of its own for the CTRL value, which the tick judging reads in
   // the cycle of the write; it would else be shared with the table data.
   always_ff @(posedge clk) begin
-    if (beat_valid && take_register && (target == REG_CTRL)) begin
+    if (take_register && (target == REG_CTRL)) begin
       enable_value <= beat_data[0];
     end
   end

@@ -66,6 +66,7 @@ module rse_pass_control
   // JUDGING
   logic start;
   logic ending;
+  logic bad_seen;
 
   assign start = tick_sampled && !window && enable_next && tables_loaded;
 
@@ -77,7 +78,7 @@ module rse_pass_control
     end else begin
       overrun <= tick_sampled && window;
       refused <= tick_sampled && !window && enable_next && !tables_loaded;
-      cluster_fault <= pass_done && pass_bad;
+      cluster_fault <= ending && (bad_seen || (pass_done && pass_bad));
     end
   end
 
@@ -99,11 +100,15 @@ module rse_pass_control
 
   assign ending = window && (pass_done || done_seen) && !cluster_end && (write_drain <= 5'd1);
 
+  // The cluster error is set at the window end, which may follow pass_done
+  // by up to the write drain.
   always_ff @(posedge clk) begin
     if (rst) begin
       done_seen <= 1'b0;
+      bad_seen <= 1'b0;
     end else begin
       done_seen <= window && !ending && (done_seen || pass_done);
+      bad_seen <= window && !ending && (bad_seen || (pass_done && pass_bad));
     end
   end
 

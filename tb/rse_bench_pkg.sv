@@ -126,6 +126,7 @@ package rse_bench_pkg;
     int           swaps_seen;
     int           words_checked;
     int           words_unknown;
+    int           words_published;    // checked by the reads of publish
     int           beats_accepted;
     int           resets_applied;
     int           resets_in_pass;
@@ -159,7 +160,8 @@ package rse_bench_pkg;
                tick_counts[TICK_OVERRUN], tick_counts[TICK_REFUSED]);
       $display("SUMMARY passes %0d bad %0d swaps %0d beats %0d resets %0d",
                passes_run, passes_bad, swaps_seen, beats_accepted, resets_applied);
-      $display("SUMMARY tap words checked %0d undefined %0d", words_checked, words_unknown);
+      $display("SUMMARY tap words checked %0d undefined %0d in publishes %0d", words_checked, words_unknown,
+               words_published);
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -296,6 +298,7 @@ package rse_bench_pkg;
       swaps_seen = 0;
       words_checked = 0;
       words_unknown = 0;
+      words_published = 0;
       beats_accepted = 0;
       resets_applied = 0;
       resets_in_pass = 0;
@@ -823,9 +826,6 @@ package rse_bench_pkg;
         end
       end else if (held) begin
         check_reset_outputs();
-        if (relative == READY_EDGE - 1 && port.cfg_tvalid === 1'b1) begin
-          offers_refused_at_7++;
-        end
       end else begin
         if (in_window && edge_number >= pass_tick + 2 && port.cfg_tready === 1'b1) begin
           close_window(edge_number);
@@ -858,6 +858,9 @@ package rse_bench_pkg;
       end else if (held) begin
         if (port.tick) begin
           ticks_in_reset++;
+        end
+        if (port.cfg_tvalid && relative == READY_EDGE - 1) begin
+          offers_refused_at_7++;
         end
         if (port.tap_rd_en && relative == READY_EDGE - 1) begin
           reads_refused_at_7++;
@@ -1000,7 +1003,9 @@ package rse_bench_pkg;
     // Tick to publish the last pass, read every word of it during the next pass
     task publish(string what);
       int tick_edge;
+      int checked_before;
       wait_cfg_idle();
+      checked_before = words_checked;
       tick_edge = processed_edge + 4;
       burst_reads(tick_edge - 2, tick_edge + 5);
       tick_schedule[tick_edge] = 1;
@@ -1010,6 +1015,7 @@ package rse_bench_pkg;
       end
       queue_read_all();
       wait_reads_done();
+      words_published += words_checked - checked_before;
       wait_passes_done();
     endtask
 
@@ -1075,6 +1081,15 @@ package rse_bench_pkg;
         queue_words(number, (address + done) % 256, words, 0);
         done += size;
       end
+    endfunction
+
+    // Table words from the image in a single packet, for scenarios that wait on its beats
+    function void queue_packet(int number, int address, int count);
+      logic [127:0] words [$];
+      for (int k = 0; k < count; k++) begin
+        words.push_back(image[number][(address + k) % 256]);
+      end
+      queue_words(number, address, words, 0);
     endfunction
 
     function void queue_register(int address, logic [31:0] value, bit no_gap);
@@ -1462,12 +1477,15 @@ package rse_bench_pkg;
       // reset cuts a ray table packet; its remaining beats follow at edge 7
       make_rays(64, 16);
       cut_packet = packet_count;
-      queue_table(TABLE_RAY_EVEN, 0, 32, 256);
+      queue_packet(TABLE_RAY_EVEN, 0, 32);
       while (!packet_beats.exists(cut_packet) || packet_beats[cut_packet] < 21) begin
         @(cycle_done);
       end
+      // no gap, so the leftover beat is offered at edge 7
+      cfg_gap_percent = 0;
       reset_engine(random_range(8, 12), 7);
       wait_ready();
+      cfg_gap_percent = 25;
       wait_cfg_idle();
       require(offers_refused_at_7 > 0 && beats_taken_at_8 > 0, "leftover beat refused at edge 7 and taken at edge 8");
       require(model.status[STATUS_PACKET] == 1'b1, "leftover data beats flagged");
@@ -1487,7 +1505,8 @@ package rse_bench_pkg;
       wait_cfg_idle();
       run_pass("first pass after reset");
       publish("first pass after reset");
-      require(words_checked >= 3 * 256, "tap words checked after malformed packets and reset");
+      // Six clusters write 48 of the 256 words, so each publish checks 48
+      require(words_published >= 4 * 8 * 6, "every written tap word of four publishes checked");
     endtask
 
     // Ticks in a pass and in an open packet, beats around the pass edges, enable at T-1
@@ -1525,7 +1544,7 @@ package rse_bench_pkg;
       cfg_gap_percent = 0;
       make_gains(32);
       target = packet_count;
-      queue_table(TABLE_TX_GAIN, 0, 24, 256);
+      queue_packet(TABLE_TX_GAIN, 0, 24);
       while (!packet_data_beats.exists(target) || packet_data_beats[target] < 7 || packet_data_beats[target] % 2 == 0) begin
         @(cycle_done);
       end
@@ -1535,7 +1554,7 @@ package rse_bench_pkg;
       wait_cfg_idle();
       make_rays(96, 32);
       target = packet_count;
-      queue_table(TABLE_RAY_ODD, 0, 48, 256);
+      queue_packet(TABLE_RAY_ODD, 0, 48);
       while (!packet_data_beats.exists(target) || packet_data_beats[target] < 11 || packet_data_beats[target] % 2 == 0) begin
         @(cycle_done);
       end
@@ -1733,7 +1752,7 @@ package rse_bench_pkg;
       // reset while a ray table packet is half sent, its data beat held through reset
       make_rays(80, 16);
       cut_packet = packet_count;
-      queue_table(TABLE_RAY_ODD, 0, 40, 256);
+      queue_packet(TABLE_RAY_ODD, 0, 40);
       while (!packet_beats.exists(cut_packet) || packet_beats[cut_packet] < 30) begin
         @(cycle_done);
       end
@@ -1764,7 +1783,8 @@ package rse_bench_pkg;
       run_pass("pass after a reset before the swap");
       publish("pass after a reset before the swap");
       require(resets_applied == 3, "three resets after power-up");
-      require(words_checked >= 4 * 256, "tap words checked");
+      // Eight clusters write 64 of the 256 words, so each publish checks 64
+      require(words_published >= 4 * 8 * 8, "every written tap word of four publishes checked");
     endtask
 
     // Largest and smallest passes, rounding ties, saturation, masks and counts written at T and T+1

@@ -3,5 +3,5 @@ source [file join [file dirname [info script]] interfaces.sdc]
 
 # DRIVERS
 # Every input comes from a register in the top through one buffer on the
-# spine.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# spine, and the clock from the tile's clock gate in the top.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

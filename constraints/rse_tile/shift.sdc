@@ -12,4 +12,4 @@ set_timing_derate -late 1.05 -net_delay
 source [file join [file dirname [info script]] interfaces.sdc]
 
 # DRIVERS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

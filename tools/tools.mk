@@ -51,3 +51,7 @@ define equivalence_recipe
 	  "log_file: 'eqcheck.log'" > $(5)/job.yaml
 	cd $$(realpath $(5)) && $(EQCHECK) --config job.yaml
 endef
+
+# SCAN SHIFT SIMULATION
+# The driver appends "-f FILES --top NAME"; cell timing is left out.
+scan_simulation_command = $(POPPY) sim -nospecify --threads $(THREADS) --seed $(SEED)

@@ -12,3 +12,13 @@ check-faults:
 ci:
 	bash scripts/ci.sh
 .PHONY: ci check-faults
+
+# SCAN SHIFT SIMULATION
+# Shifts a pattern through every chain of a level's final netlist; the top
+# reads the tile's final netlist for its eight tiles.
+rse_tile-scan-sim: $(BUILD)/rse_tile/5_final.odb
+	tclsh scripts/scan_shift_sim.tcl -work $(BUILD)/scan/rse_tile -simulator "$(scan_simulation_command)" rse_tile $(BUILD)/rse_tile/5_final.v
+
+bowhead_rse-scan-sim: $(BUILD)/bowhead_rse/5_final.odb $(BUILD)/rse_tile/5_final.odb
+	tclsh scripts/scan_shift_sim.tcl -work $(BUILD)/scan/bowhead_rse -simulator "$(scan_simulation_command)" bowhead_rse $(BUILD)/bowhead_rse/5_final.v $(BUILD)/rse_tile/5_final.v
+.PHONY: rse_tile-scan-sim bowhead_rse-scan-sim

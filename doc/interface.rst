@@ -333,11 +333,15 @@ T-1:
    their length and address. They stay loaded until the next reset.
 4. Otherwise the tick starts a pass.
 
-A tick that starts a pass opens the pass window at edge T+1. The window stays
-open through edge W, the edge of the pass's last tap buffer write or, if later,
-edge T+6+``RAY_COUNT``-1+16, at which the pass's last ray has left the top's
-ray pipeline (all phase write-backs are done well before). A tick sampled at any edge from T+1 to W-1 is
-therefore an overrun, and one at W or later is judged again.
+A tick that starts a pass opens the pass window at edge T+1. Ray i of the
+pass (0 to ``RAY_COUNT``-1) is read from its table at edge T+6+i, and every
+pass reads and writes back all ``RAY_COUNT`` rays. When ray e carries a
+counted cluster end, the last of that cluster's eight tap words is written at
+edge T+6+e+33 exactly. The window stays open through edge W, the later of
+T+6+e+33 for the pass's last counted end and T+6+``RAY_COUNT``-1+16, at which
+the pass's last ray has left the top's ray pipeline (all phase write-backs are
+done before). A tick sampled at any edge from T+1 to W-1 is therefore an
+overrun, and one at W or later is judged again.
 
 ``cfg_tready`` is sampled high at edge T+1 and is sampled low from edge T+2
 through edge W. It is sampled high again from edge W+1 (unless a later tick
@@ -348,15 +352,13 @@ half-assembled word, and the packet goes on after the window closes. Only whole
 128-bit words are ever written, so each table word is atomic with respect to a
 pass, while a packet may be split by one.
 
-Ray i of the pass (0 to ``RAY_COUNT``-1) is read from its table at edge T+6+i.
-Every pass reads and writes back all ``RAY_COUNT`` rays.
-
 The figures that the testbench reports are measured at these ports:
 
 - ``pass_cycles`` is W - T, with W found as the edge before ``cfg_tready`` is
   sampled high again.
 - ``tap_latency_cycles`` is W - (T+6+``RAY_COUNT``-1), the latency from the
-  read of the pass's last ray to the write of its last tap word.
+  read of the pass's last ray to the write of its last tap word, 33 when the
+  last ray closes the last cluster.
 
 Tap buffers and the read port
 -----------------------------

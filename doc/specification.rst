@@ -292,13 +292,13 @@ is clocked into its ray table (edge T+6+i for ray i, see the interface note).
    * - 23
      - tile output word loaded (c+7)
    * - 24 to 31
-     - the top collects the eight tile words, one an edge, in a fixed slot order
-   * - up to 36
-     - last word of the cluster written to the tap buffer
+     - the tile words move along the two return chains to the tap writer
+   * - 26 to 33
+     - the cluster's eight words written to the tap buffer
 
-The final column of this table is set by the RTL and recorded in the
-verification runs; the locked bound is 48 edges from the last ray's read to
-the last tap write.
+The last tap word of a cluster is written 33 edges after its last ray's read,
+against the bound of 48, and a 512-ray pass ends 550 edges after its tick,
+against 640.
 
 Tile
 ----

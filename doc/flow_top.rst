@@ -1,0 +1,412 @@
+Top
+---
+
+The top ``bowhead_rse`` is synthesized with ``rse_tile`` as a black box and its
+own logic flat. Synthesis and layout read the tile's abstract
+(``rse_tile.lef``) and its SS, TT and FF timing views from the folder that the
+tile flow writes them to, the routed tile's by default;
+``bowhead_rse_TILE_VIEWS=DIR`` on make's command line names another folder,
+such as ``build/rse_tile/views_place`` to start from the placed tile, and
+``bowhead_rse_TILE_GDS`` the tile's layout for the GDS. The stages beyond
+placement are ``make bowhead_rse-clock``, ``bowhead_rse-route`` and
+``bowhead_rse-final`` (``3_cts``, ``4_route``, ``5_final``), with setup
+repaired at SS and hold at FF; ``bowhead_rse-timing``, ``bowhead_rse-gds`` and
+``bowhead_rse-picture-final`` time, stream and draw the final layout.
+
+Outline
+~~~~~~~
+
+The outline is an L: the bounding box less its north-east notch, which is 40%
+of the width and half the height and holds the convolver of the chip. The
+notch stays inside the die, with no rows, a placement blockage and a routing
+blockage on every layer that starts 0.1 um above its bottom edge (clear of the
+last rail and of the tap port pins).
+
+The rows of macros set the smallest box, and the floorplan script derives it
+from the masters' sizes (tile w x h, memory 16.72 x 84 um). Margins are four
+rows (1.08 um) on every side, the spine is 12 um, the memory pin channels are
+12 um and the channels between tiles are 2.16 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - rule
+     - tile 43.2 x 112.32 um
+   * - hub
+     - 5 x 16.72 + 3 x 12
+     - 119.6 um
+   * - tap pair
+     - 2 x 16.72 + 12
+     - 45.44 um
+   * - south row west of the inner corner
+     - 1.08 + hub + 2w + 2 x 2.16
+     - 211.4 um, so W >= 352.33 um (60%)
+   * - west row
+     - 1.08 + 4w + 4 x 2.16
+     - 182.52 um, so W >= 304.2 um (60%)
+   * - south row east of the inner corner
+     - tap pair + 2w + 2 x 2.16 + 1.08
+     - 137.24 um, so W >= 343.1 um (40%)
+   * - width W
+     - largest of the three, up to 0.108 um
+     - 352.404 um
+   * - inner corner x
+     - 0.6 W on the site grid
+     - 211.464 um
+   * - inner corner y
+     - 1.08 + h + 12, up to a row (0.27 um)
+     - 125.55 um (spine 12.15 um)
+   * - height H
+     - twice the corner y
+     - 251.1 um
+   * - notch
+     - W - x by H - y
+     - 140.94 x 125.55 um (40.0% x 50.0%)
+
+The hub row binds the width. With the first-cut tile (60 x 112 um) the same
+rules give about 427 x 251 um, close to the plan's 420 x 250 um, and there
+the tap pair and the two east tiles bind.
+
+Utilization
+~~~~~~~~~~~
+
+The specification's utilization is the cell area of the whole engine (the
+top's and every tile's standard cells, taps included) plus the memories, over
+the L-shaped core. Figures of the final layout, without filler cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - core rectangle, 350.244 x 248.94 um
+     - 87,190 um2
+   * - notch within the core, 139.86 x 124.47 um
+     - 17,409 um2
+   * - L-shaped core
+     - 69,781 um2
+   * - top's standard cells (25,375) and taps
+     - 3,536 + 167 = 3,703 um2
+   * - tiles' standard cells and taps, 8 x 2,575.4 um2
+     - 20,603 um2
+   * - memories, 7 x 1,404.5 um2
+     - 9,831 um2
+   * - engine utilization
+     - 48.9%
+   * - top's own, over the L less tiles and memories (21,133 um2)
+     - 17.5%
+
+The engine sits 3 points under the specification's 52% because the hub row,
+not the cell area, sets the width.
+
+Floorplan
+~~~~~~~~~
+
+Macros are found by master and instance name and placed by rule, west to
+east:
+
+- Table memories upright on the south edge: ``u_ray_even`` (MY) and
+  ``u_ray_odd`` (R0) face one 12 um pin channel between them, as do
+  ``u_rx_gain_lo`` (MY) and ``u_rx_gain_hi`` (R0); ``u_tx_gain`` (MY) faces
+  the channel ahead of ``u_tile_0``. The backs of neighbouring pairs abut.
+- South row: ``u_tile_0``, ``u_tile_1`` (R0, pins up to the spine), then at
+  the inner corner ``u_tap_0`` (MY) and ``u_tap_1`` (R0) around the pin
+  channel, then ``u_tile_2`` and ``u_tile_3``.
+- West row above the spine: ``u_tile_4`` to ``u_tile_7``, MX, so that their
+  pins face down to the spine.
+
+Every macro stands where its pins fall on the routing tracks. The memories'
+M4 pins lie on the 0.048 um grid of M4 from their own origin, so the memories
+stand at y = 1.104 um, just above the core edge; the tiles' M3 pins lie on the
+0.036 um grid of M3, so a tile's x is a multiple of 0.108 um (``u_tile_0`` at
+120.636 um, which leaves the transmit gain channel 11.96 um wide). Off the
+grid, the router found no access to 2,972 macro pins (DRT-0073).
+
+The channels between neighbouring tiles carry placement blockages, since rows
+there would be too short for a tap. Rows keep 1.08 um from the sides of every
+macro and 0.54 um from its top and bottom. Taps are every 25 um with caps at
+row ends.
+
+Configuration, tick, clock, reset and scan pins are spread on the west edge
+between the memories' tops and the spine, on M4 and M6 in turn. The 146 tap
+port pins stand on the notch's bottom edge, over the tap buffers and their
+channel, on M5 and M7 in turn. Every pin is moved to the nearest track of its
+layer; off-track tap pins left 143 router violations (RightWayOnGridOnly).
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width / pitch (um)
+   * - M1, M2
+     - rails on the rows
+     - 0.018
+   * - M5, M6
+     - straps over the top's own rows, cut at the tiles
+     - 0.12 / 10.8, 0.288 / 8.64
+   * - M5 over each memory
+     - picks up the memory's M4 supply bars
+     - 0.12 / 2.16
+   * - M7
+     - straps over the whole L, joining the tiles' M6 supply pins
+     - 0.544 / 10.8
+   * - M8, M9
+     - the top's supply, M9 are the block's pins
+     - 1.6 / 21.6
+
+Vias between M6 and M8 use a cut pitch of 0.078 um and between M8 and M9 of
+0.114 um, to keep the stacked cuts within the spacing rules. The final stage
+checks that every shape of VDD and VSS is connected.
+
+Pipeline registers
+~~~~~~~~~~~~~~~~~~
+
+Before global placement the registers of the ray trunk, of the return chains
+and of the tile clock gates are placed by rule and held there while global
+placement runs; detailed placement then legalizes them with the rest. Each
+group is spread column by column over every row of its box, in bit order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - box
+   * - return stage of each tile (``stage_tile_N``)
+     - 128 each
+     - 6 um either side of the tile's ``tap_word`` pins, in the half of the
+       spine next to the tile
+   * - clock gate, enable and lane enables of each tile
+     - 7 each
+     - 3 um either side of the tile's ``clk`` pin, same half of the spine
+   * - trunk hub stage and west arm
+     - 590
+     - x 84.6 to 107.6 um above the transmit gain memory, below the spine
+   * - east arm middle stage, with the receive gains of tiles 2 and 3
+     - 180
+     - the same x, in the free strip north of the west row
+   * - east arm last stage, with the receive gains of tiles 2 and 3
+     - 180
+     - the north half of the spine between the two east tiles
+
+The west arm reaches its six tiles along the spine from the hub's east end.
+The east arm's first hop runs straight up over the west row on M7 and its
+second east along the north strip, down the free column beside the inner
+corner and along the spine east of it, so neither crosses the west spine.
+The hub group keeps clear of the transmit gain memory's pin channel, whose
+mouth on the spine the memory's own nets fill.
+
+Scan
+~~~~
+
+The flops are swapped for their scan twins after the floorplan, as in the
+tile. After global placement sixteen chains are stitched, each through two
+tile chains and 292 of the top's 4,672 flops. The 64 westmost flops,
+beside the scan pins, open and close the chains (two at each end), so that no
+scan port path crosses the die and no chain ends on the reset synchronizer.
+The remaining flops are cut into sixteen upright strips, and the tiles are
+taken west to east in the same order (``u_tile_4``, ``u_tile_5``,
+``u_tile_6``, ``u_tile_0``, ``u_tile_7``, ``u_tile_1``, ``u_tile_2``,
+``u_tile_3``), two tile chains to a top chain. ``scan_en`` is then buffered
+as a tree by location (4,697 loads, 341 buffers).
+
+Clock tree
+~~~~~~~~~~
+
+Each tile's ``clk`` pin is driven by its own clock gate (``tile_clock[N]``),
+placed beside the pin. The memories' clock pins are taken off the clock
+before the tree is built. The tree is built in LVT buffers (``BUFx4``,
+``BUFx8``, ``BUFx12``) with a skew bound of 25 ps and M5's wire values for the
+estimate, and balanced against the insertion delay that the tile's timing
+view gives at SS.
+
+After the tree each memory gets a ``BUFx4`` of its own beside its clock pin,
+fed from the net two buffers above the leaf buffer nearest to it, so its
+25 fF clock pin loads no register net and the memory is clocked about one
+buffer ahead of the registers around it. The memories' inputs need 50 ps of
+hold. Against a memory clock on the nearest leaf net this halved the hold
+buffers of the tree stage (1,487 to 743).
+
+Balanced at SS, the tile's registers ran about 40 ps ahead of the top's at FF
+on global routes, and hold failed on all 1,024 return words (about 1,000
+hold buffers). Two ``BUFx4`` after each tile's gate move the tile's clock
+about 25 ps later at FF; on global routes the return words then kept 6 ps and
+the tile inputs 16 ps of hold slack without buffers.
+
+Arrival at the top's registers in the final layout, extracted, midway between
+early and late with the derates (the tiles' clock pins and the memories are
+no registers here):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - registers
+     - spread
+     - port registers from the mean
+     - tiles' clock pins
+   * - SS
+     - 380 to 431 ps, mean 413 ps
+     - 51 ps
+     - at most 18.9 ps
+     - 286 to 301 ps
+   * - FF
+     - 225 to 253 ps, mean 245 ps
+     - 28 ps
+     - at most 10.2 ps
+     - 170 to 176 ps
+
+The tile's own tree adds 153 to 187 ps at SS and 89 to 111 ps at FF behind
+its pin. The tree has 404 buffers (with the 7 memory and 16 tile delay
+buffers) and 13 levels; the balance against the tiles' insertion delay sets
+its depth.
+
+Port budgets
+~~~~~~~~~~~~
+
+The constraints are ``constraints/bowhead_rse/func.sdc`` and ``shift.sdc``,
+which share ``interfaces.sdc``. Delays count from the mean clock arrival at
+the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - ``func`` (813.8 ps)
+     - ``shift`` (10 ns)
+   * - ``cfg_*`` in and out
+     - 400 ps
+     - 2,000 ps
+   * - ``tick``
+     - 370 ps
+     - 2,000 ps
+   * - ``tap_*`` in and out
+     - 325 ps
+     - 2,000 ps
+   * - ``scan_in``, ``scan_out``
+     - 162.8 ps
+     - 2,000 ps
+   * - ``scan_en``
+     - held at 0
+     - 2,000 ps
+   * - ``rst_n``
+     - at most 400 ps to the synchronizer, no hold check
+     - same
+
+Inputs, the clock included, are driven by ``BUFx4`` and outputs carry 10 fF.
+Uncertainty is 25 ps for setup and 8 ps for hold, derates are 5% on cells and
+nets and 10% on the memories, which have a typical view only.
+
+Routing and final stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7 and the clock on M4 to M7. The tiles block M1 to
+M6, so across the west arm only the spine and the strip north of the west row
+carry horizontal tracks. Global routing must end without overflow before
+detailed routing starts. Timing is repaired once more on the global routes,
+with 5 ps of hold in hand. The final stage fills the rows with filler cells
+(no decaps), checks the supply nets, writes the DEF, netlist and SPEF and
+reports both corners on the extracted parasitics.
+
+The platform has no layout of ``fakeram_256x128``: in the GDS the memory is an
+empty cell, and sign-off takes it as a black box. The tile's cell is the tile
+flow's ``5_final.gds``.
+
+Results
+~~~~~~~
+
+Run of the RTL at the commit that sets the cluster error at the pass end,
+with the routed tile's views and GDS. Stages up to routing time SS and FF
+together on estimated wires; the routed and final rows are extracted, the
+final one from ``make bowhead_rse-timing`` (one corner a session). Run times
+are wall times at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells of the top (no taps or fill)
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - run time
+   * - synthesis
+     - 17,763 and the 15 macros
+     - estimate met, +3
+     -
+     - 11 s
+   * - placement
+     - 24,411
+     - 0.0, TNS 0 (ideal clock)
+     - not repaired
+     - 23 s
+   * - clock tree and repair
+     - 24,229
+     - +25.3
+     - +9.0
+     - 24 s
+   * - global route, before repair
+     - 24,229
+     - +26.6
+     - -13.5, TNS -35.4
+     -
+   * - global route, repaired
+     - 25,375
+     - +20.5
+     - +6.9
+     -
+   * - detailed route, extracted
+     - 25,375
+     - +19.3, TNS 0
+     - +9.0
+     - 247 s with the above
+   * - final, extracted
+     - 25,375
+     - +19.3, TNS 0
+     - +9.05 (SS hold +26.0)
+     - 63 s
+
+Global routing ended with no overflow (tightest spot 130% of what detailed
+routing can fill, 1.2% of the die above 100%), and detailed routing left no
+violation. Hold repair added 759 buffers after the tree and 1,146 on the
+global routes, 1,905 in all (1,595 ``HB1``, 138 ``HB2``, 108 ``HB3``,
+62 ``HB4``, 2 ``BUFx2``), mostly on memory write data, the configuration
+input registers (whose minimum input delay is 0) and the return chains.
+SLVT makes up 7.1% of the top's cells.
+
+Congestion
+~~~~~~~~~~
+
+The first global route of the placed top overflowed on 8,074 gcell edges,
+mostly on M2, M4 and M6, at worst 193% where the spine meets ``u_tile_7``
+and ``u_tile_1``. With the return chain in spine order it still overflowed on
+8,195 edges. Counting the nets that span each vertical cut by their source
+showed why: left to itself, global placement drew the trunk and return
+chain registers toward the inner corner. The transmit gains' capture register
+stood at x = 232 um, 124 um east of its memory, the west arm at x = 200 um and
+the return stages of ``u_tile_0`` and ``u_tile_7`` east of x = 170 um, so the
+96-bit gain bus, the trunk and the return words crossed the spine two or three
+times: 857 nets spanned x = 170 um against about 700 horizontal tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - global route overflow (gcell edges)
+   * - as first placed, return chain in spine order
+     - 8,195
+   * - registers of trunk, return chains and tile gates placed by rule
+     - 0 on the placement, 10 after the tree (at the transmit gain
+       channel's mouth)
+   * - hub group out of that channel, east arm's middle stage over the hub
+     - 0 after the tree and repair
+
+With the east arm's middle stage above ``u_tile_7`` most of its buses still
+ran along the spine to x = 150 um before turning north; over the hub, 307
+nets now use the north strip at x = 170 um. Global placement at a target
+density of 0.6 spread the CORDIC stages over up to 100 um and missed setup by
+up to 180 ps in one draw; at 0.7 they stay together.

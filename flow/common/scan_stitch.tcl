@@ -80,14 +80,22 @@ proc scan_stitch {chains in_port out_port} {
     }
 
     # The RTL ties scan_out low; the pin leaves its tie, which then goes
-    # with any buffer that it fed.
+    # with any buffer that it fed. The last flop's output also feeds logic,
+    # so the pin gets a buffer of its own.
     set out [$block findBTerm "$out_port\[$chain\]"]
     set tied [$out getNet]
     if {$tied ne "NULL"} {
       $out disconnect
       remove_unread $tied
     }
-    $out connect $net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${out_port}_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    set pin_net [odb::dbNet_create $block "${out_port}_pin_$chain"]
+    [$buffer findITerm Y] connect $pin_net
+    $out connect $pin_net
+    set pin_box [[lindex [$out getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
     lappend report [format "chain %d: %d flops" $chain [llength $strip]]
   }
   return $report

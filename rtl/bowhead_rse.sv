@@ -519,4 +519,14 @@ module bowhead_rse
     .read_data(buffer_read_data[1])
   );
 
+  // ASSERTIONS
+  // A tile that is not running keeps its outputs. Its run bit reaches the
+  // gate through two registers, so the tile clock follows it by two edges.
+  for (genvar k = 0; k < TILES; k++) begin : g_tile_steady
+    tile_output_steady: assert property (
+      @(posedge clk) disable iff (rst_tile[k])
+      !$past(tile_run[k], 3) && !$past(rst_tile[k], 2) && !$past(scan_en) |-> $stable({tile_tap_word[k], tile_tap_valid[k]})
+    );
+  end
+
 endmodule

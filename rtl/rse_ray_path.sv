@@ -280,4 +280,12 @@ module rse_ray_path
     end
   end
 
+  // The pipeline registers hold while the gate is closed, which is two edges
+  // after the enable terms fall.
+  pipe_steady: assert property (
+    @(posedge clk) disable iff (rst)
+    $past(!rst && !(pass_start || issue_valid || read_valid || word_valid || ray_valid || pipe_busy), 2) && !$past(scan_en)
+      |-> $stable({phasor, phasor_amplitude, phasor_departure_bin, phasor_arrival_bin, scaled, scaled_departure_bin, rx_gain_lo, rx_gain_hi, tx_gain})
+  );
+
 endmodule

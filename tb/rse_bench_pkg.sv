@@ -13,8 +13,11 @@ package rse_bench_pkg;
   localparam int STATUS_LATENCY = 4;
   localparam int PIPELINE_EXIT = 16;         // last ray read to the earliest window end
   localparam int LATENCY_BOUND = 48;         // last ray read to the last tap write
+  localparam int CLUSTER_LATENCY = 33;       // read of a counted end to its last tap write
   localparam int WRITE_DRAIN = 6;            // edges after which an accepted word has landed
   localparam int TICK_PERIOD = 640;
+  localparam int BOUND_CLUSTERS = 6;         // clusters of the pass of saturation bounds
+  localparam int BOUND_BULK_RAYS = 16;       // equal rays before the trimming ray of each
 
   // TYPES
   typedef struct {
@@ -90,6 +93,8 @@ package rse_bench_pkg;
     bit           in_window;
     int           pass_tick;
     int           pass_ray_count;
+    int           pass_last_end;      // last counted end of the pass, by the cluster rule
+    int           pass_window_end;    // edge W of the interface note
     bit           pass_model_ran;
     bit           pass_active_bank;
     bit           cluster_bit_held;
@@ -100,6 +105,9 @@ package rse_bench_pkg;
     int           last_pass_cycles;
     int           max_pass_cycles;
     int           max_tap_latency;
+    int           expected_max_pass_cycles;
+    int           expected_max_tap_latency;
+    int           windows_checked;
     tick_result_t last_tick_result;
     int           last_tick_edge;
 
@@ -130,6 +138,7 @@ package rse_bench_pkg;
     int           beats_accepted;
     int           resets_applied;
     int           resets_in_pass;
+    int           passes_cut;
     int           beats_at_tick;
     int           beats_after_tick;
     int           beats_after_window;
@@ -162,6 +171,11 @@ package rse_bench_pkg;
                passes_run, passes_bad, swaps_seen, beats_accepted, resets_applied);
       $display("SUMMARY tap words checked %0d undefined %0d in publishes %0d", words_checked, words_unknown,
                words_published);
+      $display("SUMMARY pass windows checked against W %0d, cut by reset %0d", windows_checked, passes_cut);
+      if (!in_window && windows_checked + passes_cut != passes_run) begin
+        report_error($sformatf("%0d passes ran, but %0d windows were checked and %0d cut", passes_run, windows_checked,
+                               passes_cut));
+      end
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -257,6 +271,8 @@ package rse_bench_pkg;
       in_window = 0;
       pass_tick = 0;
       pass_ray_count = 0;
+      pass_last_end = -1;
+      pass_window_end = -1;
       pass_model_ran = 0;
       pass_active_bank = 0;
       cluster_bit_held = 0;
@@ -267,6 +283,9 @@ package rse_bench_pkg;
       last_pass_cycles = 0;
       max_pass_cycles = 0;
       max_tap_latency = 0;
+      expected_max_pass_cycles = 0;
+      expected_max_tap_latency = 0;
+      windows_checked = 0;
       last_tick_result = TICK_IGNORED;
       last_tick_edge = -1;
       bank_change_edge = -1;
@@ -302,6 +321,7 @@ package rse_bench_pkg;
       beats_accepted = 0;
       resets_applied = 0;
       resets_in_pass = 0;
+      passes_cut = 0;
       beats_at_tick = 0;
       beats_after_tick = 0;
       beats_after_window = 0;
@@ -393,17 +413,19 @@ package rse_bench_pkg;
     endfunction
 
     // The cluster rule of the specification, on the model's ray words
-    function void rule_clusters(int ray_count, output int clusters, output bit bad);
-      int last;
+    function void rule_clusters(int ray_count, output int clusters, output bit bad, output int last,
+                                output bit known);
       logic cluster_end;
       clusters = 0;
       bad = 0;
       last = -1;
+      known = 1;
       for (int i = 0; i < ray_count; i++) begin
         if (clusters == MAX_CLUSTERS) begin
           bad = 1;
           continue;
         end
+        known = known && model.table_known[i % 2][i / 2];
         cluster_end = model.table_words[i % 2][i / 2][96] || i == ray_count - 1;
         if (cluster_end && (clusters == 0 || i - last >= MIN_CLUSTER_RAYS)) begin
           clusters++;
@@ -417,8 +439,19 @@ package rse_bench_pkg;
     function void start_model_pass(int edge_number);
       int rule_count;
       bit rule_bad;
+      bit rule_known;
       pass_ray_count = int'(model.ray_count);
-      rule_clusters(pass_ray_count, rule_count, rule_bad);
+      rule_clusters(pass_ray_count, rule_count, rule_bad, pass_last_end, rule_known);
+
+      // Window end W of the interface note, from the last counted end
+      pass_window_end = pass_tick + FIRST_READ_DELAY + pass_last_end + CLUSTER_LATENCY;
+      if (pass_window_end < pass_tick + FIRST_READ_DELAY + pass_ray_count - 1 + PIPELINE_EXIT) begin
+        pass_window_end = pass_tick + FIRST_READ_DELAY + pass_ray_count - 1 + PIPELINE_EXIT;
+      end
+      if (!rule_known || pass_last_end < 0) begin
+        report_error($sformatf("pass ticked at %0d reads ray words never written, its window end cannot be predicted",
+                               pass_tick));
+      end
       cluster_bit_held = 1;
       cluster_bit_value = model.status[STATUS_CLUSTER];
       if (open_packet >= 0 && packet_data_beats.exists(open_packet) && packet_data_beats[open_packet] % 2 == 1) begin
@@ -471,13 +504,30 @@ package rse_bench_pkg;
         report_error($sformatf("window of the pass ticked at %0d ended at %0d, beyond the latency bound %0d",
                                pass_tick, window_end, ray_end + LATENCY_BOUND));
       end
+      if (pass_model_ran) begin
+        windows_checked++;
+        if (window_end != pass_window_end) begin
+          report_error($sformatf("window of the pass ticked at %0d with %0d rays, last counted end at ray %0d, ended at %0d, expected W = %0d",
+                                 pass_tick, pass_ray_count, pass_last_end, window_end, pass_window_end));
+        end
+      end
       last_pass_cycles = window_end - pass_tick;
+      if (pass_model_ran && last_pass_cycles != pass_window_end - pass_tick) begin
+        report_error($sformatf("pass_cycles %0d of the pass ticked at %0d, expected W - T = %0d", last_pass_cycles,
+                               pass_tick, pass_window_end - pass_tick));
+      end
       if (pass_ray_count == MAX_RAYS) begin
         if (last_pass_cycles > max_pass_cycles) begin
           max_pass_cycles = last_pass_cycles;
         end
         if (window_end - ray_end > max_tap_latency) begin
           max_tap_latency = window_end - ray_end;
+        end
+        if (pass_window_end - pass_tick > expected_max_pass_cycles) begin
+          expected_max_pass_cycles = pass_window_end - pass_tick;
+        end
+        if (pass_window_end - ray_end > expected_max_tap_latency) begin
+          expected_max_tap_latency = pass_window_end - ray_end;
         end
       end
       in_window = 0;
@@ -640,6 +690,7 @@ package rse_bench_pkg;
           ray_tables_stale = 1;
           if (pass_model_ran) begin
             model.cut_pass();
+            passes_cut++;
           end
           for (int a = 0; a < 256; a++) begin
             tap_unknown[pass_active_bank][a] = 1;
@@ -829,6 +880,10 @@ package rse_bench_pkg;
       end else begin
         if (in_window && edge_number >= pass_tick + 2 && port.cfg_tready === 1'b1) begin
           close_window(edge_number);
+        end else if (in_window && pass_model_ran && window_overdue_edge < 0 && edge_number > pass_window_end) begin
+          window_overdue_edge = edge_number;
+          report_error($sformatf("pass ticked at %0d holds cfg_tready low at edge %0d, after W = %0d", pass_tick,
+                                 edge_number, pass_window_end));
         end else if (in_window && pass_model_ran && window_overdue_edge < 0 &&
                      edge_number > pass_tick + FIRST_READ_DELAY + pass_ray_count - 1 + LATENCY_BOUND) begin
           window_overdue_edge = edge_number;
@@ -1383,6 +1438,16 @@ package rse_bench_pkg;
       end
       wait_all_done();
       power_to = $realtime;
+      // Every pass here closes its last cluster with its last ray
+      if (max_pass_cycles != expected_max_pass_cycles ||
+          max_pass_cycles != FIRST_READ_DELAY + MAX_RAYS - 1 + CLUSTER_LATENCY) begin
+        report_error($sformatf("pass_cycles %0d, expected %0d from W and %0d for a last ray that closes a cluster",
+                               max_pass_cycles, expected_max_pass_cycles, FIRST_READ_DELAY + MAX_RAYS - 1 + CLUSTER_LATENCY));
+      end
+      if (max_tap_latency != expected_max_tap_latency || max_tap_latency != CLUSTER_LATENCY) begin
+        report_error($sformatf("tap_latency_cycles %0d, expected %0d from W and %0d for a last ray that closes a cluster",
+                               max_tap_latency, expected_max_tap_latency, CLUSTER_LATENCY));
+      end
       $display("FIGURE pass_cycles %0d", max_pass_cycles);
       $display("FIGURE tap_latency_cycles %0d", max_tap_latency);
       print_power_window();
@@ -1686,6 +1751,22 @@ package rse_bench_pkg;
       wait_cfg_idle();
       run_pass("pass of 33 clusters");
       require(!model.last_pass_clean && model.last_pass_clusters == 6'd32, "33rd cluster left over");
+
+      // 64 left-over rays: the last ray leaves the pipeline after the last tap write
+      for (int r = 264; r < 320; r++) begin
+        plan_end[r] = r % 8 == 7;
+        set_ray(r, ray_word(random_word(), random_word(), amplitude_value(), 8'(random_range(0, 15)),
+                            8'(random_range(0, 15)), plan_end[r]));
+      end
+      queue_table(TABLE_RAY_EVEN, 132, 28, 256);
+      queue_table(TABLE_RAY_ODD, 132, 28, 256);
+      queue_register(REG_RAY_COUNT, 320, 0);
+      wait_cfg_idle();
+      run_pass("pass of 40 clusters");
+      require(!model.last_pass_clean && model.last_pass_clusters == 6'd32 && pass_last_end == 255 &&
+              last_pass_cycles == FIRST_READ_DELAY + 319 + PIPELINE_EXIT, "window closed by the last left-over ray");
+      queue_register(REG_RAY_COUNT, 264, 0);
+      wait_cfg_idle();
       set_cluster_end(7, 1'b0);
       swaps_before = swaps_seen;
       publish("idle taps kept after 33 clusters");
@@ -1787,6 +1868,181 @@ package rse_bench_pkg;
       require(words_published >= 4 * 8 * 8, "every written tap word of four publishes checked");
     endtask
 
+    // SATURATION BOUNDS
+    // Tap values at, just inside and just beyond both saturation bounds, one per tile and cluster
+    function void bound_targets(output int targets [BOUND_CLUSTERS * TILES]);
+      int count;
+      count = 0;
+      targets[count++] = 32767;
+      targets[count++] = 32768;
+      for (int k = 0; k < 15; k++) begin
+        targets[count++] = 32767 - (1 << k);
+      end
+      targets[count++] = -32768;
+      targets[count++] = -32769;
+      for (int k = 0; k < 15; k++) begin
+        targets[count++] = -32768 + (1 << k);
+      end
+      // With four lanes, tiles of even number take in-phase taps, so repeats land on the other part
+      targets[count++] = 32768;
+      targets[count++] = 32767;
+      targets[count++] = -32768;
+      targets[count++] = -32769;
+      targets[count++] = 32765;
+      targets[count++] = 32766;
+      targets[count++] = -32767;
+      targets[count++] = -32766;
+      targets[count++] = 32736;
+      targets[count++] = -32737;
+      targets[count++] = 32769;
+      targets[count++] = -32770;
+      targets[count++] = 33000;
+      targets[count++] = -33000;
+    endfunction
+
+    // Real receive gain g turned by the quadrant of the phasor, so that R_I is about g times the phasor size
+    function logic [23:0] turned_gain(int quadrant, int gain);
+      case (quadrant)
+        0: return {12'h000, 12'(gain)};
+        1: return {12'(-gain), 12'h000};
+        2: return {12'h000, 12'(-gain)};
+        default: return {12'(gain), 12'h000};
+      endcase
+    endfunction
+
+    // Accumulator of one lane part over the bulk rays and the trimming ray
+    function logic [39:0] bound_sum(logic [31:0] scaled, logic [23:0] bulk, logic [23:0] trim, logic [23:0] transmit,
+                                    bit quadrature);
+      logic [61:0] lane;
+      logic [39:0] acc;
+      lane = lane_product(rx_product(scaled, bulk), transmit);
+      acc = '0;
+      for (int r = 0; r < BOUND_BULK_RAYS; r++) begin
+        acc = acc + (quadrature ? {{9{lane[61]}}, lane[61:31]} : {{9{lane[30]}}, lane[30:0]});
+      end
+      lane = lane_product(rx_product(scaled, trim), transmit);
+      acc = acc + (quadrature ? {{9{lane[61]}}, lane[61:31]} : {{9{lane[30]}}, lane[30:0]});
+      return acc;
+    endfunction
+
+    // Nearest integer, ties to even, before saturation
+    function longint rounded_whole(logic [39:0] acc);
+      longint whole;
+      whole = longint'($signed(acc)) >>> 15;
+      if (acc[14:0] > 15'd16384 || (acc[14:0] == 15'd16384 && whole[0])) begin
+        whole = whole + 1;
+      end
+      return whole;
+    endfunction
+
+    // Clusters of sixteen equal rays and a trimming ray; tile t aims lane (t + c) % LANES of cluster c
+    function void make_bound_rays(ref int targets [BOUND_CLUSTERS * TILES], output int found);
+      logic [31:0] scaled;
+      logic [23:0] transmit;
+      logic [23:0] bulk;
+      logic [23:0] trim;
+      logic [39:0] acc;
+      int quadrant;
+      int lane;
+      int bulk_gain;
+      int trim_gain;
+      int target;
+      int expected;
+      bit quadrature;
+      bit hit;
+      real per_gain;
+
+      found = 0;
+      for (int c = 0; c < BOUND_CLUSTERS; c++) begin
+        quadrant = c % 4;
+        scaled = scale_phasor(cordic_phasor(32'(quadrant) << 30), 16'hFFFF);
+        image[TABLE_TX_GAIN][64 + c] = '0;
+        for (int k = 0; k < LANES; k++) begin
+          image[TABLE_TX_GAIN][64 + c][24 * k +: 24] = (k + c) % 2 == 1 ? {12'h7FF, 12'h000} : {12'h000, 12'h7FF};
+        end
+        image[TABLE_RX_GAIN_LO][72 + c] = '0;
+        image[TABLE_RX_GAIN_HI][72 + c] = '0;
+        image[TABLE_RX_GAIN_LO][80 + c] = '0;
+        image[TABLE_RX_GAIN_HI][80 + c] = '0;
+        for (int t = 0; t < TILES; t++) begin
+          target = targets[c * TILES + t];
+          lane = (t + c) % LANES;
+          quadrature = (lane + c) % 2 == 1;
+          transmit = image[TABLE_TX_GAIN][64 + c][24 * lane +: 24];
+          // bulk gain from the phasor size (about 32729), then search the trimming gain outward from zero
+          per_gain = real'(BOUND_BULK_RAYS) * 32729.0 * 2047.0 / 2048.0 / 32768.0;
+          hit = 0;
+          for (int step = 0; step < 7 && !hit; step++) begin
+            bulk_gain = int'(real'(target) / per_gain) + (step % 2 == 1 ? (step + 1) / 2 : -(step / 2));
+            if (bulk_gain > 2047) begin
+              bulk_gain = 2047;
+            end
+            if (bulk_gain < -2047) begin
+              bulk_gain = -2047;
+            end
+            bulk = turned_gain(quadrant, bulk_gain);
+            for (int m = 0; m < 4095 && !hit; m++) begin
+              trim_gain = m % 2 == 1 ? (m + 1) / 2 : -(m / 2);
+              trim = turned_gain(quadrant, trim_gain);
+              acc = bound_sum(scaled, bulk, trim, transmit, quadrature);
+              hit = rounded_whole(acc) == longint'(target);
+            end
+          end
+          if (!hit) begin
+            report_error($sformatf("no gains found for a tap of %0d in cluster %0d tile %0d", target, c, t));
+            continue;
+          end
+          // the model's rounding must give the bound or the value itself
+          expected = target > 32767 ? 32767 : target < -32768 ? -32768 : target;
+          if (round_tap(acc) !== 16'(expected)) begin
+            report_error($sformatf("model rounds %0d to %0d, expected %0d", target, $signed(round_tap(acc)), expected));
+            continue;
+          end
+          found++;
+          if (t < 4) begin
+            image[TABLE_RX_GAIN_LO][72 + c][24 * t +: 24] = bulk;
+            image[TABLE_RX_GAIN_LO][80 + c][24 * t +: 24] = trim;
+          end else begin
+            image[TABLE_RX_GAIN_HI][72 + c][24 * (t - 4) +: 24] = bulk;
+            image[TABLE_RX_GAIN_HI][80 + c][24 * (t - 4) +: 24] = trim;
+          end
+          if (trace) begin
+            $display("trace: bound cluster %0d tile %0d lane %0d %s tap %0d, gains %0d and %0d", c, t, lane,
+                     quadrature ? "Q" : "I", target, bulk_gain, trim_gain);
+          end
+        end
+        for (int r = 0; r <= BOUND_BULK_RAYS; r++) begin
+          set_ray(c * (BOUND_BULK_RAYS + 1) + r, ray_word(32'(quadrant) << 30, 32'h0, 16'hFFFF, 8'(64 + c),
+                                                          8'(r == BOUND_BULK_RAYS ? 80 + c : 72 + c),
+                                                          r == BOUND_BULK_RAYS));
+        end
+      end
+    endfunction
+
+    // Count the aimed taps of the last pass that the model holds as planned
+    function int bound_taps_held(ref int targets [BOUND_CLUSTERS * TILES]);
+      logic [127:0] word;
+      int lane;
+      int expected;
+      int held;
+      bit quadrature;
+      held = 0;
+      for (int c = 0; c < BOUND_CLUSTERS; c++) begin
+        for (int t = 0; t < TILES; t++) begin
+          word = model.tap_buffer[pass_active_bank][{c[4:0], t[2:0]}];
+          lane = (t + c) % LANES;
+          quadrature = (lane + c) % 2 == 1;
+          expected = targets[c * TILES + t];
+          expected = expected > 32767 ? 32767 : expected < -32768 ? -32768 : expected;
+          if (model.tap_known[pass_active_bank][{c[4:0], t[2:0]}] &&
+              word[32 * lane + (quadrature ? 16 : 0) +: 16] === 16'(expected)) begin
+            held++;
+          end
+        end
+      end
+      return held;
+    endfunction
+
     // Largest and smallest passes, rounding ties, saturation, masks and counts written at T and T+1
     task test_extremes();
       int position;
@@ -1806,6 +2062,8 @@ package rse_bench_pkg;
       int counts [3];
       int clusters;
       int lengths [32];
+      int targets [BOUND_CLUSTERS * TILES];
+      int found;
 
       for (int r = 0; r < 512; r++) begin
         plan_end[r] = 0;
@@ -1927,7 +2185,22 @@ package rse_bench_pkg;
       wait_cfg_idle();
       publish("pass after mask changes");
       publish("pass of 512 rays again");
-      require(words_checked >= 5 * 256, "tap words checked");
+
+      // taps at and around both saturation bounds, in-phase and quadrature, in every lane
+      bound_targets(targets);
+      make_bound_rays(targets, found);
+      require(found == BOUND_CLUSTERS * TILES, "gains for every boundary tap");
+      queue_rays(BOUND_CLUSTERS * (BOUND_BULK_RAYS + 1), 256);
+      queue_table(TABLE_TX_GAIN, 64, 24, 256);
+      queue_table(TABLE_RX_GAIN_LO, 64, 24, 256);
+      queue_table(TABLE_RX_GAIN_HI, 64, 24, 256);
+      queue_register(REG_RAY_COUNT, BOUND_CLUSTERS * (BOUND_BULK_RAYS + 1), 0);
+      wait_cfg_idle();
+      run_pass("pass of boundary taps");
+      require(model.last_pass_clean && model.last_pass_clusters == 6'(BOUND_CLUSTERS), "boundary pass clean");
+      require(bound_taps_held(targets) == BOUND_CLUSTERS * TILES, "every boundary tap in the model's tap words");
+      publish("pass of boundary taps");
+      require(words_checked >= 6 * 256, "tap words checked");
     endtask
 
     // Constrained random traffic against the model

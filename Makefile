@@ -178,8 +178,12 @@ equivalence-final: $(LEVEL)-equivalence-final
 RTL_SOURCES = rtl/rse_pkg.sv $(filter-out rtl/rse_pkg.sv,$(wildcard rtl/*.sv))
 MODEL_SOURCES = rtl/rse_pkg.sv model/rse_model_pkg.sv
 
+BENCH_SOURCES = model/rse_model_pkg.sv tb/rse_bench_if.sv tb/rse_bench_pkg.sv tb/bowhead_rse_tb.sv
+TEST ?= workload
+
+# One run of the top testbench, e.g. make sim TEST=partial SEED=3.
 sim:
-	$(call simulation_command,bowhead_rse_tb,$(RTL_SOURCES) model/rse_model_pkg.sv $(wildcard sim/*.sv) tb/bowhead_rse_tb.sv,$(SEED))
+	$(call simulation_command,bowhead_rse_tb,$(RTL_SOURCES) $(wildcard sim/*.sv) $(BENCH_SOURCES),$(SEED)) +test=$(TEST) +seed=$(SEED)
 
 model-check:
 	$(call simulation_command,rse_model_check_tb,$(MODEL_SOURCES) tb/rse_model_check_tb.sv,$(SEED))

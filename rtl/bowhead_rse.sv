@@ -520,11 +520,24 @@ module bowhead_rse
   );
 
   // ASSERTIONS
+  // Checks start after a reset that lasted four edges, so that a random
+  // power-up state, in which the reset tree itself starts at random, cannot
+  // trip them. Synthesis drops these registers with the checks.
+  bit [3:0] reset_history = '0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_hub};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A tile that is not running keeps its outputs. Its run bit reaches the
   // gate through two registers, so the tile clock follows it by two edges.
   for (genvar k = 0; k < TILES; k++) begin : g_tile_steady
     tile_output_steady: assert property (
-      @(posedge clk) disable iff (rst_tile[k])
+      @(posedge clk) disable iff (rst_tile[k] || !checks_armed)
       !$past(tile_run[k], 3) && !$past(rst_tile[k], 2) && !$past(scan_en) |-> $stable({tile_tap_word[k], tile_tap_valid[k]})
     );
   end

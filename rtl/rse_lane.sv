@@ -148,9 +148,23 @@ module rse_lane (
   endfunction
 
   // ASSERTIONS
+  // Checks start after a reset that lasted four edges, so that a random
+  // power-up state, in which the reset tree itself starts at random, cannot
+  // trip them. Synthesis drops these registers with the checks.
+  bit [3:0] reset_history = '0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+
   // The gate enable lags lane_enable by one edge, so the operands hold from the edge after.
   operand_steady: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_armed)
     $past(!rst && !lane_enable, 2) |-> $stable({operand_r_i, operand_r_q, operand_t_i, operand_t_q})
   );
 

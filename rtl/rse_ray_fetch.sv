@@ -107,8 +107,22 @@ module rse_ray_fetch
   assign ray_odd_write_data = config_odd ? table_data : {capture_odd[127:32], write_phase};
 
   // CHECKS
+  // Checks start after a reset that lasted four edges, so that a random
+  // power-up state, in which the reset tree itself starts at random, cannot
+  // trip them. Synthesis drops these registers with the checks.
+  bit [3:0] reset_history = '0;
+  bit       checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_history <= {reset_history[2:0], rst};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       even_access_single: assert (!(issue_even && write_even));
       odd_access_single: assert (!(issue_odd && write_odd));
       no_table_write_in_pass: assert (!(table_write && (issue_valid || write_even || write_odd)));

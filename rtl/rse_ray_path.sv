@@ -274,8 +274,22 @@ module rse_ray_path
   );
 
   // CHECKS
+  // Checks start after a reset that lasted four edges, so that a random
+  // power-up state, in which the reset tree itself starts at random, cannot
+  // trip them. Synthesis drops these registers with the checks.
+  bit [3:0] reset_history = '0;
+  bit       checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_history <= {reset_history[2:0], rst};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       pass_start_when_idle: assert (!(pass_start && (issue_valid || read_valid || word_valid || ray_valid || pipe_busy)));
     end
   end
@@ -283,7 +297,7 @@ module rse_ray_path
   // The pipeline registers hold while the gate is closed, which is two edges
   // after the enable terms fall.
   pipe_steady: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_armed)
     $past(!rst && !(pass_start || issue_valid || read_valid || word_valid || ray_valid || pipe_busy), 2) && !$past(scan_en)
       |-> $stable({phasor, phasor_amplitude, phasor_departure_bin, phasor_arrival_bin, scaled, scaled_departure_bin, rx_gain_lo, rx_gain_hi, tx_gain})
   );

@@ -172,9 +172,23 @@ module rse_tile
   assign scan_out = '0;
 
   // ASSERTIONS
+  // Checks start after a reset that lasted four edges, so that a random
+  // power-up state, in which the reset tree itself starts at random, cannot
+  // trip them. Synthesis drops these registers with the checks.
+  bit [3:0] reset_history = '0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+
   // Loads are at least eight edges apart
   tap_valid_spacing: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_armed)
     tap_valid |-> !($past(tap_valid, 1) || $past(tap_valid, 2) || $past(tap_valid, 3) || $past(tap_valid, 4)
                     || $past(tap_valid, 5) || $past(tap_valid, 6) || $past(tap_valid, 7))
   );

@@ -55,3 +55,12 @@ endef
 # SCAN SHIFT SIMULATION
 # The driver appends "-f FILES --top NAME"; cell timing is left out.
 scan_simulation_command = $(POPPY) sim -nospecify --threads $(THREADS) --seed $(SEED)
+
+# SIMULATION WITH ACTIVITY
+# A netlist run without timing checks, cut at the end of a window. $(1) is
+# the top module, $(2) the source files and plusargs, $(3) the seed, $(4)
+# the activity file (SAIF) of instance $(5), written from $(6) to $(7) ps.
+# The run passes only when it was cut there.
+activity_simulation_command = { $(POPPY) sim --threads 1 -nospecify $(2) --top $(1) --seed $(3) --activity $(4) \
+  --activity-scope $(5) --activity-from $(6) -timeout $(7) --status $(4).status --status-ended; \
+  grep -qx 'timeout [0-9]*' $(4).status; }

@@ -188,3 +188,4 @@ sim:
 model-check:
 	$(call simulation_command,rse_model_check_tb,$(MODEL_SOURCES) tb/rse_model_check_tb.sv,$(SEED))
 include checks.mk
+include signoff.mk

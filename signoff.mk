@@ -1,0 +1,71 @@
+# OWN SIGN-OFF CHECKS
+# Flat timing of the top with its eight tiles, the four-state reset check
+# and the idle and partial power ratios. Each fails when it cannot measure.
+.PHONY: flat-timing reset-x-check power-ratios
+
+# FLAT TIMING
+# Setup at SS and hold at FF in both modes, each in a session of its own on
+# the final netlists and parasitics of both levels.
+FLAT_TIMING_RUNS = func_SS func_FF shift_SS shift_FF
+FLAT_TIMING_DIR = $(BUILD)/flat_timing
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_TIMING_RUNS))
+
+# One thread a session; make -j4 runs the four side by side.
+flat-timing-%: THREADS = 1
+
+flat-timing-%:
+	mkdir -p $(FLAT_TIMING_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_REPORTS=$(FLAT_TIMING_DIR) $(call layout_command,scripts/flat_timing.tcl,$(FLAT_TIMING_DIR)/$*.log) \
+	  > $(FLAT_TIMING_DIR)/$*.out 2>&1; status=$$?; \
+	  grep -A7 '^flat timing' $(FLAT_TIMING_DIR)/$*.out || tail -3 $(FLAT_TIMING_DIR)/$*.out; exit $$status
+
+# RESET CHECK
+# The RTL top from an unknown start, with the project's simulation models.
+# RESET_X_REPLACE names copies of RTL files that stand in for the files of
+# the same name.
+RESET_X_DIR = $(BUILD)/reset_x_check
+RESET_X_REPLACE ?=
+RESET_X_SOURCES = $(filter-out $(addprefix rtl/,$(notdir $(RESET_X_REPLACE))),$(RTL_SOURCES)) $(RESET_X_REPLACE) \
+  $(wildcard sim/*.sv) scripts/reset_x_check.sv
+
+reset-x-check:
+	mkdir -p $(RESET_X_DIR)
+	$(call simulation_command,reset_x_check,$(RESET_X_SOURCES),1) > $(RESET_X_DIR)/reset_x_check.log 2>&1; \
+	  status=$$?; grep 'reset-x-check' $(RESET_X_DIR)/reset_x_check.log; \
+	  [ $$status -eq 0 ] && grep -q '^reset-x-check PASS$$' $(RESET_X_DIR)/reset_x_check.log
+
+# POWER RATIOS
+# Each bench run goes first on the RTL, which gives its power window, then on
+# the final netlists of both levels, writing the activity over that window,
+# and the power of that activity is reported at SS.
+POWER_DIR = $(BUILD)/power_ratios
+POWER_TOP_NETLIST ?= $(BUILD)/bowhead_rse/5_final.v
+POWER_TILE_NETLIST ?= $(BUILD)/rse_tile/5_final.v
+POWER_BENCH = model/rse_model_pkg.sv tb/rse_bench_if.sv tb/rse_bench_pkg.sv tb/bowhead_rse_tb.sv
+POWER_MODELS = $(POWER_DIR)/models
+POWER_GATE_SOURCES = $(POWER_MODELS)/primitives.v $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,R L SL,$(POWER_MODELS)/cells_$(group)_$(vt).v)) \
+  $(POWER_MODELS)/physical.v $(wildcard sim/*.sv) $(POWER_TOP_NETLIST) $(POWER_TILE_NETLIST) rtl/rse_pkg.sv $(POWER_BENCH)
+power_seed_workload = 1
+power_seed_idle = 2
+power_seed_partial = 3
+
+power-ratios: $(foreach run,workload idle partial,$(POWER_DIR)/$(run).power)
+	bash scripts/power_ratios.sh ratios $(POWER_DIR)
+
+$(POWER_MODELS)/physical.v:
+	bash scripts/power_ratios.sh models $(POWER_MODELS) $(PLATFORM_DIR)
+
+$(POWER_DIR)/%.power: $(POWER_MODELS)/physical.v FORCE
+	$(call simulation_command,bowhead_rse_tb,$(RTL_SOURCES) $(wildcard sim/*.sv) $(POWER_BENCH) +test=$* +seed=$(power_seed_$*),1) \
+	  > $(POWER_DIR)/$*_rtl.log 2>&1 || { tail -3 $(POWER_DIR)/$*_rtl.log; exit 1; }
+	from=$$(sed -n 's/^FIGURE power_from_ns //p' $(POWER_DIR)/$*_rtl.log); \
+	  to=$$(sed -n 's/^FIGURE power_to_ns //p' $(POWER_DIR)/$*_rtl.log); \
+	  [ -n "$$from" ] && [ -n "$$to" ] || { echo "power ratios: $* gives no power window FAIL"; exit 1; }; \
+	  $(call activity_simulation_command,bowhead_rse_tb,$(POWER_GATE_SOURCES) +test=$* +seed=$(power_seed_$*),1,$(POWER_DIR)/$*.saif,bowhead_rse_tb.dut,$${from}000,$$((to + 1))000) \
+	  > $(POWER_DIR)/$*_gates.log 2>&1 || { tail -3 $(POWER_DIR)/$*_gates.log; exit 1; }
+	env PLATFORM_DIR=$(PLATFORM_DIR) POWER_RUN=$* POWER_ACTIVITY=$(POWER_DIR)/$*.saif POWER_RESULT=$@ \
+	  TOP_NETLIST=$(POWER_TOP_NETLIST) TILE_NETLIST=$(POWER_TILE_NETLIST) \
+	  $(call layout_command,scripts/power_ratios.tcl,$(POWER_DIR)/$*_power.log) > $(POWER_DIR)/$*_power.out 2>&1; \
+	  status=$$?; grep '^power' $(POWER_DIR)/$*_power.out || tail -3 $(POWER_DIR)/$*_power.out; exit $$status

@@ -151,7 +151,7 @@ $(BUILD)/$(1)/stamps/gds_$(2).sha256: $(BUILD)/$(1)/$(2).odb FORCE
 $(BUILD)/$(1)/$(2).gds: $(BUILD)/$(1)/stamps/gds_$(2).sha256
 	$(KLAYOUT) -zz -r flow/common/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(PLATFORM_LEFS) $$($(1)_MACRO_LEFS)" -rd cells="$(PLATFORM_GDS) $$($(1)_MACRO_GDS)" \
-	  -rd design=$(BUILD)/$(1)/$(2).def -rd output=$$@ > $(BUILD)/$(1)/$(2)_gds.log 2>&1 || { tail -5 $(BUILD)/$(1)/$(2)_gds.log; exit 1; }
+	  -rd abstracts="$$($(1)_GDS_ABSTRACTS)" -rd design=$(BUILD)/$(1)/$(2).def -rd output=$$@ > $(BUILD)/$(1)/$(2)_gds.log 2>&1 || { tail -5 $(BUILD)/$(1)/$(2)_gds.log; exit 1; }
 	tail -1 $(BUILD)/$(1)/$(2)_gds.log
 
 $(BUILD)/$(1)/reports/$(2).png: $(BUILD)/$(1)/$(2).odb flow/common/picture.tcl

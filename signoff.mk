@@ -69,3 +69,31 @@ $(POWER_DIR)/%.power: $(POWER_MODELS)/physical.v FORCE
 	  TOP_NETLIST=$(POWER_TOP_NETLIST) TILE_NETLIST=$(POWER_TILE_NETLIST) \
 	  $(call layout_command,scripts/power_ratios.tcl,$(POWER_DIR)/$*_power.log) > $(POWER_DIR)/$*_power.out 2>&1; \
 	  status=$$?; grep '^power' $(POWER_DIR)/$*_power.out || tail -3 $(POWER_DIR)/$*_power.out; exit $$status
+
+# SIGN-OFF OF EVERY LEVEL
+# Each level is rebuilt to GDS from the checkout, the tile first since the
+# top reads its views, and judged by the sign-off command; then the
+# project's own checks run on the final layouts. Every step runs even after
+# a failure, and the last line counts them.
+SIGNOFF_STEPS = rse_tile-layout rse_tile-signoff bowhead_rse-layout bowhead_rse-signoff \
+  rse_tile-final-targets bowhead_rse-final-targets rse_tile-scan-sim bowhead_rse-scan-sim \
+  flat-timing reset-x-check power-ratios
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+rse_tile-layout: rse_tile-gds rse_tile-views rse_tile-timing
+bowhead_rse-layout: bowhead_rse-gds
+
+%-signoff:
+	signoff run signoff/$*.toml -j $(THREADS)
+
+%-final-targets:
+	env LEVEL=$* DEF=$(BUILD)/$*/5_final.def STAGE=final $(OPENROAD) -exit -no_splash -threads 2 scripts/check_layout_targets.tcl
+	env LEVEL=$* DEF=$(BUILD)/$*/5_final.def $(OPENROAD) -exit -no_splash -threads 2 scripts/cell_shares.tcl
+.PHONY: signoff rse_tile-layout bowhead_rse-layout

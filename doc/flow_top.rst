@@ -86,8 +86,8 @@ the L-shaped core. Figures of the final layout, without filler cells:
      - 17,409 um2
    * - L-shaped core
      - 69,781 um2
-   * - top's standard cells (25,375) and taps
-     - 3,536 + 167 = 3,703 um2
+   * - top's standard cells (25,376) and taps
+     - 3,541 + 167 = 3,708 um2
    * - tiles' standard cells and taps, 8 x 2,575.4 um2
      - 20,603 um2
    * - memories, 7 x 1,404.5 um2
@@ -213,7 +213,14 @@ The remaining flops are cut into sixteen upright strips, and the tiles are
 taken west to east in the same order (``u_tile_4``, ``u_tile_5``,
 ``u_tile_6``, ``u_tile_0``, ``u_tile_7``, ``u_tile_1``, ``u_tile_2``,
 ``u_tile_3``), two tile chains to a top chain. ``scan_en`` is then buffered
-as a tree by location (4,697 loads, 341 buffers).
+as a tree by location, at most 16 loads a leaf (4,697 loads, 1,365 buffers, of
+which timing repair keeps 315). With 24 loads a leaf one leaf net spanned
+90 um of the spine east of the inner corner and broke the slew limit once
+routed. The timer sees no slew on these nets in ``func``, where ``scan_en`` is
+held, so repair after placement takes them too (``-case_ports``).
+
+Every input that switches gets an RVT buffer at its pin (93 ``BUFx2``), as
+sign-off asks; ``rst_n``, ``tick`` and ``tap_rd_en`` met logic directly.
 
 Clock tree
 ~~~~~~~~~~
@@ -251,19 +258,19 @@ no registers here):
      - port registers from the mean
      - tiles' clock pins
    * - SS
-     - 380 to 431 ps, mean 413 ps
-     - 51 ps
-     - at most 18.9 ps
-     - 286 to 301 ps
+     - 363 to 405 ps, mean 392 ps
+     - 42 ps
+     - at most 5.7 ps
+     - 272 to 285 ps
    * - FF
-     - 225 to 253 ps, mean 245 ps
-     - 28 ps
-     - at most 10.2 ps
-     - 170 to 176 ps
+     - 211 to 241 ps, mean 234 ps
+     - 30 ps
+     - at most 8.4 ps
+     - 157 to 171 ps
 
 The tile's own tree adds 153 to 187 ps at SS and 89 to 111 ps at FF behind
 its pin. The tree has 404 buffers (with the 7 memory and 16 tile delay
-buffers) and 13 levels; the balance against the tiles' insertion delay sets
+buffers) and 12 levels; the balance against the tiles' insertion delay sets
 its depth.
 
 Port budgets
@@ -340,43 +347,46 @@ are wall times at 4 threads.
      -
      - 11 s
    * - placement
-     - 24,411
+     - 25,528
      - 0.0, TNS 0 (ideal clock)
      - not repaired
-     - 23 s
+     - about 20 s
    * - clock tree and repair
      - 24,229
-     - +25.3
-     - +9.0
-     - 24 s
+     - +39.8
+     - +7.9
+     - 20 s
    * - global route, before repair
      - 24,229
-     - +26.6
-     - -13.5, TNS -35.4
+     - +34.6
+     - -9.0, TNS -35.4
      -
    * - global route, repaired
-     - 25,375
-     - +20.5
-     - +6.9
+     - 25,376
+     - +35.3
+     - +10.4
      -
    * - detailed route, extracted
-     - 25,375
-     - +19.3, TNS 0
-     - +9.0
-     - 247 s with the above
+     - 25,376
+     - +41.1, TNS 0
+     - +8.1
+     - 317 s with the above
    * - final, extracted
-     - 25,375
-     - +19.3, TNS 0
-     - +9.05 (SS hold +26.0)
-     - 63 s
+     - 25,376
+     - +41.1, TNS 0
+     - +8.05 (SS hold +32.8)
+     - 25 s with timing
 
-Global routing ended with no overflow (tightest spot 130% of what detailed
-routing can fill, 1.2% of the die above 100%), and detailed routing left no
-violation. Hold repair added 759 buffers after the tree and 1,146 on the
-global routes, 1,905 in all (1,595 ``HB1``, 138 ``HB2``, 108 ``HB3``,
-62 ``HB4``, 2 ``BUFx2``), mostly on memory write data, the configuration
-input registers (whose minimum input delay is 0) and the return chains.
-SLVT makes up 7.1% of the top's cells.
+Global routing ended with no overflow (24,542 tracks short after the first
+routes, tightest spot 139% of what detailed routing can fill, 1.2% of the
+die above 100%, 417,579 um of wire), and detailed routing left no violation.
+Hold repair added 603 buffers after the tree and 1,147 on the global routes,
+1,750 in all (1,526 ``HB1``, 107 ``HB2``, 92 ``HB3``, 25 ``HB4``), mostly on
+memory write data, the configuration input registers (whose minimum input
+delay is 0) and the return chains. SLVT makes up 7.2% of the top's cells.
+Sign-off's slack and electrical checks pass on the final layout (setup
++29.2 ps, hold +6.5 ps); its other checks were not run. The GDS (25 s) and
+the picture (20 s) follow the final stage.
 
 Congestion
 ~~~~~~~~~~
@@ -406,7 +416,7 @@ times: 857 nets spanned x = 170 um against about 700 horizontal tracks.
      - 0 after the tree and repair
 
 With the east arm's middle stage above ``u_tile_7`` most of its buses still
-ran along the spine to x = 150 um before turning north; over the hub, 307
-nets now use the north strip at x = 170 um. Global placement at a target
+ran along the spine to x = 150 um before turning north, and only 40 nets used
+the north strip at x = 140 um. Over the hub they leave the spine at once. Global placement at a target
 density of 0.6 spread the CORDIC stages over up to 100 um and missed setup by
 up to 180 ps in one draw; at 0.7 they stay together.

@@ -1,0 +1,1 @@
+source $::env(FLOW_COMMON)/setup.tcl

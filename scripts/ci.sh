@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Runs the landing checks and ends with a count of passes and fails.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+record() {
+  local name=$1
+  local status=$2
+  if [ "$status" -eq 0 ]; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name"
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  "$@"
+  record "$name" $?
+}
+
+mkdir -p build/ci
+
+# FUNCTION
+# Sign-off's function checks of both levels run beside the flow, each on
+# five cores, and are collected at the end.
+function_checks="lock,design,bench,coverage,mutants"
+signoff run signoff/bowhead_rse.toml --only "$function_checks" -j 5 --out build/ci/bowhead_rse_function \
+  > build/ci/bowhead_rse_function.log 2>&1 &
+top_function=$!
+signoff run signoff/rse_tile.toml --only "$function_checks" -j 5 --out build/ci/rse_tile_function \
+  > build/ci/rse_tile_function.log 2>&1 &
+tile_function=$!
+
+step model-check make model-check
+
+# TILE THROUGH GLOBAL PLACEMENT
+step tile-place make rse_tile-place THREADS=4
+step tile-equivalence make rse_tile-equivalence-place THREADS=4
+step tile-targets make rse_tile-targets
+step tile-early signoff run signoff/rse_tile.toml --early build/rse_tile/2_place.def -j 4 --out build/ci/rse_tile_early
+
+# TOP CONSTRAINTS ON ITS SYNTHESIZED NETLIST
+# The top's synthesis reads the tile's timing views, so the tile is taken to
+# its views first.
+step top-synthesis make bowhead_rse-synthesis THREADS=4
+step top-early signoff run signoff/bowhead_rse.toml --early build/bowhead_rse/synth/netlist.v -j 4 --out build/ci/bowhead_rse_early
+
+wait "$top_function"
+status=$?
+tail -n 20 build/ci/bowhead_rse_function.log
+record top-function "$status"
+wait "$tile_function"
+status=$?
+tail -n 20 build/ci/rse_tile_function.log
+record tile-function "$status"
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -508,3 +508,9 @@ the same ray at c+2. If ``ray_last`` is set at c, ``tap_word`` is loaded at
 edge c+7 and ``tap_valid`` is sampled high at edge c+8 only. ``tap_word`` holds
 its value until the next load. Two loads are at least eight edges apart.
 ``tap_word`` is undefined after reset until the first ``tap_valid``.
+
+The tile ignores rays sampled while ``rst`` is high, and a reset cuts any
+cluster in flight, which then loads no tap word. While ``ray_valid`` is low
+the other ray inputs may carry any value, and rays of a cluster need not be
+on consecutive edges. ``lane_en`` may change from edge c+8 of the last
+cluster of a pass, when no ray is in flight.

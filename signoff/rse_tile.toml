@@ -43,3 +43,11 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 15
+
+# The tile's own bench drives its ports with gaps inside clusters, resets in
+# mid-cluster and lane changes, which the top never makes.
+[[extra_bench]]
+top = "rse_tile_tb"
+files = ["model/rse_model_pkg.sv", "tb/rse_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=mixed +seed=1", "+test=mixed +seed=2", "+test=mixed +seed=3", "+test=extremes +seed=4", "+test=extremes +seed=5", "+test=reset +seed=6", "+test=reset +seed=7", "+test=dense +seed=8"]

@@ -52,7 +52,7 @@ $(1)_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREA
   $(layout_hooks)
 
 $(BUILD)/$(1)/stamps/synthesis.sha256: FORCE
-	$$(call content_stamp,$$@,$$($(1)_SOURCES) $$($(1)_SDC_FILES) tools/synth.tcl,$$($(1)_BLACKBOXES) $$($(1)_MACRO_LIBS) $(PLATFORM_DIR))
+	$$(call content_stamp,$$@,$$($(1)_SOURCES) $$($(1)_SDC_FILES) $$($(1)_MACRO_LIBS) tools/synth.tcl,$$($(1)_BLACKBOXES) $$($(1)_MACRO_LIBS) $(PLATFORM_DIR))
 
 $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/stamps/synthesis.sha256
 	rm -rf $(BUILD)/$(1)/synth && mkdir -p $(BUILD)/$(1)/synth
@@ -62,13 +62,13 @@ $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/stamps/synthesis.sha256
 	grep -E 'FLOW-040|PROOF-001' $(BUILD)/$(1)/synth/synthesis.log
 
 $(BUILD)/$(1)/stamps/floorplan.sha256: $(BUILD)/$(1)/synth/netlist.v FORCE
-	$$(call content_stamp,$$@,$$< flow/$(1)/floorplan.tcl $(FLOW_COMMON_FILES) $$($(1)_SDC_FILES),$(PLATFORM_DIR))
+	$$(call content_stamp,$$@,$$< flow/$(1)/floorplan.tcl $$(wildcard flow/$(1)/setup.tcl) $(FLOW_COMMON_FILES) $$($(1)_SDC_FILES) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS),$(PLATFORM_DIR))
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sha256
 	env $$($(1)_ENV) $$(call layout_command,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/1_floorplan.log) > /dev/null
 
 $(BUILD)/$(1)/stamps/place.sha256: $(BUILD)/$(1)/1_floorplan.odb FORCE
-	$$(call content_stamp,$$@,$$< flow/$(1)/place.tcl $(FLOW_COMMON_FILES) $$($(1)_SDC_FILES),$(PLATFORM_DIR))
+	$$(call content_stamp,$$@,$$< flow/$(1)/place.tcl $$(wildcard flow/$(1)/setup.tcl) $(FLOW_COMMON_FILES) $$($(1)_SDC_FILES) $$($(1)_MACRO_LIBS),$(PLATFORM_DIR))
 
 $(BUILD)/$(1)/2_place.odb: $(BUILD)/$(1)/stamps/place.sha256
 	env $$($(1)_ENV) $$(call layout_command,flow/$(1)/place.tcl,$(BUILD)/$(1)/2_place.log) > /dev/null
@@ -98,7 +98,7 @@ endef
 # Liberty corners of its session.
 define layout_stage
 $(BUILD)/$(1)/stamps/$(3).sha256: $(BUILD)/$(1)/$(2).odb FORCE
-	$$(call content_stamp,$$@,$$< flow/$(1)/$(4) $(FLOW_COMMON_FILES) $$($(1)_SDC_FILES),$(PLATFORM_DIR) $(5))
+	$$(call content_stamp,$$@,$$< flow/$(1)/$(4) $$(wildcard flow/$(1)/setup.tcl) $(FLOW_COMMON_FILES) $$($(1)_SDC_FILES) $$($(1)_MACRO_LIBS_SS) $$($(1)_MACRO_LIBS_FF),$(PLATFORM_DIR) $(5))
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/stamps/$(3).sha256
 	env $$($(1)_ENV) CORNERS="$(5)" $$(call layout_command,flow/$(1)/$(4),$(BUILD)/$(1)/$(3).log) > /dev/null

@@ -397,3 +397,30 @@ with the five table SRAMs, ``u_tile_0``, ``u_tile_1``, the tap buffer pair,
 pins on the edge that faces the spine. Configuration, tick, reset and scan pins
 are on the west edge; the tap port faces the notch. Tiles route up to M6, the
 top up to M7, and M8 and M9 carry the top's power.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen from the commit that declares it in the README. A later
+change of the RTL needs a reason from a report, a review or a failing test,
+and is recorded under ``runs/``.
+
+The outline follows from the frozen RTL and the utilization targets. The
+arithmetic is in the flow notes (``doc/flow.rst`` for the tile,
+``doc/flow_top.rst`` for the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - rule
+   * - tile
+     - die 43.2 x 112.32 um, core 41.04 x 110.16 um
+     - core for 58% utilization of the routed tile (cells with 8% growth for
+       taps, clock tree and repair), height fixed at the south row's 408 rows
+   * - top
+     - bounding box 352.404 x 251.1 um, notch 140.94 x 125.55 um, inner
+       corner at (211.464, 125.55) um
+     - the south row west of the inner corner (hub, two tiles) sets the width
+       at 60% of it; the height is twice the spine's top edge

@@ -50,6 +50,23 @@ lib = { slow = "$tile_views/rse_tile_SS.lib", typical = "$tile_views/rse_tile_TT
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_out*", "u_tile_*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# RESET
+# rst_n is asynchronous at the pin and reaches only the two-register
+# synchronizer, whose output starts the synchronous reset tree.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin, synchronized by rse_sync"
+
+# In shift the synchronizer's registers sit on a scan chain and take their
+# scan input, so the reset path is not exercised there.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan shift, in which the synchronizer's registers shift through their scan inputs"

@@ -36,6 +36,14 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# SUPPLY
+# The scan buffers, port buffers and repair buffers join the grid here, and
+# the stage stops if any cell is left off it.
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports/place_grid_$net.rpt
+}
+
 # REPORTS
 set chain_file [open $reports/scan_chains.txt w]
 foreach length [scan_chain_lengths 4 scan_in scan_out] chain {0 1 2 3} {

@@ -50,8 +50,9 @@ step tile-targets make rse_tile-targets
 step tile-early signoff run signoff/rse_tile.toml --early build/rse_tile/2_place.def -j 4 --out build/ci/rse_tile_early
 
 # TOP CONSTRAINTS ON ITS SYNTHESIZED NETLIST
-# The top's synthesis reads the tile's timing views, so the tile is taken to
-# its views first.
+# The top's synthesis and its sign-off read the tile's abstract and its
+# timing views at every corner, so the tile is taken to its views first.
+step tile-views make rse_tile-views THREADS=4
 step top-synthesis make bowhead_rse-synthesis THREADS=4
 step top-early signoff run signoff/bowhead_rse.toml --early build/bowhead_rse/synth/netlist.v -j 4 --out build/ci/bowhead_rse_early
 

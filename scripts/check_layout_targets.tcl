@@ -347,7 +347,9 @@ check pins {
 
 if {$level eq "bowhead_rse"} {
   # MACROS
-  # Memories upright and flush with the south edge of the core. Tiles of the
+  # Memories upright and flush with the south edge of the core; they may
+  # stand up to one M4 pitch (0.048 um) above it, where their M4 pins meet
+  # the routing tracks. Tiles of the
   # west arm mirrored about x, and every tile's pins on its edge that faces
   # the spine, just below half the height.
   check macros {
@@ -361,7 +363,8 @@ if {$level eq "bowhead_rse"} {
       lassign [box [$macro getBBox]] x0 y0 x1 y1
       if {[[$macro getMaster] getName] eq "fakeram_256x128"} {
         incr srams
-        if {$orient ni {R0 MY} || $y0 != [lindex $core 1]} {
+        set lift [expr {$y0 - [lindex $core 1]}]
+        if {$orient ni {R0 MY} || $lift < 0 || $lift > round(0.048 * $dbu)} {
           lappend wrong "$name $orient at y [um $y0]"
         }
       } elseif {[regexp {u_tile_(\d+)$} $name -> index]} {
@@ -392,8 +395,8 @@ if {$level eq "bowhead_rse"} {
   }
 
   # CHANNELS
-  # Neighbours in a row with no other macro between them. The spine between
-  # the rows is a routing channel of its own and is not counted.
+  # Neighbours in a row with no other macro between them, and tiles facing
+  # each other across the spine, which is the channel between the two rows.
   check channels {
     set rows {}
     foreach macro $macros {
@@ -417,8 +420,29 @@ if {$level eq "bowhead_rse"} {
         }
       }
     }
+    set all_tiles [concat {*}[dict values $rows]]
+    foreach lower $all_tiles {
+      foreach upper $all_tiles {
+        if {[lindex $upper 1] <= [lindex $lower 3]} {
+          continue
+        }
+        if {[lindex $upper 0] >= [lindex $lower 2] || [lindex $lower 0] >= [lindex $upper 2]} {
+          continue
+        }
+        set gap [list [expr {max([lindex $lower 0], [lindex $upper 0])}] [lindex $lower 3] \
+          [expr {min([lindex $lower 2], [lindex $upper 2])}] [lindex $upper 1]]
+        set between 0
+        foreach macro $macros {
+          incr between [overlap [box [$macro getBBox]] $gap]
+        }
+        if {!$between} {
+          set widest [expr {max($widest, [lindex $upper 1] - [lindex $lower 3])}]
+          incr pairs
+        }
+      }
+    }
     verdict [expr {$pairs > 0 && $widest <= round($max_channel * $dbu)}] \
-      [format "widest %.2f um of %d neighbouring pairs (at most %.0f)" [um $widest] $pairs $max_channel]
+      [format "widest %.2f um of %d facing pairs (at most %.0f)" [um $widest] $pairs $max_channel]
   }
 }
 

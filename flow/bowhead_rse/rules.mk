@@ -25,7 +25,7 @@ bowhead_rse_GDS_ABSTRACTS = fakeram_256x128
 $(eval $(call level_rules,bowhead_rse))
 
 # The tile's views are built before the top's synthesis and layout read them.
-$(BUILD)/bowhead_rse/synth/netlist.v: $(bowhead_rse_TILE_VIEWS)/rse_tile_SS.lib
+$(BUILD)/bowhead_rse/synth/netlist.v: $(addprefix $(bowhead_rse_TILE_VIEWS)/rse_tile_,SS.lib TT.lib FF.lib)
 $(BUILD)/bowhead_rse/1_floorplan.odb: $(bowhead_rse_MACRO_LEFS) $(bowhead_rse_MACRO_LIBS)
 
 # LATER STAGES

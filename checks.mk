@@ -22,3 +22,14 @@ rse_tile-scan-sim: $(BUILD)/rse_tile/5_final.odb
 bowhead_rse-scan-sim: $(BUILD)/bowhead_rse/5_final.odb $(BUILD)/rse_tile/5_final.odb
 	tclsh scripts/scan_shift_sim.tcl -work $(BUILD)/scan/bowhead_rse -simulator "$(scan_simulation_command)" bowhead_rse $(BUILD)/bowhead_rse/5_final.v $(BUILD)/rse_tile/5_final.v
 .PHONY: rse_tile-scan-sim bowhead_rse-scan-sim
+
+# PICTURES FOR THE DOCUMENTS
+# Small pictures of the final layouts, written to doc/images/ and committed.
+images: $(BUILD)/rse_tile/5_final.odb $(BUILD)/bowhead_rse/5_final.odb
+	mkdir -p doc/images
+	env PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/rse_tile/5_final.def \
+	  PICTURE=doc/images/rse_tile.png PICTURE_RESOLUTION=0.25 $(OPENROAD) -exit -no_splash -threads 2 flow/common/picture.tcl > $(BUILD)/images_tile.log 2>&1
+	env PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/bowhead_rse/5_final.def \
+	  MACRO_LEFS="$(bowhead_rse_MACRO_LEFS)" PICTURE=doc/images/bowhead_rse.png PICTURE_RESOLUTION=0.6 \
+	  $(OPENROAD) -exit -no_splash -threads 2 flow/common/picture.tcl > $(BUILD)/images_top.log 2>&1
+.PHONY: images

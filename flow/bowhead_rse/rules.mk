@@ -36,6 +36,7 @@ $(eval $(call layout_stage,bowhead_rse,4_route,5_final,eco.tcl,SS FF))
 
 $(eval $(call timing_rules,bowhead_rse,5_final))
 $(eval $(call gds_rules,bowhead_rse,5_final))
+$(BUILD)/bowhead_rse/stamps/gds_5_final.sha256: $(bowhead_rse_TILE_GDS)
 
 bowhead_rse-clock: $(BUILD)/bowhead_rse/3_cts.odb
 bowhead_rse-route: $(BUILD)/bowhead_rse/4_route.odb

@@ -9,4 +9,9 @@ if {[info exists ::env(MACRO_LEFS)]} {
   }
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 0.1 $::env(PICTURE)
+# Pixels of 0.1 um unless the caller asks for a coarser picture.
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE)

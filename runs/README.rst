@@ -1,0 +1,93 @@
+Runs
+====
+
+Each row is a run that decided something; its record explains the cause,
+the fix and the figures before and after. Timing is at SS for setup and at FF
+for hold, with 5% derates and 25/8 ps of uncertainty; placed figures use
+ideal clocks and placement parasitics, routed figures extracted parasitics.
+Area is the level's own standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS / TNS (ps)
+     - hold (ps)
+     - overflow
+     - router DRC
+     - area
+     - record
+   * - first synthesis, LANES 4 and 3
+     - tile
+     - synthesis
+     -
+     -
+     -
+     -
+     - 16,963 / 13,339 cells
+     - 01_lanes.rst
+   * - first placed tile
+     - tile
+     - placement
+     - -42.42 / -1378.38
+     -
+     -
+     -
+     - 2,532 um2, 60%
+     - 02_tile_multiply.rst
+   * - multiply stages rebalanced
+     - tile
+     - placement
+     - -8.21 / -12.01
+     -
+     -
+     -
+     - 2,537 um2, 61%
+     - 02_tile_multiply.rst
+   * - first routed tile
+     - tile
+     - GDS
+     - met
+     - +2.1
+     - 0
+     - 0
+     - 62.5% utilization
+     - 04_tile_route.rst
+   * - tile with growth allowance and port buffers
+     - tile
+     - GDS
+     - +31.8 / 0
+     - +14.7
+     - 0
+     - 0
+     - 16,885 cells, 57.0%
+     - 04_tile_route.rst
+   * - first placed top
+     - top
+     - global route
+     - +20.9 / 0
+     -
+     - 8,074
+     -
+     - 24,605 cells
+     - 03_top_spine.rst
+   * - return chain in spine order
+     - top
+     - global route
+     - -65.8
+     -
+     - 8,195
+     -
+     -
+     - 03_top_spine.rst
+   * - trunk and chain registers placed by rule
+     - top
+     - GDS
+     - +41.1 / 0
+     - +8.05
+     - 0
+     - 0
+     - 25,376 cells, engine 48.9%
+     - 03_top_spine.rst

@@ -63,8 +63,9 @@ run that covers it. Test names are runs of the top testbench
      - ``scan_en`` is held at 0 only in ``func``. In ``shift`` it is free
        with an input delay on the 10 ns clock, and at least one 10 ns cycle
        separates its fall from the first capture.
-     - run: sign-off timing in ``shift`` and the scan shift simulation (not
-       yet run)
+     - run: sign-off's ``slack`` in ``shift`` at SS and FF on both levels,
+       and the scan shift simulation of every chain of both final netlists
+       (``make rse_tile-scan-sim``, ``make bowhead_rse-scan-sim``)
    * - DR-6
      - The planned box left a hub too small for five SRAMs in one row, and the
        top's utilization was undefined.

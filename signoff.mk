@@ -97,3 +97,20 @@ bowhead_rse-layout: bowhead_rse-gds
 	env LEVEL=$* DEF=$(BUILD)/$*/5_final.def STAGE=final $(OPENROAD) -exit -no_splash -threads 2 scripts/check_layout_targets.tcl
 	env LEVEL=$* DEF=$(BUILD)/$*/5_final.def $(OPENROAD) -exit -no_splash -threads 2 scripts/cell_shares.tcl
 .PHONY: signoff rse_tile-layout bowhead_rse-layout
+
+# HAND-OFF
+# The views that chip integration takes: GDS, abstract, Liberty per corner,
+# netlist, parasitics and the constraints of both modes.
+HANDOFF_DIR = $(BUILD)/handoff
+
+handoff: bowhead_rse-gds bowhead_rse-views
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD)/bowhead_rse/5_final.gds $(HANDOFF_DIR)/bowhead_rse.gds
+	cp $(BUILD)/bowhead_rse/views/bowhead_rse.lef $(BUILD)/bowhead_rse/views/bowhead_rse_*.lib $(HANDOFF_DIR)/
+	cp $(BUILD)/bowhead_rse/5_final.v $(HANDOFF_DIR)/bowhead_rse.v
+	cp $(BUILD)/bowhead_rse/5_final.spef $(HANDOFF_DIR)/bowhead_rse.spef
+	cp $(BUILD)/rse_tile/5_final.v $(HANDOFF_DIR)/rse_tile.v
+	cp $(BUILD)/rse_tile/5_final.spef $(HANDOFF_DIR)/rse_tile.spef
+	cp constraints/bowhead_rse/*.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+.PHONY: handoff

@@ -1,7 +1,11 @@
 # DRIVERS AND LOADS
 # Every input, the clock too, comes through a buffer at the edge, and every
-# output drives the short wire to the neighbouring block's input.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# output drives the short wire to the neighbouring block's input. The
+# hand-off timing views leave the drivers out (views.sdc), since a timing
+# model counts the driving cell into every arc and the chip times its own.
+if {![info exists without_drivers]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # PORT BUDGETS

@@ -10,6 +10,7 @@ bowhead_rse_FAKERAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 bowhead_rse_SOURCES = rtl/rse_pkg.sv $(filter-out rtl/rse_pkg.sv,$(wildcard rtl/*.sv))
 bowhead_rse_SDC_FUNC = constraints/bowhead_rse/func.sdc
+bowhead_rse_SDC_VIEWS = constraints/bowhead_rse/views.sdc
 bowhead_rse_SDC_FILES = constraints/bowhead_rse/func.sdc constraints/bowhead_rse/shift.sdc constraints/bowhead_rse/interfaces.sdc
 bowhead_rse_BLACKBOXES = rse_tile
 bowhead_rse_MACRO_LEFS = $(bowhead_rse_FAKERAM_LEF) $(bowhead_rse_TILE_VIEWS)/rse_tile.lef
@@ -42,3 +43,8 @@ bowhead_rse-clock: $(BUILD)/bowhead_rse/3_cts.odb
 bowhead_rse-route: $(BUILD)/bowhead_rse/4_route.odb
 bowhead_rse-final: $(BUILD)/bowhead_rse/5_final.odb
 .PHONY: bowhead_rse-clock bowhead_rse-route bowhead_rse-final
+
+# HAND-OFF VIEWS
+# The abstract LEF and one Liberty view per corner of the final top.
+$(eval $(call view_rules,bowhead_rse,5_final,$(BUILD)/bowhead_rse/views,views))
+bowhead_rse_ENV += VIEW_OBSTRUCTIONS=shapes

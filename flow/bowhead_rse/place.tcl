@@ -241,13 +241,22 @@ proc stitch_top_chains {chains pin_side} {
       set net [output_net $block $inst QN]
     }
 
+    # The chain's last driver also feeds logic or is a tile's pin, so the
+    # port gets a buffer of its own.
     set out [$block findBTerm "scan_out\[$chain\]"]
     set tied [$out getNet]
     if {$tied ne "NULL"} {
       $out disconnect
       remove_unread $tied
     }
-    $out connect $net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    set pin_net [odb::dbNet_create $block "scan_out_pin_$chain"]
+    [$buffer findITerm Y] connect $pin_net
+    $out connect $pin_net
+    set pin_box [[lindex [$out getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
     lappend report [format "chain %d: %d flops of the top, tile chains %s" $chain \
       [expr {[llength $strip] + 2 * $pin_side}] [join $tiles " "]]
   }
@@ -314,6 +323,14 @@ foreach line [stitch_top_chains 16 2] {
 # take them too (-case_ports).
 lassign [scan_enable_tree scan_en BUFx4_ASAP7_75t_R 16] loads buffers
 puts "scan enable tree: $loads loads, $buffers buffers"
+
+# Each tile's scan enable pin gets a buffer of its own beside it: from a
+# shared leaf, u_tile_1's pin reached 0.314 ns of slew once routed, over
+# its limit of 0.302 ns.
+for {set index 0} {$index < 8} {incr index} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins u_tile_$index/scan_en] \
+    -buffer_name tile_scan_enable_$index -net_name tile_scan_enable_$index
+}
 
 # PORT BUFFERS
 # Every input that switches gets a buffer at its pin, as sign-off asks: rst_n,

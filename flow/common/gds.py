@@ -125,5 +125,9 @@ for instance in list(top.each_inst()):
     moved += 1
 print("gds: %d block instances set from the DEF" % moved)
 
-layout.write(output)
+# The stream carries no time stamps, so the same design gives the same file,
+# which sign-off's check of the hardened blocks compares.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(output, save_options)
 print("gds: %s, %d cells under %s" % (output, layout.cells() - 1, top.name))

@@ -377,6 +377,12 @@ are wall times at 4 threads.
      - +8.05 (SS hold +32.8)
      - 25 s with timing
 
+The table is of the run recorded in ``runs/03_top_spine.rst``. The final
+top, rebuilt with a buffer on each scan output and on each tile's scan
+enable (``runs/06_signoff.rst``), measured 26,414 cells of its own, setup
++25.9 ps at SS and hold +12.3 ps at FF after extraction, and an engine
+utilization of 49.1%.
+
 Global routing ended with no overflow (24,542 tracks short after the first
 routes, tightest spot 139% of what detailed routing can fill, 1.2% of the
 die above 100%, 417,579 um of wire), and detailed routing left no violation.

@@ -91,3 +91,30 @@ Area is the level's own standard cells.
      - 0
      - 25,376 cells, engine 48.9%
      - 03_top_spine.rst
+   * - spine rounded down to 11.88 um
+     - top
+     - global route
+     -
+     -
+     - 26
+     -
+     -
+     - 05_spine_width.rst
+   * - tile sign-off, committed flow
+     - tile
+     - sign-off
+     - +38.0 / 0
+     - +14.7
+     - 0
+     - 0
+     - 2,553 um2, 57.1%
+     - 06_signoff.rst
+   * - scan outputs and tile scan enables buffered
+     - top
+     - GDS
+     - +25.9 / 0
+     - +12.3
+     - 0
+     - 0
+     - 26,414 cells, engine 49.1%
+     - 06_signoff.rst

@@ -49,10 +49,10 @@ gds = "build/rse_tile/5_final.gds"
 lib = { slow = "$tile_views/rse_tile_SS.lib", typical = "$tile_views/rse_tile_TT.lib", fast = "$tile_views/rse_tile_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_out*", "u_tile_*/scan_in*"]
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement; the stitch joins the tiles' scan inputs, tied low in the RTL, to the chains, and they act only in shift"
 
 # RESET
 # rst_n is asynchronous at the pin and reaches only the two-register

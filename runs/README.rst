@@ -5,7 +5,9 @@ Each row is a run that decided something; its record explains the cause,
 the fix and the figures before and after. Timing is at SS for setup and at FF
 for hold, with 5% derates and 25/8 ps of uncertainty; placed figures use
 ideal clocks and placement parasitics, routed figures extracted parasitics.
-Area is the level's own standard cells.
+Area is the level's own standard cells. ``signoff.csv`` is written by the
+sign-off command (``signoff run ... --record``) from the last whole run of
+each level.
 
 .. list-table::
    :header-rows: 1
@@ -117,4 +119,13 @@ Area is the level's own standard cells.
      - 0
      - 0
      - 26,414 cells, engine 49.1%
+     - 06_signoff.rst
+   * - top sign-off, rebuilt top
+     - top
+     - sign-off
+     - +32.4 / 0
+     - +4.3
+     - 0
+     - 0
+     - 3,615 um2 of the top's cells
      - 06_signoff.rst

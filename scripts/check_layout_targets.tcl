@@ -43,7 +43,7 @@ if {[lsearch -exact $stages $stage] < 0} {
 }
 set stage_index [lsearch -exact $stages $stage]
 
-# HELPERS
+# SMALL PROCEDURES
 set failures 0
 
 # Run one item: its script returns a verdict and the measured figure. An

@@ -38,7 +38,9 @@ set south_east [expr {$tap_pair_width + 2 * $tile_width + 2 * $tile_channel + $e
 set die_width [expr {max($south_west / 0.6, $north_west / 0.6, $south_east / 0.4)}]
 set die_width [snap_up $die_width [expr {2 * $site_width}]]
 set corner_x [expr {$edge + round((0.6 * $die_width - $edge) / $site_width) * $site_width}]
-set corner_y [expr {$edge + [snap_up [expr {$tile_height + $spine}] $row_height]}]
+# The spine is exactly 12 um, which is not a whole number of rows: its top
+# 0.12 um hold no row. Rounded up to 45 rows it was 12.15 um, over the limit.
+set corner_y [expr {$edge + $tile_height + $spine}]
 set die_height [expr {2 * $corner_y}]
 set core_right [expr {$die_width - $edge}]
 set core_top [expr {$die_height - $edge}]
@@ -50,12 +52,12 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # NOTCH
-# The notch stays part of the box, for the convolver of the chip: rows are
-# cut back to the inner corner, and placement and every routing layer are
-# blocked over it.
+# The notch stays part of the box, for the convolver of the chip: rows that
+# reach above the inner corner are cut back to it, and placement and every
+# routing layer are blocked over it.
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < round($corner_y * $dbu)} {
+  if {[$box yMax] <= round($corner_y * $dbu)} {
     continue
   }
   set name [$row getName]
@@ -236,7 +238,10 @@ foreach pin $tap_pins {
 # Rails on M1 and M2 with M5 and M6 straps serve the top's own cells. M7
 # straps cross the tiles and join their M6 supply pins; M8 and M9 carry the
 # supply over the whole L and are the block's supply pins. The cut pitches
-# keep the stacked vias of V6 to V8 within the spacing rules.
+# keep the stacked vias of V6 to V8 within the spacing rules. The M6 straps
+# are offset so that one pair, not two, crosses the spine at its middle: a
+# pair closes about 11 of the spine's 187 M6 tracks, and the spine's west end
+# is the top's tightest cut for horizontal wires.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -245,7 +250,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 6.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 6.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 6.0

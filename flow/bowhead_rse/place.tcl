@@ -154,11 +154,13 @@ anchor_registers trunk_east_arm [list $east_low $spine_middle $east_high $spine_
 # The top's own cells fill little of the free area, so the target density
 # bounds how far they spread from the spine, the hub and the tap corner. At
 # 0.6 the CORDIC stages spread over up to 100 um of the hub and missed setup
-# by up to 180 ps; at 0.7 they stay together. The scan enable is left alone
-# here and buffered by location below.
+# by up to 180 ps. At 0.7, with the 12 um spine, the scale stage spread into
+# the spine east of the hub, its buses crossed the spine's west end twice,
+# and global routing overflowed there; at 0.8 it stays in the hub. The scan
+# enable is left alone here and buffered by location below.
 set scan_enable [get_nets -of_objects [get_ports scan_en]]
 set_dont_touch $scan_enable
-global_placement -timing_driven -density 0.7 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.8 -pad_left 1 -pad_right 1
 unset_dont_touch $scan_enable
 foreach inst $anchored {
   $inst setPlacementStatus PLACED

@@ -105,8 +105,20 @@ for line in open(design):
     elif in_components and words[:1] == ["-"] and len(words) > 2 and words[2] in outlines \
             and library.cell(words[2]) is not None:
         place = words.index("+") + 2
-        placements[(words[2], round(float(words[place]) / units * 1000), round(float(words[place + 1]) / units * 1000))] = words[place + 2]
+        placements[(words[2], float(words[place]) / units, float(words[place + 1]) / units)] = words[place + 2]
 flips = {"N": (0, False, 0, 0), "S": (2, False, 1, 1), "FN": (2, True, 1, 0), "FS": (0, True, 0, 1)}
+
+# The reader may or may not have applied the flip's shift, depending on the
+# shapes of the abstract, so an instance is matched at either position.
+targets = {}
+for (name, x, y), orient in placements.items():
+    if orient not in flips:
+        continue
+    rotation, mirror, shift_x, shift_y = flips[orient]
+    width, height = outlines[name]
+    target = (rotation, mirror, x + shift_x * width, y + shift_y * height)
+    for position in ((x, y), target[2:]):
+        targets[(name, round(position[0] * 1000), round(position[1] * 1000))] = target
 moved = 0
 for instance in list(top.each_inst()):
     name = instance.cell.name
@@ -115,13 +127,11 @@ for instance in list(top.each_inst()):
     x = instance.trans.disp.x * layout.dbu
     y = instance.trans.disp.y * layout.dbu
     key = (name, round(x * 1000), round(y * 1000))
-    if key not in placements or placements[key] not in flips:
+    if key not in targets:
         print("gds: no DEF placement for %s at %.3f %.3f" % (name, x, y))
         sys.exit(1)
-    rotation, mirror, shift_x, shift_y = flips[placements[key]]
-    width, height = outlines[name]
-    instance.trans = pya.Trans(rotation, mirror, pya.Point.new(round((x + shift_x * width) / layout.dbu),
-                                                               round((y + shift_y * height) / layout.dbu)))
+    rotation, mirror, target_x, target_y = targets[key]
+    instance.trans = pya.Trans(rotation, mirror, pya.Point.new(round(target_x / layout.dbu), round(target_y / layout.dbu)))
     moved += 1
 print("gds: %d block instances set from the DEF" % moved)
 

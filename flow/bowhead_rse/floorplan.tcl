@@ -27,8 +27,11 @@ set site_width 0.054
 set row_height 0.27
 set edge 1.08
 set spine 12.0
-set pin_channel 12.0
-set tile_channel 2.16
+
+# The hub row sets the width. With 12 um pin channels and 2.16 um between
+# tiles the engine filled 49% of the L; 8 um and 1.08 um bring it to 52%.
+set pin_channel 8.0
+set tile_channel 1.08
 
 set hub_width [expr {5 * $sram_width + 3 * $pin_channel}]
 set tap_pair_width [expr {2 * $sram_width + $pin_channel}]

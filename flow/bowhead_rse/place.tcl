@@ -134,6 +134,12 @@ set hub_east [micron [[[tile_instance 0] getBBox] xMin]]
 anchor_registers trunk_hub [list [expr {$hub_east - 36.0}] [expr {$memory_top + 1.08}] [expr {$hub_east - 13.0}] $spine_bottom] \
   [list "u_ray_path.u_trunk.hub_*" "u_ray_path.u_trunk.g_arm\\\[0\\\].*"]
 
+# The scale stage stands just west of the hub stage, so that the phasor and
+# scaled buses stay in the hub. In the narrower hub it spread into the spine
+# east of the hub and global routing overflowed at the spine's west end.
+anchor_registers scale [list [expr {$hub_east - 60.0}] [expr {$memory_top + 1.08}] [expr {$hub_east - 37.0}] $spine_bottom] \
+  [list "u_ray_path.u_scale.*"]
+
 # The east arm's middle stage stands in the free strip north of the west
 # row, straight above the hub stage, so that its buses leave the hub over
 # the west row on M7 and run east along that strip instead of the spine.
@@ -156,11 +162,12 @@ anchor_registers trunk_east_arm [list $east_low $spine_middle $east_high $spine_
 # 0.6 the CORDIC stages spread over up to 100 um of the hub and missed setup
 # by up to 180 ps. At 0.7, with the 12 um spine, the scale stage spread into
 # the spine east of the hub, its buses crossed the spine's west end twice,
-# and global routing overflowed there; at 0.8 it stays in the hub. The scan
-# enable is left alone here and buffered by location below.
+# and global routing overflowed there. In the narrower hub, at 0.8 the CORDIC
+# stages spread there too; at 0.9 the hub holds them. The scan enable is left
+# alone here and buffered by location below.
 set scan_enable [get_nets -of_objects [get_ports scan_en]]
 set_dont_touch $scan_enable
-global_placement -timing_driven -density 0.8 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.9 -pad_left 1 -pad_right 1
 unset_dont_touch $scan_enable
 foreach inst $anchored {
   $inst setPlacementStatus PLACED

@@ -90,8 +90,13 @@ signoff:
 rse_tile-layout: rse_tile-gds rse_tile-views rse_tile-timing
 bowhead_rse-layout: bowhead_rse-gds
 
+# SIGNOFF_JOBS sets the command's cores apart from the layout's THREADS;
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
+
 %-signoff:
-	signoff run signoff/$*.toml -j $(THREADS)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 %-final-targets:
 	env LEVEL=$* DEF=$(BUILD)/$*/5_final.def STAGE=final $(OPENROAD) -exit -no_splash -threads 2 scripts/check_layout_targets.tcl

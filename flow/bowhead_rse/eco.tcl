@@ -7,23 +7,21 @@ set_propagated_clock [all_clocks]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 
 # PARASITICS
-# The routed stage's extraction, read for each corner.
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/4_route.spef
+proc read_parasitics {file} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $file
+  }
 }
+read_parasitics $build/4_route.spef
 
-# REPAIR
-# Pins over their slew or capacitance limit on the extracted wires. Global
-# routing misjudged a few long nets, such as tile scan outputs that run back
-# to the hub, and the route stage left them over the slew limit. Each such
-# net gets a BUFx4 beside its driver; the repair commands would also rebuffer
-# a thousand nets that break no limit.
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
+# SEARCH
+# Pins near or over their slew or capacitance limit on the extracted wires.
+# Global routing misjudged a few long nets, such as tile scan outputs that run
+# back to the hub round the spine's crowded west end, and the route stage left
+# them over the slew limit. The search aims at 90% of the 320 ps slew limit,
+# since sign-off read slews up to 5% above the flow's here. The scan enable
+# tree carries no slew in func, where scan_en is held, but sign-off judges its
+# nets all the same, so the search lifts the hold.
 proc find_iterm {name} {
   set block [ord::get_db_block]
   set split [string last / $name]
@@ -38,98 +36,151 @@ proc find_iterm {name} {
   error "eco: no pin $name"
 }
 
-report_check_types -max_slew -max_capacitance -violators > $reports/4_eco_violators.txt
-set file [open $reports/4_eco_violators.txt]
-set nets [dict create]
-foreach line [split [read $file] \n] {
-  if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
-    set net [[find_iterm $name] getNet]
-    dict set nets [$net getName] $net
-  }
-}
-close $file
-
-global_route -start_incremental
-set index 0
-foreach net [dict values $nets] {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq ""} {
-    error "eco: net [$net getName] has no driving pin"
-  }
-  lassign [$driver getAvgXY] found x y
-  if {!$found} {
-    lassign [[$driver getInst] getLocation] x y
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_slew_$index -net_name eco_slew_$index
-  incr index
-}
-puts "eco: $index nets buffered for slew or capacitance"
-repair_timing -hold -hold_margin 5
-
-# LEGALIZATION
-# Cells that the repair left alone are locked, so that only new and resized
-# cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# REROUTE
-# Every net of a new, resized or moved cell loses its wires and is routed
-# again; the other nets keep theirs.
-set changed 0
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
+proc nets_near_limits {report} {
+  set_max_transition 288 [current_design]
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set_case_analysis 0 [get_ports scan_en]
+  set file [open $report]
+  set nets [dict create]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      set net [[find_iterm $name] getNet]
       dict set nets [$net getName] $net
     }
   }
+  close $file
+  return [dict values $nets]
 }
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# BUFFERS
+# Each net found gets a BUFx4, halfway to its load where it has one and
+# beside its driver where it has several: placed halfway to the middle of
+# several loads, the buffers left more pins over the limit in sign-off, a
+# clock gate's scan enable among them. The repair commands would also
+# rebuffer a thousand nets that break no limit.
+proc buffer_nets {nets round} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  foreach net $nets {
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } else {
+        lappend loads [list $x $y]
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      error "eco: net [$net getName] has no driving pin or no load"
+    }
+    lassign $driver x y
+    if {[llength $loads] == 1} {
+      set x [expr {($x + [lindex $loads 0 0]) / 2.0}]
+      set y [expr {($y + [lindex $loads 0 1]) / 2.0}]
+    }
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_slew_${round}_$index -net_name eco_slew_${round}_$index
+    incr index
   }
 }
-puts "eco: $changed cells new, resized or moved, [dict size $nets] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/4_eco_congestion.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/4_eco_drc.rpt
-set drc_file [open $reports/4_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
-close $drc_file
+
+# ROUNDS
+# Cells that a round leaves alone are locked, so that only the new buffers
+# move; every net of a new or moved cell loses its wires and is routed again,
+# and the others keep theirs. The router may still move neighbouring wires,
+# so each round is extracted and searched again, up to four rounds. Hold is
+# not repaired here: the new buffers only add delay to their paths, and a
+# hold repair with its margin padded about 200 endpoints that met hold, each
+# a net to route again.
+set block [ord::get_db_block]
+set rounds 0
+set violations 0
+for {set round 1} {$round <= 4} {incr round} {
+  set nets [nets_near_limits $reports/4_eco_search_$round.txt]
+  puts "eco round $round: [llength $nets] nets near or over a limit"
+  if {![llength $nets]} {
+    break
+  }
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  buffer_nets $nets $round
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  set changed 0
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco round $round: $changed cells new or moved, [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $reports/4_eco_congestion_$round.rpt
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/4_eco_drc.rpt
+  set drc_file [open $reports/4_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
+  close $drc_file
+  puts "eco round $round: router violations $violations"
+  check_antennas -report_file $reports/4_eco_antennas.rpt
+
+  # The database is written before extraction, which drops the router's
+  # patches.
+  write_stage 4_eco
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/4_eco.spef
+  read_parasitics $build/4_eco.spef
+  set rounds $round
+}
+if {$round > 4} {
+  set nets [nets_near_limits $reports/4_eco_search_last.txt]
+  puts "eco: [llength $nets] nets still near or over a limit after four rounds"
+}
+if {!$rounds} {
+  write_stage 4_eco
+  file copy -force $build/4_route.spef $build/4_eco.spef
+}
+puts "eco: $rounds rounds"
 puts "router violations: $violations"
-check_antennas -report_file $reports/4_eco_antennas.rpt
-write_stage 4_eco
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/4_eco.spef
-read_spef $build/4_eco.spef
 check_clock_cells
 clock_reports 4_eco
 stage_reports 4_eco

@@ -73,7 +73,9 @@ run that covers it. Test names are runs of the top testbench
      - Spine floorplan, and top utilization defined as all standard cells of
        both levels plus the SRAMs over the L-shaped core.
      - run: ``runs/03_top_spine.rst`` (outline derived from the first
-       synthesis, utilization by the layout target check)
+       synthesis, utilization by the layout target check) and
+       ``runs/07_spine_utilization.rst`` (the outline that meets 52% and a
+       12 um spine, with the final layout's figures)
    * - DR-7
      - With the tap buffers in the hub, the tap port nets shared the spine
        with the trunk and the return path and overloaded it.

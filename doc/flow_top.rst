@@ -9,8 +9,8 @@ tile flow writes them to, the routed tile's by default;
 such as ``build/rse_tile/views_place`` to start from the placed tile, and
 ``bowhead_rse_TILE_GDS`` the tile's layout for the GDS. The stages beyond
 placement are ``make bowhead_rse-clock``, ``bowhead_rse-route`` and
-``bowhead_rse-final`` (``3_cts``, ``4_route``, ``5_final``), with setup
-repaired at SS and hold at FF; ``bowhead_rse-timing``, ``bowhead_rse-gds`` and
+``bowhead_rse-eco`` and ``bowhead_rse-final`` (``3_cts``, ``4_route``,
+``4_eco``, ``5_final``), with setup repaired at SS and hold at FF; ``bowhead_rse-timing``, ``bowhead_rse-gds`` and
 ``bowhead_rse-picture-final`` time, stream and draw the final layout.
 
 Outline
@@ -25,7 +25,8 @@ last rail and of the tap port pins).
 The rows of macros set the smallest box, and the floorplan script derives it
 from the masters' sizes (tile w x h, memory 16.72 x 84 um). Margins are four
 rows (1.08 um) on every side, the spine is 12 um, the memory pin channels are
-12 um and the channels between tiles are 2.16 um.
+8 um and the channels between tiles are 1.08 um. With 12 um pin channels and
+2.16 um between tiles the engine filled 49% of the L (``runs/07_spine_utilization.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -34,71 +35,76 @@ rows (1.08 um) on every side, the spine is 12 um, the memory pin channels are
      - rule
      - tile 43.2 x 112.32 um
    * - hub
-     - 5 x 16.72 + 3 x 12
-     - 119.6 um
+     - 5 x 16.72 + 3 x 8
+     - 107.6 um
    * - tap pair
-     - 2 x 16.72 + 12
-     - 45.44 um
+     - 2 x 16.72 + 8
+     - 41.44 um
    * - south row west of the inner corner
-     - 1.08 + hub + 2w + 2 x 2.16
-     - 211.4 um, so W >= 352.33 um (60%)
+     - 1.08 + hub + 2w + 2 x 1.08
+     - 197.24 um, so W >= 328.73 um (60%)
    * - west row
-     - 1.08 + 4w + 4 x 2.16
-     - 182.52 um, so W >= 304.2 um (60%)
+     - 1.08 + 4w + 4 x 1.08
+     - 178.2 um, so W >= 297.0 um (60%)
    * - south row east of the inner corner
-     - tap pair + 2w + 2 x 2.16 + 1.08
-     - 137.24 um, so W >= 343.1 um (40%)
+     - tap pair + 2w + 2 x 1.08 + 1.08
+     - 131.08 um, so W >= 327.7 um (40%)
    * - width W
      - largest of the three, up to 0.108 um
-     - 352.404 um
+     - 328.752 um
    * - inner corner x
      - 0.6 W on the site grid
-     - 211.464 um
+     - 197.262 um
    * - inner corner y
-     - 1.08 + h + 12, up to a row (0.27 um)
-     - 125.55 um (spine 12.15 um)
+     - 1.08 + h + 12
+     - 125.4 um
    * - height H
      - twice the corner y
-     - 251.1 um
+     - 250.8 um
    * - notch
      - W - x by H - y
-     - 140.94 x 125.55 um (40.0% x 50.0%)
+     - 131.49 x 125.4 um (40.0% x 50.0%)
 
-The hub row binds the width. With the first-cut tile (60 x 112 um) the same
-rules give about 427 x 251 um, close to the plan's 420 x 250 um, and there
-the tap pair and the two east tiles bind.
+The spine holds 44 rows and a strip of 0.12 um without rows at its top. Rows
+that reach above the inner corner are cut back to it.
+
+The hub row binds the width, with the tap pair and the two east tiles close
+behind. With the first-cut tile (60 x 112 um) and the first channels (12 and
+2.16 um) the same rules give about 427 x 251 um, close to the plan's
+420 x 250 um, and there the tap pair and the two east tiles bind.
 
 Utilization
 ~~~~~~~~~~~
 
 The specification's utilization is the cell area of the whole engine (the
 top's and every tile's standard cells, taps included) plus the memories, over
-the L-shaped core. Figures of the final layout, without filler cells:
+the L-shaped core. Figures of the final layout, without filler cells
+(``make bowhead_rse-final-targets``):
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area
-   * - core rectangle, 350.244 x 248.94 um
-     - 87,190 um2
-   * - notch within the core, 139.86 x 124.47 um
-     - 17,409 um2
+   * - core rectangle, 326.592 x 248.4 um (920 rows)
+     - 81,125 um2
+   * - notch within the core, 130.41 x 124.08 um
+     - 16,181 um2
    * - L-shaped core
-     - 69,781 um2
-   * - top's standard cells (25,376) and taps
-     - 3,541 + 167 = 3,708 um2
-   * - tiles' standard cells and taps, 8 x 2,575.4 um2
-     - 20,603 um2
+     - 64,944 um2
+   * - top's standard cells (23,185) and taps
+     - 3,486 um2
+   * - tiles' standard cells and taps, 8 x 2,583.1 um2
+     - 20,665 um2
    * - memories, 7 x 1,404.5 um2
      - 9,831 um2
    * - engine utilization
-     - 48.9%
-   * - top's own, over the L less tiles and memories (21,133 um2)
-     - 17.5%
+     - 52.3%
+   * - top's own, over the L less tiles and memories (16,295 um2)
+     - 21.4%
 
-The engine sits 3 points under the specification's 52% because the hub row,
-not the cell area, sets the width.
+With 12 um pin channels and 2.16 um between tiles the same engine filled
+49.1% of a 352.404 x 251.1 um box.
 
 Floorplan
 ~~~~~~~~~
@@ -107,7 +113,7 @@ Macros are found by master and instance name and placed by rule, west to
 east:
 
 - Table memories upright on the south edge: ``u_ray_even`` (MY) and
-  ``u_ray_odd`` (R0) face one 12 um pin channel between them, as do
+  ``u_ray_odd`` (R0) face one 8 um pin channel between them, as do
   ``u_rx_gain_lo`` (MY) and ``u_rx_gain_hi`` (R0); ``u_tx_gain`` (MY) faces
   the channel ahead of ``u_tile_0``. The backs of neighbouring pairs abut.
 - South row: ``u_tile_0``, ``u_tile_1`` (R0, pins up to the spine), then at
@@ -120,7 +126,7 @@ Every macro stands where its pins fall on the routing tracks. The memories'
 M4 pins lie on the 0.048 um grid of M4 from their own origin, so the memories
 stand at y = 1.104 um, just above the core edge; the tiles' M3 pins lie on the
 0.036 um grid of M3, so a tile's x is a multiple of 0.108 um (``u_tile_0`` at
-120.636 um, which leaves the transmit gain channel 11.96 um wide). Off the
+108.648 um, which leaves the transmit gain channel 7.968 um wide). Off the
 grid, the router found no access to 2,972 macro pins (DRT-0073).
 
 The channels between neighbouring tiles carry placement blockages, since rows
@@ -160,7 +166,9 @@ Power grid
      - 1.6 / 21.6
 
 Vias between M6 and M8 use a cut pitch of 0.078 um and between M8 and M9 of
-0.114 um, to keep the stacked cuts within the spacing rules. The final stage
+0.114 um, to keep the stacked cuts within the spacing rules. The M6 straps
+are offset so that one pair, not two, crosses the spine, at its middle: a
+pair closes about 11 of its 187 M6 tracks. The final stage
 checks that every shape of VDD and VSS is connected.
 
 Pipeline registers
@@ -186,7 +194,10 @@ group is spread column by column over every row of its box, in bit order.
      - 3 um either side of the tile's ``clk`` pin, same half of the spine
    * - trunk hub stage and west arm
      - 590
-     - x 84.6 to 107.6 um above the transmit gain memory, below the spine
+     - x 72.6 to 95.6 um above the transmit gain memory, below the spine
+   * - scale stage
+     - 130
+     - x 48.6 to 71.6 um, west of the hub stage, same height
    * - east arm middle stage, with the receive gains of tiles 2 and 3
      - 180
      - the same x, in the free strip north of the west row
@@ -199,7 +210,10 @@ The east arm's first hop runs straight up over the west row on M7 and its
 second east along the north strip, down the free column beside the inner
 corner and along the spine east of it, so neither crosses the west spine.
 The hub group keeps clear of the transmit gain memory's pin channel, whose
-mouth on the spine the memory's own nets fill.
+mouth on the spine the memory's own nets fill. The scale stage is placed by
+rule because, in the hub of 8 um pin channels, global placement spread it
+into the spine east of the hub, and its buses then crossed the spine's west
+end twice.
 
 Scan
 ~~~~
@@ -214,7 +228,7 @@ taken west to east in the same order (``u_tile_4``, ``u_tile_5``,
 ``u_tile_6``, ``u_tile_0``, ``u_tile_7``, ``u_tile_1``, ``u_tile_2``,
 ``u_tile_3``), two tile chains to a top chain. ``scan_en`` is then buffered
 as a tree by location, at most 16 loads a leaf (4,697 loads, 1,365 buffers, of
-which timing repair keeps 315). With 24 loads a leaf one leaf net spanned
+which 235 are left in the final layout). With 24 loads a leaf one leaf net spanned
 90 um of the spine east of the inner corner and broke the slew limit once
 routed. The timer sees no slew on these nets in ``func``, where ``scan_en`` is
 held, so repair after placement takes them too (``-case_ports``).
@@ -245,33 +259,32 @@ hold buffers). Two ``BUFx4`` after each tile's gate move the tile's clock
 about 25 ps later at FF; on global routes the return words then kept 6 ps and
 the tile inputs 16 ps of hold slack without buffers.
 
-Arrival at the top's registers in the final layout, extracted, midway between
-early and late with the derates (the tiles' clock pins and the memories are
-no registers here):
+Arrival at the top's registers in the final layout, extracted, taken as the
+midpoint of the early and the late rising arrival with the derates, one
+corner a session (the tiles' clock pins and the memories are no registers
+here):
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - registers
+     - registers (4,673)
      - spread
-     - port registers from the mean
      - tiles' clock pins
    * - SS
-     - 363 to 405 ps, mean 392 ps
-     - 42 ps
-     - at most 5.7 ps
-     - 272 to 285 ps
+     - 395.4 to 427.1 ps, mean 406.8 ps
+     - 31.7 ps
+     - 284.4 to 290.9 ps
    * - FF
-     - 211 to 241 ps, mean 234 ps
-     - 30 ps
-     - at most 8.4 ps
-     - 157 to 171 ps
+     - 225.7 to 248.4 ps, mean 233.7 ps
+     - 22.7 ps
+     - 164.0 to 170.4 ps
 
-The tile's own tree adds 153 to 187 ps at SS and 89 to 111 ps at FF behind
-its pin. The tree has 404 buffers (with the 7 memory and 16 tile delay
-buffers) and 12 levels; the balance against the tiles' insertion delay sets
-its depth.
+Sign-off's ``clocks`` check holds the port registers to the mean arrival. The
+tile's own tree adds 153 to 187 ps at SS and 89 to 111 ps at FF behind its
+pin. The tree builder made 345 buffers, to which come the 7 memory and 16
+tile delay buffers; its deepest path has 12 levels, and the balance against
+the tiles' insertion delay sets its depth.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -316,9 +329,24 @@ Signals route on M2 to M7 and the clock on M4 to M7. The tiles block M1 to
 M6, so across the west arm only the spine and the strip north of the west row
 carry horizontal tracks. Global routing must end without overflow before
 detailed routing starts. Timing is repaired once more on the global routes,
-with 5 ps of hold in hand. The final stage fills the rows with filler cells
-(no decaps), checks the supply nets, writes the DEF, netlist and SPEF and
-reports both corners on the extracted parasitics.
+with 5 ps of hold in hand.
+
+The ECO stage (``eco.tcl``) works on the routed database with its extracted
+parasitics at both corners. Each net with a pin above 288 ps of slew (90% of
+the 320 ps limit, with ``scan_en`` free so that its tree counts too) or over
+its capacitance limit gets a ``BUFx4`` halfway between its driver and the
+middle of its loads, and hold is repaired with 5 ps in hand. Cells that the
+stage leaves alone are locked while the new ones are legalized, the nets of
+new, resized or moved cells lose their wires, and the router routes them
+again. The stock repair would have rebuffered about a thousand nets that
+break no limit. Sign-off read slews on the long scan nets up to 5% above the
+flow's, and on the ``scan_en`` tree, which the flow does not time in
+``func``, slews the flow did not report at all; hence the margin and the
+free ``scan_en``.
+
+The final stage fills the rows with filler cells (no decaps), checks the
+supply nets, writes the DEF, netlist and SPEF and reports both corners on the
+extracted parasitics.
 
 The platform has no layout of ``fakeram_256x128``: in the GDS the memory is an
 empty cell, and sign-off takes it as a black box. The tile's cell is the tile
@@ -327,11 +355,11 @@ flow's ``5_final.gds``.
 Results
 ~~~~~~~
 
-Run of the RTL at the commit that sets the cluster error at the pass end,
-with the routed tile's views and GDS. Stages up to routing time SS and FF
-together on estimated wires; the routed and final rows are extracted, the
-final one from ``make bowhead_rse-timing`` (one corner a session). Run times
-are wall times at 4 threads.
+Run of the frozen RTL with the routed tile's views and GDS, on the floorplan
+of ``runs/07_spine_utilization.rst``. Stages up to routing time SS and FF
+together on estimated wires; the routed, ECO and final rows are extracted,
+the final one from ``make bowhead_rse-timing`` (one corner a session). Run
+times are wall times at 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -342,57 +370,53 @@ are wall times at 4 threads.
      - hold at FF (ps)
      - run time
    * - synthesis
-     - 17,763 and the 15 macros
-     - estimate met, +3
+     - 17,789 and the 15 macros
+     - estimate met, +5
      -
-     - 11 s
+     -
    * - placement
-     - 25,528
+     - 22,602
      - 0.0, TNS 0 (ideal clock)
      - not repaired
-     - about 20 s
+     -
    * - clock tree and repair
-     - 24,229
-     - +39.8
-     - +7.9
-     - 20 s
+     - 22,026
+     - +20.6
+     - +7.7
+     - 14 s
    * - global route, before repair
-     - 24,229
-     - +34.6
-     - -9.0, TNS -35.4
+     - 22,026
+     - +19.8
+     - -6.5, TNS -32.8
      -
    * - global route, repaired
-     - 25,376
-     - +35.3
-     - +10.4
+     - 23,155
+     - +19.8
+     - +6.3
      -
    * - detailed route, extracted
-     - 25,376
-     - +41.1, TNS 0
-     - +8.1
-     - 317 s with the above
+     - 23,155
+     - +23.7, TNS 0
+     - +9.0
+     - 428 s with the above
+   * - ECO, four rounds
+     - 23,185
+     - +23.6, TNS 0
+     - +9.0
+     - 193 s
    * - final, extracted
-     - 25,376
-     - +41.1, TNS 0
-     - +8.05 (SS hold +32.8)
-     - 25 s with timing
+     - 23,185
+     - +23.6, TNS 0
+     - +8.96 (SS hold +28.0)
+     - 7 s, then timing
 
-The table is of the run recorded in ``runs/03_top_spine.rst``. The final
-top, rebuilt with a buffer on each scan output and on each tile's scan
-enable (``runs/06_signoff.rst``), measured 26,414 cells of its own, setup
-+25.9 ps at SS and hold +12.3 ps at FF after extraction, and an engine
-utilization of 49.1%.
-
-Global routing ended with no overflow (24,542 tracks short after the first
-routes, tightest spot 139% of what detailed routing can fill, 1.2% of the
-die above 100%, 417,579 um of wire), and detailed routing left no violation.
-Hold repair added 603 buffers after the tree and 1,147 on the global routes,
-1,750 in all (1,526 ``HB1``, 107 ``HB2``, 92 ``HB3``, 25 ``HB4``), mostly on
-memory write data, the configuration input registers (whose minimum input
-delay is 0) and the return chains. SLVT makes up 7.2% of the top's cells.
-Sign-off's slack and electrical checks pass on the final layout (setup
-+29.2 ps, hold +6.5 ps); its other checks were not run. The GDS (25 s) and
-the picture (20 s) follow the final stage.
+Global routing ended with no overflow and 408,773 um of wire, and detailed
+routing and each ECO round left no violation. The final layout holds 2,281
+hold buffers (1,834 ``HB1``, 269 ``HB2``, 139 ``HB3``, 39 ``HB4``), mostly
+on memory write data, the configuration input registers (whose minimum input
+delay is 0) and the return chains. SLVT makes up 8.4% of the top's cells
+and the engine fills 52.3% of the L. Sign-off's figures for this layout are
+in ``runs/06_signoff.rst``.
 
 Congestion
 ~~~~~~~~~~
@@ -420,9 +444,29 @@ times: 857 nets spanned x = 170 um against about 700 horizontal tracks.
        channel's mouth)
    * - hub group out of that channel, east arm's middle stage over the hub
      - 0 after the tree and repair
+   * - spine exactly 12 um, one M6 strap pair in it
+     - 44 (the spine's west end, scale stage in the spine)
+   * - placement density 0.8
+     - 0
+   * - 8 um pin channels, 1.08 um tile channels
+     - 98 at density 0.7, 245 at 0.8
+   * - scale stage placed by rule
+     - 64 (CORDIC stages in the spine)
+   * - placement density 0.9
+     - 0
 
 With the east arm's middle stage above ``u_tile_7`` most of its buses still
 ran along the spine to x = 150 um before turning north, and only 40 nets used
-the north strip at x = 140 um. Over the hub they leave the spine at once. Global placement at a target
-density of 0.6 spread the CORDIC stages over up to 100 um and missed setup by
-up to 180 ps in one draw; at 0.7 they stay together.
+the north strip at x = 140 um. Over the hub they leave the spine at once.
+Global placement at a target density of 0.6 spread the CORDIC stages over up
+to 100 um and missed setup by up to 180 ps in one draw.
+
+The tightest cut is the spine's west end beside ``u_tile_0``, where the trunk
+to six tiles, the west return chain and the scan and control nets leave the
+hub. Global routing counts 515 horizontal tracks across the 12 um spine in
+that gcell column, and every overflow of the later floorplans lay there (559
+wanted with the scale stage in the spine). Whatever part of the hub's
+own logic spreads east of it crosses it twice, so the hub is packed at a
+density of 0.9 with the scale stage placed by rule
+(``runs/07_spine_utilization.rst``). Long nets through this cut are also the
+ones that the ECO stage buffers.

@@ -407,7 +407,10 @@ and is recorded under ``runs/``.
 
 The outline follows from the frozen RTL and the utilization targets. The
 arithmetic is in the flow notes (``doc/flow.rst`` for the tile,
-``doc/flow_top.rst`` for the top).
+``doc/flow_top.rst`` for the top). The top's outline was derived again after
+the freeze, since the layout target check failed the first one on two
+counts: its spine, rounded up to whole rows, was 12.15 um, and the engine
+filled 49.1% of the L. The RTL did not change (``runs/07_spine_utilization.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +423,8 @@ arithmetic is in the flow notes (``doc/flow.rst`` for the tile,
      - core for 58% utilization of the routed tile (cells with 8% growth for
        taps, clock tree and repair), height fixed at the south row's 408 rows
    * - top
-     - bounding box 352.404 x 251.1 um, notch 140.94 x 125.55 um, inner
-       corner at (211.464, 125.55) um
-     - the south row west of the inner corner (hub, two tiles) sets the width
-       at 60% of it; the height is twice the spine's top edge
+     - bounding box 328.752 x 250.8 um, notch 131.49 x 125.4 um, inner
+       corner at (197.262, 125.4) um
+     - the south row west of the inner corner (hub with 8 um pin channels,
+       two tiles) sets the width at 60% of it; the height is twice the
+       spine's top edge, with the spine exactly 12 um

@@ -129,3 +129,57 @@ each level.
      - 0
      - 3,615 um2 of the top's cells
      - 06_signoff.rst
+   * - spine exactly 12 um, one M6 strap pair in it, density 0.7
+     - top
+     - global route
+     -
+     -
+     - 44
+     -
+     - engine 48.6% placed
+     - 07_spine_utilization.rst
+   * - the same at density 0.8
+     - top
+     - GDS
+     - +30.8 / 0
+     - +10.4
+     - 0
+     - 0
+     - 26,810 cells, engine 49.2%
+     - 07_spine_utilization.rst
+   * - 8 um pin channels, 1.08 um tile channels, density 0.7 and 0.8
+     - top
+     - global route
+     -
+     -
+     - 98, 245
+     -
+     - engine 51.6% placed
+     - 07_spine_utilization.rst
+   * - the same with the scale stage placed by rule, density 0.8
+     - top
+     - global route
+     -
+     -
+     - 64
+     -
+     - engine 51.6% placed
+     - 07_spine_utilization.rst
+   * - the same at density 0.9
+     - top
+     - GDS
+     - +23.7 / 0
+     - +9.0
+     - 0
+     - 0
+     - 23,155 cells, engine 52.3%
+     - 07_spine_utilization.rst
+   * - ECO stage in rounds on that top
+     - top
+     - ECO
+     - +23.6 / 0
+     - +9.0
+     - 0
+     - 0
+     - 23,185 cells
+     - 07_spine_utilization.rst

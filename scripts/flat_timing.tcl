@@ -98,6 +98,41 @@ read_sdc constraints/bowhead_rse/$mode.sdc
 set_propagated_clock [all_clocks]
 read_parasitics
 
+# PORT REFERENCE
+# The block's port budgets count from the mean clock arrival at the top's own
+# registers, as in the top's sign-off, where the tiles are timing views. The
+# SDC's mean here would take in the tiles' registers, which the tiles' own
+# trees put about 100 ps later, and hold on the outputs would be judged
+# against that later edge. The constraints are read again with the top
+# register nearest the top's mean as the reference.
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set name [get_full_name $pin]
+  if {[string match u_tile_*/* $name]} {
+    continue
+  }
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {![regexp {^(DFF|SDF)} $cell]} {
+    continue
+  }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]} {
+    fail $label "no clock arrival at $name"
+  }
+  lappend arrivals [list $name [expr {($late + $early) / 2.0}]]
+}
+if {![llength $arrivals]} {
+  fail $label "no register of the top found"
+}
+set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / double([llength $arrivals])}]
+set nearest [lindex [lsort -real -index 1 [lmap item $arrivals {list [lindex $item 0] [expr {abs([lindex $item 1] - $mean)}]}]] 0 0]
+set ::port_reference_pin [get_pins $nearest]
+read_sdc constraints/bowhead_rse/$mode.sdc
+set_propagated_clock [all_clocks]
+read_parasitics
+puts [format "port reference: %s, mean of %d top registers %.1f ps" $nearest [llength $arrivals] $mean]
+
 # Every driver with a load must be annotated.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0

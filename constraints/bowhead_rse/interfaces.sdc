@@ -9,9 +9,15 @@ if {![info exists without_drivers]} {
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# The mode file sets the delays.
+# The mode file sets the delays. A flat session of the top with its tiles'
+# netlists names the reference register itself (port_reference_pin), since
+# the mean arrival there would take in the tiles' registers too.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info exists port_reference_pin]} {
+  set outside [list -clock clk -reference_pin $port_reference_pin]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # CONFIGURATION
 set cfg_inputs [get_ports {cfg_tvalid cfg_tdata* cfg_tlast}]

@@ -322,6 +322,15 @@ Inputs, the clock included, are driven by ``BUFx4`` and outputs carry 10 fF.
 Uncertainty is 25 ps for setup and 8 ps for hold, derates are 5% on cells and
 nets and 10% on the memories, which have a typical view only.
 
+Flat timing (``make flat-timing``) links the top's and the tiles' final
+netlists with their parasitics and times each mode at SS and FF in a session
+of its own. There the mean clock arrival would take in the tiles' registers,
+which their own trees put about 100 ps later, so the script reads the
+constraints again with the top register nearest the mean of the top's 4,673
+registers as the reference (``port_reference_pin``), as the top's sign-off
+counts with the tiles as timing views. Counted from the tiles' registers
+too, hold on the ``cfg_status`` outputs missed by 15.3 ps at FF.
+
 Routing and final stage
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -183,3 +183,12 @@ each level.
      - 0
      - 23,185 cells
      - 07_spine_utilization.rst
+   * - make signoff from a clean clone, top sign-off
+     - top
+     - sign-off
+     - +30.2 / 0
+     - +8.7
+     - 0
+     - 0
+     - 3,351 um2 of the top's cells, engine 52.3%
+     - 06_signoff.rst

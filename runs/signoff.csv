@@ -3,19 +3,19 @@ bowhead_rse,bench_pass_cycles,550
 bowhead_rse,bench_power_from_ns,2849
 bowhead_rse,bench_power_to_ns,5916
 bowhead_rse,bench_tap_latency_cycles,33
-bowhead_rse,cell_area_um2,3614.79
-bowhead_rse,core_area_um2,87189.7
-bowhead_rse,die_area_um2,88488.6
+bowhead_rse,cell_area_um2,3350.76
+bowhead_rse,core_area_um2,81125.5
+bowhead_rse,die_area_um2,82451
 bowhead_rse,excepted_endpoints,4
 bowhead_rse,exceptions,3
-bowhead_rse,hold_slack_ns,0.004338
+bowhead_rse,hold_slack_ns,0.008711
 bowhead_rse,max_delays_ns,0.4
 bowhead_rse,period_ns,0.8138
-bowhead_rse,power_mw,94.5081
-bowhead_rse,setup_slack_ns,0.032407
+bowhead_rse,power_mw,94.174
+bowhead_rse,setup_slack_ns,0.030178
 bowhead_rse,synth_cells,17774
 bowhead_rse,timed_endpoints,28161
-bowhead_rse,wire_length_um,370196
+bowhead_rse,wire_length_um,355513
 rse_tile,bench_pass_cycles,550
 rse_tile,bench_power_from_ns,2849
 rse_tile,bench_power_to_ns,5916

@@ -49,3 +49,8 @@ max = 640
 [[goal]]
 figure = "bench_max_tap_latency_cycles"
 max = 48
+
+# Outline frozen at RTL freeze: bounding box 328.752 x 250.8 um, notch 131.49 x 125.4 um
+[[goal]]
+figure = "die_area_um2"
+max = 82451.1

@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline frozen at RTL freeze: die 43.2 x 112.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 4852.3

@@ -77,7 +77,7 @@ $(BUILD)/$(1)/2_place.odb: $(BUILD)/$(1)/stamps/place.sha256
 
 $(BUILD)/$(1)/reports/2_place.png: $(BUILD)/$(1)/2_place.odb flow/common/picture.tcl
 	env $$($(1)_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/2_place.def PICTURE=$$@ \
-	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+	  $(OPENROAD) -gui -no_settings -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
 $(1)-synthesis: $(BUILD)/$(1)/synth/netlist.v
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb
@@ -156,7 +156,7 @@ $(BUILD)/$(1)/$(2).gds: $(BUILD)/$(1)/stamps/gds_$(2).sha256
 
 $(BUILD)/$(1)/reports/$(2).png: $(BUILD)/$(1)/$(2).odb flow/common/picture.tcl
 	env $$($(1)_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/$(2).def PICTURE=$$@ \
-	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > $(BUILD)/$(1)/picture_$(2).log 2>&1
+	  $(OPENROAD) -gui -no_settings -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > $(BUILD)/$(1)/picture_$(2).log 2>&1
 
 $(1)-gds: $(BUILD)/$(1)/$(2).gds
 $(1)-picture-final: $(BUILD)/$(1)/reports/$(2).png

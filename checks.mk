@@ -24,12 +24,23 @@ bowhead_rse-scan-sim: $(BUILD)/bowhead_rse/5_final.odb $(BUILD)/rse_tile/5_final
 .PHONY: rse_tile-scan-sim bowhead_rse-scan-sim
 
 # PICTURES FOR THE DOCUMENTS
-# Small pictures of the final layouts, written to doc/images/ and committed.
+# Small pictures of the final layouts, written to doc/images/ and committed:
+# OpenROAD draws the blocks and the placed cells and writes out where the
+# blocks and regions lie, then KLayout's Qt draws their names, a legend and a
+# scale bar. $(1) is the level, $(2) microns per pixel.
+define image_recipe
+	env PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/5_final.def \
+	  MACRO_LEFS="$($(1)_MACRO_LEFS)" PICTURE=$(BUILD)/images/$(1).png PICTURE_LABELS=$(BUILD)/images/$(1).txt \
+	  PICTURE_RESOLUTION=$(2) $(OPENROAD) -gui -no_settings -exit -no_splash -threads 2 flow/common/picture.tcl \
+	  > $(BUILD)/images/$(1).log 2>&1 || { tail -5 $(BUILD)/images/$(1).log; exit 1; }
+	env QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r flow/common/picture_labels.py -rd picture=$(BUILD)/images/$(1).png \
+	  -rd labels=$(BUILD)/images/$(1).txt -rd output=doc/images/$(1).png \
+	  -rd note="$(1) final layout, drawn by make images (flow/common/picture.tcl, flow/common/picture_labels.py)" \
+	  >> $(BUILD)/images/$(1).log 2>&1 || { tail -5 $(BUILD)/images/$(1).log; exit 1; }
+endef
+
 images: $(BUILD)/rse_tile/5_final.odb $(BUILD)/bowhead_rse/5_final.odb
-	mkdir -p doc/images
-	env PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/rse_tile/5_final.def \
-	  PICTURE=doc/images/rse_tile.png PICTURE_RESOLUTION=0.25 $(OPENROAD) -exit -no_splash -threads 2 flow/common/picture.tcl > $(BUILD)/images_tile.log 2>&1
-	env PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/bowhead_rse/5_final.def \
-	  MACRO_LEFS="$(bowhead_rse_MACRO_LEFS)" PICTURE=doc/images/bowhead_rse.png PICTURE_RESOLUTION=0.6 \
-	  $(OPENROAD) -exit -no_splash -threads 2 flow/common/picture.tcl > $(BUILD)/images_top.log 2>&1
+	mkdir -p doc/images $(BUILD)/images
+	$(call image_recipe,rse_tile,0.25)
+	$(call image_recipe,bowhead_rse,0.5)
 .PHONY: images

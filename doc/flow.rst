@@ -58,6 +58,13 @@ for the stages after placement and its views are listed in its own sections
 below. ``make sim`` and ``make model-check`` run the top testbench and
 the reference model's test in the simulator, with ``SEED`` (default 1).
 
+``make images`` draws the final layouts of both levels into ``doc/images/``.
+OpenROAD draws the blocks and the placed cells, registers and clock gates in
+cyan and the other cells in yellow, without the power grid and the wires, and
+writes out where the blocks lie (``flow/common/picture.tcl``); KLayout's Qt
+then writes the name of each block, of the spine, the hub and the notch, a
+legend and a scale bar (``flow/common/picture_labels.py``).
+
 A stage runs again when the content of its inputs changes, not their dates.
 Each stage has a stamp in ``build/LEVEL/stamps/`` that holds the sha256 of its
 input files and settings. The stamp is rewritten only when that sum changes,

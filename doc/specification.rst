@@ -30,15 +30,95 @@ Levels
    * - top
      - ``bowhead_rse``
      - 1
-     - 16,000 of its own
+     - 17,774 of its own
    * - tile
      - ``rse_tile``
      - 8, ``u_tile_0`` to ``u_tile_7``
-     - 25,000
+     - 15,524
 
 The sizing parameter ``LANES`` lives in package ``rse_pkg``. The engine serves
-8 x ``LANES`` links. ``LANES`` is set after the first synthesis to the value
-(3 or 4) whose tile size lies nearest 25,000 cells.
+8 x ``LANES`` links. ``LANES`` was set after the first synthesis to the value
+(3 or 4) whose tile size lay nearest the first estimate of 25,000 cells, and
+is 4 (``runs/01_lanes.rst``).
+
+Size
+~~~~
+
+The first estimates were 25,000 cells for the tile, 16,000 for the top's own
+logic and about 216,000 placed in the engine. The tile's estimate was high,
+and with it the engine's. It assumed 2,500 flops and 22,500 gates. At
+``LANES`` = 4 the tile has 2,122 flops and 13,402 other cells, 10,496 of them
+the logic of its five complex multipliers (table below), which use radix-4
+Booth digits and carry-save rows and map to fewer gates than the estimate
+allowed. The planned sizes above are therefore the measured ones, sign-off's
+``synth_cells`` from ``make signoff`` at commit 9ab2fd3
+(``runs/signoff.csv``). Nothing was added to reach the estimate and nothing
+was cut from the function. The engine synthesizes to 141,966 cells (the top
+and eight tiles). Its final layout holds 158,242 standard cells, which include
+the clock trees, buffers and hold repair that the layout flow adds, and 12,794
+tap cells and 916,912 fillers besides (final DEFs of that run).
+
+The locked limits give ``cells`` as 50,000 for the tile and 32,000 for the
+top. These are ceilings at twice each first estimate, not the planned sizes,
+and both netlists lie far inside them.
+
+The tile's cells by function at ``LANES`` = 4 are listed below. They were
+counted on the synthesized netlist of that run. Flops and clock gates keep
+the RTL's register names and are counted by instance-name prefix (for
+example ``g_lane[2].u_lane.accumulator_``). Logic cells are not named by
+synthesis, so each is counted with the registers whose inputs it feeds,
+found by tracing back from every register input and output port to the
+previous registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - widths
+     - flops
+     - cells
+   * - input registers
+     - phasor 2 x 16 bits, receive gain 2 x 12 bits
+     - 56
+     - 56
+   * - receive multiply
+     - 16-bit complex phasor by 12-bit complex gain, rounded to 2 x 18 bits,
+       two stages
+     - 210
+     - 2,336
+   * - four lane multipliers
+     - 18-bit complex product by 12-bit complex gain, 2 x 31 bits, two
+       stages with the gain and operand registers
+     - 1,376
+     - 9,746
+   * - eight accumulators
+     - 40 bits, I and Q of each lane, load or add in one cycle
+     - 320
+     - 2,471
+   * - rounding and tap word
+     - bits 39:15 to 16 bits, nearest even, saturating, lane mask, 128-bit
+       output word
+     - 128
+     - 735
+   * - shared by the accumulators and the rounding
+     -
+     -
+     - 101
+   * - control and clock gates
+     - stage valid bits, six clock gates and their enables
+     - 32
+     - 79
+   * - total
+     -
+     - 2,122
+     - 15,524
+
+The tile's word leaves through the top's two return chains, which hold eight
+128-bit stages (1,034 flops and 2,589 cells of the top, counted the same
+way). The top's own logic came to 17,774 cells, 11% above its estimate. Its
+largest parts are the phasor CORDIC (6,352 cells, 18-bit x and y and a
+32-bit angle over 16 micro-rotations), the return chains, the trunk to the
+tiles (2,059) and the amplitude scaling (1,500).
 
 Memories
 --------
@@ -401,7 +481,7 @@ top up to M7, and M8 and M9 carry the top's power.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen from the commit that declares it in the README. A later
+The RTL is frozen from commit d1b7d2f, whose README declares the freeze. A later
 change of the RTL needs a reason from a report, a review or a failing test,
 and is recorded under ``runs/``.
 

@@ -5,8 +5,12 @@
 	env LEVEL=$* DEF=$(BUILD)/$*/2_place.def STAGE=place $(OPENROAD) -exit -no_splash -threads 2 scripts/check_layout_targets.tcl
 	env LEVEL=$* DEF=$(BUILD)/$*/2_place.def $(OPENROAD) -exit -no_splash -threads 2 scripts/cell_shares.tcl
 
+# FAULT CASES
+# The layout target, cell share and flat timing checks on damaged copies of
+# their inputs, made from tests/cases/; each must fail where the undamaged
+# input passes.
 check-faults:
-	bash tests/faults/run.sh
+	env BUILD=$(BUILD) bash scripts/check_faults.sh
 
 # LANDING CHECKS
 ci:

@@ -5,9 +5,11 @@
 
 # FLAT TIMING
 # Setup at SS and hold at FF in both modes, each in a session of its own on
-# the final netlists and parasitics of both levels.
+# the final netlists and parasitics of both levels, with the top's mode
+# files from FLAT_CONSTRAINTS.
 FLAT_TIMING_RUNS = func_SS func_FF shift_SS shift_FF
 FLAT_TIMING_DIR = $(BUILD)/flat_timing
+FLAT_CONSTRAINTS = constraints/bowhead_rse
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_TIMING_RUNS))
 
@@ -17,7 +19,10 @@ flat-timing-%: THREADS = 1
 flat-timing-%:
 	mkdir -p $(FLAT_TIMING_DIR)
 	env PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	  FLAT_REPORTS=$(FLAT_TIMING_DIR) $(call layout_command,scripts/flat_timing.tcl,$(FLAT_TIMING_DIR)/$*.log) \
+	  FLAT_REPORTS=$(FLAT_TIMING_DIR) FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) \
+	  TOP_NETLIST=$(BUILD)/bowhead_rse/5_final.v TOP_SPEF=$(BUILD)/bowhead_rse/5_final.spef \
+	  TILE_NETLIST=$(BUILD)/rse_tile/5_final.v TILE_SPEF=$(BUILD)/rse_tile/5_final.spef \
+	  $(call layout_command,scripts/flat_timing.tcl,$(FLAT_TIMING_DIR)/$*.log) \
 	  > $(FLAT_TIMING_DIR)/$*.out 2>&1; status=$$?; \
 	  grep -A7 '^flat timing' $(FLAT_TIMING_DIR)/$*.out || tail -3 $(FLAT_TIMING_DIR)/$*.out; exit $$status
 

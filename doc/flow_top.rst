@@ -331,6 +331,14 @@ registers as the reference (``port_reference_pin``), as the top's sign-off
 counts with the tiles as timing views. Counted from the tiles' registers
 too, hold on the ``cfg_status`` outputs missed by 15.3 ps at FF.
 
+Constraints that ignore ``port_reference_pin`` fall back to that mean
+without a message, and a func SS session then passed with the port paths
+about 60 ps worse (worst port path +24.4 ps instead of +87.3 ps). The script
+therefore writes the session's constraints out (``MODE_CORNER.sdc`` beside
+the report) and fails unless every port delay counts from the chosen
+register. ``make check-faults`` runs such constraints (the case
+``tests/cases/no_port_reference.sed``) and sees the session fail.
+
 Routing and final stage
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -5,6 +5,7 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set platform $::env(PLATFORM_DIR)
 set reports $::env(FLAT_REPORTS)
+set constraints $::env(FLAT_CONSTRAINTS)
 set top_netlist build/bowhead_rse/5_final.v
 set top_spef build/bowhead_rse/5_final.spef
 set tile_netlist build/rse_tile/5_final.v
@@ -27,7 +28,7 @@ proc fail {label message} {
   exit 1
 }
 
-foreach file [list $top_netlist $top_spef $tile_netlist $tile_spef] {
+foreach file [list $top_netlist $top_spef $tile_netlist $tile_spef $constraints/$mode.sdc] {
   if {![file exists $file] || ![file size $file]} {
     fail $label "missing or empty $file"
   }
@@ -94,7 +95,7 @@ proc read_parasitics {} {
 }
 read_parasitics
 set ::clock_tree_built 1
-read_sdc constraints/bowhead_rse/$mode.sdc
+read_sdc $constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 read_parasitics
 
@@ -127,11 +128,44 @@ if {![llength $arrivals]} {
 }
 set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / double([llength $arrivals])}]
 set nearest [lindex [lsort -real -index 1 [lmap item $arrivals {list [lindex $item 0] [expr {abs([lindex $item 1] - $mean)}]}]] 0 0]
-set ::port_reference_pin [get_pins $nearest]
-read_sdc constraints/bowhead_rse/$mode.sdc
+set ::port_reference_pin [get_pins -quiet $nearest]
+if {[llength $::port_reference_pin] != 1} {
+  fail $label "port reference $nearest not found"
+}
+read_sdc $constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 read_parasitics
-puts [format "port reference: %s, mean of %d top registers %.1f ps" $nearest [llength $arrivals] $mean]
+
+# Constraints that leave port_reference_pin unread fall back to the mean of
+# every register, the tiles' included, and still pass, so every port delay
+# of the session must name the reference.
+set written $reports/${mode}_$corner.sdc
+write_sdc $written
+set port_delays 0
+set elsewhere {}
+set channel [open $written]
+foreach line [split [read $channel] \n] {
+  if {![regexp {^set_(input|output)_delay } $line]} {
+    continue
+  }
+  incr port_delays
+  if {[string first "-reference_pin \[get_pins {$nearest}\]" $line] < 0} {
+    lappend elsewhere $line
+  }
+}
+close $channel
+if {!$port_delays} {
+  fail $label "no port delay in $written"
+}
+if {[llength $elsewhere]} {
+  regexp -- {-reference_pin \[get_pins \{([^\}]*)\}\]} [lindex $elsewhere 0] -> other
+  if {![info exists other]} {
+    set other "the clock source"
+  }
+  fail $label "[llength $elsewhere] of $port_delays port delays count from $other, not from the port reference $nearest"
+}
+puts [format "port reference: %s, mean of %d top registers %.1f ps, %d port delays from it" \
+  $nearest [llength $arrivals] $mean $port_delays]
 
 # Every driver with a load must be annotated.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}

@@ -391,7 +391,7 @@ dict for {port entry} [dict get $modules $level ports] {
 puts $channel "  $level level (\n[join $connections ,\n]\n  );"
 puts $channel "endmodule"
 close $channel
-lappend files $work/scan_shift_setup.sv $work/scan_shift_dut.sv $root/tests/scan/scan_shift_tb.sv
+lappend files $work/scan_shift_setup.sv $work/scan_shift_dut.sv $root/scripts/scan_shift_tb.sv
 set channel [open $work/files.f w]
 puts $channel [join $files \n]
 close $channel

@@ -1,11 +1,12 @@
 #!/bin/sh
 set -u
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/.."
 
-tile_placed=${TILE_PLACED:-build/rse_tile/2_place.def}
-top_placed=${TOP_PLACED:-build/bowhead_rse/2_place.def}
-tile_lef=${TILE_LEF:-build/rse_tile/rse_tile.lef}
-out=build/checks/faults
+build=${BUILD:-build}
+tile_placed=${TILE_PLACED:-$build/rse_tile/2_place.def}
+top_placed=${TOP_PLACED:-$build/bowhead_rse/2_place.def}
+tile_lef=${TILE_LEF:-$build/rse_tile/rse_tile.lef}
+out=$build/checks/faults
 mkdir -p $out
 failures=0
 
@@ -20,10 +21,10 @@ run_case () {
   if [ $fault = wire ]; then
     good=$out/${fault}_good.def
     env FAULT=wire WIRE_LAYER=M5 DEF_IN=$placed DEF_OUT=$good TILE_LEF=$tile_lef \
-      openroad -exit -no_splash -threads 2 tests/faults/damage.tcl > $out/${fault}_good.log 2>&1
+      openroad -exit -no_splash -threads 2 tests/cases/damage.tcl > $out/${fault}_good.log 2>&1
   fi
   env FAULT=$fault DEF_IN=$placed DEF_OUT=$out/$fault.def TILE_LEF=$tile_lef \
-    openroad -exit -no_splash -threads 2 tests/faults/damage.tcl > $out/${fault}_damage.log 2>&1
+    openroad -exit -no_splash -threads 2 tests/cases/damage.tcl > $out/${fault}_damage.log 2>&1
   for copy in good bad; do
     def=$good
     [ $copy = bad ] && def=$out/$fault.def
@@ -37,10 +38,42 @@ run_case () {
   case "$good_line" in *" PASS "*) ;; *) verdict=wrong ;; esac
   case "$bad_line" in *" FAIL "*"$expected"*) ;; *) verdict=wrong ;; esac
   [ "$(cat $out/${fault}_bad.status)" -ne 0 ] || verdict=wrong
-  echo "$fault: $verdict, exit $(cat $out/${fault}_bad.status)"
+  report $fault
+}
+
+report () {
+  echo "$1: $verdict, exit $(cat $out/${1}_bad.status)"
   echo "  undamaged: $good_line"
   echo "  damaged:   $bad_line"
   [ $verdict = ok ] || failures=$((failures + 1))
+}
+
+# A flat timing case edits a copy of the top's constraints with a sed script
+# and expects one session to fail with the text given, where the undamaged
+# constraints pass it. $1 fault, $2 sed script, $3 file edited, $4 session,
+# $5 text expected on the failing line
+run_flat_case () {
+  fault=$1 edit=$2 file=$3 session=$4 expected=$5
+  constraints=$out/${fault}_constraints
+  rm -rf $constraints
+  mkdir -p $constraints
+  cp constraints/bowhead_rse/*.sdc $constraints/
+  sed -i -f $edit $constraints/$file
+  verdict=ok
+  cmp -s constraints/bowhead_rse/$file $constraints/$file && verdict=wrong
+  for copy in good bad; do
+    folder=constraints/bowhead_rse
+    [ $copy = bad ] && folder=$constraints
+    make --no-print-directory flat-timing-$session BUILD=$build FLAT_CONSTRAINTS=$folder \
+      FLAT_TIMING_DIR=$out/${fault}_$copy > $out/${fault}_$copy.log 2>&1
+    echo $? > $out/${fault}_$copy.status
+  done
+  good_line=$(grep "^flat timing" $out/${fault}_good.log)
+  bad_line=$(grep "^flat timing" $out/${fault}_bad.log)
+  case "$good_line" in *" PASS") ;; *) verdict=wrong ;; esac
+  case "$bad_line" in *"$expected"*" FAIL") ;; *) verdict=wrong ;; esac
+  [ "$(cat $out/${fault}_bad.status)" -ne 0 ] || verdict=wrong
+  report $fault
 }
 
 layout=scripts/check_layout_targets.tcl
@@ -52,6 +85,7 @@ run_case flip bowhead_rse $top_placed $layout macros place "u_tile_5 R0"
 run_case notch bowhead_rse $top_placed $layout keepouts place "1 cells"
 run_case slvt rse_tile $tile_placed $shares slvt place "at most 25%"
 run_case ungated rse_tile $tile_placed $shares gated_flops place "0 of"
+run_flat_case port_reference tests/cases/no_port_reference.sed interfaces.sdc func_SS "not from the port reference"
 
 if [ $failures -ne 0 ]; then
   echo "faults: FAIL, $failures cases"

@@ -5,12 +5,27 @@
 	env LEVEL=$* DEF=$(BUILD)/$*/2_place.def STAGE=place $(OPENROAD) -exit -no_splash -threads 2 scripts/check_layout_targets.tcl
 	env LEVEL=$* DEF=$(BUILD)/$*/2_place.def $(OPENROAD) -exit -no_splash -threads 2 scripts/cell_shares.tcl
 
+# CELL BREAKDOWN
+# Each level's cells by function, counted on the synthesized netlist that is
+# in the build folder. Nothing is rebuilt, so a missing netlist fails.
+define cell_breakdown_recipe
+	rm -f $(BUILD)/cell_breakdown/$(1).txt
+	python3 scripts/cell_breakdown.py $(1) $(BUILD)/$(1)/synth/netlist.v $(PLATFORM_LEFS) $($(1)_MACRO_LEFS) \
+	  --output $(BUILD)/cell_breakdown/$(1).txt
+endef
+
+cell-breakdown:
+	mkdir -p $(BUILD)/cell_breakdown
+	$(call cell_breakdown_recipe,rse_tile)
+	$(call cell_breakdown_recipe,bowhead_rse)
+.PHONY: cell-breakdown
+
 # FAULT CASES
-# The layout target, cell share and flat timing checks on damaged copies of
-# their inputs, made from tests/cases/; each must fail where the undamaged
-# input passes.
+# The layout target, cell share, flat timing and cell breakdown checks on
+# damaged copies of their inputs, made from tests/cases/; each must fail
+# where the undamaged input passes.
 check-faults:
-	env BUILD=$(BUILD) bash scripts/check_faults.sh
+	env BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/check_faults.sh
 
 # LANDING CHECKS
 ci:

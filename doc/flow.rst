@@ -65,6 +65,11 @@ writes out where the blocks lie (``flow/common/picture.tcl``); KLayout's Qt
 then writes the name of each block, of the spine, the hub and the notch, a
 legend and a scale bar (``flow/common/picture_labels.py``).
 
+``make cell-breakdown`` counts the cells of each level by function on the
+synthesized netlist in ``build/`` (``scripts/cell_breakdown.py``), prints the
+table and writes it to ``build/cell_breakdown/LEVEL.txt``. It builds nothing,
+so a missing netlist fails.
+
 A stage runs again when the content of its inputs changes, not their dates.
 Each stage has a stamp in ``build/LEVEL/stamps/`` that holds the sha256 of its
 input files and settings. The stamp is rewritten only when that sum changes,

@@ -63,12 +63,17 @@ top. These are ceilings at twice each first estimate, not the planned sizes,
 and both netlists lie far inside them.
 
 The tile's cells by function at ``LANES`` = 4 are listed below. They were
-counted on the synthesized netlist of that run. Flops and clock gates keep
-the RTL's register names and are counted by instance-name prefix (for
-example ``g_lane[2].u_lane.accumulator_``). Logic cells are not named by
-synthesis, so each is counted with the registers whose inputs it feeds,
-found by tracing back from every register input and output port to the
-previous registers.
+counted by ``make cell-breakdown`` (``scripts/cell_breakdown.py``) on the
+synthesized netlists of that run, ``make signoff`` at commit 9ab2fd3.
+Flops, clock gates and macros keep the RTL's instance names and are
+grouped by name pattern (for example ``g_lane[*].u_lane.accumulator_*``).
+The groups of both levels are listed at the head of the script. Logic
+cells are not named by synthesis, so each is counted with the registers,
+macros and output ports whose inputs it feeds, found by tracing back from
+each of them to the previous registers. A cell that feeds several groups
+is counted once, as shared by them. The script fails if it cannot read the
+netlist or a cell's pins, or if its total differs from the netlist's
+instance count.
 
 .. list-table::
    :header-rows: 1
@@ -107,18 +112,26 @@ previous registers.
    * - control and clock gates
      - stage valid bits, six clock gates and their enables
      - 32
-     - 79
+     - 74
+   * - scan outputs
+     - four buffers, tied low until the chains are stitched
+     -
+     - 4
+   * - shared by the multipliers and the scan outputs
+     - the tie-low cell
+     -
+     - 1
    * - total
      -
      - 2,122
      - 15,524
 
 The tile's word leaves through the top's two return chains, which hold eight
-128-bit stages (1,034 flops and 2,589 cells of the top, counted the same
-way). The top's own logic came to 17,774 cells, 11% above its estimate. Its
-largest parts are the phasor CORDIC (6,352 cells, 18-bit x and y and a
-32-bit angle over 16 micro-rotations), the return chains, the trunk to the
-tiles (2,059) and the amplitude scaling (1,500).
+128-bit stages (1,034 flops, two clock gates and 2,593 cells of the top,
+counted the same way). The top's own logic came to 17,774 cells, 11% above
+its estimate. Its largest parts are the phasor CORDIC (6,351 cells, 18-bit x
+and y and a 32-bit angle over 16 micro-rotations), the return chains, the
+trunk to the tiles (2,059) and the amplitude scaling (1,500).
 
 Memories
 --------

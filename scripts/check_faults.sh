@@ -6,6 +6,10 @@ build=${BUILD:-build}
 tile_placed=${TILE_PLACED:-$build/rse_tile/2_place.def}
 top_placed=${TOP_PLACED:-$build/bowhead_rse/2_place.def}
 tile_lef=${TILE_LEF:-$build/rse_tile/rse_tile.lef}
+tile_netlist=${TILE_NETLIST:-$build/rse_tile/synth/netlist.v}
+platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
+cell_lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"
 out=$build/checks/faults
 mkdir -p $out
 failures=0
@@ -76,6 +80,29 @@ run_flat_case () {
   report $fault
 }
 
+# A cell breakdown case edits a copy of the tile's synthesized netlist with
+# a sed script and expects the count to stop with the text given, where the
+# undamaged netlist is counted in full. $1 fault, $2 sed script, $3 text
+# expected on the failing line
+run_breakdown_case () {
+  fault=$1 edit=$2 expected=$3
+  sed -f $edit $tile_netlist > $out/$fault.v
+  verdict=ok
+  cmp -s $tile_netlist $out/$fault.v && verdict=wrong
+  for copy in good bad; do
+    netlist=$tile_netlist
+    [ $copy = bad ] && netlist=$out/$fault.v
+    python3 scripts/cell_breakdown.py rse_tile $netlist $cell_lefs > $out/${fault}_$copy.log 2>&1
+    echo $? > $out/${fault}_$copy.status
+  done
+  good_line=$(grep "instances in the netlist" $out/${fault}_good.log)
+  bad_line=$(grep "^cell breakdown" $out/${fault}_bad.log)
+  [ -n "$good_line" ] && [ "$(cat $out/${fault}_good.status)" -eq 0 ] || verdict=wrong
+  case "$bad_line" in *" FAIL, "*"$expected"*) ;; *) verdict=wrong ;; esac
+  [ "$(cat $out/${fault}_bad.status)" -ne 0 ] || verdict=wrong
+  report $fault
+}
+
 layout=scripts/check_layout_targets.tcl
 shares=scripts/cell_shares.tcl
 run_case pin rse_tile $tile_placed $layout pins place "1 not (tap_valid)"
@@ -86,6 +113,8 @@ run_case notch bowhead_rse $top_placed $layout keepouts place "1 cells"
 run_case slvt rse_tile $tile_placed $shares slvt place "at most 25%"
 run_case ungated rse_tile $tile_placed $shares gated_flops place "0 of"
 run_flat_case port_reference tests/cases/no_port_reference.sed interfaces.sdc func_SS "not from the port reference"
+run_breakdown_case truncated_netlist tests/cases/truncated_netlist.sed "ends before endmodule"
+run_breakdown_case unknown_pin tests/cases/unknown_pin.sed "has no pin QM"
 
 if [ $failures -ne 0 ]; then
   echo "faults: FAIL, $failures cases"

@@ -95,10 +95,11 @@ endef
 # LAYOUT STAGES
 # A stage after placement: $(1) is the level, $(2) the stage that it reads,
 # $(3) the stage that it writes, $(4) its script in flow/LEVEL/ and $(5) the
-# Liberty corners of its session.
+# Liberty corners of its session. A level's setup.tcl and limits.tcl, where
+# it has them, are read by several of its stages.
 define layout_stage
 $(BUILD)/$(1)/stamps/$(3).sha256: $(BUILD)/$(1)/$(2).odb FORCE
-	$$(call content_stamp,$$@,$$< flow/$(1)/$(4) $$(wildcard flow/$(1)/setup.tcl) $(FLOW_COMMON_FILES) $$($(1)_SDC_FILES) $$($(1)_MACRO_LIBS_SS) $$($(1)_MACRO_LIBS_FF),$(PLATFORM_DIR) $(5))
+	$$(call content_stamp,$$@,$$< flow/$(1)/$(4) $$(wildcard flow/$(1)/setup.tcl flow/$(1)/limits.tcl) $(FLOW_COMMON_FILES) $$($(1)_SDC_FILES) $$($(1)_MACRO_LIBS_SS) $$($(1)_MACRO_LIBS_FF),$(PLATFORM_DIR) $(5))
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/stamps/$(3).sha256
 	env $$($(1)_ENV) CORNERS="$(5)" $$(call layout_command,flow/$(1)/$(4),$(BUILD)/$(1)/$(3).log) > /dev/null

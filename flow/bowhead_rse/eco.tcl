@@ -14,83 +14,12 @@ proc read_parasitics {file} {
 }
 read_parasitics $build/4_route.spef
 
-# SEARCH
-# Pins near or over their slew or capacitance limit on the extracted wires.
-# Global routing misjudged a few long nets, such as tile scan outputs that run
-# back to the hub round the spine's crowded west end, and the route stage left
-# them over the slew limit. The search aims at 90% of the 320 ps slew limit,
-# since sign-off read slews up to 5% above the flow's here. The scan enable
-# tree carries no slew in func, where scan_en is held, but sign-off judges its
-# nets all the same, so the search lifts the hold.
-proc find_iterm {name} {
-  set block [ord::get_db_block]
-  set split [string last / $name]
-  set inst_name [string range $name 0 [expr {$split - 1}]]
-  set pin [string range $name [expr {$split + 1}] end]
-  foreach candidate [list $inst_name [string map {[ \\[ ] \\]} $inst_name]] {
-    set inst [$block findInst $candidate]
-    if {$inst ne "NULL"} {
-      return [$inst findITerm $pin]
-    }
-  }
-  error "eco: no pin $name"
-}
-
-proc nets_near_limits {report} {
-  set_max_transition 288 [current_design]
-  unset_case_analysis [get_ports scan_en]
-  report_check_types -max_slew -max_capacitance -violators > $report
-  set_case_analysis 0 [get_ports scan_en]
-  set file [open $report]
-  set nets [dict create]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
-      set net [[find_iterm $name] getNet]
-      dict set nets [$net getName] $net
-    }
-  }
-  close $file
-  return [dict values $nets]
-}
-
-# BUFFERS
-# Each net found gets a BUFx4, halfway to its load where it has one and
-# beside its driver where it has several: placed halfway to the middle of
-# several loads, the buffers left more pins over the limit in sign-off, a
-# clock gate's scan enable among them. The repair commands would also
-# rebuffer a thousand nets that break no limit.
-proc buffer_nets {nets round} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set index 0
-  foreach net $nets {
-    set driver {}
-    set loads {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-      }
-      if {[$iterm isOutputSignal]} {
-        set driver [list $x $y]
-      } else {
-        lappend loads [list $x $y]
-      }
-    }
-    if {$driver eq "" || ![llength $loads]} {
-      error "eco: net [$net getName] has no driving pin or no load"
-    }
-    lassign $driver x y
-    if {[llength $loads] == 1} {
-      set x [expr {($x + [lindex $loads 0 0]) / 2.0}]
-      set y [expr {($y + [lindex $loads 0 1]) / 2.0}]
-    }
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_slew_${round}_$index -net_name eco_slew_${round}_$index
-    incr index
-  }
-}
+# LIMIT SEARCH AND BUFFERS
+# The route stage buffered every net over 90% of a limit on the global
+# routes. A pin found here is one whose wire the detailed router made longer
+# than global routing planned, as round the spine's mouth, whose detailed
+# tracks global routing overrates.
+source [file join [file dirname [info script]] limits.tcl]
 
 # ROUNDS
 # Cells that a round leaves alone are locked, so that only the new buffers
@@ -115,7 +44,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 
   global_route -start_incremental
-  buffer_nets $nets $round
+  buffer_nets $nets eco_slew_$round
 
   set locked {}
   foreach inst [$block getInsts] {

@@ -328,8 +328,10 @@ foreach line [stitch_top_chains 16 2] {
 # A leaf buffer drives at most 16 scan enable pins, about 10 fF with the
 # wire. With 24, one leaf net spanned 90 um of the spine east of the inner
 # corner and broke the slew limit once routed. The timer sees no slew on
-# these nets in func, where scan_en is held, so repair below is asked to
-# take them too (-case_ports).
+# these nets in func, where scan_en is held, so it is freed for the repair
+# below. Held, it also hid the scan hops behind it from the repair, which
+# then found 38 slew violations instead of 45 and 164 long wires instead of
+# 177.
 lassign [scan_enable_tree scan_en BUFx4_ASAP7_75t_R 16] loads buffers
 puts "scan enable tree: $loads loads, $buffers buffers"
 
@@ -349,7 +351,9 @@ buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
-repair_design -case_ports
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 improve_placement
 check_placement -verbose

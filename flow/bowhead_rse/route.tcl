@@ -18,6 +18,35 @@ global_route -congestion_report_file $reports/4_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 stage_reports 4_route_global
 
+# LIMITS ON GLOBAL ROUTES
+# Placement repaired slew and load on Steiner estimates. In the layout of
+# 9ab2fd3 the global routes then read up to 486 ps on a few scan and trunk
+# nets and 294 ps on the scan enable leaves of the tap writer, and after
+# detailed routing the ECO stage buffered some 30 nets, most of them scan
+# hops that the router took round the spine's mouth (one of 59 um between
+# its pins ran 282 um, by the strip south of the tiles). Here every net with
+# a pin over 90% of a limit on the global routes gets buffers as the ECO
+# stage gives them (limits.tcl), for up to three rounds, each legalized and
+# routed again globally. The repair command would rebuffer some 5,000 nets
+# instead, for the edges of wires over the tiles.
+source [file join [file dirname [info script]] limits.tcl]
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [nets_near_limits $reports/4_route_search_$round.txt]
+  puts "route round $round: [llength $nets] nets near or over a limit"
+  if {![llength $nets]} {
+    break
+  }
+  global_route -start_incremental
+  puts "route round $round: [buffer_nets $nets route_slew_$round] buffers"
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/4_route_congestion_limits.rpt
+  estimate_parasitics -global_routing
+}
+if {$round > 3} {
+  set nets [nets_near_limits $reports/4_route_search_last.txt]
+  puts "route: [llength $nets] nets still near or over a limit after three rounds"
+}
+
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_timing -setup -setup_margin 5

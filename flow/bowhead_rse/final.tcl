@@ -7,8 +7,8 @@ set_propagated_clock [all_clocks]
 
 # FILL
 # Every gap in the rows gets a filler cell of its neighbours' threshold
-# implant. Decap cells are left out: their M1 can break spacing to wires that
-# are already routed.
+# implant. The decap cells stand since the route stage (flow/common/decap.tcl):
+# placed after routing, their first metal broke spacing to routed wires.
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose

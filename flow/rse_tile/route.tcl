@@ -1,5 +1,6 @@
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/reports.tcl
+source $::env(FLOW_COMMON)/decap.tcl
 read_stage 3_cts
 set ::clock_tree_built 1
 read_constraints
@@ -28,6 +29,13 @@ global_route -end_incremental -congestion_report_file $reports/4_route_congestio
 check_placement -verbose
 estimate_parasitics -global_routing
 stage_reports 4_route_repair
+
+# DECAP CELLS
+# Placed after the last legalization and before detailed routing, so that
+# the router sees their first metal.
+place_decaps 0.5 10.8 $reports/4_route_decap.txt
+global_connect
+check_placement -verbose
 
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $reports/4_route_drc.rpt

@@ -26,6 +26,59 @@ flat-timing-%:
 	  > $(FLAT_TIMING_DIR)/$*.out 2>&1; status=$$?; \
 	  grep -A7 '^flat timing' $(FLAT_TIMING_DIR)/$*.out || tail -3 $(FLAT_TIMING_DIR)/$*.out; exit $$status
 
+# WORST PATHS
+# The three worst setup paths at SS and hold paths at FF of each level's
+# final layout, in every mode of its sign-off configuration, each mode and
+# corner in a session of its own on sign-off's extracted parasitics, with
+# each path's time split by where it goes (scripts/worst_paths.tcl). It
+# reads build/signoff/LEVEL, so sign-off's timing must have run on the same
+# layout; each worst slack is printed beside sign-off's. The top's
+# tiles are timed by their Liberty views. PATHS_ODB, PATHS_SPEF and
+# PATHS_CONFIG replace the default inputs.
+WORST_PATHS_DIR = $(BUILD)/worst_paths
+WORST_PATHS_LEVELS = rse_tile bowhead_rse
+WORST_PATHS_CASES = tests/cases/worst_paths
+worst_paths_modes = $(shell awk '/^\[/ { inside = ($$0 == "[[mode]]") } inside && sub(/^name *= *"/, "") && sub(/".*$$/, "")' signoff/$(1).toml)
+WORST_PATHS_RUNS = $(foreach level,$(WORST_PATHS_LEVELS),$(foreach mode,$(call worst_paths_modes,$(level)),$(level)-$(mode)-SS $(level)-$(mode)-FF))
+PATHS_ODB ?=
+PATHS_SPEF ?=
+PATHS_CONFIG ?=
+
+worst-paths: $(addprefix worst-paths-,$(WORST_PATHS_RUNS))
+	@for level in $(WORST_PATHS_LEVELS); do \
+	  case " $(WORST_PATHS_RUNS) " in *" $$level-"*) ;; *) echo "worst paths: signoff/$$level.toml lists no mode FAIL"; exit 1;; esac; \
+	done
+
+# Two threads a session; make -j2 runs two side by side.
+worst-paths-%: THREADS = 2
+worst-paths-%: wp_level = $(word 1,$(subst -, ,$*))
+worst-paths-%: wp_mode = $(word 2,$(subst -, ,$*))
+worst-paths-%: wp_corner = $(word 3,$(subst -, ,$*))
+
+worst-paths-%:
+	mkdir -p $(WORST_PATHS_DIR)/$(wp_level)
+	env PLATFORM_DIR=$(PLATFORM_DIR) PATHS_LEVEL=$(wp_level) PATHS_MODE=$(wp_mode) PATHS_CORNER=$(wp_corner) \
+	  PATHS_MACRO_LIBS="$($(wp_level)_MACRO_LIBS_$(wp_corner))" PATHS_REPORT=$(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).txt \
+	  PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) PATHS_CONFIG=$(PATHS_CONFIG) \
+	  $(call layout_command,scripts/worst_paths.tcl,$(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).log) \
+	  > $(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).out 2>&1; status=$$?; \
+	  grep -A4 '^worst paths' $(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).out || tail -3 $(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).out; exit $$status
+
+# Bad inputs, each of which must fail with the text given: $(1) the case,
+# $(2) the input it replaces, $(3) the text.
+define worst_paths_case
+	mkdir -p $(WORST_PATHS_DIR)/cases
+	$(MAKE) --no-print-directory worst-paths-rse_tile-func-SS WORST_PATHS_DIR=$(WORST_PATHS_DIR)/cases/$(1) $(2) \
+	  > $(WORST_PATHS_DIR)/cases/$(1).out 2>&1; status=$$?; grep '^worst paths' $(WORST_PATHS_DIR)/cases/$(1).out; \
+	  if [ $$status -ne 0 ] && grep -q '^worst paths.*$(3).*FAIL$$' $(WORST_PATHS_DIR)/cases/$(1).out; \
+	  then echo "worst paths case $(1): fails as it must"; else echo "worst paths case $(1): did not fail on '$(3)' FAIL"; exit 1; fi
+endef
+
+worst-paths-cases:
+	$(call worst_paths_case,empty_spef,PATHS_SPEF=$(WORST_PATHS_CASES)/empty.spef,missing or empty)
+	$(call worst_paths_case,unclocked,PATHS_CONFIG=$(WORST_PATHS_CASES)/unclocked.toml,0 of 3 paths timed)
+.PHONY: worst-paths worst-paths-cases
+
 # RESET CHECK
 # The RTL top from an unknown start, with the project's simulation models.
 # RESET_X_REPLACE names copies of RTL files that stand in for the files of

@@ -35,7 +35,8 @@ define content_stamp
 endef
 
 # The scripts that write views, timing reports and pictures change no stage.
-FLOW_COMMON_FILES = $(filter-out flow/common/abstract.tcl flow/common/timing_view.tcl flow/common/timing.tcl flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
+FLOW_COMMON_FILES = $(filter-out flow/common/abstract.tcl flow/common/timing_view.tcl flow/common/timing.tcl flow/common/picture.tcl \
+  flow/common/parasitics.tcl,$(wildcard flow/common/*.tcl))
 
 # LEVEL RULES
 # A level's rules.mk sets LEVEL_SOURCES, LEVEL_SDC_FILES, LEVEL_SDC_FUNC and
@@ -108,14 +109,16 @@ endef
 # HAND-OFF VIEWS
 # The abstract LEF and one Liberty view per corner of a stage's database,
 # each view in a session of its own, from LEVEL_SDC_VIEWS. $(1) is the level,
-# $(2) the stage, $(3) the folder of the views and $(4) the make target.
+# $(2) the stage, $(3) the folder of the views and $(4) the make target. The
+# abstract is written by LEVEL_ABSTRACT where a level sets it, else by
+# flow/common/abstract.tcl.
 define view_rules
 $(BUILD)/$(1)/stamps/views_$(2).sha256: $(BUILD)/$(1)/$(2).odb FORCE
-	$$(call content_stamp,$$@,$$< flow/common/abstract.tcl flow/common/timing_view.tcl flow/common/setup.tcl $$($(1)_SDC_FILES),$(PLATFORM_DIR) $(3))
+	$$(call content_stamp,$$@,$$< $$(or $$($(1)_ABSTRACT),flow/common/abstract.tcl) flow/common/timing_view.tcl flow/common/setup.tcl $$($(1)_SDC_FILES),$(PLATFORM_DIR) $(3))
 
 $(3)/$(1).lef: $(BUILD)/$(1)/stamps/views_$(2).sha256
 	mkdir -p $(3)
-	env $$($(1)_ENV) VIEW_STAGE=$(2) VIEW_LEF=$$@ $$(call layout_command,flow/common/abstract.tcl,$(3)/$(1)_lef.log) > /dev/null
+	env $$($(1)_ENV) VIEW_STAGE=$(2) VIEW_LEF=$$@ $$(call layout_command,$$(or $$($(1)_ABSTRACT),flow/common/abstract.tcl),$(3)/$(1)_lef.log) > /dev/null
 
 $(3)/$(1)_%.lib: $(BUILD)/$(1)/stamps/views_$(2).sha256
 	mkdir -p $(3)

@@ -162,18 +162,82 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff rse_tile-layout bowhead_rse-layout
 
 # HAND-OFF
-# The views that chip integration takes: GDS, abstract, Liberty per corner,
-# netlist, parasitics and the constraints of both modes.
+# The views that chip integration takes: the GDS, the abstract, Liberty per
+# corner, the netlists and SPEF of both levels and the constraints of both
+# modes, each standing alone. The last step fails on a missing or empty view.
 HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
+HANDOFF_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_FILES = bowhead_rse.gds bowhead_rse.lef $(foreach corner,$(HANDOFF_CORNERS),bowhead_rse_$(corner).lib) \
+  bowhead_rse.v rse_tile.v $(foreach level,bowhead_rse rse_tile,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef)) \
+  $(foreach mode,$(HANDOFF_MODES),bowhead_rse_$(mode).sdc) README.txt
 
-handoff: bowhead_rse-gds bowhead_rse-views
+handoff: bowhead_rse-gds bowhead_rse-views handoff-sdc-check
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD)/bowhead_rse/5_final.gds $(HANDOFF_DIR)/bowhead_rse.gds
 	cp $(BUILD)/bowhead_rse/views/bowhead_rse.lef $(BUILD)/bowhead_rse/views/bowhead_rse_*.lib $(HANDOFF_DIR)/
 	cp $(BUILD)/bowhead_rse/5_final.v $(HANDOFF_DIR)/bowhead_rse.v
-	cp $(BUILD)/bowhead_rse/5_final.spef $(HANDOFF_DIR)/bowhead_rse.spef
 	cp $(BUILD)/rse_tile/5_final.v $(HANDOFF_DIR)/rse_tile.v
-	cp $(BUILD)/rse_tile/5_final.spef $(HANDOFF_DIR)/rse_tile.spef
-	cp constraints/bowhead_rse/*.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
-.PHONY: handoff
+	cp $(HANDOFF_WORK)/bowhead_rse_*.spef $(HANDOFF_WORK)/rse_tile_*.spef $(HANDOFF_DIR)/
+	cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/bowhead_rse_$(mode).sdc) $(HANDOFF_DIR)/
+	bash scripts/handoff.sh readme $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/bowhead_rse/views/bowhead_rse_lef.log
+	bash scripts/handoff.sh check $(HANDOFF_DIR) $(HANDOFF_FILES)
+
+# PARASITICS
+# One SPEF for each extraction corner of sign-off, for each level, from its
+# final database.
+$(HANDOFF_WORK)/%_SS.spef: $(BUILD)/%/5_final.odb flow/common/parasitics.tcl
+	mkdir -p $(HANDOFF_WORK)
+	env $($*_ENV) VIEW_STAGE=5_final PARASITIC_CORNERS="$(HANDOFF_CORNERS)" PARASITIC_DIR=$(HANDOFF_WORK) \
+	  $(call layout_command,flow/common/parasitics.tcl,$(HANDOFF_WORK)/$*_parasitics.log) > /dev/null
+
+# STANDALONE CONSTRAINTS
+# The project's constraints are timed on the final top at each mode and
+# corner, which resolves the port reference; the generator writes each mode
+# with the references in it; the written files are timed again and must give
+# the same reference and port slacks.
+$(HANDOFF_WORK)/project_%.txt $(HANDOFF_WORK)/handoff_%.txt: THREADS = 1
+
+$(HANDOFF_WORK)/project_%.txt: $(HANDOFF_WORK)/bowhead_rse_SS.spef $(bowhead_rse_SDC_FILES) scripts/handoff_timing.tcl
+	$(call handoff_timing,constraints/bowhead_rse/$(word 1,$(subst _, ,$*)).sdc,$(word 2,$(subst _, ,$*)),project_$*)
+
+$(HANDOFF_WORK)/bowhead_rse_%.sdc: scripts/handoff_sdc.tcl $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/project_%_$(corner).txt)
+	tclsh scripts/handoff_sdc.tcl constraints/bowhead_rse/$*.sdc $(HANDOFF_WORK) $@
+
+define handoff_run
+$(HANDOFF_WORK)/handoff_$(1)_%.txt: $(HANDOFF_WORK)/bowhead_rse_$(1).sdc scripts/handoff_timing.tcl
+	$$(call handoff_timing,$(HANDOFF_WORK)/bowhead_rse_$(1).sdc,$$*,handoff_$(1)_$$*)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_run,$(mode))))
+
+# $(1) is the SDC, $(2) the corner, $(3) the result's name.
+define handoff_timing
+	env $(bowhead_rse_ENV) CORNERS=$(2) HANDOFF_SDC=$(1) HANDOFF_SPEF=$(HANDOFF_WORK)/bowhead_rse_$(2).spef \
+	  HANDOFF_RESULT=$(HANDOFF_WORK)/$(3).txt $(call layout_command,scripts/handoff_timing.tcl,$(HANDOFF_WORK)/$(3).log) \
+	  > $(HANDOFF_WORK)/$(3).out 2>&1 || { tail -3 $(HANDOFF_WORK)/$(3).out; exit 1; }
+endef
+
+handoff-sdc-check: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_WORK)/project_$(run).txt $(HANDOFF_WORK)/handoff_$(run).txt) \
+  $(HANDOFF_WORK)/rse_tile_SS.spef
+	bash scripts/handoff.sh compare $(HANDOFF_WORK) $(HANDOFF_RUNS)
+
+# The checks above on bad inputs: an empty view, a missing one, constraints
+# that read another file and a port budget changed by 1 ps.
+handoff-bad-inputs:
+	sh tests/cases/handoff_bad_views.sh
+.PHONY: handoff handoff-sdc-check handoff-bad-inputs
+
+# NOTCH TEST
+# The hand-off abstract in a small chip, placed and routed by OpenROAD; it
+# prints what placement makes of the notch and fails unless the router
+# reaches the top's pins on the notch edge and on the west edge cleanly.
+HANDOFF_NOTCH_DIR = $(BUILD)/checks/handoff_notch
+
+handoff-notch-test: $(BUILD)/bowhead_rse/views/bowhead_rse.lef
+	mkdir -p $(HANDOFF_NOTCH_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT=$< NOTCH_WORK=$(HANDOFF_NOTCH_DIR) \
+	  $(OPENROAD) -exit -no_splash -threads 2 tests/cases/handoff_notch.tcl > $(HANDOFF_NOTCH_DIR)/notch.log 2>&1; \
+	  status=$$?; grep '^notch test' $(HANDOFF_NOTCH_DIR)/notch.log || tail -3 $(HANDOFF_NOTCH_DIR)/notch.log; exit $$status
+.PHONY: handoff-notch-test

@@ -369,6 +369,53 @@ The platform has no layout of ``fakeram_256x128``: in the GDS the memory is an
 empty cell, and sign-off takes it as a black box. The tile's cell is the tile
 flow's ``5_final.gds``.
 
+Hand-off
+~~~~~~~~
+
+``make handoff`` writes the views for chip integration to ``build/handoff``,
+with a ``README.txt`` that lists them, and ends with a check that fails on a
+missing or empty view or on constraints that read another file
+(``make handoff-bad-inputs`` shows each check fail on a spoiled copy).
+
+- The abstract (``flow/bowhead_rse/abstract.tcl``) blocks every layer that
+  the top uses, implants and M1 to M9, over the L. The notch's own routing
+  obstructions are left out. Within 1 um of the notch the abstract holds the
+  top's shapes as they are, because the tap port's pins end on the notch
+  edge, inside the bounding box, where the router reaches a pin only through
+  its layer and the one above. The same strip holds the top's wires that
+  reach up to 47 nm past the notch edge, below the floorplan's obstruction.
+  Pins on the die's edge lie under the blockage, as in the tile's abstract.
+- The SPEF (``flow/common/parasitics.tcl``) is extracted from each level's
+  final database with the platform's rules and via resistances, once for
+  each of sign-off's extraction corners (SS, TT, FF). The rules hold one
+  model, so a level's three files are the same.
+- The constraints of each mode are written out by
+  ``scripts/handoff_sdc.tcl`` with ``interfaces.sdc`` taken in and every
+  variable replaced by its value. Sign-off's helper picks the reference
+  register at each corner on its own, so the file names the pin resolved at
+  SS, TT and FF, and ``port_reference_corner`` selects it. The project's and
+  the written constraints are timed on the final top at each mode and
+  corner, and the reference and all 255 ports' setup and hold slacks must
+  be the same.
+
+``make handoff-notch-test`` places the abstract in a small chip with
+OpenROAD. Rows of the chip's floorplan run through the notch. Global
+placement put 104 of 303 cells there, and detailed placement moved every one
+out, since it takes the block by its bounding box; ``check_placement`` fails
+on a cell held in the notch and passes a memory block held there, and
+``cut_rows`` cuts the rows at the bounding box, notch included (it kept only
+the row of the two buffers placed in the notch). The router sees only the
+obstructions: it connected two tap port pins from cells in the notch and a
+west pin, without violations. With the earlier abstract, whose obstructions
+followed the top's shapes and covered the notch, the router found no access
+to the west pin (DRT-0073) and stopped.
+
+So the chip places the convolver in the notch as a block of its own, or
+places its cells there by a means that does not take the top by its
+bounding box. The top stands at R0 with its origin on a multiple of
+1.728 um in x and 8.64 um in y, so that its pins lie on the platform's
+tracks.
+
 Results
 ~~~~~~~
 

@@ -47,6 +47,7 @@ bowhead_rse-final: $(BUILD)/bowhead_rse/5_final.odb
 .PHONY: bowhead_rse-clock bowhead_rse-route bowhead_rse-eco bowhead_rse-final
 
 # HAND-OFF VIEWS
-# The abstract LEF and one Liberty view per corner of the final top.
+# The abstract LEF and one Liberty view per corner of the final top. The
+# abstract follows the L and leaves the notch to the chip.
+bowhead_rse_ABSTRACT = flow/bowhead_rse/abstract.tcl
 $(eval $(call view_rules,bowhead_rse,5_final,$(BUILD)/bowhead_rse/views,views))
-bowhead_rse_ENV += VIEW_OBSTRUCTIONS=shapes

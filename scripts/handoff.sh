@@ -1,0 +1,128 @@
+#!/usr/bin/env bash
+# "compare WORK RUN..." holds the hand-off constraints to the project's;
+# "readme FOLDER WORK ABSTRACT_LOG" writes the hand-off's README.txt;
+# "check FOLDER FILE..." fails on a missing or empty view.
+set -u
+
+# COMPARISON
+# Each mode and corner was timed once with the project's constraints and
+# once with the hand-off's. The reference pin, every port's setup and hold
+# slack and the worst slacks must be the same.
+compare() {
+  local work=$1
+  shift
+  local failed=0
+  for run in "$@"; do
+    local project=$work/project_$run.txt
+    local handoff=$work/handoff_$run.txt
+    if [ ! -s "$project" ] || [ ! -s "$handoff" ]; then
+      echo "handoff sdc $run: missing result FAIL"
+      failed=1
+      continue
+    fi
+    local ports
+    ports=$(grep -c '^port ' "$project")
+    if cmp -s "$project" "$handoff" && [ "$ports" -gt 0 ]; then
+      echo "handoff sdc $run: reference $(awk '/^reference/{print $2}' "$project"), $ports ports agree"
+    else
+      echo "handoff sdc $run: results differ FAIL"
+      diff "$project" "$handoff" | head -6
+      failed=1
+    fi
+  done
+  [ $failed -eq 0 ]
+}
+
+# LISTING
+readme() {
+  local folder=$1
+  local work=$2
+  local abstract_log=$3
+  local size notch
+  size=$(awk '/^ *SIZE /{print $2 " x " $4; exit}' "$folder/bowhead_rse.lef")
+  notch=$(sed -n 's/.*less the notch (\([^)]*\) um).*/\1/p' "$abstract_log")
+  if [ -z "$size" ] || [ -z "$notch" ]; then
+    echo "handoff: no outline or notch in $folder/bowhead_rse.lef or $abstract_log"
+    return 1
+  fi
+  {
+    echo "bowhead_rse hand-off views"
+    echo
+    echo "Files"
+    echo "  bowhead_rse.gds         layout of the top with the eight rse_tile layouts merged"
+    echo "  bowhead_rse.lef         abstract of the top ($size um, L-shaped outline)"
+    echo "  bowhead_rse_SS.lib      timing view at SS (TT, FF alike), functional mode, without input drivers"
+    echo "  bowhead_rse.v           final netlist of the top, scan chains stitched; rse_tile is a module of rse_tile.v"
+    echo "  rse_tile.v              final netlist of the tile, scan chains stitched"
+    echo "  LEVEL_CORNER.spef       parasitics of each level at sign-off's extraction corners SS, TT and FF"
+    echo "  bowhead_rse_func.sdc    functional constraints, standing alone"
+    echo "  bowhead_rse_shift.sdc   scan shift constraints, standing alone"
+    echo
+    echo "Memories"
+    echo "  The seven 256x128 table and tap memories (fakeram_256x128) are abstract cells of"
+    echo "  the platform, which has no layout for them: in the GDS each is an instance of an"
+    echo "  empty cell, and their timing is the platform's typical view. The chip must supply"
+    echo "  the memories' layout and views."
+    echo
+    echo "Outline"
+    echo "  The LEF's SIZE is the bounding box. The notch belongs to the chip:"
+    echo "    $notch um (x0 y0 x1 y1)"
+    echo "  Every layer that the top uses (implants and M1 to M9) is blocked over the rest of"
+    echo "  the box. Within 1 um of the notch the abstract holds the top's own shapes, so that"
+    echo "  the tap port's pins on the notch edge can be reached from the notch through their"
+    echo "  layer and the one above. Placed at R0 with its origin on a multiple of 1.728 um in"
+    echo "  x and 8.64 um in y, the top has its pins on the platform's tracks. A placer that"
+    echo "  takes the block by its SIZE keeps standard cells out of the notch."
+    echo
+    echo "Parasitics"
+    echo "  The platform's extraction rules hold one model, which every corner takes, so the"
+    echo "  three files of a level hold the same parasitics."
+    echo
+    echo "Port reference"
+    echo "  Port budgets count from the clock at one register of the top. The SDC names it"
+    echo "  for each corner; set port_reference_corner to TT or FF before reading it there."
+    for corner in SS TT FF; do
+      awk -v corner=$corner '/^reference/{printf "  %s  %s, clock arrival %.1f ps early, %.1f ps late\n", corner, $2, $3, $4}' \
+        "$work/project_func_$corner.txt"
+    done
+  } > "$folder/README.txt"
+}
+
+# CHECK
+# Every expected view must be there and hold something, and no constraint
+# file may read another file.
+check() {
+  local folder=$1
+  shift
+  local failed=0
+  for name in "$@"; do
+    if [ -s "$folder/$name" ]; then
+      printf '  %12d  %s\n' "$(stat -c %s "$folder/$name")" "$name"
+    elif [ -e "$folder/$name" ]; then
+      echo "  empty         $name"
+      failed=$((failed + 1))
+    else
+      echo "  missing       $name"
+      failed=$((failed + 1))
+    fi
+  done
+  for file in "$folder"/*.sdc; do
+    if [ -e "$file" ] && grep -nE '^\s*(source|read_sdc|include)\b' "$file"; then
+      echo "  reads another file: $(basename "$file")"
+      failed=$((failed + 1))
+    fi
+  done
+  if [ $failed -eq 0 ]; then
+    echo "handoff check: $# views PASS"
+  else
+    echo "handoff check: $failed of $# views missing, empty or not standing alone FAIL"
+    return 1
+  fi
+}
+
+case ${1:-} in
+  compare) shift; compare "$@" ;;
+  readme) shift; readme "$@" ;;
+  check) shift; check "$@" ;;
+  *) echo "usage: $0 compare WORK RUN... | readme FOLDER WORK ABSTRACT_LOG | check FOLDER FILE..."; exit 2 ;;
+esac

@@ -63,3 +63,15 @@ images: $(BUILD)/rse_tile/5_final.odb $(BUILD)/bowhead_rse/5_final.odb
 	$(call image_recipe,rse_tile,0.25)
 	$(call image_recipe,bowhead_rse,0.5)
 .PHONY: images
+
+# DECAP CELLS
+# Capacitance and leakage of the kit's decap cells, which the Liberty does
+# not describe, measured with the circuit simulator on the kit's netlists
+# and models; then the script's bad inputs, each of which must fail it.
+decap-cells:
+	bash scripts/decap_cells.sh $(BUILD)/decap_cells
+	{ echo "# copy of $(BUILD)/decap_cells/decap_cells.csv, written by make decap-cells"; cat $(BUILD)/decap_cells/decap_cells.csv; } > runs/decap_cells.csv
+
+check-decap-cells:
+	sh tests/cases/decap_cells/run.sh
+.PHONY: decap-cells check-decap-cells

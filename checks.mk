@@ -74,4 +74,9 @@ decap-cells:
 
 check-decap-cells:
 	sh tests/cases/decap_cells/run.sh
-.PHONY: decap-cells check-decap-cells
+
+# The capacitance and leakage that the decap cells add to each level's final
+# layout, from the measured table.
+decap-added: $(BUILD)/rse_tile/5_final.odb $(BUILD)/bowhead_rse/5_final.odb
+	python3 scripts/decap_added.py runs/decap_cells.csv rse_tile=$(BUILD)/rse_tile/5_final.def bowhead_rse=$(BUILD)/bowhead_rse/5_final.def
+.PHONY: decap-cells check-decap-cells decap-added

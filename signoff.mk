@@ -135,7 +135,7 @@ $(POWER_DIR)/%.power: $(POWER_MODELS)/physical.v FORCE
 # a failure, and the last line counts them.
 SIGNOFF_STEPS = rse_tile-layout rse_tile-signoff bowhead_rse-layout bowhead_rse-signoff \
   rse_tile-final-targets bowhead_rse-final-targets rse_tile-scan-sim bowhead_rse-scan-sim \
-  flat-timing reset-x-check power-ratios
+  flat-timing reset-x-check power-ratios decap-added
 
 signoff:
 	@passed=0; failed=0; \

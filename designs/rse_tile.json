@@ -21,50 +21,24 @@
   "sync": true
  },
  "bench": {
-  "top": "bowhead_rse_tb",
+  "top": "rse_tile_tb",
   "files": [
-   "rtl/bowhead_rse.sv",
-   "rtl/rse_cfg_parser.sv",
-   "rtl/rse_cfg_registers.sv",
-   "rtl/rse_cluster_rule.sv",
-   "rtl/rse_gain_fetch.sv",
-   "rtl/rse_pass_control.sv",
-   "rtl/rse_phasor.sv",
-   "rtl/rse_ray_fetch.sv",
-   "rtl/rse_ray_flags.sv",
-   "rtl/rse_ray_path.sv",
-   "rtl/rse_reset_tree.sv",
-   "rtl/rse_return_chain.sv",
-   "rtl/rse_scale.sv",
-   "rtl/rse_sequencer.sv",
-   "rtl/rse_sram_256x128.sv",
-   "rtl/rse_sync.sv",
-   "rtl/rse_tap_port.sv",
-   "rtl/rse_tap_writer.sv",
-   "rtl/rse_tile_clock.sv",
-   "rtl/rse_trunk.sv",
    "model/rse_model_pkg.sv",
-   "tb/rse_bench_if.sv",
-   "tb/rse_bench_pkg.sv",
-   "tb/bowhead_rse_tb.sv"
+   "tb/rse_tile_tb.sv"
   ],
   "inc": [],
   "data": [],
   "seconds": 40,
-  "instance": "dut.u_tile_0",
   "plusargs": [
    "+test=workload +seed=1",
-   "+test=idle +seed=2",
-   "+test=partial +seed=3",
-   "+test=packets +seed=4",
-   "+test=collide +seed=5",
-   "+test=clusters +seed=6",
+   "+test=mixed +seed=1",
+   "+test=mixed +seed=2",
+   "+test=mixed +seed=3",
+   "+test=extremes +seed=4",
+   "+test=extremes +seed=5",
+   "+test=reset +seed=6",
    "+test=reset +seed=7",
-   "+test=extremes +seed=8",
-   "+test=random +seed=9",
-   "+test=random +seed=10",
-   "+test=random +seed=11",
-   "+test=collide +seed=12"
+   "+test=dense +seed=8"
   ],
   "timescale": "1ns/1ps"
  },

@@ -58,6 +58,25 @@ for the stages after placement and its views are listed in its own sections
 below. ``make sim`` and ``make model-check`` run the top testbench and
 the reference model's test in the simulator, with ``SEED`` (default 1).
 
+Sign-off judges each level with its own bench, named in
+``designs/LEVEL.json``: the top with ``tb/bowhead_rse_tb.sv`` and the tile with
+``tb/rse_tile_tb.sv``. The top never makes gaps inside clusters, resets in
+mid-cluster or lane changes within a pass, so from the top's bench alone these
+stages of the tile cannot be seen. The tile's bench drives its ports with all
+of them and checks every tap word against the reference model. The top's bench
+still tests the tiles where they stand, ``dut.u_tile_0`` to ``dut.u_tile_7``,
+in the top's own sign-off. The tile's power comes from its run
+``test=workload``, the tile's share of the top's ``workload``: every lane on, a
+ray at every edge and no reset after power-up, passes of 512 rays in 32
+clusters planned as the top's ``workload`` plans them (one of one ray and 31 of
+eight, with the pass's other 263 rays spread over all of them at random),
+phasors of random phase and amplitude, and gains read by random bins from
+tables of 256 entries, drawn as the top's bench draws them. The passes follow
+each other without a gap, so the first cluster of each later pass joins the
+cluster after it and two loads stay at least eight edges apart. The power
+window runs from the first ray to the last tap word (``[power]`` in
+``signoff/rse_tile.toml``).
+
 ``make images`` draws the final layouts of both levels into ``doc/images/``.
 OpenROAD draws the blocks and the placed cells, registers and clock gates in
 cyan and the other cells in yellow, without the power grid and the wires, and

@@ -20,10 +20,6 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
-# The bench's top holds the table memories around the tile.
-[[macro]]
-name = "fakeram_256x128"
-
 # PORT BUDGETS
 # The tile's budgets are derived from the top's trunk and return registers in
 # doc/flow.rst: a fifth of the period on each side, in both modes. Every input
@@ -44,10 +40,16 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 15
 
-# The tile's own bench drives its ports with gaps inside clusters, resets in
-# mid-cluster and lane changes, which the top never makes.
-[[extra_bench]]
-top = "rse_tile_tb"
-files = ["model/rse_model_pkg.sv", "tb/rse_tile_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=mixed +seed=1", "+test=mixed +seed=2", "+test=mixed +seed=3", "+test=extremes +seed=4", "+test=extremes +seed=5", "+test=reset +seed=6", "+test=reset +seed=7", "+test=dense +seed=8"]
+# The tile's sign-off bench is its own, tb/rse_tile_tb.sv (designs/rse_tile.json).
+# The top never makes gaps inside clusters, resets in mid-cluster or lane
+# changes within a pass, so from the top's bench alone these stages of the
+# tile cannot be seen. The top's bench still tests the tile where it stands,
+# as dut.u_tile_0 to dut.u_tile_7, in the top's own sign-off.
+
+# POWER
+# The run test=workload is the tile's full load as the top's full-load run
+# gives it; its window is the steady traffic, from the first ray to the last
+# tap word.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

@@ -80,27 +80,41 @@ module rse_tile_tb;
   int                  last_ray;
   logic [LANES-1:0]    lanes;
   bit                  plan_full;
-  bit                  dense;
+  bit                  dense = 0;
 
   // FIGURES
   int                  errors;
-  int                  clusters_planned;
-  int                  clusters_loaded;
-  int                  clusters_cut;
-  int                  clusters_after_reset;
-  int                  resets;
-  int                  rays_in_reset;
-  int                  gaps_inside;
-  int                  single_clusters;
-  int                  full_clusters;
-  int                  lane_changes;
-  int                  ties_even;
-  int                  ties_odd;
-  int                  saturated_high;
-  int                  saturated_low;
-  int                  disabled_fields;
-  int                  words_checked;
-  int                  steady_checks;
+  int                  clusters_planned = 0;
+  int                  clusters_loaded = 0;
+  int                  clusters_cut = 0;
+  int                  clusters_after_reset = 0;
+  int                  resets = 0;
+  int                  rays_in_reset = 0;
+  int                  gaps_inside = 0;
+  int                  single_clusters = 0;
+  int                  full_clusters = 0;
+  int                  lane_changes = 0;
+  int                  ties_even = 0;
+  int                  ties_odd = 0;
+  int                  saturated_high = 0;
+  int                  saturated_low = 0;
+  int                  disabled_fields = 0;
+  int                  words_checked = 0;
+  int                  steady_checks = 0;
+
+  // WORKLOAD
+  // The full load of the top's workload as one tile sees it: every lane on, a
+  // ray at every edge, passes of MAX_RAYS rays in MAX_CLUSTERS clusters planned
+  // as the top's workload plans them, phasors of random phase and amplitude,
+  // and gains read by random bins from tables of GAIN_BINS random entries.
+  localparam int       GAIN_BINS = 256;
+  logic [23:0]         rx_table [GAIN_BINS];
+  logic [24*LANES-1:0] tx_table [GAIN_BINS];
+  int                  passes = 0;
+  int                  first_ray = 0;
+  int                  rays_planned = 0;
+  realtime             power_from;
+  realtime             power_to;
 
   // RANDOM NUMBERS
   // Own generator, so that every simulator sees the same schedule.
@@ -451,10 +465,26 @@ module rse_tile_tb;
     dense = 0;
   endtask
 
-  task automatic build_plan();
-    int reset_length;
+  // Gain table entry: the bounds and the value next to the lower bound, else random
+  function automatic logic [11:0] table_gain();
+    case (random_range(0, 19))
+      0: return 12'h800;
+      1: return 12'h7FF;
+      2: return 12'h801;
+      default: return 12'(random_word());
+    endcase
+  endfunction
 
-    // inputs outside rays are random
+  function automatic logic [15:0] ray_amplitude();
+    case (random_range(0, 9))
+      0: return 16'h0000;
+      1: return 16'hFFFF;
+      default: return 16'(random_word());
+    endcase
+  endfunction
+
+  // Inputs outside rays are random, and nothing is expected.
+  task automatic clear_plan();
     for (int e = 0; e < EDGES; e++) begin
       plan_rst[e] = 0;
       plan_valid[e] = 0;
@@ -469,6 +499,82 @@ module rse_tile_tb;
       expect_valid[e] = 0;
       expect_word[e] = 'x;
     end
+  endtask
+
+  // The power-up reset, then rays at every edge until the schedule is full.
+  // Each pass is planned as the top plans its full-load pass: a first cluster
+  // of one ray, then clusters of MIN_CLUSTER_RAYS rays with the rest of the
+  // pass's rays spread over them at random. Passes follow each other with no
+  // gap, so the one-ray cluster that opens a later pass joins the cluster
+  // after it, which keeps two loads at least eight edges apart.
+  task automatic build_workload();
+    int          reset_length;
+    int          lengths [MAX_CLUSTERS];
+    int          spare;
+    int          ray_edge;
+    logic [31:0] phasor;
+
+    clear_plan();
+    reset_length = random_range(8, 12);
+    for (int e = 0; e < reset_length; e++) begin
+      plan_rst[e] = 1;
+    end
+    lanes = '1;
+    set_lanes(0, '1);
+    last_end = -EDGES;
+    last_ray = 0;
+    for (int b = 0; b < GAIN_BINS; b++) begin
+      rx_table[b] = {table_gain(), table_gain()};
+      for (int k = 0; k < LANES; k++) begin
+        tx_table[b][24*k +: 24] = {table_gain(), table_gain()};
+      end
+    end
+
+    ray_edge = reset_length + random_range(0, 3);
+    first_ray = ray_edge;
+    plan_full = 0;
+    while (!plan_full) begin
+      lengths[0] = 1;
+      for (int c = 1; c < MAX_CLUSTERS; c++) begin
+        lengths[c] = MIN_CLUSTER_RAYS;
+      end
+      spare = MAX_RAYS - 1 - MIN_CLUSTER_RAYS * (MAX_CLUSTERS - 1);
+      while (spare > 0) begin
+        lengths[random_range(0, MAX_CLUSTERS - 1)]++;
+        spare--;
+      end
+      if (passes > 0) begin
+        lengths[1] += lengths[0];
+        lengths[0] = 0;
+      end
+      for (int c = 0; c < MAX_CLUSTERS && !plan_full; c++) begin
+        if (lengths[c] > 0) begin
+          if (ray_edge + lengths[c] - 1 + LOAD_DELAY + 4 >= EDGES) begin
+            plan_full = 1;
+          end else begin
+            for (int i = 0; i < lengths[c]; i++) begin
+              phasor = scale_phasor(cordic_phasor(random_word()), ray_amplitude());
+              put_ray(ray_edge, i == 0, i == lengths[c] - 1, phasor, rx_table[random_range(0, GAIN_BINS - 1)],
+                      tx_table[random_range(0, GAIN_BINS - 1)]);
+              ray_edge++;
+              rays_planned++;
+            end
+            last_end = ray_edge - 1;
+            clusters_planned++;
+            if (lengths[c] == 1) begin
+              single_clusters++;
+            end
+          end
+        end
+      end
+      passes++;
+    end
+  endtask
+
+  task automatic build_plan();
+    int reset_length;
+
+    clear_plan();
 
     // power-up reset
     reset_length = random_range(8, 12);
@@ -606,17 +712,15 @@ module rse_tile_tb;
   endfunction
 
   logic [127:0] held_word;
-  bit           held_known;
+  bit           held_known = 0;
 
   // Outputs as sampled at edge e
   // tap_valid is judged from the fifth edge of the power-up reset on, because
-  // the clock gate enables start unknown.
+  // the clock gate enables start unknown. scan_out is not judged: the RTL ties
+  // it low, and in the layout's netlist it carries the last flop of each chain.
   task automatic check_outputs(int e);
     if (plan_rst[e - 1]) begin
       held_known = 0;
-    end
-    if (scan_out !== '0) begin
-      report_error($sformatf("edge %0d: scan_out %h, expected 0", e, scan_out));
     end
     if (e > 4 && tap_valid !== expect_valid[e]) begin
       report_error($sformatf("edge %0d: tap_valid %b, expected %b", e, tap_valid, expect_valid[e]));
@@ -716,13 +820,19 @@ module rse_tile_tb;
         dense_percent = 80;
         gap_percent = 10;
       end
+      "workload": begin
+      end
       default: begin
         report_error($sformatf("unknown test %s", test_name));
       end
     endcase
 
     errors = 0;
-    build_plan();
+    if (test_name == "workload") begin
+      build_workload();
+    end else begin
+      build_plan();
+    end
     expect_outputs();
     $display("PLAN test %s seed %0d edges %0d clusters %0d loaded %0d cut %0d resets %0d", test_name, seed, EDGES,
              clusters_planned, clusters_loaded, clusters_cut, resets);
@@ -730,17 +840,34 @@ module rse_tile_tb;
              clusters_after_reset, rays_in_reset, gaps_inside, single_clusters, full_clusters, lane_changes);
     $display("PLAN ties even %0d odd %0d saturated high %0d low %0d disabled fields %0d", ties_even, ties_odd,
              saturated_high, saturated_low, disabled_fields);
-    require(clusters_cut > 0, "no cluster cut by reset");
-    require(resets > 0 && clusters_after_reset > 1, "no cluster loaded after a reset in traffic");
-    require(gaps_inside > 0, "no gap inside a cluster");
-    require(single_clusters > 0 && full_clusters > 0, "cluster lengths 1 and 40 not both used");
-    require(ties_even > 0 && ties_odd > 0, "no tie of each parity");
-    require(saturated_high > 0 && saturated_low > 0, "no saturation at both bounds");
-    require(disabled_fields > 0, "no disabled lane");
+    if (test_name == "workload") begin
+      $display("PLAN passes %0d rays %0d from edge %0d to %0d", passes, rays_planned, first_ray, last_ray);
+      require(passes > 1, "fewer than two passes");
+      require(last_ray - first_ray + 1 == rays_planned, "a gap between rays");
+      require(resets == 0 && clusters_cut == 0, "a reset after the power-up reset");
+      require(lane_changes == 0 && disabled_fields == 0, "a disabled lane");
+      require(clusters_loaded == clusters_planned, "a cluster that loads no tap word");
+    end else begin
+      require(clusters_cut > 0, "no cluster cut by reset");
+      require(resets > 0 && clusters_after_reset > 1, "no cluster loaded after a reset in traffic");
+      require(gaps_inside > 0, "no gap inside a cluster");
+      require(single_clusters > 0 && full_clusters > 0, "cluster lengths 1 and 40 not both used");
+      require(ties_even > 0 && ties_odd > 0, "no tie of each parity");
+      require(saturated_high > 0 && saturated_low > 0, "no saturation at both bounds");
+      require(disabled_fields > 0, "no disabled lane");
+    end
 
+    // The power window of the workload opens as its first ray is driven and
+    // closes after the edge that samples its last tap_valid.
     apply_inputs(0);
     for (int e = 1; e < EDGES; e++) begin
       @(negedge clk);
+      if (e == first_ray) begin
+        power_from = $realtime;
+      end
+      if (e == last_ray + LOAD_DELAY + 1) begin
+        power_to = $realtime;
+      end
       check_outputs(e);
       apply_inputs(e);
       if (errors >= ERROR_LIMIT) begin
@@ -749,6 +876,10 @@ module rse_tile_tb;
     end
 
     $display("SUMMARY words checked %0d steady checks %0d errors %0d", words_checked, steady_checks, errors);
+    if (test_name == "workload") begin
+      $display("FIGURE power_from_ns %0d", longint'($floor(power_from / 1ns)));
+      $display("FIGURE power_to_ns %0d", longint'($ceil(power_to / 1ns)));
+    end
     if (words_checked != clusters_loaded && errors == 0) begin
       report_error($sformatf("%0d words checked of %0d planned", words_checked, clusters_loaded));
     end

@@ -248,15 +248,19 @@ any overflow remains, with the overflowing places in
 ``reports/4_route_congestion.rpt``.
 Timing is repaired once more on the global routes. There hold keeps 12 ps in
 hand, because extraction read hold at FF up to 6 ps worse than the global
-routes. Detailed routing then counts the router's violations, and the
-database is written before extraction, which drops the router's patches.
+routes. Decap cells then go into the rows' gaps, by each 10.8 um region's
+power density (``flow/common/decap.tcl``, described with the top's route
+stage in ``doc/flow_top.rst``), so that the router sees their first metal.
+Detailed routing then counts the router's violations, and the database is
+written before extraction, which drops the router's patches.
 
 Final layout and views
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The final stage fills every gap in the rows with filler cells of the
-neighbours' threshold implant. Decap cells are not used, because their M1 can
-break spacing to wires routed before them. It writes the database, DEF,
+The final stage fills every gap left in the rows with filler cells of the
+neighbours' threshold implant. Decap cells placed at this stage, after
+routing, broke spacing to the routed wires, which is why they stand since the
+route stage. It writes the database, DEF,
 netlist and SPEF; the GDS is streamed by KLayout from the DEF with the
 platform's cell layouts (``flow/common/gds.py``), and the merge fails if any
 placed cell has no layout.

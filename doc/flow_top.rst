@@ -345,23 +345,49 @@ Routing and final stage
 Signals route on M2 to M7 and the clock on M4 to M7. The tiles block M1 to
 M6, so across the west arm only the spine and the strip north of the west row
 carry horizontal tracks. Global routing must end without overflow before
-detailed routing starts. Timing is repaired once more on the global routes,
-with 5 ps of hold in hand.
+detailed routing starts.
+
+On the global routes the stage first searches every pin against 90% of its
+slew, capacitance and fanout limit (Liberty's and the SDC's; no limit sets
+a fanout), with ``scan_en`` free so that its tree and the scan hops behind
+it count as sign-off counts them (``flow/bowhead_rse/limits.tcl``). Each net
+found gets ``BUFx4`` cells: one halfway to a single load, one beside the
+driver for up to eight loads, and for more loads one at the middle of each
+group of at most eight, the loads cut by the median of the longer side of
+their box. The nets are legalized and routed again globally, for up to three
+rounds. The repair command would instead rebuffer some 5,000 nets that break
+no limit, for the edges of wires over the tiles. Placement repairs slew and
+load with ``scan_en`` free for the same reason (``place.tcl``). Timing is then
+repaired once more on the global routes, with 5 ps of hold in hand.
+
+Decap cells are placed after that last legalization and before detailed
+routing, so that the router sees their first metal
+(``flow/common/decap.tcl``, the same at both levels). The die is cut into
+10.8 um regions, and each region's cells' power (vectorless, at SS) over its
+row area gives its power density. A region gets
+``0.5 * min(1, density / reference)`` of its free row space, where the
+reference is the 90th percentile of the regions' densities; within a region
+each gap of eight sites or more gets that share, as the widest decap cells
+that fit, in its middle, with the left neighbour's threshold implant. The
+accumulators, the trunk and chain registers and the clock buffers thus get
+the most. The capacitance and leakage of each decap cell were measured in
+the circuit simulator (``runs/09_decap_cells.rst``), since the Liberty has no
+view of them; ``make decap-added`` gives each level's sums.
 
 The ECO stage (``eco.tcl``) works on the routed database with its extracted
-parasitics at both corners. Each net with a pin above 288 ps of slew (90% of
-the 320 ps limit, with ``scan_en`` free so that its tree counts too) or over
-its capacitance limit gets a ``BUFx4`` halfway between its driver and the
-middle of its loads, and hold is repaired with 5 ps in hand. Cells that the
-stage leaves alone are locked while the new ones are legalized, the nets of
-new, resized or moved cells lose their wires, and the router routes them
-again. The stock repair would have rebuffered about a thousand nets that
-break no limit. Sign-off read slews on the long scan nets up to 5% above the
-flow's, and on the ``scan_en`` tree, which the flow does not time in
-``func``, slews the flow did not report at all; hence the margin and the
-free ``scan_en``.
+parasitics at both corners. It runs the same search and the same buffers on
+the extracted wires, so a net that it finds is one whose wire the detailed
+router made longer than global routing planned, as round the spine's mouth.
+Cells that the stage leaves alone are locked while the new ones are legalized,
+the nets of new, resized or moved cells lose their wires, and the router
+routes them again, for up to four rounds. Hold is not repaired there: the new
+buffers only add delay. On the layout of 9ab2fd3 the stage buffered 30 nets in
+four rounds and its last search still listed 0.295 ns; with the searches on
+the global routes and in placement its first search finds no pin over 90% of
+a limit (``runs/10_closure.rst``). It stays as the scripted last step on the
+routed database.
 
-The final stage fills the rows with filler cells (no decaps), checks the
+The final stage fills the remaining gaps with filler cells, checks the
 supply nets, writes the DEF, netlist and SPEF and reports both corners on the
 extracted parasitics.
 

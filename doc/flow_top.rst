@@ -410,6 +410,12 @@ missing or empty view or on constraints that read another file
   edge, inside the bounding box, where the router reaches a pin only through
   its layer and the one above. The same strip holds the top's wires that
   reach up to 47 nm past the notch edge, below the floorplan's obstruction.
+  A shape that overlaps a pin on its own layer is the pin's own wire and is
+  left out (158 on the layout of ddb5a87): on that layout ``tap_bank``'s M7
+  wire runs along the whole pin, and as an obstruction it left the chip's
+  router no access point (DRT-0073); with only the part over the pin cut
+  out, the rest, 47 nm below the pin's end, broke the end-of-line keep-out of
+  the chip's wires into ``tap_bank`` and ``tap_rd_en`` (seven violations).
   Pins on the die's edge lie under the blockage, as in the tile's abstract.
 - The SPEF (``flow/common/parasitics.tcl``) is extracted from each level's
   final database with the platform's rules and via resistances, once for
@@ -432,7 +438,8 @@ on a cell held in the notch and passes a memory block held there, and
 ``cut_rows`` cuts the rows at the bounding box, notch included (it kept only
 the row of the two buffers placed in the notch). The router sees only the
 obstructions: it connected two tap port pins from cells in the notch and a
-west pin, without violations. With the earlier abstract, whose obstructions
+west pin, without violations (on the layouts of 9ab2fd3 and, with the pins'
+own wires left out, of ddb5a87). With the earlier abstract, whose obstructions
 followed the top's shapes and covered the notch, the router found no access
 to the west pin (DRT-0073) and stopped.
 

@@ -78,6 +78,35 @@ foreach item [obstructions $::env(VIEW_LEF).shapes] {
 }
 file delete $::env(VIEW_LEF).shapes
 
+# The exact shapes include the top's own wire on each pin. Where such a
+# shape covered a pin on the same layer, the chip's router found no access
+# point on the pin (tap_bank, whose M7 wire runs along the whole pin); where
+# only the part over the pin was cut out, the rest, 47 nm below the pin's
+# end, broke the end-of-line keep-out of the chip's wire into the pin. So a
+# shape that overlaps a pin on its layer is left out: it is metal of the
+# pin's own net, and lies within the L's strip along the notch.
+set pin_shapes 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {![dict exists $shapes $layer]} {
+        continue
+      }
+      set kept {}
+      foreach shape [dict get $shapes $layer] {
+        lassign $shape x0 y0 x1 y1
+        if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+          incr pin_shapes
+        } else {
+          lappend kept $shape
+        }
+      }
+      dict set shapes $layer $kept
+    }
+  }
+}
+
 # ABSTRACT
 # Every layer that the top uses is blocked over the L, the die less the
 # notch and the strip along its edges, and gets its shapes in that strip.
@@ -124,5 +153,5 @@ foreach layer [dict keys $shapes] {
 set channel [open $::env(VIEW_LEF) w]
 puts -nonewline $channel [join $written \n]
 close $channel
-puts [format "abstract: %s blocked over the L less the notch (%s um), %d shapes along the notch" \
-  [join $blocked] [join [microns $notch]] [llength [concat {*}[dict values $shapes]]]]
+puts [format "abstract: %s blocked over the L less the notch (%s um), %d shapes along the notch, %d on pins left out" \
+  [join $blocked] [join [microns $notch]] [llength [concat {*}[dict values $shapes]]] $pin_shapes]

@@ -51,12 +51,14 @@ and with it the engine's. It assumed 2,500 flops and 22,500 gates. At
 the logic of its five complex multipliers (table below), which use radix-4
 Booth digits and carry-save rows and map to fewer gates than the estimate
 allowed. The planned sizes above are therefore the measured ones, sign-off's
-``synth_cells`` from ``make signoff`` at commit 9ab2fd3
-(``runs/signoff.csv``). Nothing was added to reach the estimate and nothing
-was cut from the function. The engine synthesizes to 141,966 cells (the top
-and eight tiles). Its final layout holds 158,242 standard cells, which include
-the clock trees, buffers and hold repair that the layout flow adds, and 12,794
-tap cells and 916,912 fillers besides (final DEFs of that run).
+``synth_cells`` from ``make signoff`` at commit 9ab2fd3, the same again at
+ddb5a87 (``runs/signoff.csv``). Nothing was added to reach the estimate and
+nothing was cut from the function. The engine synthesizes to 141,966 cells
+(the top and eight tiles). Its final layout at ddb5a87 holds 158,464 standard
+cells (the top's 23,392 and 8 x 16,884), which include the clock trees,
+buffers and hold repair that the layout flow adds, and besides them 12,794
+tap cells, 31,317 decap cells and 798,313 fillers (the final DEFs of
+``make signoff`` at that commit).
 
 The locked limits give ``cells`` as 50,000 for the tile and 32,000 for the
 top. These are ceilings at twice each first estimate, not the planned sizes,

@@ -192,3 +192,22 @@ each level.
      - 0
      - 3,351 um2 of the top's cells, engine 52.3%
      - 06_signoff.rst
+   * - worst paths on sign-off's parasitics, layouts of make signoff at
+       ddb5a87 (sign-off: +38.0 / +14.7 ps)
+     - tile
+     - sign-off
+     - +37.5
+     - +14.7
+     -
+     -
+     -
+     - 08_worst_paths.rst
+   * - the same (sign-off: +32.8 / +9.6 ps)
+     - top
+     - sign-off
+     - +30.8
+     - +9.6
+     -
+     -
+     -
+     - 08_worst_paths.rst

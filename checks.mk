@@ -80,3 +80,10 @@ check-decap-cells:
 decap-added: $(BUILD)/rse_tile/5_final.odb $(BUILD)/bowhead_rse/5_final.odb
 	python3 scripts/decap_added.py runs/decap_cells.csv rse_tile=$(BUILD)/rse_tile/5_final.def bowhead_rse=$(BUILD)/bowhead_rse/5_final.def
 .PHONY: decap-cells check-decap-cells decap-added
+
+# PIN TABLE FOR THE DOCUMENTS
+# The top's pins by edge and its supply straps, read from its final DEF,
+# written to doc/ and committed.
+integration-pins: $(BUILD)/bowhead_rse/5_final.odb
+	tclsh scripts/pin_table.tcl $(BUILD)/bowhead_rse/5_final.def doc/integration_pins.rst
+.PHONY: integration-pins

@@ -423,7 +423,7 @@ missing or empty view or on constraints that read another file
   model, so a level's three files are the same.
 - The constraints of each mode are written out by
   ``scripts/handoff_sdc.tcl`` with ``interfaces.sdc`` taken in and every
-  variable replaced by its value. Sign-off's helper picks the reference
+  variable replaced by its value. Sign-off's SDC script picks the reference
   register at each corner on its own, so the file names the pin resolved at
   SS, TT and FF, and ``port_reference_corner`` selects it. The project's and
   the written constraints are timed on the final top at each mode and

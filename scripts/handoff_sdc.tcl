@@ -2,8 +2,8 @@
 # Writes the mode's constraints as one file that sources nothing: the files
 # that the mode sources from the project are taken in where they are
 # sourced, variables and expressions are replaced by their values, and the
-# sign-off helper that finds the port reference gives way to the reference
-# pin resolved at each corner. RESULTS_DIR holds the sessions' results
+# SDC script of sign-off that finds the port reference gives way to the
+# reference pin resolved at each corner. RESULTS_DIR holds the sessions' results
 # (handoff_timing.tcl), project_MODE_CORNER.txt for SS, TT and FF.
 lassign $argv mode_sdc results output
 set mode [file rootname [file tail $mode_sdc]]
@@ -88,7 +88,7 @@ proc at_mean_arrival {clock} {
 set out {}
 
 # Runs one file paragraph by paragraph. A paragraph's comments are kept
-# where its commands write something; the paragraph that sources the helper
+# where its commands write something; the paragraph that sources that script
 # is replaced by the resolved reference.
 proc expand {file} {
   global paragraph emitted out
@@ -102,7 +102,7 @@ proc expand {file} {
     set saved_emitted $emitted
     set paragraph {}
     set emitted 0
-    set helper 0
+    set signoff_sdc 0
     set pending ""
     foreach line [split $block \n] {
       if {$pending eq "" && [regexp {^\s*#} $line]} {
@@ -114,15 +114,15 @@ proc expand {file} {
         continue
       }
       if {[catch {interp eval constraints $pending} message options]} {
-        if {[dict get $options -errorcode] eq "HELPER"} {
-          set helper 1
+        if {[dict get $options -errorcode] eq "SIGNOFF_SDC"} {
+          set signoff_sdc 1
         } else {
           error "$file: $message"
         }
       }
       set pending ""
     }
-    if {$helper} {
+    if {$signoff_sdc} {
       lappend out [reference_section]
     } elseif {$emitted} {
       lappend out [join $paragraph \n]
@@ -146,9 +146,9 @@ proc source_file {file} {
     set emitted 0
     expand $file
   } elseif {[file tail $file] eq "sdc.tcl"} {
-    return -code error -errorcode HELPER "sign-off helper"
+    return -code error -errorcode SIGNOFF_SDC "sign-off SDC script"
   } else {
-    error "$file lies outside [file tail $project_dir] and is not the sign-off helper"
+    error "$file lies outside [file tail $project_dir] and is not sign-off's SDC script"
   }
   return ""
 }
@@ -159,7 +159,7 @@ interp alias constraints source {} source_file
 expand [file normalize $mode_sdc]
 
 # RESULT
-# Nothing may be left that reads a file or names the helper's procedures.
+# Nothing may be left that reads a file or names that script's procedures.
 set result [join $out \n\n]
 foreach pattern {{\msource\M} {at_mean_arrival} {mean_clock_arrival} {/opt/} {\$outside}} {
   if {[regexp $pattern $result]} {

@@ -1,0 +1,893 @@
+Bowhead-RSE integration notes
+=============================
+
+``bowhead_rse`` is a hard block with eight ``rse_tile`` blocks and seven
+256x128 memories inside, one clock ``clk`` (1.2288 GHz in ``func``, 100 MHz
+in ``shift``) and one supply pair ``VDD``/``VSS`` at 0.63 V (SS). These notes
+give what the chip needs to place, power, clock and time it from its views.
+
+Every figure below names the run that gave it. All of them rest on one pair
+of layouts, whose final DEFs hash to the sums that sign-off's reports list
+(``cb728d32...`` for the tile, ``cad93875...`` for the top, see
+``doc/integration_pins.rst``):
+
+- The sign-off run: ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
+  at commit ddb5a87. It built both levels to GDS and judged each with the
+  sign-off command, whose verdict is PASS at the tile and at the top, with
+  every check passed or not applicable (``build/signoff/LEVEL/report.json``).
+  The same run made the project's own checks on the final layouts (the final
+  targets of both levels, ``rse_tile-scan-sim``, ``bowhead_rse-scan-sim``,
+  ``flat-timing``, ``reset-x-check``, ``power-ratios`` and ``decap-added``)
+  and ended with "signoff: 12 passed, 0 failed". ``doc/integration_pins.rst``
+  is generated from its final DEF of the top.
+- The release runs in the same clone, on the same layouts
+  (``signoff run --release``, ``build/signoff_release/LEVEL/``): the verdict
+  is PASS at the tile and at the top, whose ``levels`` check takes the
+  tile's release verdict. Their figures are those of the sign-off run, but
+  for the RTL simulation's run time.
+- The hand-off run: ``make handoff`` and ``make handoff-notch-test`` in the
+  same clone at commit 2952ae5, on the same layouts. Of the views, the
+  commits after ddb5a87 change only the top's abstract (commit 934f023, see
+  `Outline and placement`_). The hand-off check passed its 16 views, and the
+  project's and the written constraints agreed at all 255 ports in all six
+  runs; the notch test passed.
+
+The last section lists each figure with the file it was read from, so that
+the notes can be brought up to date when the views are written again.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff``, with a
+``README.txt`` that lists them. It ends with a check that fails on a missing
+or empty view or on constraints that read another file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - view
+     - contents
+   * - ``bowhead_rse.gds``
+     - the top with the tiles' layouts merged in; the memories
+       (``fakeram_256x128``) are empty cells, since the platform has no
+       layout of them
+   * - ``bowhead_rse.lef``
+     - the top as one block of the box's size, with its pins, supply pins
+       and obstructions over the L (see `Outline and placement`_)
+   * - ``bowhead_rse_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - one timing view per corner, each written in a session with only its
+       own corner loaded, from the functional constraints without input
+       drivers (``constraints/bowhead_rse/views.sdc``)
+   * - ``bowhead_rse.v``, ``rse_tile.v``
+     - the final netlists of the top and of the tile, with scan chains
+   * - ``bowhead_rse_SS.spef`` and ``rse_tile_SS.spef``, likewise ``_TT``
+       and ``_FF``
+     - the extracted parasitics of each level at each of sign-off's
+       extraction corners; the platform's rules hold one RC model, so a
+       level's three files are the same
+   * - ``bowhead_rse_func.sdc``, ``bowhead_rse_shift.sdc``
+     - the constraints of each mode as one file that reads no other, with
+       the port reference resolved at each corner (see `Port budgets`_)
+
+Before it copies the constraints, ``make handoff`` times the project's and
+the written constraints on the final top in both modes at SS, TT and FF. In
+all six runs both gave the same reference register and the same setup and
+hold slack at each of the 255 ports.
+
+Outline and placement
+---------------------
+
+The outline is an L: the box from (0, 0) to (328.752, 250.8) um less its
+north-east notch, from (197.262, 125.4) um to the box's corner, which is
+131.49 x 125.4 um (40% of the width, half the height). The notch is left to
+the chip for the tap convolver. In the top's layout it has no rows, a
+placement blockage over all of it, and a routing blockage on every layer from
+0.1 um above its bottom edge, clear of the last supply rail and of the tap
+port pins that end on that edge.
+
+The abstract's SIZE is the whole box. It obstructs every layer that the top
+uses (the threshold implants and M1 to M9) over the L, except in a 1 um strip
+along the notch's two edges, where it gives the top's own shapes (5,384
+rectangles), so that the tap port pins can be reached from the notch. Since
+commit 934f023 a shape there that overlaps a pin on the pin's own layer, the
+pin's own wire, is left out (158 shapes), so that the chip's router finds an
+access point on every pin.
+The notch itself holds nothing of the top but the ends of its wires along
+the edge: 53 of those shapes, on M2, M3, M5, M6 and M7, reach at most 47 nm
+into it. The GDS agrees. In the notch it holds the same wire ends and their
+vias (M2, V2, M3, M5, V5, M6, V6 and M7, at most 47 nm deep), the die-area
+rectangle (layer 235/0, the whole box) and one rectangle on layer 31/0 that
+covers exactly the notch, as the DEF's placement blockage does; 31/0 is none
+of the platform's drawn layers.
+
+A placer takes the block by its SIZE, so it keeps standard cells out of the
+notch. ``make handoff-notch-test`` places the abstract in a small chip whose
+rows run through the notch (465 of its 1,140 rows). Global placement put 104
+of its 303 cells in the notch and detailed placement moved every one out;
+``check_placement`` fails a standard cell held in the notch and passes a
+memory block held there. The convolver therefore goes into the notch as a
+block of its own, or its cells are placed by a means that does not take the
+top by its SIZE. The router sees only the obstructions, and reaches the tap
+port pins through their own layer and the one above. In the test it routed
+all three of its nets to the top's pins, ``tap_rd_en`` and ``tap_bank`` from
+buffers in the notch and ``cfg_tvalid`` from a buffer west of the top, with
+no violation. ``cut_rows`` at the top's SIZE leaves one row reaching into the
+notch, that of the two buffers placed there.
+
+The views are drawn in R0, the orientation in which the notch is north-east,
+the configuration pins face west and the tap port faces the notch, as the
+specification places them. M8 runs horizontally and M9 vertically, so the
+block can be turned only by 180 degrees or mirrored, never by 90 degrees.
+
+The top's tracks are laid out from its origin by the platform's track
+script: M2 to M7 every 0.036, 0.048 or 0.064 um, and M2's horizontal tracks
+repeat with the 0.27 um rows. Its signal pins lie on these tracks, and the
+router needs pins on its tracks. The top's origin therefore goes on a
+multiple of 1.728 um in x, the least common multiple of the site width
+(0.054 um) and the track pitches, and of 8.64 um in y, that of the row
+height (0.27 um) and the track pitches. Then the top's pins lie on the
+chip's tracks and its rows on the chip's rows, if the chip lays them out the
+same way from its own origin. The notch test places the top at
+(17.28, 17.28) um.
+
+Pins
+----
+
+Every signal pin is on one of two edges. The table below sums them up;
+``doc/integration_pins.rst`` gives each port's layers and place, and is
+generated from the final DEF by ``make integration-pins``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - span
+   * - west (x = 0)
+     - ``cfg_*``, ``tick``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 107
+     - M4 and M6 in turn
+     - y 87.276 to 124.236 um
+   * - notch bottom edge (y = 125.4 um)
+     - ``tap_rd_en``, ``tap_rd_addr``, ``tap_rd_valid``, ``tap_swap``,
+       ``tap_bank``, ``tap_clusters``, ``tap_rd_data``
+     - 146
+     - M5 and M7 in turn
+     - x 198.396 to 237.584 um
+
+The west pins stand between the tops of the table memories and the spine, in
+the order of the blocks they feed. The tap port pins stand on the notch's
+bottom edge over the two tap buffers and their pin channel; each is 0.5 um
+long, ends on the edge and faces up into the notch, so the convolver's wires
+reach them from the notch on M5 and M7, or from above. The west pins lie
+under the abstract's obstructions, as in the tile's abstract, and are reached
+from outside the block. The supply pins are the M9 straps (see
+`Power grid and IR drop`_).
+
+Routing layers
+--------------
+
+The top routes signals on M2 to M7 and its clock on M4 to M7; the tiles route
+up to M6. Sign-off found no signal net above M7 and no supply shape above M9.
+Of the 353,853 um of signal wire, M2 carries 49,110 um, M3 65,490 um, M4
+68,648 um, M5 58,665 um, M6 59,070 um and M7 52,871 um; M8 and M9 carry none.
+The abstract obstructs M1 to M9 over the L, so the chip's wires cross the
+block only on Pad, above M9.
+
+Power grid and IR drop
+----------------------
+
+The top's grid has rails on M1 and M2, straps on M5 and M6 over its own rows
+and over each memory, M7 straps over the whole L that join the tiles' M6
+supply pins, and M8 and M9 straps over the whole L (``doc/flow_top.rst``).
+M8 and M9 are the ones the chip sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width / pitch (um)
+     - ``VSS`` centres (um)
+     - ``VDD`` centres (um)
+     - extent
+   * - M9, the block's supply pins
+     - vertical
+     - 1.6 / 21.6
+     - x = 7.08 + 21.6 k, k = 0 to 14
+     - x = 9.68 + 21.6 k, k = 0 to 14
+     - y 1.071 to 249.489 um for the nine pairs west of the notch, to
+       124.5 um for the six below it
+   * - M8
+     - horizontal
+     - 1.6 / 21.6
+     - y = 7.08 + 21.6 k, k = 0 to 11
+     - y = 9.68 + 21.6 k, k = 0 to 11
+     - x from about 5 um to 319 um for the six pairs below the notch, to
+       190 um for the six beside it
+
+Each pair is a ``VSS`` strap and a ``VDD`` strap 2.6 um apart (1.0 um of
+space), and the first ``VSS`` centre lies 6.0 um from the core's edge at
+1.08 um (``flow/bowhead_rse/floorplan.tcl``). Each net's M8 and M9 straps are
+joined by vias of 0.114 um cut pitch at all 144 of their crossings. The
+chip's grid lands on the M9 straps from above, through V9, since the
+abstract obstructs M9 around them. Nothing of the block's grid on M8 or M9
+reaches into the notch.
+
+In the sign-off run, sign-off computed the static IR drop of each level with
+ideal supplies on its pins, at SS and 0.63 V, from the power of its sign-off
+power run (see `Power`_): the tile with the activity of its own bench's
+full-load run, the top with that of its bench's full-load run, each tile
+instance drawing the tile's 12.185 mW and each memory its Liberty power plus
+2.5 mW. The specification's 3% per rail (18.9 mV) is shared out as 1% for the
+tile and 2% for the top, which are the limits that each level's sign-off
+holds to. The drops of the two levels add, and the chip's grid from its
+supply to the M9 pins adds to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - top, at its M9 pins
+     - tile, at its M6 pins
+     - both levels
+     - left of 3% for the chip
+   * - ``VDD``
+     - 1.345% (8.47 mV)
+     - 0.378% (2.38 mV)
+     - 1.72% (10.85 mV)
+     - 1.28% (8.05 mV)
+   * - ``VSS``
+     - 1.216% (7.66 mV)
+     - 0.347% (2.19 mV)
+     - 1.56% (9.85 mV)
+     - 1.44% (9.05 mV)
+
+The sums take the worst point of each level, so they bound the engine's drop
+from above: the top's worst points are a buffer at (84.078, 124.47) um for
+``VDD`` and one at (73.494, 124.2) um for ``VSS``, not a tile's supply pin.
+The tile's worst points are at (15.201, 110.97) um for ``VDD`` and at
+(9.963, 35.64) um for ``VSS``, in the tile's own coordinates. Against the
+levels' limits (1% and 2%) nothing of the 3% is left for the chip, so a share
+for the chip's grid, taken from the margin above, has to come out of the
+levels' limits before the layouts are built again (see `Open points`_). The
+top's figure rests on the memories' power (see
+`Figures that rest on the memories' views`_).
+
+Clock
+-----
+
+``clk`` enters on the west edge (M4, y = 112.38 um). Its pin capacitance is
+1.70 fF in the SS view (1.79 fF TT, 1.93 fF FF). Behind it the top's tree, in
+LVT buffers on M4 to M7, reaches its own 4,673 registers, a clock gate for
+each tile beside the tile's ``clk`` pin, and a buffer of its own for each
+memory. Each tile's tree adds its own insertion delay behind its pin.
+
+Arrival of the rising edge after the ``clk`` pin, in the final layout with
+extracted parasitics, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - sign-off's mean clock arrival in the top (sign-off run)
+     - 415.1
+     - 308.4
+     - 247.2
+   * - largest offset of one of the 234 port registers from that mean
+       (sign-off run, at most 40.69 ps)
+     - 12.2
+     - 11.2
+     - 9.4
+   * - port reference register, early / late arrival with the derates
+       (hand-off SDC)
+     - 380.6 / 437.5
+     - 281.8 / 323.3
+     - 226.0 / 257.4
+   * - earliest sink, a tile's ``clk`` pin, early derate (view report)
+     - 258.6
+     - 191.6
+     - 152.5
+   * - latest sink, late derate (view report)
+     - 448.4, a memory's clock pin
+     - 330.9
+     - 264.6
+   * - tile's own tree, sign-off's mean arrival at the tile's registers
+       after its ``clk`` pin
+     - 195.3
+     - 140.8
+     - 110.7
+   * - timing view's clock tree path on ``clk``, min / max, rising, 0 ps
+       input slew
+     - 381.7 / 481.2
+     - 281.4 / 356.9
+     - 223.5 / 284.8
+
+Sign-off's clock skew is 27.6 ps and the clock slew at the registers is at
+most 31.6 ps (TT).
+
+In ``func`` the ports meet only the top's own registers (234 of them in
+sign-off's clock check), since every tile input comes from a register of the
+top and every tile output goes to one. The port budgets count from the clock
+at the port reference register (next section), so the chip's registers that
+talk to the engine, the fabric's configuration and tick registers and the
+convolver's tap port registers, must see the same edge as that register. The
+chip's tree therefore reaches the top's ``clk`` pin earlier than those
+registers by the reference register's insertion delay: 409.0 ps at SS,
+302.6 ps at TT and 241.7 ps at FF, the midpoint of its early and late
+arrival. Skew between the chip's registers and the reference register beyond
+the uncertainty (25 ps for setup, 8 ps for hold) comes out of the port
+budgets, at every corner, so the chip's delay in front of those registers
+should be built like the top's tree (LVT buffers, M4 to M7) to track it from
+SS to FF.
+
+The views' max clock tree path (481.2 ps at SS for 0 ps input slew) lies above
+the latest arrival at any sink of the top (448.4 ps, late derate). A tree
+builder that balances the pin against that max sets the chip's registers late
+against the budgets' reference; balance against the reference register's
+arrival instead. The SS view gives 525 ps from the clock pin to
+``tap_rd_valid``, the TT view 381 ps and the FF view 298 ps, at the first
+point of their tables (0 ps input slew, the pin's own 1.07 fF); these
+include the insertion delay.
+
+Port budgets
+------------
+
+The budgets are the time that the chip's side of each path may take, as
+external delays in ``constraints/bowhead_rse/interfaces.sdc`` with the
+values of the mode files. The minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - ``func`` (813.8 ps)
+     - ``shift`` (10 ns)
+   * - ``cfg_tvalid``, ``cfg_tdata``, ``cfg_tlast`` in;
+       ``cfg_tready``, ``cfg_status`` out
+     - 400 ps
+     - 2,000 ps
+   * - ``tick`` in
+     - 370 ps
+     - 2,000 ps
+   * - ``tap_rd_en``, ``tap_rd_addr`` in; ``tap_rd_data``, ``tap_rd_valid``,
+       ``tap_swap``, ``tap_bank``, ``tap_clusters`` out
+     - 325 ps
+     - 2,000 ps
+   * - ``scan_in`` in, ``scan_out`` out
+     - 162.8 ps (unused in ``func``)
+     - 2,000 ps
+   * - ``scan_en`` in
+     - held at 0
+     - 2,000 ps
+   * - ``rst_n`` in
+     - at most 400 ps from the pin to the synchronizer, no hold check
+     - same
+
+The budgets count from the clock at the top register nearest the mean clock
+arrival of the top's registers. In the repository's SDC a procedure that the
+sign-off command provides finds that register when the constraints are read,
+at each corner on its own. The hand-off SDC of each mode stands alone and
+names the register resolved at each corner instead, by the project's timer
+when ``make handoff`` runs; ``port_reference_corner`` selects it and is SS
+unless it is set before the file is read. In the hand-off run the registers
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - port reference register (clock pin)
+     - early / late arrival (ps)
+   * - SS
+     - ``u_return_chain.stage_tile_1[81]$_DFF_P_/CLK``
+     - 380.6 / 437.5
+   * - TT
+     - ``u_ray_path.u_phasor.g_stage[4].stage_departure_bin[4]$_DFF_P_/CLK``
+     - 281.8 / 323.3
+   * - FF
+     - ``u_ray_path.u_trunk.g_tile[7].middle_rx_gain[22]$_DFF_P_/CLK``
+     - 226.0 / 257.4
+
+In the sign-off run, sign-off's procedure picked other registers at each
+corner, whose clock arrivals in sign-off's own timing lie 0.1 ps (SS), 0.7 ps
+(TT) and 1.4 ps (FF) from those of the registers above (see `Open points`_).
+
+A chip that times the top flat, from the netlists and SPEF of both levels,
+must count from the top register nearest the mean of the top's own
+registers, and not from a mean that takes in the tiles' registers, which sit
+behind the tiles' own trees. The project's flat timing in the sign-off run
+does so (mean of the 4,673 top registers 409.0 ps at SS and 241.7 ps at FF),
+and gave +24.6 ps of setup slack at SS and +9.3 ps of hold slack at FF in
+``func``, and +333.9 ps of setup slack at SS in ``shift``.
+
+Inputs, ``clk`` included, are timed with a ``BUFx4_ASAP7_75t_R`` driving
+them and outputs with a 10 fF load. The Liberty views are written without
+the drivers, because a timing model counts the driving cell into every arc
+and the chip times its own. Uncertainty is 25 ps for setup and 8 ps for hold,
+and derates are 5% on cells and wires and 10% on the memories. With these
+constraints sign-off found, in the sign-off run, +32.8 ps of setup slack at
+SS and +9.6 ps of hold slack at FF in ``func``, and +333.8 ps of setup slack
+at SS in ``shift``.
+
+Reset
+-----
+
+``rst_n`` is active low and enters the two-register synchronizer
+``rse_sync`` beside its pin, which starts a pipelined synchronous reset tree.
+No register has an asynchronous reset, so ``clk`` must run while ``rst_n``
+is low; reset opens every clock gate so that the synchronous resets reach
+every register. ``rst_n`` may fall at any time and must stay low for at least
+eight cycles. The outputs take their reset values by the fifth rising edge
+after ``rst_n`` falls (the project's four-state reset check,
+``make reset-x-check`` in the sign-off run, found every control output known
+from the fifth edge).
+
+Edge 1 is the first rising edge at which ``rst_n`` is sampled high. At edges
+1 to 7 no port accepts a transfer; from edge 8 on ``cfg_tready`` is high and
+a tick or a tap read is taken. A reset cuts a pass at once and leaves the ray
+tables marked as not loaded: ticks are then refused, with ``cfg_status[3]``
+set, until a packet to each ray table has ended without a fault. Gain tables
+and tap buffers keep their contents. ``doc/interface.rst`` gives the full
+behaviour.
+
+``rst_n`` needs no timing relation to ``clk``, so it may come from any clock
+domain or none. The 400 ps bound only keeps its wire to the synchronizer
+short inside the top.
+
+Scan
+----
+
+The design is full scan, with sixteen chains: chain k runs from
+``scan_in[k]`` to ``scan_out[k]`` through 292 of the top's flops (293 in
+chain 15) and two of the four chains of one tile. Each scan flop passes its
+scan input to ``QN``, so a chain inverts at every flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - tile chains
+     - flops
+     - shift out
+   * - 0 to 14
+     - 0 and 1 or 2 and 3 of one tile, 530 and 531 flops
+     - 1,353
+     - inverted
+   * - 15
+     - ``u_tile_3`` chains 2 and 3
+     - 1,354
+     - not inverted
+
+The tiles are taken west to east, two top chains each: ``u_tile_4`` (chains
+0 and 1), ``u_tile_5``, ``u_tile_6``, ``u_tile_0``, ``u_tile_7``,
+``u_tile_1``, ``u_tile_2`` and ``u_tile_3`` (chains 14 and 15). A full load
+is 1,354 shift cycles, 13.54 us at 100 MHz. The project's scan shift
+simulation of the final netlists (``make bowhead_rse-scan-sim`` in the
+sign-off run) passed a pattern through every chain.
+
+Shift runs at 100 MHz (mode ``shift``) with ``scan_en`` at 1, in which every
+clock gate passes the clock. After the last shift cycle ``scan_en`` falls,
+and at least one full 10 ns cycle must pass before the first capture pulse
+at the functional clock, because the fall of ``scan_en`` is timed at 10 ns.
+In functional operation ``scan_en`` must be held at 0. Inside the top
+``scan_en`` drives a buffer tree (11.2 fF at its pin in the SS view).
+In scan, ``rst_n`` is an ordinary data input of the synchronizer's first
+register.
+
+Power
+-----
+
+The project's power runs (``make power-ratios`` in the sign-off run) simulate
+the whole engine on the top's bench, the final netlists of both levels flat,
+and take each run's activity over its window with the extracted parasitics,
+at SS. Each tile thus switches as the top's run drives it. These are the
+figures for the chip's power budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - standard cells
+     - memories (estimate)
+     - sum
+   * - full load (bench ``workload``, 512 rays in 32 clusters, every tile
+       and lane)
+     - 97.73 mW
+     - 24.65 mW
+     - 122.4 mW
+   * - idle (tables loaded, no pass)
+     - 3.08 mW, 3.2% of full load
+     - 24.04 mW
+     - 27.1 mW
+   * - partial load (two lanes in four tiles, 240 rays)
+     - 23.26 mW, 23.8% of full load
+     - 24.34 mW
+     - 47.6 mW
+
+Sign-off's own power figures, in the sign-off run, are 12.185 mW for the tile
+and 149.28 mW for the top, both at SS. The top's figure is not a simulation of
+the engine as a whole but a sum of parts, each taken from its own source:
+
+- The tile is signed off on its own bench, whose full-load run drives every
+  lane with a ray at every edge, in passes of 512 rays in 32 clusters that
+  follow each other without a gap. Over that run's window the tile draws
+  12.185 mW.
+- The top's figure counts each of the eight tile instances at those
+  12.185 mW (97.48 mW in all), as if every tile ran that load at once; each
+  memory at its Liberty power (3.44 to 3.53 mW) plus the specification's
+  2.5 mW (5.94 to 6.03 mW a memory, 41.91 mW in all); and the top's own
+  standard cells at the 9.89 mW of the top bench's full-load run.
+
+This sum is the power that sign-off reports for the top and that its IR drop
+runs draw. It lies above the engine's own draw, which the flat full-load run
+gives as 122.4 mW for the same workload: 97.73 mW for the standard cells of
+the top and the eight tiles together, where each tile switches only as the
+top's pass drives it, and 24.65 mW for the memories at their Liberty power
+with the run's activity, without the specification's 2.5 mW a memory.
+For the chip's supply plan take the flat figures above; whether to add the
+2.5 mW a memory (17.5 mW for the seven) depends on the memories that the chip
+supplies (see `Figures that rest on the memories' views`_).
+
+Both levels hold decap cells, placed in the gaps of the rows before detailed
+routing, with a larger share of the free row space where a region's power
+density is higher (``flow/common/decap.tcl``). The platform's Liberty has no
+view of them, so their capacitance and leakage were measured with the
+circuit simulator on the kit's cell netlists (``runs/09_decap_cells.rst``),
+and ``make decap-added`` in the sign-off run sums them over each level's
+final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - decap cells
+     - area (um2)
+     - capacitance at TT, 0.70 V, 25 C
+     - capacitance at SS, 0.63 V, 100 C
+     - leakage at SS
+   * - ``rse_tile``, each
+     - 3,267
+     - 357.5
+     - 4.96 pF
+     - 4.32 pF
+     - 0.019 uW
+   * - ``bowhead_rse``, its own rows
+     - 5,181
+     - 785.1
+     - 11.85 pF
+     - 10.30 pF
+     - 0.046 uW
+   * - the engine, top and eight tiles
+     - 31,317
+     - 3,645.1
+     - 51.5 pF
+     - 44.9 pF
+     - 0.20 uW
+
+This is the decap cells' own capacitance between ``VDD`` and ``VSS``. That of
+the logic cells, the memories and the grid comes on top of it and was not
+measured. With no Liberty view, the decap cells draw no power in the power
+runs, in sign-off's power figure or in its IR drop runs; their leakage lies
+far below the precision of those figures.
+
+Figures that rest on the memories' views
+----------------------------------------
+
+The memories (``fakeram_256x128``) come with a typical Liberty view and an
+abstract only. Every figure that rests on them is an estimate:
+
+- setup and hold of paths into and out of the memories, at every corner,
+  with 10% derates on the memories' own delays (part of the top's slack
+  figures above);
+- the memories' power in the power runs (24.04 to 24.65 mW) and in
+  sign-off's 149.28 mW (41.91 mW of it);
+- the top's IR drop (1.345% and 1.216%), which draws 2.5 mW from each memory
+  beyond its Liberty power, and so the share left for the chip;
+- the memories' insides in the GDS, DRC and LVS, where they are empty cells
+  and taken as black boxes at their LEF pins.
+
+Open points
+-----------
+
+- The memories' views are typical only (previous section).
+- The IR drop share of the chip's grid. The specification's 3% per rail is
+  shared out as 1% for the tile and 2% for the top, which leaves nothing for
+  the chip's grid from its supply to the top's M9 pins. The two levels use
+  1.72% (``VDD``) and 1.56% (``VSS``) of it in the sign-off run (see
+  `Power grid and IR drop`_); the chip's share is to be agreed and taken out
+  of the levels' limits.
+- The port reference registers of the hand-off SDC are resolved by the
+  project's timer, which may pick other registers than sign-off's procedure
+  does. In the sign-off run sign-off picked
+  ``u_tap_writer.write_data[121]$_DFF_P_/CLK`` at SS,
+  ``u_return_chain.stage_tile_1[101]$_DFF_P_/CLK`` at TT and
+  ``u_ray_path.u_trunk.g_tile[2].arm_rx_gain[15]$_DFF_P_/CLK`` at FF, whose
+  clock arrivals in sign-off's timing lie 0.1, 0.7 and 1.4 ps from those of
+  the hand-off SDC's registers (see `Port budgets`_). A chip timed with the
+  hand-off SDC therefore counts the port budgets from a clock edge that
+  differs from sign-off's by about that much.
+
+Sources of the figures
+----------------------
+
+Paths are from the repository's root. ``build/`` is the build folder of the
+clean clone in which the sign-off run, the release runs and the hand-off run
+named at the top were made; the run column names which of them wrote the
+file, and "repository" marks a file of the repository at commit 2952ae5.
+``report.json`` is sign-off's report of a level,
+``build/signoff/LEVEL/report.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 20 30
+
+   * - figure
+     - run
+     - where
+     - file
+   * - eight tiles, seven memories, 1.2288 GHz and 100 MHz, reset and scan
+       structure, clock gates open in shift
+     - repository
+     - levels, memories, clocking, reset and scan sections
+     - ``doc/specification.rst``
+   * - commit ddb5a87, clean clone; own checks on the final layouts,
+       "signoff: 12 passed, 0 failed"
+     - sign-off
+     - the run's log
+     - output of ``make signoff SIGNOFF_FLAGS=--record``
+   * - verdicts PASS at both levels, every check passed or not applicable;
+       the top's ``levels`` check takes the tile's PASS
+     - sign-off
+     - ``verdict``, ``checks``, ``levels``
+     - ``build/signoff/rse_tile/report.json``,
+       ``build/signoff/bowhead_rse/report.json``
+   * - release verdicts PASS at both levels, the same figures
+     - release
+     - ``verdict``, ``release``, ``levels``, ``figures``
+     - ``build/signoff_release/rse_tile/report.json``,
+       ``build/signoff_release/bowhead_rse/report.json``
+   * - sha256 of the final DEFs, cb728d32... and cad93875...
+     - sign-off
+     - ``inputs``
+     - ``build/signoff/rse_tile/report.json``,
+       ``build/signoff/bowhead_rse/report.json``
+   * - commit 2952ae5; view files, README, 16 views, 255 ports agree in six
+       runs
+     - hand-off
+     - hand-off check and comparison
+     - ``build/handoff/README.txt``, output of ``make handoff``
+   * - a level's three SPEF files are the same
+     - hand-off
+     - file comparison
+     - ``build/handoff/*.spef``
+   * - box, 328.752 x 250.8 um
+     - sign-off
+     - DIEAREA
+     - ``build/bowhead_rse/5_final.def``
+   * - notch corner (197.262, 125.4) um; routing blockage from 125.5 um
+     - sign-off
+     - BLOCKAGES
+     - ``build/bowhead_rse/5_final.def``
+   * - notch 131.49 x 125.4 um, 40% x 50%
+     - repository
+     - outline table
+     - ``doc/flow_top.rst``
+   * - abstract: SIZE, implants and M1 to M9 blocked over the L, 1 um strip
+       with 5,384 shapes, 158 on pins left out; 53 shapes up to 47 nm into
+       the notch on M2, M3, M5 to M7
+     - hand-off
+     - SIZE and OBS; the script's last line
+     - ``build/handoff/bowhead_rse.lef``,
+       ``build/bowhead_rse/views/bowhead_rse_lef.log``,
+       ``flow/bowhead_rse/abstract.tcl``
+   * - GDS in the notch: wire ends and vias up to 47 nm deep, 235/0 and
+       31/0 over the whole notch
+     - hand-off
+     - layer query of the GDS over the notch, made on the experiment build
+       of commit 0ab8318, whose GDS is byte for byte this one
+     - ``build/handoff/bowhead_rse.gds``
+   * - rows in the notch (465 of 1,140), 104 of 303 cells after global
+       placement, none after detailed placement, ``check_placement``, 3 of
+       3 nets routed with no violation, one row after ``cut_rows``
+     - hand-off
+     - notch test
+     - ``build/checks/handoff_notch/notch.log``, output of
+       ``make handoff-notch-test``
+   * - pins' own wires left out of the abstract; before, no access point
+       for ``tap_bank`` (DRT-0073)
+     - repository
+     - hand-off section
+     - ``doc/flow_top.rst``
+   * - track pitches and offsets, M2 tracks in each row; site 0.054 um, row
+       0.27 um
+     - sign-off
+     - TRACKS, ROW
+     - ``build/bowhead_rse/5_final.def``
+   * - origin on 1.728 um and 8.64 um, notch test at (17.28, 17.28) um
+     - repository
+     - floorplan of the test
+     - ``tests/cases/handoff_notch.tcl``
+   * - pins by edge, layers, spans, counts (107, 146), tap pins 0.5 um long
+     - sign-off
+     - generated table
+     - ``doc/integration_pins.rst``
+   * - ``clk`` at y = 112.38 um on M4
+     - sign-off
+     - generated table
+     - ``doc/integration_pins.rst``
+   * - M8 and M9 straps, width, pitch, centres, extents
+     - sign-off
+     - generated table
+     - ``doc/integration_pins.rst``
+   * - 144 via arrays between M8 and M9 per net
+     - sign-off
+     - SPECIALNETS
+     - ``build/bowhead_rse/5_final.def``
+   * - strap offset 6.0 um, spacing 1.0 um, V8 cut pitch 0.114 um
+     - repository
+     - ``add_pdn_stripe``, ``add_pdn_connect``
+     - ``flow/bowhead_rse/floorplan.tcl``
+   * - routing layers M2 to M7, clock M4 to M7
+     - repository
+     - ``set_routing_layers``
+     - ``flow/bowhead_rse/floorplan.tcl``
+   * - no net above M7 or supply above M9
+     - sign-off
+     - ``routing`` check
+     - ``build/signoff/bowhead_rse/report.json``
+   * - wire lengths by layer, 353,853 um in all
+     - sign-off
+     - ``wire_length_*``
+     - ``build/signoff/bowhead_rse/report.json``
+   * - IR drop of the top, 1.3446% (8.47 mV) and 1.2157% (7.66 mV), worst
+       points (84.078, 124.47) and (73.494, 124.2) um; limit 2%
+     - sign-off
+     - ``ir`` check
+     - ``build/signoff/bowhead_rse/report.json``
+   * - IR drop of the tile, 0.3781% (2.38 mV) and 0.3473% (2.19 mV), worst
+       points (15.201, 110.97) and (9.963, 35.64) um; limit 1%
+     - sign-off
+     - ``ir`` check
+     - ``build/signoff/rse_tile/report.json``
+   * - 3% per rail, 1% and 2% by level
+     - repository
+     - ``ir_drop_pct``; targets table
+     - ``signoff/*.limits.toml``, ``README.rst``
+   * - supply 0.63 V, so 3% is 18.9 mV
+     - sign-off
+     - IR report
+     - ``build/signoff/bowhead_rse/ir/VDD.log``
+   * - power drawn in the top's IR run: each tile 12.185 mW, each memory
+       5.94 to 6.03 mW
+     - sign-off
+     - power list
+     - ``build/signoff/bowhead_rse/ir/VDD.tcl``
+   * - memory Liberty power, 3.44 to 3.53 mW
+     - sign-off
+     - instance table
+     - ``build/signoff/bowhead_rse/power/instances.tsv``
+   * - 2.5 mW a memory beyond its Liberty power
+     - repository
+     - ``macro_mw``
+     - ``signoff/bowhead_rse.limits.toml``
+   * - 4,673 registers
+     - sign-off
+     - ``registers``
+     - ``build/signoff/bowhead_rse/report.json``
+   * - LVT tree buffers, a gate beside each tile pin, a buffer for each
+       memory
+     - repository
+     - clock tree section
+     - ``doc/flow_top.rst``, ``flow/bowhead_rse/clock.tcl``
+   * - sign-off's mean clock arrival 415.1 / 308.4 / 247.2 ps, skew 27.6 ps,
+       port register offset 12.2 / 11.2 / 9.4 ps (limit 40.69 ps), 234 port
+       registers, slew 31.6 ps
+     - sign-off
+     - ``clocks`` check
+     - ``build/signoff/bowhead_rse/report.json``
+   * - tile's mean arrival 195.3 / 140.8 / 110.7 ps
+     - sign-off
+     - ``clock_arrival_clk_func_*``
+     - ``build/signoff/rse_tile/report.json``
+   * - earliest and latest sink, SS, TT, FF
+     - hand-off
+     - latency report
+     - ``build/bowhead_rse/reports/view_5_final_SS.txt``, ``_TT.txt``,
+       ``_FF.txt``
+   * - clock tree path min / max; ``clk`` 1.70 / 1.79 / 1.93 fF;
+       ``scan_en`` 11.2 fF; clock to ``tap_rd_valid`` 525 / 381 / 298 ps
+     - hand-off
+     - timing views
+     - ``build/handoff/bowhead_rse_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - port reference registers and their early and late arrival, SS, TT,
+       FF; midpoints 409.0 / 302.6 / 241.7 ps
+     - hand-off
+     - port reference section
+     - ``build/handoff/bowhead_rse_func.sdc``, ``bowhead_rse_shift.sdc``,
+       ``README.txt``
+   * - sign-off's reference registers; arrivals 0.1 / 0.7 / 1.4 ps from
+       those of the hand-off SDC's registers
+     - sign-off
+     - ``-reference_pin`` of the port delays; ``sink`` arrivals
+     - ``build/signoff/bowhead_rse/timing/func/SS/sta.tsv``, ``TT``, ``FF``
+   * - port budgets, minimum delays, drivers, loads, ``rst_n`` bound,
+       uncertainty 25 / 8 ps, derates 5% and 10%, periods 813.8 ps and 10 ns
+     - repository
+     - constraints
+     - ``constraints/bowhead_rse/func.sdc``, ``shift.sdc``,
+       ``interfaces.sdc``, ``views.sdc``
+   * - setup +32.8 ps (SS), hold +9.6 ps (FF), shift setup +333.8 ps
+     - sign-off
+     - ``setup_slack_*``, ``hold_slack_*``
+     - ``build/signoff/bowhead_rse/report.json``
+   * - flat timing, setup +24.6 ps, hold +9.3 ps (``func``), shift setup
+       +333.9 ps, mean of the 4,673 top registers 409.0 / 241.7 ps
+     - sign-off
+     - flat timing output
+     - ``build/flat_timing/func_SS.out``, ``func_FF.out``, ``shift_SS.out``
+   * - reset edges, eight cycles, fifth edge, ray tables not loaded
+     - repository
+     - reset section
+     - ``doc/interface.rst``
+   * - control outputs known from the fifth edge
+     - sign-off
+     - reset check
+     - ``build/reset_x_check/reset_x_check.log``
+   * - synchronizer and reset tree, no asynchronous reset
+     - repository
+     - reset section
+     - ``doc/specification.rst``, ``rtl/rse_sync.sv``
+   * - 16 chains, 292 / 293 top flops, tile chains by top chain
+     - sign-off
+     - chain report
+     - ``build/bowhead_rse/reports/scan_chains.txt``
+   * - tile chains 530 / 531 flops
+     - sign-off
+     - chain report
+     - ``build/rse_tile/reports/scan_chains.txt``
+   * - chain lengths 1,353 / 1,354, inversion, all chains passed
+     - sign-off
+     - scan shift simulation
+     - output of ``make bowhead_rse-scan-sim``, ``build/scan/bowhead_rse/``
+   * - ``scan_en`` timing at 10 ns, gates open in shift
+     - repository
+     - scan section
+     - ``doc/specification.rst``
+   * - flat power, standard cells 97.73 / 3.08 / 23.26 mW, memories
+       24.65 / 24.04 / 24.34 mW, ratios 3.2% and 23.8%
+     - sign-off
+     - power runs
+     - ``build/power_ratios/workload.power``, ``idle.power``,
+       ``partial.power``, output of ``make power-ratios``
+   * - contents of the full-load, idle and partial runs of the top's bench
+     - repository
+     - ``test_workload``, ``test_idle``, ``test_partial``
+     - ``tb/rse_bench_pkg.sv``
+   * - sign-off power, top 149.28 mW, tile 12.185 mW; top's own cells
+       9.89 mW (sequential, combinational and clock)
+     - sign-off
+     - ``power`` check, ``power_mw``, ``*_power_mw``
+     - ``build/signoff/bowhead_rse/report.json``,
+       ``build/signoff/rse_tile/report.json``
+   * - the tile bench's full-load run: every lane, a ray at every edge,
+       passes of 512 rays in 32 clusters without a gap
+     - repository
+     - tile bench; ``workload`` test
+     - ``doc/flow.rst``, ``tb/rse_tile_tb.sv``
+   * - decap cells, area, capacitance and leakage by level
+     - sign-off
+     - output of ``make decap-added``
+     - ``build/rse_tile/5_final.def``, ``build/bowhead_rse/5_final.def``,
+       ``runs/decap_cells.csv``
+   * - decap placement by power density; measurement method
+     - repository
+     - decap script; run record
+     - ``flow/common/decap.tcl``, ``runs/09_decap_cells.rst``

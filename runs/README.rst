@@ -192,6 +192,43 @@ each level.
      - 0
      - 3,351 um2 of the top's cells, engine 52.3%
      - 06_signoff.rst
+   * - decap cells' capacitance and leakage in the circuit simulator
+     - cells
+     - simulation
+     -
+     -
+     -
+     -
+     - DECAPx10_R 5.36 fF at TT, 31 pA at SS 100 C
+     - 09_decap_cells.rst
+   * - top with scan nets judged in placement, limit search on global
+       routes, decap cells (experiment)
+     - top
+     - GDS
+     - +24.6 / 0
+     - +9.3
+     - 0
+     - 0
+     - 23,392 cells, 5,181 decap cells; ECO found no net
+     - 10_closure.rst
+   * - make signoff from a clean clone at ddb5a87, tile sign-off
+     - tile
+     - sign-off
+     - +38.0 / 0
+     - +14.7
+     - 0
+     - 0
+     - 2,553 um2, 3,267 decap cells, IR 0.38%
+     - 10_closure.rst
+   * - the same, top sign-off (release runs pass at both levels)
+     - top
+     - sign-off
+     - +32.8 / 0
+     - +9.6
+     - 0
+     - 0
+     - 3,383 um2 of the top's cells, engine 52.4%, IR 1.34%
+     - 10_closure.rst
    * - worst paths on sign-off's parasitics, layouts of make signoff at
        ddb5a87 (sign-off: +38.0 / +14.7 ps)
      - tile

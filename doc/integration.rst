@@ -12,8 +12,8 @@ of layouts, whose final DEFs hash to the sums that sign-off's reports list
 ``doc/integration_pins.rst``):
 
 - The sign-off run: ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
-  at commit ddb5a87. It built both levels to GDS and judged each with the
-  sign-off command, whose verdict is PASS at the tile and at the top, with
+  at commit ddb5a87, after a first ``make signoff`` in that clone had built
+  both levels to GDS. It judged each level with the sign-off command, whose verdict is PASS at the tile and at the top, with
   every check passed or not applicable (``build/signoff/LEVEL/report.json``).
   The same run made the project's own checks on the final layouts (the final
   targets of both levels, ``rse_tile-scan-sim``, ``bowhead_rse-scan-sim``,
@@ -22,8 +22,7 @@ of layouts, whose final DEFs hash to the sums that sign-off's reports list
   is generated from its final DEF of the top.
 - The release runs in the same clone, on the same layouts
   (``signoff run --release``, ``build/signoff_release/LEVEL/``): the verdict
-  is PASS at the tile and at the top, whose ``levels`` check takes the
-  tile's release verdict. Their figures are those of the sign-off run, but
+  is PASS at the tile and at the top. Their figures are those of the sign-off run, but
   for the RTL simulation's run time.
 - The hand-off run: ``make handoff`` and ``make handoff-notch-test`` in the
   same clone at commit 2952ae5, on the same layouts. Of the views, the

@@ -21,9 +21,9 @@ cell-breakdown:
 .PHONY: cell-breakdown
 
 # FAULT CASES
-# The layout target, cell share, flat timing and cell breakdown checks on
-# damaged copies of their inputs, made from tests/cases/; each must fail
-# where the undamaged input passes.
+# The layout target, cell share, flat timing, cell breakdown and hand-off
+# spare cell checks on damaged copies of their inputs, made from
+# tests/cases/; each must fail where the undamaged input passes.
 check-faults:
 	env BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/check_faults.sh
 

@@ -44,7 +44,7 @@ PATHS_ODB ?=
 PATHS_SPEF ?=
 PATHS_CONFIG ?=
 
-worst-paths: $(addprefix worst-paths-,$(WORST_PATHS_RUNS))
+worst-paths: $(addprefix worst-paths-,$(WORST_PATHS_RUNS)) tap-paths
 	@for level in $(WORST_PATHS_LEVELS); do \
 	  case " $(WORST_PATHS_RUNS) " in *" $$level-"*) ;; *) echo "worst paths: signoff/$$level.toml lists no mode FAIL"; exit 1;; esac; \
 	done
@@ -64,20 +64,39 @@ worst-paths-%:
 	  > $(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).out 2>&1; status=$$?; \
 	  grep -A4 '^worst paths' $(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).out || tail -3 $(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).out; exit $$status
 
+# TAP PATHS
+# The worst setup path at SS of each tap field of the tile, from its
+# accumulator to its tap word registers and from those to its tap_word
+# ports, with logic depth and cell and wire delay (scripts/tap_paths.tcl),
+# on the inputs that worst-paths reads.
+tap-paths: THREADS = 2
+
+tap-paths:
+	mkdir -p $(WORST_PATHS_DIR)/rse_tile
+	env PLATFORM_DIR=$(PLATFORM_DIR) PATHS_LEVEL=rse_tile PATHS_MODE=func PATHS_CORNER=SS \
+	  PATHS_MACRO_LIBS="$(rse_tile_MACRO_LIBS_SS)" PATHS_REPORT=$(WORST_PATHS_DIR)/rse_tile/tap_paths.txt \
+	  PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) PATHS_CONFIG=$(PATHS_CONFIG) \
+	  $(call layout_command,scripts/tap_paths.tcl,$(WORST_PATHS_DIR)/rse_tile/tap_paths.log) \
+	  > $(WORST_PATHS_DIR)/rse_tile/tap_paths.out 2>&1; status=$$?; \
+	  grep -A20 '^tap paths' $(WORST_PATHS_DIR)/rse_tile/tap_paths.out || tail -3 $(WORST_PATHS_DIR)/rse_tile/tap_paths.out; exit $$status
+
 # Bad inputs, each of which must fail with the text given: $(1) the case,
-# $(2) the input it replaces, $(3) the text.
+# $(2) the input it replaces, $(3) the text, $(4) the target and $(5) the
+# words that start its lines, where these are not those of the tile's
+# functional worst paths at SS.
 define worst_paths_case
 	mkdir -p $(WORST_PATHS_DIR)/cases
-	$(MAKE) --no-print-directory worst-paths-rse_tile-func-SS WORST_PATHS_DIR=$(WORST_PATHS_DIR)/cases/$(1) $(2) \
-	  > $(WORST_PATHS_DIR)/cases/$(1).out 2>&1; status=$$?; grep '^worst paths' $(WORST_PATHS_DIR)/cases/$(1).out; \
-	  if [ $$status -ne 0 ] && grep -q '^worst paths.*$(3).*FAIL$$' $(WORST_PATHS_DIR)/cases/$(1).out; \
+	$(MAKE) --no-print-directory $(or $(4),worst-paths-rse_tile-func-SS) WORST_PATHS_DIR=$(WORST_PATHS_DIR)/cases/$(1) $(2) \
+	  > $(WORST_PATHS_DIR)/cases/$(1).out 2>&1; status=$$?; grep '^$(or $(5),worst paths)' $(WORST_PATHS_DIR)/cases/$(1).out; \
+	  if [ $$status -ne 0 ] && grep -q '^$(or $(5),worst paths).*$(3).*FAIL$$' $(WORST_PATHS_DIR)/cases/$(1).out; \
 	  then echo "worst paths case $(1): fails as it must"; else echo "worst paths case $(1): did not fail on '$(3)' FAIL"; exit 1; fi
 endef
 
 worst-paths-cases:
 	$(call worst_paths_case,empty_spef,PATHS_SPEF=$(WORST_PATHS_CASES)/empty.spef,missing or empty)
 	$(call worst_paths_case,unclocked,PATHS_CONFIG=$(WORST_PATHS_CASES)/unclocked.toml,0 of 3 paths timed)
-.PHONY: worst-paths worst-paths-cases
+	$(call worst_paths_case,tap_unclocked,PATHS_CONFIG=$(WORST_PATHS_CASES)/unclocked.toml,no timed path,tap-paths,tap paths)
+.PHONY: worst-paths worst-paths-cases tap-paths
 
 # RESET CHECK
 # The RTL top from an unknown start, with the project's simulation models.
@@ -163,16 +182,19 @@ SIGNOFF_FLAGS ?=
 
 # HAND-OFF
 # The views that chip integration takes: the GDS, the abstract, Liberty per
-# corner, the netlists and SPEF of both levels and the constraints of both
-# modes, each standing alone. The last step fails on a missing or empty view.
+# corner, the netlists, SPEF and spare cell lists of both levels and the
+# constraints of both modes, each standing alone. The last steps fail on a
+# missing or empty view and on a spare cell list that does not match its
+# level's final DEF.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
+HANDOFF_LEVELS = bowhead_rse rse_tile
 HANDOFF_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_FILES = bowhead_rse.gds bowhead_rse.lef $(foreach corner,$(HANDOFF_CORNERS),bowhead_rse_$(corner).lib) \
-  bowhead_rse.v rse_tile.v $(foreach level,bowhead_rse rse_tile,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef)) \
-  $(foreach mode,$(HANDOFF_MODES),bowhead_rse_$(mode).sdc) README.txt
+  bowhead_rse.v rse_tile.v $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef)) \
+  $(foreach mode,$(HANDOFF_MODES),bowhead_rse_$(mode).sdc) $(foreach level,$(HANDOFF_LEVELS),$(level)_spare_cells.txt) README.txt
 
 handoff: bowhead_rse-gds bowhead_rse-views handoff-sdc-check
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
@@ -182,8 +204,10 @@ handoff: bowhead_rse-gds bowhead_rse-views handoff-sdc-check
 	cp $(BUILD)/rse_tile/5_final.v $(HANDOFF_DIR)/rse_tile.v
 	cp $(HANDOFF_WORK)/bowhead_rse_*.spef $(HANDOFF_WORK)/rse_tile_*.spef $(HANDOFF_DIR)/
 	cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/bowhead_rse_$(mode).sdc) $(HANDOFF_DIR)/
+	$(foreach level,$(HANDOFF_LEVELS),tclsh scripts/spare_cells.tcl $(level) $(BUILD)/$(level)/5_final.def $(HANDOFF_DIR)/$(level)_spare_cells.txt &&) true
 	bash scripts/handoff.sh readme $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/bowhead_rse/views/bowhead_rse_lef.log
 	bash scripts/handoff.sh check $(HANDOFF_DIR) $(HANDOFF_FILES)
+	bash scripts/handoff.sh spares $(HANDOFF_DIR) $(foreach level,$(HANDOFF_LEVELS),$(level)=$(BUILD)/$(level)/5_final.def)
 
 # PARASITICS
 # One SPEF for each extraction corner of sign-off, for each level, from its

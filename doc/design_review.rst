@@ -3,9 +3,13 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second reading of the plan against the
-requirements found four more cases (R2-1 to R2-4). Each finding below has the
-failing case, its severity, the fix now in the specification, and the test or
-run that covers it. Test names are runs of the top testbench
+requirements found four more cases (R2-1 to R2-4). The plan for the releases
+after 1.0, spare cells in 1.1 and the symmetric tap saturation as a
+metal-only change in 1.2, was read the same way against the requirements,
+the released specification and the run records (PR-1 to PR-5). Each finding
+below has the failing case, its severity, the fix now in the specification
+or the plan, and the test or run that covers it. A finding whose run belongs
+to a later release stays open until that run is made. Test names are runs of the top testbench
 (``tb/bowhead_rse_tb.sv``, ``+test=NAME``) or records under ``runs/``.
 
 .. list-table::
@@ -142,6 +146,69 @@ run that covers it. Test names are runs of the top testbench
        32nd end are only kept from the tiles.
      - ``clusters`` (33 clusters of eight rays: all 264 phases advance,
        checked by the next clean pass)
+   * - PR-1
+     - With the model, RTL and bench of 1.2 edited in place, a clean
+       checkout of 1.2 rebuilt the tile's base layout from the changed lane
+       RTL, because a stage reruns when the content of its inputs changes.
+       The ECO then patched a database that was never released, and the
+       frozen check compared it with that same rebuilt base, so it passed.
+     - high
+     - The RTL, model, bench, flow and constraints of 1.1 stay as they are in
+       1.2. The change is a patch in ``eco/`` that make applies to a copy,
+       and the build stops when a rebuilt base's final DEF differs from the
+       hash recorded at 1.1.
+     - open until release 1.2. Run: the 1.2 build from a clean checkout, and
+       once with a deliberately changed base, which must stop
+   * - PR-2
+     - The top's synthesis, floorplan and later stages read the tile's
+       views, so an ECO tile view synthesized and laid out the top again and
+       overwrote the 1.1 top database that the frozen check compares with.
+     - high
+     - The top gets an ECO stage on a copy of its 1.1 database. It times with
+       the ECO tile's views, checks that the tile's abstract is unchanged and
+       streams the GDS with the ECO tile. Each level has an ECO sign-off
+       configuration with a ``[frozen]`` table and the ECO's own targets.
+     - open until release 1.2. Run: whole sign-off of both ECO
+       configurations, and flat timing with the ECO tile
+   * - PR-3
+     - The 1.2 change reads 16 bits of each tap field. In two-input gates it
+       takes about 14 gates a field, 112 in a tile, against 84 to 108 usable
+       gates in a pool of 1% of the cells. It also sits on the path from the
+       accumulator to the tap word register, with four levels of minimum
+       cells that a metal-only change cannot resize.
+     - high
+     - The pool has four-input NAND and NOR and AOI and OAI gates, holds
+       twice what a trial mapping of the change needs, and is placed beside
+       the tap word registers. The rounding path's slack is read first, and
+       if it is short the fix goes after the tap word register, with the RTL
+       patch in the same place.
+     - run: ``make spare-trial`` at 1.1, the trial mapping's gate count
+       against each level's pool (specification, section "Spare cells");
+       the rounding path's slack per lane and field from ``make tap-paths``
+   * - PR-4
+     - A spare flop fails the layout target check, which counts every flop
+       and fails on one that is off a chain. With its clock tied it is also
+       an unclocked register to the timer and an unmatched register to the
+       equivalence check.
+     - medium
+     - The pool holds no flop. A change that needs new state is not made in
+       metal only.
+     - run: the layout target check on the final layouts
+       (``make rse_tile-final-targets``, ``make bowhead_rse-final-targets``)
+       and sign-off of both levels at 1.1
+   * - PR-5
+     - At the spine's mouth about a fifth of the crossing nets must leave the
+       cut for global routing to plan no more than detailed routing can fill.
+       Most candidate fixes cannot move them: the tile's pin order changes
+       all eight tiles, the memory pins are fixed by their LEF, and the tap
+       buffers and the return chain's last registers stand about 90 um east
+       of the mouth.
+     - medium
+     - The nets that cross the mouth are counted by kind, and named groups
+       are taken off the cut, such as the west row's trunk on vertical M7
+       over the tiles. Tile and memory pins stay where they are.
+     - run: ``runs/11_spine_mouth.rst`` (global route's capacity at the
+       mouth before and after)
 
 Not taken: measuring the top's utilization with the tiles as solid blocks,
 which would need an L of about 127,000 um2 with a third of it empty.

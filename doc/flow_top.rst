@@ -402,6 +402,12 @@ Hand-off
 with a ``README.txt`` that lists them, and ends with a check that fails on a
 missing or empty view or on constraints that read another file
 (``make handoff-bad-inputs`` shows each check fail on a spoiled copy).
+The spare cell list of each level is written from its final DEF by
+``scripts/spare_cells.tcl``, and a last check fails when a list is missing,
+lists no cell, or lists a different number of cells than the DEF holds
+under the spare names, which it counts apart from the script
+(``make check-faults`` shows it fail on a list short of one cell, a list
+with its header only and a missing list).
 
 - The abstract (``flow/bowhead_rse/abstract.tcl``) blocks every layer that
   the top uses, implants and M1 to M9, over the L. The notch's own routing

@@ -34,12 +34,25 @@ of layouts, whose final DEFs hash to the sums that sign-off's reports list
 The last section lists each figure with the file it was read from, so that
 the notes can be brought up to date when the views are written again.
 
+Changes against release 1.0
+---------------------------
+
+- Both levels hold spare cells in their base layers for a change in metal
+  only: COUNT in the tile and COUNT in the top (see `Spare cells`_). The
+  hand-off has a list of them for each level.
+- MOUTH-CHANGES: the changes at the spine's mouth and their effect on the
+  top's routing are described here.
+- The function, ports, pins, outline, modes and the tile's abstract are
+  those of release 1.0.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff``, with a
 ``README.txt`` that lists them. It ends with a check that fails on a missing
-or empty view or on constraints that read another file.
+or empty view, on constraints that read another file, and on a spare cell
+list that lists no cell or not as many cells as its level's final DEF
+holds.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +81,11 @@ or empty view or on constraints that read another file.
    * - ``bowhead_rse_func.sdc``, ``bowhead_rse_shift.sdc``
      - the constraints of each mode as one file that reads no other, with
        the port reference resolved at each corner (see `Port budgets`_)
+   * - ``bowhead_rse_spare_cells.txt``, ``rse_tile_spare_cells.txt``
+     - the spare cells of each level, one a line: kind, instance, cell,
+       lower-left corner in um in the level's own coordinates, orientation
+       and group, written from the level's final DEF by
+       ``scripts/spare_cells.tcl`` (see `Spare cells`_)
 
 Before it copies the constraints, ``make handoff`` times the project's and
 the written constraints on the final top in both modes at SS, TT and FF. In
@@ -577,6 +595,87 @@ measured. With no Liberty view, the decap cells draw no power in the power
 runs, in sign-off's power figure or in its IR drop runs; their leakage lies
 far below the precision of those figures.
 
+Spare cells
+-----------
+
+Both levels hold groups of spare logic gates in their base layers, so that a
+late functional fix can be made by changing metal and vias only. Each group
+is a set of gates and one tie cell. Every gate input is tied low to the
+group's tie net and every output is open. The cells were placed after global
+placement and before the clock tree, with a fixed placement status and
+``dont_touch``, so that no later stage moved or resized them.
+
+The groups stand near the logic that a late change is most likely to touch.
+In the tile that is each lane's tap rounding and the tap word registers, and
+at the top the configuration registers, the status logic and the tap
+writer. The other groups are spread so that every point of the core lies
+within about 15 um of one. None stands at the spine's mouth. A change in the
+tile is one change to all eight tiles, since they share one layout. The
+hand-off lists give every cell's place, with the tile's cells in the tile's
+own coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell (LVT)
+     - tile, each
+     - top, its own rows
+   * - ``nand2``, ``nand4``
+     - ``NAND2x1_ASAP7_75t_L``, ``NAND4xp75_ASAP7_75t_L``
+     - COUNT, COUNT
+     - COUNT, COUNT
+   * - ``nor2``, ``nor4``
+     - ``NOR2x1_ASAP7_75t_L``, ``NOR4xp75_ASAP7_75t_L``
+     - COUNT, COUNT
+     - COUNT, COUNT
+   * - ``inv``, ``buf``
+     - ``INVx1_ASAP7_75t_L``, ``BUFx2_ASAP7_75t_L``
+     - COUNT, COUNT
+     - COUNT, COUNT
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - COUNT, COUNT
+     - COUNT, COUNT
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - COUNT, COUNT
+     - COUNT, COUNT
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - COUNT
+     - COUNT
+   * - tie, one a group
+     - ``TIELOx1_ASAP7_75t_L``
+     - COUNT
+     - COUNT
+
+A gate is named ``spare_gNN_KIND_I``, with NN the two-digit group and I the
+index of that kind in the group from 0. The group's tie cell is
+``spare_gNN_tie`` and its net ``spare_gNN_low``. The pool holds no register,
+because a spare flop would be an unclocked register off the scan chains, and
+a change that needs new state is not made in metal only.
+
+A metal-only change takes spare cells as follows:
+
+- Choose the gates of the group nearest the logic to be changed, from the
+  level's list.
+- Disconnect each input that the change uses from the group's tie net and
+  connect it to its signal net. Connect the gate's output to the nets that it
+  drives; where it replaces a driver, disconnect that driver's output from
+  those nets first.
+- An input that the change does not use must not decide the output. Low is
+  neutral at a NOR input, at an OR input of an OAI gate and on a whole
+  unused AND term of an AOI gate, so these inputs stay on the tie net. An
+  unused input of a NAND or of a partly used AND term must be high instead:
+  it joins one of the gate's used inputs, or takes the output of a spare
+  inverter whose input stays on the tie net.
+- Route only the changed nets, on the fewest metal layers that they need.
+  The base layers, every cell's place and the unchanged nets stay as they
+  are.
+- Write the level's views again. In the tile the abstract must not change,
+  so the top needs only the new tile views and GDS.
+
 Figures that rest on the memories' views
 ----------------------------------------
 
@@ -890,3 +989,12 @@ file, and "repository" marks a file of the repository at commit 2952ae5.
      - repository
      - decap script; run record
      - ``flow/common/decap.tcl``, ``runs/09_decap_cells.rst``
+   * - spare cells by kind and level (COUNT), groups and places
+     - hand-off
+     - the lists' second line and rows
+     - ``build/handoff/rse_tile_spare_cells.txt``,
+       ``build/handoff/bowhead_rse_spare_cells.txt``
+   * - spare cell names, cells, tie net, no register in the pool
+     - repository
+     - spare cell section
+     - ``doc/specification.rst``

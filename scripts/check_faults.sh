@@ -103,6 +103,36 @@ run_breakdown_case () {
   report $fault
 }
 
+# A spare cell case writes the spare cell list of a small DEF with six spare
+# cells, as make handoff does, and checks it against that DEF; the damaged
+# copy of the list, edited with a sed script or left out, must fail the
+# check with the text given. $1 fault, $2 sed script or "missing", $3 text
+# expected on the failing line
+spare_def=tests/cases/spare_cells/spares.def
+run_spare_case () {
+  fault=$1 edit=$2 expected=$3
+  rm -rf $out/${fault}_good $out/$fault
+  mkdir -p $out/${fault}_good $out/$fault
+  tclsh scripts/spare_cells.tcl rse_tile $spare_def $out/${fault}_good/rse_tile_spare_cells.txt > $out/${fault}_list.log 2>&1
+  verdict=ok
+  if [ "$edit" != missing ]; then
+    sed -f $edit $out/${fault}_good/rse_tile_spare_cells.txt > $out/$fault/rse_tile_spare_cells.txt
+    cmp -s $out/${fault}_good/rse_tile_spare_cells.txt $out/$fault/rse_tile_spare_cells.txt && verdict=wrong
+  fi
+  for copy in good bad; do
+    folder=$out/${fault}_good
+    [ $copy = bad ] && folder=$out/$fault
+    bash scripts/handoff.sh spares $folder rse_tile=$spare_def > $out/${fault}_$copy.log 2>&1
+    echo $? > $out/${fault}_$copy.status
+  done
+  good_line=$(grep "^handoff spares" $out/${fault}_good.log)
+  bad_line=$(grep "^handoff spares" $out/${fault}_bad.log)
+  case "$good_line" in *" 6 listed, 6 in "*" PASS") ;; *) verdict=wrong ;; esac
+  case "$bad_line" in *"$expected"*" FAIL") ;; *) verdict=wrong ;; esac
+  [ "$(cat $out/${fault}_bad.status)" -ne 0 ] || verdict=wrong
+  report $fault
+}
+
 layout=scripts/check_layout_targets.tcl
 shares=scripts/cell_shares.tcl
 run_case pin rse_tile $tile_placed $layout pins place "1 not (tap_valid)"
@@ -115,6 +145,9 @@ run_case ungated rse_tile $tile_placed $shares gated_flops place "0 of"
 run_flat_case port_reference tests/cases/no_port_reference.sed interfaces.sdc func_SS "not from the port reference"
 run_breakdown_case truncated_netlist tests/cases/truncated_netlist.sed "ends before endmodule"
 run_breakdown_case unknown_pin tests/cases/unknown_pin.sed "has no pin QM"
+run_spare_case spare_row tests/cases/spare_cells/drop_row.sed "5 listed, 6 in spares.def"
+run_spare_case spare_empty tests/cases/spare_cells/header_only.sed "no spare cell listed, 6 in spares.def"
+run_spare_case spare_missing missing "rse_tile_spare_cells.txt missing or empty"
 
 if [ $failures -ne 0 ]; then
   echo "faults: FAIL, $failures cases"

@@ -1,0 +1,2 @@
+# The list with its header only and no spare cell.
+/^#/!d

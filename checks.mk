@@ -20,9 +20,30 @@ cell-breakdown:
 	$(call cell_breakdown_recipe,bowhead_rse)
 .PHONY: cell-breakdown
 
+# SPARE TRIAL MAPPING
+# Each change that sizes a level's spare cells, mapped onto the spare gates'
+# cells alone, with its gates counted by kind into runs/spare_trial.csv.
+SPARE_TRIAL_DIR = $(BUILD)/spare_trial
+SPARE_TRIAL_LIBS = $(foreach group,INVBUF_LVT_SS_nldm_220122 SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120, \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz)
+
+define spare_trial_recipe
+	$(call spare_trial_synthesis_command,$(1),$(SPARE_TRIAL_LIBS),$(SPARE_TRIAL_DIR)/unused_cells.txt,$(SPARE_TRIAL_DIR)/$(1).v,tests/spare_trial/$(1).sv) \
+	  > $(SPARE_TRIAL_DIR)/$(1).log 2>&1 || { tail -5 $(SPARE_TRIAL_DIR)/$(1).log; exit 1; }
+endef
+
+spare-trial:
+	rm -rf $(SPARE_TRIAL_DIR) && mkdir -p $(SPARE_TRIAL_DIR)
+	tclsh scripts/spare_trial.tcl unused $(SPARE_TRIAL_DIR)/unused_cells.txt $(SPARE_TRIAL_LIBS)
+	$(call spare_trial_recipe,tap_field_saturation)
+	$(call spare_trial_recipe,status_refused_set)
+	tclsh scripts/spare_trial.tcl count runs/spare_trial.csv rse_tile:tap_field_saturation:$(SPARE_TRIAL_DIR)/tap_field_saturation.v \
+	  bowhead_rse:status_refused_set:$(SPARE_TRIAL_DIR)/status_refused_set.v
+.PHONY: spare-trial
+
 # FAULT CASES
-# The layout target, cell share, flat timing, cell breakdown and hand-off
-# spare cell checks on damaged copies of their inputs, made from
+# The layout target, cell share, spare cell, flat timing, cell breakdown and
+# hand-off spare list checks on damaged copies of their inputs, made from
 # tests/cases/; each must fail where the undamaged input passes.
 check-faults:
 	env BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/check_faults.sh

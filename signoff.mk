@@ -153,7 +153,7 @@ $(POWER_DIR)/%.power: $(POWER_MODELS)/physical.v FORCE
 # project's own checks run on the final layouts. Every step runs even after
 # a failure, and the last line counts them.
 SIGNOFF_STEPS = rse_tile-layout rse_tile-signoff bowhead_rse-layout bowhead_rse-signoff \
-  rse_tile-final-targets bowhead_rse-final-targets rse_tile-scan-sim bowhead_rse-scan-sim \
+  rse_tile-final-targets bowhead_rse-final-targets rse_tile-spares bowhead_rse-spares rse_tile-scan-sim bowhead_rse-scan-sim \
   flat-timing reset-x-check power-ratios decap-added
 
 signoff:
@@ -178,6 +178,13 @@ SIGNOFF_FLAGS ?=
 %-final-targets:
 	env LEVEL=$* DEF=$(BUILD)/$*/5_final.def STAGE=final $(OPENROAD) -exit -no_splash -threads 2 scripts/check_layout_targets.tcl
 	env LEVEL=$* DEF=$(BUILD)/$*/5_final.def $(OPENROAD) -exit -no_splash -threads 2 scripts/cell_shares.tcl
+
+# The spare cells of the final layout against the placed one: in place and
+# fixed, tied, open, out of the spine's mouth, their coverage, their pool
+# at each change site against runs/spare_trial.csv, and their kinds.
+%-spares:
+	env LEVEL=$* DEF=$(BUILD)/$*/5_final.def PLACED_DEF=$(BUILD)/$*/2_place.def BUILD=$(BUILD) \
+	  $(OPENROAD) -exit -no_splash -threads 2 scripts/check_spares.tcl
 .PHONY: signoff rse_tile-layout bowhead_rse-layout
 
 # HAND-OFF

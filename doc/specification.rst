@@ -493,6 +493,185 @@ pins on the edge that faces the spine. Configuration, tick, reset and scan pins
 are on the west edge; the tap port faces the notch. Tiles route up to M6, the
 top up to M7, and M8 and M9 carry the top's power.
 
+Spare cells
+-----------
+
+From release 1.1 both levels keep spare gates in their base layers, so that a
+late functional fix can be made in metal and vias only. The gates are LVT
+cells of eleven kinds: ``NAND2x1``, ``NAND4xp75``, ``NOR2x1``, ``NOR4xp75``,
+``INVx1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and
+``BUFx2``. There is no spare flop, because an unclocked register off the
+chains would have to be explained to the timing, equivalence and scan checks,
+and a fix that needs new state is not made in metal only.
+
+The gates stand in groups of a few short rows, about 4 um wide. Each group
+has one ``TIELOx1`` that drives every input of its gates on the net
+``spare_gNN_low``, and every gate output is left open. The cells are named
+``spare_gNN_KIND_I`` and ``spare_gNN_tie``. They are created by
+``flow/common/spares.tcl`` in each level's ``place.tcl`` right after global
+placement, on free sites of the rows in the rows' orientation, clear of taps,
+blocks and placement blockages, then fixed (``FIRM``) and marked dont-touch.
+The scan stitch, repair, legalization, the clock tree and routing therefore
+work around them and never move them.
+
+Two mixes are used. A change group holds twice the gates of a trial mapping
+of a representative change and one gate of every other kind. It stands at
+the logic that the change touches, found on the placed design by name: the
+centre of the registers named, or of the logic cells between the named
+registers and the previous ones. A cover group holds every kind at least
+once. Cover groups are added one at a time at the worst covered part of the
+rows until every point of the level's rows is within 15 um of a group
+centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - nand2
+     - nand4
+     - nor2
+     - nor4
+     - inv
+     - aoi21
+     - oai21
+     - aoi22
+     - oai22
+     - xor2
+     - buf
+     - gates
+   * - tile change group
+     - 2
+     - 2
+     - 6
+     - 4
+     - 2
+     - 1
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 23
+   * - top change group
+     - 2
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 15
+   * - cover group
+     - 2
+     - 1
+     - 2
+     - 1
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 14
+
+Trial mappings
+~~~~~~~~~~~~~~
+
+Each trial change is a small module in ``tests/spare_trial/``, which is not
+part of the design. ``make spare-trial`` maps it for area with every cell but
+the eleven spare cells barred, and counts its gates by kind into
+``runs/spare_trial.csv``:
+
+- tile: the symmetric saturation of release 1.2 in one 16-bit tap field, new
+  bit 0 = bit 0 OR (bit 15 AND NOT any of bits 14 to 1)
+  (``tap_field_saturation.sv``), 9 gates: 2 NOR4, 3 NOR2, 1 NAND4, 1 NAND2,
+  1 OAI21 and 1 INV.
+- top: the sticky refused-tick status bit ``cfg_status[STATUS_REFUSED]`` of
+  ``rse_cfg_registers`` with a second set term, a tick while ``ENABLE`` is
+  low (``status_refused_set.sv``), 4 gates: 1 NAND2, 1 AOI21, 1 OAI21 and
+  1 INV.
+
+The tile's change touches eight fields, each in its own group, so the pool
+beside each field holds twice that field's mapping.
+
+Tile
+~~~~
+
+Change groups stand beside each lane's rounding (the logic between
+``g_lane[k].u_lane.accumulator_i`` and ``accumulator_q`` and the lane's 32
+bits of ``tap_fields``) and beside each of the eight 16-bit fields of
+``tap_fields``, the output word. Release 1.2 may place the fix on either side
+of the tap word register, so both get a group. We measured on the final
+layout of ``make rse_tile-final`` (``THREADS=4``) with ``make rse_tile-spares``,
+``make rse_tile-final-targets`` and the equivalence and structure checks of
+the sign-off command:
+
+- 24 groups, 12 change and 12 cover, 444 gates and 24 tie cells
+  (55.3 um2, 1.2% of the core): 48 NAND2, 36 NAND4, 96 NOR2, 60 NOR4,
+  48 INV, 24 AOI21, 36 OAI21, 24 AOI22, 24 OAI22, 24 XOR2 and 24 BUF.
+- Each change group stands within 1.4 um of its site. Within 10 um of every
+  site there are at least six times the trial's gates of each kind.
+- Every row point is within 14.86 um of a group centre.
+- Utilization 58.3% (57.1% in 1.0), SLVT 5.5% of cells and 98.5% of the
+  flops behind clock gates. The final stage's own timing report
+  (``5_final_summary.txt``) gives 30.6 ps of worst setup slack at SS and
+  11.3 ps of hold at FF (31.9 ps and 14.3 ps in 1.0).
+- The sign-off command's structure check passes with no allowance for the
+  spare cells, since it does not report their tied inputs or open outputs,
+  and its equivalence check passes (``--only structure`` and
+  ``--only equiv``). The scan shift simulation (``make rse_tile-scan-sim``)
+  passes on all four chains.
+
+``make rse_tile-spares`` (``scripts/check_spares.tcl``) holds the final
+layout to these rules: every spare cell of ``2_place.def`` is in
+``5_final.def`` at the same place and orientation and fixed, every gate
+input is on its group's tie net, every output is open, none is in the
+spine's mouth, the coverage is within 15 um, and the pool within 10 um of
+each change site holds at least twice the trial's gates of every kind.
+``make check-faults`` sees it fail on a spare gate moved by one site and on
+a layout without its NOR4 spares.
+
+Top
+~~~
+
+Change groups stand beside the configuration registers
+(``u_cfg_registers``: ``enable``, ``ray_count``, ``tile_mask``,
+``lane_mask``), the status bits ``cfg_status``, the logic between them and
+the ``cfg_status`` ports, the register decode of the configuration parser
+(``u_cfg_parser.register_write``, ``register_value``, ``enable_value``) and
+the tap writer ``u_tap_writer``. No group stands at the spine's mouth beside
+``u_tile_0``, where routing is tightest: the box from 13 um west to 22 um
+east of that tile's west edge and from 14 um below to 17 um above its top
+edge (x 95.6 to 130.6 um, y 99.4 to 130.4 um) holds no spare cell. The 15 um
+rule is therefore measured outside that box, and row points inside it are
+up to 24.86 um from a group.
+
+We built the top with spare cells to its final layout (``make
+bowhead_rse-final``, ``THREADS=4``) on the tile views of 1.0, whose abstract
+is byte for byte the one that the 1.1 tile gives, and measured it with
+``make bowhead_rse-spares`` and ``make bowhead_rse-final-targets``. The
+top's timing figures therefore rest on the 1.0 tile's timing views:
+
+- 80 groups, 5 change and 75 cover, 1,125 gates and 80 tie cells
+  (133.7 um2): 160 NAND2, 80 NAND4, 155 NOR2, 80 NOR4, 160 INV, 85 AOI21,
+  85 OAI21, 80 AOI22, 80 OAI22, 80 XOR2 and 80 BUF.
+- Each change group stands within 0.5 um of its site, and holds twice the
+  trial's gates.
+- Every row point outside the mouth box is within 14.93 um of a group
+  centre.
+- Utilization 53.3% (52.4% in 1.0), SLVT 6.4% of the top's cells and 92.0%
+  of its flops behind clock gates. The final stage's own timing report gives
+  20.1 ps of worst setup slack at SS and 9.0 ps of hold at FF (24.6 ps and
+  9.3 ps in 1.0), and the router left no violation.
+- The sign-off command's structure and equivalence checks pass, with no
+  allowance for the spare cells, and the scan shift simulation
+  (``make bowhead_rse-scan-sim``) passes on all sixteen chains.
+
 RTL freeze and outline
 ----------------------
 

@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
 tile_placed=${TILE_PLACED:-$build/rse_tile/2_place.def}
+tile_final=${TILE_FINAL:-$build/rse_tile/5_final.def}
 top_placed=${TOP_PLACED:-$build/bowhead_rse/2_place.def}
 tile_lef=${TILE_LEF:-$build/rse_tile/rse_tile.lef}
 tile_netlist=${TILE_NETLIST:-$build/rse_tile/synth/netlist.v}
@@ -14,7 +15,7 @@ out=$build/checks/faults
 mkdir -p $out
 failures=0
 
-# A case damages a copy of a placed DEF and expects the check to fail on
+# A case damages a copy of a placed or final DEF and expects the check to fail on
 # the item, with the text given, where the undamaged copy passes it. The
 # wire case compares a wire on M8 with one on M5, since a placed DEF has no
 # wires. $1 fault, $2 level, $3 placed DEF, $4 check script, $5 item,
@@ -142,6 +143,8 @@ run_case flip bowhead_rse $top_placed $layout macros place "u_tile_5 R0"
 run_case notch bowhead_rse $top_placed $layout keepouts place "1 cells"
 run_case slvt rse_tile $tile_placed $shares slvt place "at most 25%"
 run_case ungated rse_tile $tile_placed $shares gated_flops place "0 of"
+run_case spare_moved rse_tile $tile_final scripts/check_spares.tcl placement final "1 moved"
+run_case spare_pool rse_tile $tile_final scripts/check_spares.tcl pool final "nor4 0 of 4"
 run_flat_case port_reference tests/cases/no_port_reference.sed interfaces.sdc func_SS "not from the port reference"
 run_breakdown_case truncated_netlist tests/cases/truncated_netlist.sed "ends before endmodule"
 run_breakdown_case unknown_pin tests/cases/unknown_pin.sed "has no pin QM"

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $::env(FLOW_COMMON)/scan_stitch.tcl
 source $::env(FLOW_COMMON)/scan_enable_tree.tcl
+source $::env(FLOW_COMMON)/spares.tcl
 read_stage 1_floorplan
 read_constraints
 
@@ -172,6 +173,17 @@ unset_dont_touch $scan_enable
 foreach inst $anchored {
   $inst setPlacementStatus PLACED
 }
+
+# SPARE CELLS
+# Spare gates for later metal-only changes, fixed here, before the chains,
+# the repair and the tree, so that no later stage moves them. A change group
+# holds twice the trial mapping of a status bit's new set term
+# (runs/spare_trial.csv); one stands beside the configuration registers,
+# the status bits, their port path, the register decode and the tap writer.
+# Cover groups follow until every row point is within 15 um of a group,
+# none at the spine's mouth (flow/common/spares.tcl).
+set status_bit_trial {nand2 1 inv 1 aoi21 1 oai21 1}
+place_spare_cells [spare_change_mix $status_bit_trial] 15.0 $reports/place_spares.txt
 
 # SCAN CHAINS
 # Sixteen chains, each through two tile chains and a share of the top's

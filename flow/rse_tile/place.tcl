@@ -1,6 +1,7 @@
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/scan_stitch.tcl
 source $::env(FLOW_COMMON)/scan_enable_tree.tcl
+source $::env(FLOW_COMMON)/spares.tcl
 read_stage 1_floorplan
 read_constraints
 
@@ -10,6 +11,16 @@ set scan_enable [get_nets -of_objects [get_ports scan_en]]
 set_dont_touch $scan_enable
 global_placement -timing_driven -density 0.65
 unset_dont_touch $scan_enable
+
+# SPARE CELLS
+# Spare gates for later metal-only changes, fixed here, before the chains,
+# the repair and the tree, so that no later stage moves them. A change group
+# holds twice the trial mapping of one tap field's saturation
+# (runs/spare_trial.csv); one stands beside each lane's rounding and each
+# tap field, then cover groups follow until every row point is within 15 um
+# of a group.
+set tap_field_trial {nand2 1 nand4 1 nor2 3 nor4 2 inv 1 oai21 1}
+place_spare_cells [spare_change_mix $tap_field_trial] 15.0 $reports/place_spares.txt
 
 # SCAN CHAINS
 foreach line [scan_stitch 4 scan_in scan_out] {

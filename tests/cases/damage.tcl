@@ -105,6 +105,26 @@ switch $::env(FAULT) {
     }
     puts "$swapped cells made SLVT"
   }
+  spare_moved {
+    # a spare gate moved by one site, still fixed
+    set inst [$block findInst spare_g00_nand2_0]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + 54}] $y
+    $inst setPlacementStatus FIRM
+    puts "moved [$inst getName] by one site"
+  }
+  spare_pool {
+    # every four-input NOR spare removed
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[string match spare_g*_nor4_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    puts "removed $removed four-input NOR spares"
+  }
   ungated {
     # every flop clocked from the clk port
     set clock [[$block findBTerm clk] getNet]

@@ -9,6 +9,12 @@ EQCHECK ?= eqcheck
 # and PLATFORM_DIR from the environment.
 synthesis_command = $(GATESYN) tools/synth.tcl
 
+# SPARE TRIAL MAPPING
+# A small change mapped for area onto the spare gates alone. $(1) is the
+# top, $(2) the Liberty files, $(3) a file of the cells not to use, one a
+# line, $(4) the netlist and $(5) the source.
+spare_trial_synthesis_command = $(GATESYN) --top $(1) $(foreach lib,$(2),--lib $(lib)) $$(sed 's/^/--dont-use /' $(3)) -o $(4) $(5)
+
 # LAYOUT
 # $(1) is an OpenROAD Tcl script, $(2) its log.
 layout_command = $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)

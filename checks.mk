@@ -108,3 +108,23 @@ decap-added: $(BUILD)/rse_tile/5_final.odb $(BUILD)/bowhead_rse/5_final.odb
 integration-pins: $(BUILD)/bowhead_rse/5_final.odb
 	tclsh scripts/pin_table.tcl $(BUILD)/bowhead_rse/5_final.def doc/integration_pins.rst
 .PHONY: integration-pins
+
+# SPINE MOUTH
+# On the top's clock tree stage, routed globally as its route stage starts:
+# the nets that cross the spine's mouth by kind, how full each bin is, and
+# the router's expected crowding in the mouth, with every net and with the
+# mouth's own nets alone; on its routed stage, the nets that detailed
+# routing took far round their pins. The bins are drawn in map.png
+# (scripts/mouth_map.py). MOUTH_DIR names the output folder.
+MOUTH_DIR ?= $(BUILD)/mouth
+
+bowhead_rse-mouth: $(BUILD)/bowhead_rse/4_route.odb
+	rm -rf $(MOUTH_DIR) && mkdir -p $(MOUTH_DIR)
+	env $(bowhead_rse_ENV) STAGE=3_cts OUT=$(MOUTH_DIR) $(call layout_command,scripts/mouth_cut.tcl,$(MOUTH_DIR)/cut.log) \
+	  > $(MOUTH_DIR)/cut.out 2>&1 || { tail -5 $(MOUTH_DIR)/cut.out; exit 1; }
+	env $(bowhead_rse_ENV) STAGE=4_route OUT=$(MOUTH_DIR) $(call layout_command,scripts/mouth_cut.tcl,$(MOUTH_DIR)/detours.log) \
+	  > $(MOUTH_DIR)/detours.out 2>&1 || { tail -5 $(MOUTH_DIR)/detours.out; exit 1; }
+	python3 scripts/mouth_map.py $(MOUTH_DIR)/bins.csv $(MOUTH_DIR)/macros.csv $(MOUTH_DIR)/mouth_nets.txt $(MOUTH_DIR)/map.png
+	cat $(MOUTH_DIR)/mouth_nets.txt $(MOUTH_DIR)/mouth_crowding.txt
+	head -1 $(MOUTH_DIR)/detours.txt
+.PHONY: bowhead_rse-mouth

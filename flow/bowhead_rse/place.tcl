@@ -103,8 +103,9 @@ proc spine_half {index} {
   return [list $spine_bottom $spine_middle]
 }
 
-# Return chains: each stage under the tap word pins of its tile.
-foreach index {0 1 2 3 4 5 6 7} {
+# Return chains: each stage under the tap word pins of its tile. Stages 5
+# and 6 stand in the strip north of the west row instead (below).
+foreach index {0 1 2 3 4 7} {
   lassign [pin_span $index tap_word] low high
   lassign [spine_half $index] bottom top
   anchor_registers return_$index [list [expr {$low - 6.0}] $bottom [expr {$high + 6.0}] $top] \
@@ -150,6 +151,31 @@ set north_row_top [micron [[[tile_instance 7] getBBox] yMax]]
 set core_top [micron [[$block getCoreArea] yMax]]
 anchor_registers trunk_east_middle [list [expr {$hub_east - 36.0}] [expr {$north_row_top + 0.54}] [expr {$hub_east - 13.0}] $core_top] \
   [list "u_ray_path.u_trunk.g_arm\\\[1\\\].middle_*" "u_ray_path.u_trunk.g_tile\\\[\[23\]\\\].middle_*"]
+
+# SPINE MOUTH
+# Every bus from the hub to the tiles east of u_tile_0's west edge passed
+# the 12 um of spine between u_tile_0 and u_tile_6, where global routing
+# planned 129% of what detailed routing can fill. Two groups leave that cut
+# for the strip north of the west row, which they reach on M7 over the
+# tiles: the return chain from u_tile_5 to u_tile_6, and the receive gains
+# of tiles 0, 1 and 7. Stage 5 of the chain stands west of the east arm's
+# middle box and stage 6 above u_tile_6's tap word pins. The gains' middle
+# stage stands west of the east arm's box too, since above the hub's east
+# end its climbs from the hub crowded u_tile_6's pins, and the last stage
+# of each tile's gains straight above its pins (runs/11_spine_mouth.rst).
+set strip_bottom [expr {$north_row_top + 0.54}]
+anchor_registers return_5 [list [expr {$hub_east - 84.0}] $strip_bottom [expr {$hub_east - 61.0}] $core_top] \
+  [list "u_return_chain.stage_tile_5\\\[*"]
+lassign [pin_span 0 ray_rx_gain] gain_low
+anchor_registers return_6 [list [expr {$hub_east + 1.08}] $strip_bottom [expr {$gain_low - 3.5}] $core_top] \
+  [list "u_return_chain.stage_tile_6\\\[*"]
+anchor_registers rx_gain_middle [list [expr {$hub_east - 60.0}] $strip_bottom [expr {$hub_east - 37.0}] $core_top] \
+  [list "u_ray_path.u_trunk.g_tile\\\[\[017\]\\\].middle_rx_gain*"]
+foreach index {0 7 1} {
+  lassign [pin_span $index ray_rx_gain] low high
+  anchor_registers rx_gain_$index [list [expr {$low - 3.0}] $strip_bottom [expr {$high + 3.0}] $core_top] \
+    [list "u_ray_path.u_trunk.g_tile\\\[$index\\\].arm_rx_gain*"]
+}
 
 lassign [pin_span 2 ray_phasor] east_low
 lassign [pin_span 3 ray_tx_gain] - east_high

@@ -19,7 +19,7 @@ spare_trial_synthesis_command = $(GATESYN) --top $(1) $(foreach lib,$(2),--lib $
 # $(1) is an OpenROAD Tcl script, $(2) its log.
 layout_command = $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 layout_hooks = PNR_HOOK_PLACE_REPORTS=tools/hooks/place_reports.tcl PNR_HOOK_CLOCK_REPORTS=tools/hooks/clock_reports.tcl \
-  PNR_HOOK_ROUTE_REPORTS=tools/hooks/route_reports.tcl
+  PNR_HOOK_ROUTE_REPORTS=tools/hooks/route_reports.tcl PNR_HOOK_ROUTABILITY=tools/hooks/routability.tcl
 
 # SIMULATION
 # $(1) is the top module, $(2) the source files, $(3) the seed.

@@ -248,3 +248,22 @@ each level.
      -
      -
      - 08_worst_paths.rst
+   * - spine mouth, 1.0 layout measured
+     - top
+     - global route
+     - +24.6 / 0
+     - +9.3
+     - 0
+     - 0
+     - 525 nets across the mouth, 749 expected violations there
+     - 11_spine_mouth.rst
+   * - return chain stages 5 and 6 and three tiles' gains in the north
+       strip (four placements)
+     - top
+     - routed
+     - +23.6 / 0
+     - +10.0
+     - 0
+     - 0
+     - 292 nets across the mouth, 70 expected violations there
+     - 11_spine_mouth.rst

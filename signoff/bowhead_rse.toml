@@ -54,6 +54,11 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement; the stitch joins the tiles' scan inputs, tied low in the RTL, to the chains, and they act only in shift"
 
+# SPARE CELLS
+# The spare gates (spare_g*) have no [[allow]] entry: the structure check
+# reports neither their tied inputs nor their open outputs, and it fails an
+# allowance that matches no finding.
+
 # RESET
 # rst_n is asynchronous at the pin and reaches only the two-register
 # synchronizer, whose output starts the synchronous reset tree.

@@ -20,6 +20,11 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
+# SPARE CELLS
+# The spare gates (spare_g*) have no [[allow]] entry: the structure check
+# reports neither their tied inputs nor their open outputs, and it fails an
+# allowance that matches no finding.
+
 # PORT BUDGETS
 # The tile's budgets are derived from the top's trunk and return registers in
 # doc/flow.rst: a fifth of the period on each side, in both modes. Every input

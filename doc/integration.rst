@@ -38,10 +38,15 @@ Changes against release 1.0
 ---------------------------
 
 - Both levels hold spare cells in their base layers for a change in metal
-  only: COUNT in the tile and COUNT in the top (see `Spare cells`_). The
+  only: 444 gates in 24 groups in each tile and 1,167 gates in 83 groups
+  in the top's own rows (see `Spare cells`_). The
   hand-off has a list of them for each level.
-- MOUTH-CHANGES: the changes at the spine's mouth and their effect on the
-  top's routing are described here.
+- The return chain's stages for ``u_tile_5`` and ``u_tile_6`` and the
+  receive gain stages of tiles 0, 1 and 7 stand in the strip north of the
+  west row, so that their buses leave the spine's mouth beside
+  ``u_tile_0`` (``runs/11_spine_mouth.rst``). The top's netlist,
+  placement and clock tree therefore differ from 1.0's; its pins and
+  outline do not.
 - The function, ports, pins, outline, modes and the tile's abstract are
   those of release 1.0.
 
@@ -623,32 +628,32 @@ own coordinates.
      - top, its own rows
    * - ``nand2``, ``nand4``
      - ``NAND2x1_ASAP7_75t_L``, ``NAND4xp75_ASAP7_75t_L``
-     - COUNT, COUNT
-     - COUNT, COUNT
+     - 48, 36
+     - 166, 83
    * - ``nor2``, ``nor4``
      - ``NOR2x1_ASAP7_75t_L``, ``NOR4xp75_ASAP7_75t_L``
-     - COUNT, COUNT
-     - COUNT, COUNT
+     - 96, 60
+     - 161, 83
    * - ``inv``, ``buf``
      - ``INVx1_ASAP7_75t_L``, ``BUFx2_ASAP7_75t_L``
-     - COUNT, COUNT
-     - COUNT, COUNT
+     - 48, 24
+     - 166, 83
    * - ``aoi21``, ``oai21``
      - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
-     - COUNT, COUNT
-     - COUNT, COUNT
+     - 24, 36
+     - 88, 88
    * - ``aoi22``, ``oai22``
      - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
-     - COUNT, COUNT
-     - COUNT, COUNT
+     - 24, 24
+     - 83, 83
    * - ``xor2``
      - ``XOR2x1_ASAP7_75t_L``
-     - COUNT
-     - COUNT
+     - 24
+     - 83
    * - tie, one a group
      - ``TIELOx1_ASAP7_75t_L``
-     - COUNT
-     - COUNT
+     - 24
+     - 83
 
 A gate is named ``spare_gNN_KIND_I``, with NN the two-digit group and I the
 index of that kind in the group from 0. The group's tie cell is
@@ -989,7 +994,7 @@ file, and "repository" marks a file of the repository at commit 2952ae5.
      - repository
      - decap script; run record
      - ``flow/common/decap.tcl``, ``runs/09_decap_cells.rst``
-   * - spare cells by kind and level (COUNT), groups and places
+   * - spare cells by kind and level, groups and places
      - hand-off
      - the lists' second line and rows
      - ``build/handoff/rse_tile_spare_cells.txt``,

@@ -606,10 +606,9 @@ Change groups stand beside each lane's rounding (the logic between
 ``g_lane[k].u_lane.accumulator_i`` and ``accumulator_q`` and the lane's 32
 bits of ``tap_fields``) and beside each of the eight 16-bit fields of
 ``tap_fields``, the output word. Release 1.2 may place the fix on either side
-of the tap word register, so both get a group. We measured on the final
-layout of ``make rse_tile-final`` (``THREADS=4``) with ``make rse_tile-spares``,
-``make rse_tile-final-targets`` and the equivalence and structure checks of
-the sign-off command:
+of the tap word register, so both get a group. We measured on the layout of
+``make signoff`` at commit eb1314c with ``make rse_tile-spares``, ``make
+rse_tile-final-targets`` and the sign-off command's run:
 
 - 24 groups, 12 change and 12 cover, 444 gates and 24 tie cells
   (55.3 um2, 1.2% of the core): 48 NAND2, 36 NAND4, 96 NOR2, 60 NOR4,
@@ -623,9 +622,8 @@ the sign-off command:
   11.3 ps of hold at FF (31.9 ps and 14.3 ps in 1.0).
 - The sign-off command's structure check passes with no allowance for the
   spare cells, since it does not report their tied inputs or open outputs,
-  and its equivalence check passes (``--only structure`` and
-  ``--only equiv``). The scan shift simulation (``make rse_tile-scan-sim``)
-  passes on all four chains.
+  and its equivalence check passes. The scan shift simulation (``make
+  rse_tile-scan-sim``) passes on all four chains.
 
 ``make rse_tile-spares`` (``scripts/check_spares.tcl``) holds the final
 layout to these rules: every spare cell of ``2_place.def`` is in
@@ -649,28 +647,30 @@ the tap writer ``u_tap_writer``. No group stands at the spine's mouth beside
 east of that tile's west edge and from 14 um below to 17 um above its top
 edge (x 95.6 to 130.6 um, y 99.4 to 130.4 um) holds no spare cell. The 15 um
 rule is therefore measured outside that box, and row points inside it are
-up to 24.86 um from a group.
+up to 27.48 um from a group.
 
-We built the top with spare cells to its final layout (``make
-bowhead_rse-final``, ``THREADS=4``) on the tile views of 1.0, whose abstract
-is byte for byte the one that the 1.1 tile gives, and measured it with
-``make bowhead_rse-spares`` and ``make bowhead_rse-final-targets``. The
-top's timing figures therefore rest on the 1.0 tile's timing views:
+We measured the top on the layout of ``make signoff`` at commit eb1314c,
+which holds the mouth change of ``runs/11_spine_mouth.rst``, with ``make
+bowhead_rse-spares`` and ``make bowhead_rse-final-targets``:
 
-- 80 groups, 5 change and 75 cover, 1,125 gates and 80 tie cells
-  (133.7 um2): 160 NAND2, 80 NAND4, 155 NOR2, 80 NOR4, 160 INV, 85 AOI21,
-  85 OAI21, 80 AOI22, 80 OAI22, 80 XOR2 and 80 BUF.
-- Each change group stands within 0.5 um of its site, and holds twice the
+- 83 groups, 5 change and 78 cover, 1,167 gates and 83 tie cells
+  (138.7 um2): 166 NAND2, 83 NAND4, 161 NOR2, 83 NOR4, 166 INV, 88 AOI21,
+  88 OAI21, 83 AOI22, 83 OAI22, 83 XOR2 and 83 BUF.
+- Each change group stands within 0.11 um of its site, and holds twice the
   trial's gates.
-- Every row point outside the mouth box is within 14.93 um of a group
-  centre.
-- Utilization 53.3% (52.4% in 1.0), SLVT 6.4% of the top's cells and 92.0%
-  of its flops behind clock gates. The final stage's own timing report gives
-  20.1 ps of worst setup slack at SS and 9.0 ps of hold at FF (24.6 ps and
-  9.3 ps in 1.0), and the router left no violation.
-- The sign-off command's structure and equivalence checks pass, with no
+- Every row point outside the mouth box is within 14.94 um of a group
+  centre; inside the box row points are up to 27.48 um from one.
+- Engine utilization 53.4% (52.4% in 1.0), SLVT 7.5% of the top's cells and
+  92.0% of its flops behind clock gates. The final stage's own timing report
+  gives 29.0 ps of worst setup slack at SS and 10.8 ps of hold at FF (24.6 ps
+  and 9.3 ps in 1.0), and the router left no violation.
+- The sign-off command's structure and equivalence checks pass with no
   allowance for the spare cells, and the scan shift simulation
   (``make bowhead_rse-scan-sim``) passes on all sixteen chains.
+
+An allowance for the spare cells in the structure check cannot be listed:
+the command fails an ``[[allow]]`` entry that matches no finding, as an entry
+``constant_output`` for ``spare_g*`` did on the tile (``--only structure``).
 
 RTL freeze and outline
 ----------------------

@@ -3,30 +3,30 @@ bowhead_rse,bench_pass_cycles,550
 bowhead_rse,bench_power_from_ns,2849
 bowhead_rse,bench_power_to_ns,5916
 bowhead_rse,bench_tap_latency_cycles,33
-bowhead_rse,cell_area_um2,3382.5
+bowhead_rse,cell_area_um2,3614.7
 bowhead_rse,core_area_um2,81125.5
 bowhead_rse,die_area_um2,82451
 bowhead_rse,excepted_endpoints,4
 bowhead_rse,exceptions,3
-bowhead_rse,hold_slack_ns,0.009629
+bowhead_rse,hold_slack_ns,0.010596
 bowhead_rse,max_delays_ns,0.4
 bowhead_rse,period_ns,0.8138
-bowhead_rse,power_mw,149.284
-bowhead_rse,setup_slack_ns,0.032765
-bowhead_rse,synth_cells,17774
+bowhead_rse,power_mw,149.508
+bowhead_rse,setup_slack_ns,0.036377
+bowhead_rse,synth_cells,17721
 bowhead_rse,timed_endpoints,28161
-bowhead_rse,wire_length_um,353853
+bowhead_rse,wire_length_um,456902
 rse_tile,bench_power_from_ns,8
 rse_tile,bench_power_to_ns,16269
-rse_tile,cell_area_um2,2553.28
+rse_tile,cell_area_um2,2604.99
 rse_tile,core_area_um2,4520.97
 rse_tile,die_area_um2,4852.22
 rse_tile,excepted_endpoints,0
 rse_tile,exceptions,1
-rse_tile,hold_slack_ns,0.014675
+rse_tile,hold_slack_ns,0.012411
 rse_tile,period_ns,0.8138
-rse_tile,power_mw,12.1851
-rse_tile,setup_slack_ns,0.038018
+rse_tile,power_mw,12.1659
+rse_tile,setup_slack_ns,0.035043
 rse_tile,synth_cells,15524
 rse_tile,timed_endpoints,10714
-rse_tile,wire_length_um,77466.4
+rse_tile,wire_length_um,77693.8

@@ -205,10 +205,15 @@ to a later release stays open until that run is made. Test names are runs of the
        of the mouth.
      - medium
      - The nets that cross the mouth are counted by kind, and named groups
-       are taken off the cut, such as the west row's trunk on vertical M7
-       over the tiles. Tile and memory pins stay where they are.
-     - run: ``runs/11_spine_mouth.rst`` (global route's capacity at the
-       mouth before and after)
+       are taken off the cut on vertical M7 over the tiles: the return
+       chain's stages for tiles 5 and 6 and the receive gains of tiles 0, 1
+       and 7 stand in the strip north of the west row. Tile and memory pins
+       stay where they are. The west arm's shared trunk feeds tiles on both
+       sides of the mouth from one register a bit, so it still crosses.
+     - run: ``runs/11_spine_mouth.rst`` (``make bowhead_rse-mouth`` before
+       and after: 525 and 260 nets across, 749 and 92 expected violations
+       in the mouth); the goal of no place there above detailed capacity is
+       not shown
 
 Not taken: measuring the top's utilization with the tiles as solid blocks,
 which would need an L of about 127,000 um2 with a third of it empty.

@@ -1,6 +1,130 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 laid out again with spare logic gates in the base
+layers of both levels, so that a later functional fix can be made in metal
+and vias only, and with two register groups of the top moved off the spine's
+mouth. The RTL (frozen at d1b7d2f), reference model, bench, constraints,
+outline, pins and modes are those of 1.0, and the tile's abstract is the same
+byte for byte.
+
+What it is built from
+~~~~~~~~~~~~~~~~~~~~~
+
+- Layouts: ``make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`` in a clean
+  checkout of commit eb1314c, which built both levels from the RTL to GDS and
+  ended ``signoff: 14 passed, 0 failed`` (``runs/12_release_1_1.rst``).
+- Release runs: ``signoff run signoff/rse_tile.toml --release`` and
+  ``signoff run signoff/bowhead_rse.toml --release`` in the same clone, on
+  those layouts.
+- Hand-off views: ``make handoff`` in the same clone, on the same layouts
+  (18 views and both spare cell lists passed their check), then ``make
+  handoff-notch-test``.
+
+Each level's final DEF hashes to the sum below. The build of release 1.2,
+which makes its change as an ECO on these databases, must rebuild exactly
+these files before it applies the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``5_final.def``, sha256
+   * - ``rse_tile``
+     - ``896e3bf92c21eafc9db2c88698121ca5dc2ba3bc6fde55f2019f65f2eaec3154``
+   * - ``bowhead_rse``
+     - ``4f5d50575087fbeca0490daf32889e982845325b6af0ff35bd9fa16113d3c6b2``
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rse_tile``
+     - ``bowhead_rse``
+   * - verdict of the recorded run
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 29 checks
+   * - verdict of the release run
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
+   * - setup at SS, hold at FF
+     - +35.0 ps, +12.4 ps
+     - +36.4 ps, +10.6 ps
+   * - die area against the frozen outline
+     - 4,852.2 of 4,852.3 um2
+     - 82,451.0 of 82,451.1 um2
+   * - static IR drop, VDD and VSS
+     - 0.398%, 0.387% (at most 1%)
+     - 1.222%, 1.146% (at most 2%)
+   * - coverage of lines and branches
+     - 100%, 100%
+     - 99.6%, 98.5%
+   * - mutants caught, all and control
+     - 29 of 30, 16 of 20
+     - 28 of 30, 19 of 20
+
+The project's own checks in the same run: layout targets at both levels
+(tile 58.3% utilization, engine 53.4% of the L, widest channel 12.00 um,
+SLVT 5.5% and 7.5%, flops behind gates 98.5% and 92.0%), the spare cell
+checks at both levels, scan shift through all 4 and 16 chains, the reset
+check, flat timing (func +29.0 ps setup and +10.8 ps hold, shift +334.7 ps
+and +10.8 ps) and the power ratios (idle 3.1% and partial load 23.9% of the
+98.36 mW full load).
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Spare cells: 24 groups of 444 gates in each tile and 83 groups of 1,167
+  gates in the top's own rows, of NAND2/4, NOR2/4, INV, AOI21/22, OAI21/22,
+  XOR2 and BUF in LVT, inputs tied low, outputs open, no register. They are
+  fixed after global placement, before the clock tree. Change groups hold
+  twice a trial mapping of a representative change beside the logic that it
+  touches: the symmetric tap saturation of release 1.2 (9 gates a tap field)
+  beside each lane's rounding and each field of the tap word registers, and
+  a status bit's new set term (4 gates) beside the configuration registers,
+  status and tap writer. Cover groups put every row point within 15 um of a
+  group, none in the spine's mouth (``doc/specification.rst``). ``make
+  LEVEL-spares`` holds the final layouts to these rules, and the hand-off
+  lists every spare cell with its place.
+- The spine's mouth: the return chain stages for ``u_tile_5`` and
+  ``u_tile_6`` and the receive gain stages of tiles 0, 1 and 7 stand in the
+  strip north of the west row. The nets across the mouth fell from 525 to
+  260 and the router's expected violations there from 749 to 92; detailed
+  routing of the top took 226 s instead of 647 s
+  (``runs/11_spine_mouth.rst``).
+- For release 1.2: the slack of the tap paths at SS on the 1.1 tile, 146.6
+  ps at least from the accumulators to the tap word registers and 370.3 ps
+  from those registers to the ports (``make tap-paths``,
+  ``runs/12_release_1_1.rst``).
+- The design review lists the findings on the releases after 1.0 (PR-1 to
+  PR-5); PR-1 and PR-2 stay open until release 1.2.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.0 below stand, but for the spine's mouth, which now reads
+as follows, and these additions:
+
+- The mouth's goal, no global-route place there above what detailed routing
+  can fill, is not shown: the router names only the die's tightest place,
+  now elsewhere at 126%, and still expects 92 violations in 13 small places
+  of the mouth's box with every net. The west arm's shared trunk (132 nets)
+  must cross the mouth by the frozen RTL (``runs/11_spine_mouth.rst``).
+- The share of the die that global routing plans above detailed capacity
+  rose from 1.6% to 2.1%, and the top's worst slew at SS is 0.297 ns against
+  the 0.32 ns limit (0.251 ns at 1.0).
+- The spare cells have no allowance in the sign-off structure check: the
+  check reports nothing on them, and it fails an allowance that matches no
+  finding.
+- Row points inside the mouth's box are up to 27.48 um from a spare group,
+  since no group may stand there.
+
 Release 1.0
 -----------
 

@@ -267,3 +267,21 @@ each level.
      - 0
      - 292 nets across the mouth, 70 expected violations there
      - 11_spine_mouth.rst
+   * - release 1.1: make signoff from a clean clone at eb1314c, tile
+     - tile
+     - sign-off
+     - +35.0 / 0
+     - +12.4
+     - 0
+     - 0
+     - 2,605.0 um2, 58.3%, 468 spare cells
+     - 12_release_1_1.rst
+   * - the same, top
+     - top
+     - sign-off
+     - +36.4 / 0
+     - +10.6
+     - 0
+     - 0
+     - 3,614.7 um2 of the top's cells, engine 53.4%, 1,250 spare cells
+     - 12_release_1_1.rst

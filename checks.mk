@@ -128,3 +128,18 @@ bowhead_rse-mouth: $(BUILD)/bowhead_rse/4_route.odb
 	cat $(MOUTH_DIR)/mouth_nets.txt $(MOUTH_DIR)/mouth_crowding.txt
 	head -1 $(MOUTH_DIR)/detours.txt
 .PHONY: bowhead_rse-mouth
+
+# CLOCK ARRIVALS
+# The spread of clock arrival at a level's flops, and at the top at its
+# tiles' clock pins, on the final layout's extracted parasitics, one corner a
+# session (the arrival tables of doc/flow_top.rst and doc/flow.rst).
+%-arrivals: THREADS = 2
+
+%-arrivals:
+	mkdir -p $(BUILD)/arrivals
+	for corner in SS FF; do \
+	  env $($*_ENV) CORNERS=$$corner SPEF=$(BUILD)/$*/5_final.spef \
+	    $(call layout_command,scripts/clock_arrivals.tcl,$(BUILD)/arrivals/$*_$$corner.log) \
+	    > $(BUILD)/arrivals/$*_$$corner.out 2>&1 || { tail -3 $(BUILD)/arrivals/$*_$$corner.out; exit 1; }; \
+	  grep '^arrivals' $(BUILD)/arrivals/$*_$$corner.out; \
+	done

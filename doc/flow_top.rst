@@ -92,16 +92,16 @@ the L-shaped core. Figures of the final layout, without filler cells
      - 16,181 um2
    * - L-shaped core
      - 64,944 um2
-   * - top's standard cells (23,185) and taps
-     - 3,486 um2
-   * - tiles' standard cells and taps, 8 x 2,583.1 um2
-     - 20,665 um2
+   * - top's standard cells (25,950, spare cells included) and taps
+     - 3,750 um2
+   * - tiles' standard cells and taps, 8 x 2,634.8 um2
+     - 21,078 um2
    * - memories, 7 x 1,404.5 um2
      - 9,831 um2
    * - engine utilization
-     - 52.3%
+     - 53.4%
    * - top's own, over the L less tiles and memories (16,295 um2)
-     - 21.4%
+     - 23.0%
 
 With 12 um pin channels and 2.16 um between tiles the same engine filled
 49.1% of a 352.404 x 251.1 um box.
@@ -185,7 +185,7 @@ group is spread column by column over every row of its box, in bit order.
    * - registers
      - count
      - box
-   * - return stage of each tile (``stage_tile_N``)
+   * - return stage of tiles 0 to 4 and 7 (``stage_tile_N``)
      - 128 each
      - 6 um either side of the tile's ``tap_word`` pins, in the half of the
        spine next to the tile
@@ -204,11 +204,33 @@ group is spread column by column over every row of its box, in bit order.
    * - east arm last stage, with the receive gains of tiles 2 and 3
      - 180
      - the north half of the spine between the two east tiles
+   * - return stage of ``u_tile_5``
+     - 128
+     - x 24.6 to 47.6 um in the north strip, west of the receive gains'
+       middle stage
+   * - return stage of ``u_tile_6``
+     - 128
+     - x 109.7 to 119.3 um in the north strip, above ``u_tile_6``'s
+       ``tap_word`` pins
+   * - receive gains of tiles 0, 1 and 7, middle stage
+     - 72
+     - x 48.6 to 71.6 um in the north strip, west of the east arm's middle
+       stage
+   * - receive gains of tiles 0, 1 and 7, last stage
+     - 24 each
+     - 3 um either side of the tile's receive gain pins, in the north strip
 
-The west arm reaches its six tiles along the spine from the hub's east end.
-The east arm's first hop runs straight up over the west row on M7 and its
-second east along the north strip, down the free column beside the inner
-corner and along the spine east of it, so neither crosses the west spine.
+The north strip is the row space between the west row and the core's top
+edge (y 238.3 to 249.5 um). The west arm reaches its six tiles along the
+spine from the hub's east end, but for the receive gains of tiles 0, 1 and
+7, which climb from the hub to the strip on M7 over the west row, run east
+along it and come down to their tiles' pins. The return stages of
+``u_tile_5`` and ``u_tile_6`` stand in the strip too, so that neither group
+crosses the spine's mouth beside ``u_tile_0``
+(``runs/11_spine_mouth.rst``). The east arm's first hop runs straight up
+over the west row on M7 and its second east along the north strip, down the
+free column beside the inner corner and along the spine east of it, so
+neither crosses the west spine.
 The hub group keeps clear of the transmit gain memory's pin channel, whose
 mouth on the spine the memory's own nets fill. The scale stage is placed by
 rule because, in the hub of 8 um pin channels, global placement spread it
@@ -220,18 +242,20 @@ Scan
 
 The flops are swapped for their scan twins after the floorplan, as in the
 tile. After global placement sixteen chains are stitched, each through two
-tile chains and 292 of the top's 4,672 flops. The 64 westmost flops,
-beside the scan pins, open and close the chains (two at each end), so that no
-scan port path crosses the die and no chain ends on the reset synchronizer.
+tile chains and 292 of the top's 4,673 flops (293 in the last). The 64
+westmost flops, beside the scan pins, open and close the chains (two at each
+end), so that no scan port path crosses the die and no chain ends on the
+reset synchronizer.
 The remaining flops are cut into sixteen upright strips, and the tiles are
 taken west to east in the same order (``u_tile_4``, ``u_tile_5``,
 ``u_tile_6``, ``u_tile_0``, ``u_tile_7``, ``u_tile_1``, ``u_tile_2``,
 ``u_tile_3``), two tile chains to a top chain. ``scan_en`` is then buffered
-as a tree by location, at most 16 loads a leaf (4,697 loads, 1,365 buffers, of
-which 235 are left in the final layout). With 24 loads a leaf one leaf net spanned
-90 um of the spine east of the inner corner and broke the slew limit once
-routed. The timer sees no slew on these nets in ``func``, where ``scan_en`` is
-held, so repair after placement takes them too (``-case_ports``).
+as a tree by location, at most 16 loads a leaf (4,697 loads, 1,365
+buffers, of which 236 are left in the final layout). With 24 loads a leaf
+one leaf net spanned 90 um of the spine east of the inner corner and broke
+the slew limit once routed. The timer sees no slew on these nets in
+``func``, where ``scan_en`` is held, so repair after placement takes them
+too (``-case_ports``).
 
 Every input that switches gets an RVT buffer at its pin (93 ``BUFx2``), as
 sign-off asks; ``rst_n``, ``tick`` and ``tap_rd_en`` met logic directly.
@@ -262,7 +286,8 @@ the tile inputs 16 ps of hold slack without buffers.
 Arrival at the top's registers in the final layout, extracted, taken as the
 midpoint of the early and the late rising arrival with the derates, one
 corner a session (the tiles' clock pins and the memories are no registers
-here):
+here; ``make bowhead_rse-arrivals``, and ``make rse_tile-arrivals`` for the
+tile):
 
 .. list-table::
    :header-rows: 1
@@ -272,19 +297,21 @@ here):
      - spread
      - tiles' clock pins
    * - SS
-     - 395.4 to 427.1 ps, mean 406.8 ps
-     - 31.7 ps
-     - 284.4 to 290.9 ps
+     - 400.9 to 433.5 ps, mean 412.7 ps
+     - 32.6 ps
+     - 283.9 to 294.2 ps
    * - FF
-     - 225.7 to 248.4 ps, mean 233.7 ps
-     - 22.7 ps
-     - 164.0 to 170.4 ps
+     - 237.5 to 254.4 ps, mean 244.2 ps
+     - 16.9 ps
+     - 166.2 to 174.2 ps
 
 Sign-off's ``clocks`` check holds the port registers to the mean arrival. The
-tile's own tree adds 153 to 187 ps at SS and 89 to 111 ps at FF behind its
-pin. The tree builder made 345 buffers, to which come the 7 memory and 16
-tile delay buffers; its deepest path has 12 levels, and the balance against
-the tiles' insertion delay sets its depth.
+tile's flops, with the tile's own constraints (its ``clk`` driven by a
+``BUFx4``), are clocked 195.5 to 204.8 ps at SS and 109.1 to 119.5 ps at FF
+after the edge at its pin, measured the same way.
+The tree builder made 399 buffers, to which come the 7 memory and 16 tile
+delay buffers. Its deepest path has 13 levels, and the balance against the
+tiles' insertion delay sets its depth.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -417,11 +444,12 @@ with its header only and a missing list).
   its layer and the one above. The same strip holds the top's wires that
   reach up to 47 nm past the notch edge, below the floorplan's obstruction.
   A shape that overlaps a pin on its own layer is the pin's own wire and is
-  left out (158 on the layout of ddb5a87): on that layout ``tap_bank``'s M7
-  wire runs along the whole pin, and as an obstruction it left the chip's
-  router no access point (DRT-0073); with only the part over the pin cut
-  out, the rest, 47 nm below the pin's end, broke the end-of-line keep-out of
-  the chip's wires into ``tap_bank`` and ``tap_rd_en`` (seven violations).
+  left out (158 on the layouts of ddb5a87 and eb1314c). On the first of
+  them ``tap_bank``'s M7 wire runs along the whole pin, and as an
+  obstruction it left the chip's router no access point (DRT-0073). With
+  only the part over the pin cut out, the rest, 47 nm below the pin's end,
+  broke the end-of-line keep-out of the chip's wires into ``tap_bank`` and
+  ``tap_rd_en`` (seven violations).
   Pins on the die's edge lie under the blockage, as in the tile's abstract.
 - The SPEF (``flow/common/parasitics.tcl``) is extracted from each level's
   final database with the platform's rules and via resistances, once for
@@ -445,9 +473,9 @@ on a cell held in the notch and passes a memory block held there, and
 the row of the two buffers placed in the notch). The router sees only the
 obstructions: it connected two tap port pins from cells in the notch and a
 west pin, without violations (on the layouts of 9ab2fd3 and, with the pins'
-own wires left out, of ddb5a87). With the earlier abstract, whose obstructions
-followed the top's shapes and covered the notch, the router found no access
-to the west pin (DRT-0073) and stopped.
+own wires left out, of ddb5a87 and eb1314c). With the earlier abstract,
+whose obstructions followed the top's shapes and covered the notch, the
+router found no access to the west pin (DRT-0073) and stopped.
 
 So the chip places the convolver in the notch as a block of its own, or
 places its cells there by a means that does not take the top by its
@@ -458,11 +486,14 @@ tracks.
 Results
 ~~~~~~~
 
-Run of the frozen RTL with the routed tile's views and GDS, on the floorplan
-of ``runs/07_spine_utilization.rst``. Stages up to routing time SS and FF
-together on estimated wires; the routed, ECO and final rows are extracted,
-the final one from ``make bowhead_rse-timing`` (one corner a session). Run
-times are wall times at 4 threads.
+The layout of release 1.1 (``make signoff`` at eb1314c), from the frozen
+RTL with the routed tile's views and GDS, on the floorplan of
+``runs/07_spine_utilization.rst`` with the groups of
+``runs/11_spine_mouth.rst`` in the north strip. Stages up to routing time SS
+and FF together on estimated wires, and the routed, ECO and final rows are
+extracted. The final row's hold figure at SS comes from the session of the
+SS timing view (one corner a session). Run times are wall times at 4
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -473,53 +504,55 @@ times are wall times at 4 threads.
      - hold at FF (ps)
      - run time
    * - synthesis
-     - 17,789 and the 15 macros
-     - estimate met, +5
+     - 17,721 and the 15 macros
+     - estimate met, 0 to spare
      -
      -
-   * - placement
-     - 22,602
+   * - placement, spare cells included
+     - 25,372
      - 0.0, TNS 0 (ideal clock)
      - not repaired
      -
    * - clock tree and repair
-     - 22,026
-     - +20.6
-     - +7.7
+     - 24,493
+     - +25.7
+     - +9.0
      - 14 s
    * - global route, before repair
-     - 22,026
-     - +19.8
-     - -6.5, TNS -32.8
+     - 24,493
+     - +19.7
+     - -11.0, TNS -28.4
      -
    * - global route, repaired
-     - 23,155
-     - +19.8
-     - +6.3
+     - 25,950
+     - +20.0
+     - +10.6
      -
    * - detailed route, extracted
-     - 23,155
-     - +23.7, TNS 0
-     - +9.0
-     - 428 s with the above
-   * - ECO, four rounds
-     - 23,185
-     - +23.6, TNS 0
-     - +9.0
-     - 193 s
+     - 25,950
+     - +29.0, TNS 0
+     - +10.8
+     - 247 s with the above
+   * - ECO, no round needed
+     - 25,950
+     - +29.0, TNS 0
+     - +10.8
+     - 5 s
    * - final, extracted
-     - 23,185
-     - +23.6, TNS 0
-     - +8.96 (SS hold +28.0)
-     - 7 s, then timing
+     - 25,950
+     - +29.0, TNS 0
+     - +10.8 (SS hold +28.3)
+     - 9 s
 
-Global routing ended with no overflow and 408,773 um of wire, and detailed
-routing and each ECO round left no violation. The final layout holds 2,281
-hold buffers (1,834 ``HB1``, 269 ``HB2``, 139 ``HB3``, 39 ``HB4``), mostly
-on memory write data, the configuration input registers (whose minimum input
-delay is 0) and the return chains. SLVT makes up 8.4% of the top's cells
-and the engine fills 52.3% of the L. Sign-off's figures for this layout are
-in ``runs/06_signoff.rst``.
+Global routing ended with no overflow and 513,878 um of wire. Its tightest
+place was the north strip's east end, at (174.4, 236.0) um, with 126% of
+what detailed routing can fill. Detailed routing left no violation, and the
+ECO stage's first search found no net near a limit. The final layout holds
+3,103 hold buffers (2,812 ``HB1``, 200 ``HB2``, 61 ``HB3``, 30 ``HB4``),
+mostly on the return chains, the configuration input registers (whose
+minimum input delay is 0), the trunk and the memories' write data. SLVT
+makes up 7.5% of the top's cells and the engine fills 53.4% of the L.
+Sign-off's figures for this layout are in ``runs/12_release_1_1.rst``.
 
 Congestion
 ~~~~~~~~~~
@@ -572,4 +605,7 @@ wanted with the scale stage in the spine). Whatever part of the hub's
 own logic spreads east of it crosses it twice, so the hub is packed at a
 density of 0.9 with the scale stage placed by rule
 (``runs/07_spine_utilization.rst``). Long nets through this cut are also the
-ones that the ECO stage buffers.
+ones that the ECO stage buffers. Since release 1.1 the return stages of
+``u_tile_5`` and ``u_tile_6`` and the receive gains of tiles 0, 1 and 7
+stand in the north strip, and their buses no longer cross this cut
+(``runs/11_spine_mouth.rst``).

@@ -8,28 +8,28 @@ give what the chip needs to place, power, clock and time it from its views.
 
 Every figure below names the run that gave it. All of them rest on one pair
 of layouts, whose final DEFs hash to the sums that sign-off's reports list
-(``cb728d32...`` for the tile, ``cad93875...`` for the top, see
+(``896e3bf9...`` for the tile, ``4f5d5057...`` for the top, see
 ``doc/integration_pins.rst``):
 
 - The sign-off run: ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
-  at commit ddb5a87, after a first ``make signoff`` in that clone had built
-  both levels to GDS. It judged each level with the sign-off command, whose verdict is PASS at the tile and at the top, with
-  every check passed or not applicable (``build/signoff/LEVEL/report.json``).
-  The same run made the project's own checks on the final layouts (the final
-  targets of both levels, ``rse_tile-scan-sim``, ``bowhead_rse-scan-sim``,
-  ``flat-timing``, ``reset-x-check``, ``power-ratios`` and ``decap-added``)
-  and ended with "signoff: 12 passed, 0 failed". ``doc/integration_pins.rst``
-  is generated from its final DEF of the top.
+  at commit eb1314c, which built both levels from the RTL to GDS. It judged
+  each level with the sign-off command, whose verdict is PASS at the tile and
+  at the top, with every check passed or not applicable
+  (``build/signoff/LEVEL/report.json``). The same run made the project's own
+  checks on the final layouts (the final targets and the spare cells of both
+  levels, ``rse_tile-scan-sim``, ``bowhead_rse-scan-sim``, ``flat-timing``,
+  ``reset-x-check``, ``power-ratios`` and ``decap-added``) and ended with
+  "signoff: 14 passed, 0 failed". ``doc/integration_pins.rst`` is generated
+  from its final DEF of the top.
 - The release runs in the same clone, on the same layouts
   (``signoff run --release``, ``build/signoff_release/LEVEL/``): the verdict
-  is PASS at the tile and at the top. Their figures are those of the sign-off run, but
-  for the RTL simulation's run time.
+  is PASS at the tile and at the top. Their figures are those of the
+  sign-off run, but for the RTL simulation's run time.
 - The hand-off run: ``make handoff`` and ``make handoff-notch-test`` in the
-  same clone at commit 2952ae5, on the same layouts. Of the views, the
-  commits after ddb5a87 change only the top's abstract (commit 934f023, see
-  `Outline and placement`_). The hand-off check passed its 16 views, and the
-  project's and the written constraints agreed at all 255 ports in all six
-  runs; the notch test passed.
+  same clone at commit eb1314c, on the same layouts. The hand-off check
+  passed its 18 views and found as many cells in each spare cell list as in
+  its level's final DEF, and the project's and the written constraints
+  agreed at all 255 ports in all six runs. The notch test passed.
 
 The last section lists each figure with the file it was read from, so that
 the notes can be brought up to date when the views are written again.
@@ -49,6 +49,10 @@ Changes against release 1.0
   outline do not.
 - The function, ports, pins, outline, modes and the tile's abstract are
   those of release 1.0.
+- The top's abstract, timing views, parasitics and hand-off constraints are
+  written again from the new layout. The port budgets count from other
+  reference registers (see `Port budgets`_), and the ``clk`` pin loads
+  4.44 fF at SS instead of 1.70 fF (see `Clock`_).
 
 Hand-off views
 --------------
@@ -110,13 +114,13 @@ port pins that end on that edge.
 
 The abstract's SIZE is the whole box. It obstructs every layer that the top
 uses (the threshold implants and M1 to M9) over the L, except in a 1 um strip
-along the notch's two edges, where it gives the top's own shapes (5,384
+along the notch's two edges, where it gives the top's own shapes (9,130
 rectangles), so that the tap port pins can be reached from the notch. Since
 commit 934f023 a shape there that overlaps a pin on the pin's own layer, the
 pin's own wire, is left out (158 shapes), so that the chip's router finds an
 access point on every pin.
 The notch itself holds nothing of the top but the ends of its wires along
-the edge: 53 of those shapes, on M2, M3, M5, M6 and M7, reach at most 47 nm
+the edge: 84 of those shapes, on M2, M3, M5, M6 and M7, reach at most 47 nm
 into it. The GDS agrees. In the notch it holds the same wire ends and their
 vias (M2, V2, M3, M5, V5, M6, V6 and M7, at most 47 nm deep), the die-area
 rectangle (layer 235/0, the whole box) and one rectangle on layer 31/0 that
@@ -195,8 +199,11 @@ Routing layers
 
 The top routes signals on M2 to M7 and its clock on M4 to M7; the tiles route
 up to M6. Sign-off found no signal net above M7 and no supply shape above M9.
-Of the 353,853 um of signal wire, M2 carries 49,110 um, M3 65,490 um, M4
-68,648 um, M5 58,665 um, M6 59,070 um and M7 52,871 um; M8 and M9 carry none.
+Of the 456,902 um of signal wire, M2 carries 59,840 um, M3 73,314 um, M4
+79,843 um, M5 68,980 um, M6 68,140 um and M7 106,784 um. M8 and M9 carry
+none. M7 carries twice as much as at release 1.0, because the groups moved
+off the spine's mouth reach the strip north of the west row on M7 over the
+tiles.
 The abstract obstructs M1 to M9 over the L, so the chip's wires cross the
 block only on Pad, above M9.
 
@@ -244,7 +251,7 @@ In the sign-off run, sign-off computed the static IR drop of each level with
 ideal supplies on its pins, at SS and 0.63 V, from the power of its sign-off
 power run (see `Power`_): the tile with the activity of its own bench's
 full-load run, the top with that of its bench's full-load run, each tile
-instance drawing the tile's 12.185 mW and each memory its Liberty power plus
+instance drawing the tile's 12.166 mW and each memory its Liberty power plus
 2.5 mW. The specification's 3% per rail (18.9 mV) is shared out as 1% for the
 tile and 2% for the top, which are the limits that each level's sign-off
 holds to. The drops of the two levels add, and the chip's grid from its
@@ -259,35 +266,37 @@ supply to the M9 pins adds to them.
      - both levels
      - left of 3% for the chip
    * - ``VDD``
-     - 1.345% (8.47 mV)
-     - 0.378% (2.38 mV)
-     - 1.72% (10.85 mV)
-     - 1.28% (8.05 mV)
+     - 1.222% (7.70 mV)
+     - 0.398% (2.50 mV)
+     - 1.62% (10.20 mV)
+     - 1.38% (8.70 mV)
    * - ``VSS``
-     - 1.216% (7.66 mV)
-     - 0.347% (2.19 mV)
-     - 1.56% (9.85 mV)
-     - 1.44% (9.05 mV)
+     - 1.146% (7.22 mV)
+     - 0.387% (2.44 mV)
+     - 1.53% (9.66 mV)
+     - 1.47% (9.24 mV)
 
 The sums take the worst point of each level, so they bound the engine's drop
-from above: the top's worst points are a buffer at (84.078, 124.47) um for
-``VDD`` and one at (73.494, 124.2) um for ``VSS``, not a tile's supply pin.
-The tile's worst points are at (15.201, 110.97) um for ``VDD`` and at
-(9.963, 35.64) um for ``VSS``, in the tile's own coordinates. Against the
-levels' limits (1% and 2%) nothing of the 3% is left for the chip, so a share
-for the chip's grid, taken from the margin above, has to come out of the
-levels' limits before the layouts are built again (see `Open points`_). The
-top's figure rests on the memories' power (see
+from above: the top's worst points are a clock buffer at (63.288, 124.47) um
+for ``VDD`` and a buffer at (75.816, 124.2) um for ``VSS``, not a tile's
+supply pin. The tile's worst points are at (15.336, 110.97) um for ``VDD``
+and at (14.985, 110.7) um for ``VSS``, in the tile's own coordinates.
+Against the levels' limits (1% and 2%) nothing of the 3% is left for the
+chip, so a share for the chip's grid, taken from the margin above, has to
+come out of the levels' limits before the layouts are built again (see
+`Open points`_). The top's figure rests on the memories' power (see
 `Figures that rest on the memories' views`_).
 
 Clock
 -----
 
 ``clk`` enters on the west edge (M4, y = 112.38 um). Its pin capacitance is
-1.70 fF in the SS view (1.79 fF TT, 1.93 fF FF). Behind it the top's tree, in
-LVT buffers on M4 to M7, reaches its own 4,673 registers, a clock gate for
-each tile beside the tile's ``clk`` pin, and a buffer of its own for each
-memory. Each tile's tree adds its own insertion delay behind its pin.
+4.44 fF in the SS view (4.53 fF TT, 4.67 fF FF). Most of it is the 3.28 fF
+of its wire, about 33 um long, to the tree's first buffer, a ``BUFx12`` at
+(15.8, 95.3) um. Behind it the top's tree, in LVT buffers on M4 to M7,
+reaches its own 4,673 registers, a clock gate for each tile beside the
+tile's ``clk`` pin, and a buffer of its own for each memory. Each tile's
+tree adds its own insertion delay behind its pin.
 
 Arrival of the rising edge after the ``clk`` pin, in the final layout with
 extracted parasitics, in ps:
@@ -300,40 +309,40 @@ extracted parasitics, in ps:
      - TT
      - FF
    * - sign-off's mean clock arrival in the top (sign-off run)
-     - 415.1
-     - 308.4
-     - 247.2
+     - 417.5
+     - 309.8
+     - 248.4
    * - largest offset of one of the 234 port registers from that mean
        (sign-off run, at most 40.69 ps)
-     - 12.2
-     - 11.2
-     - 9.4
+     - 9.6
+     - 7.2
+     - 8.6
    * - port reference register, early / late arrival with the derates
        (hand-off SDC)
-     - 380.6 / 437.5
-     - 281.8 / 323.3
-     - 226.0 / 257.4
+     - 383.5 / 441.9
+     - 284.3 / 326.3
+     - 228.4 / 259.9
    * - earliest sink, a tile's ``clk`` pin, early derate (view report)
-     - 258.6
-     - 191.6
-     - 152.5
+     - 250.7
+     - 186.9
+     - 149.8
    * - latest sink, late derate (view report)
-     - 448.4, a memory's clock pin
-     - 330.9
-     - 264.6
+     - 444.3, a register of ``u_pass_control``
+     - 329.0
+     - 262.7
    * - tile's own tree, sign-off's mean arrival at the tile's registers
        after its ``clk`` pin
-     - 195.3
-     - 140.8
-     - 110.7
+     - 196.7
+     - 141.8
+     - 111.4
    * - timing view's clock tree path on ``clk``, min / max, rising, 0 ps
        input slew
-     - 381.7 / 481.2
-     - 281.4 / 356.9
-     - 223.5 / 284.8
+     - 374.9 / 475.3
+     - 277.8 / 355.0
+     - 221.8 / 285.3
 
-Sign-off's clock skew is 27.6 ps and the clock slew at the registers is at
-most 31.6 ps (TT).
+Sign-off's clock skew is 28.1 ps and the clock slew at the registers is at
+most 28.3 ps (TT).
 
 In ``func`` the ports meet only the top's own registers (234 of them in
 sign-off's clock check), since every tile input comes from a register of the
@@ -342,21 +351,21 @@ at the port reference register (next section), so the chip's registers that
 talk to the engine, the fabric's configuration and tick registers and the
 convolver's tap port registers, must see the same edge as that register. The
 chip's tree therefore reaches the top's ``clk`` pin earlier than those
-registers by the reference register's insertion delay: 409.0 ps at SS,
-302.6 ps at TT and 241.7 ps at FF, the midpoint of its early and late
+registers by the reference register's insertion delay: 412.7 ps at SS,
+305.3 ps at TT and 244.1 ps at FF, the midpoint of its early and late
 arrival. Skew between the chip's registers and the reference register beyond
 the uncertainty (25 ps for setup, 8 ps for hold) comes out of the port
 budgets, at every corner, so the chip's delay in front of those registers
 should be built like the top's tree (LVT buffers, M4 to M7) to track it from
 SS to FF.
 
-The views' max clock tree path (481.2 ps at SS for 0 ps input slew) lies above
-the latest arrival at any sink of the top (448.4 ps, late derate). A tree
+The views' max clock tree path (475.3 ps at SS for 0 ps input slew) lies above
+the latest arrival at any sink of the top (444.3 ps, late derate). A tree
 builder that balances the pin against that max sets the chip's registers late
 against the budgets' reference; balance against the reference register's
-arrival instead. The SS view gives 525 ps from the clock pin to
-``tap_rd_valid``, the TT view 381 ps and the FF view 298 ps, at the first
-point of their tables (0 ps input slew, the pin's own 1.07 fF); these
+arrival instead. The SS view gives 527 ps from the clock pin to
+``tap_rd_valid``, the TT view 380 ps and the FF view 295 ps, at the first
+point of their tables (0 ps input slew, the pin's own 0.41 fF). These
 include the insertion delay.
 
 Port budgets
@@ -409,34 +418,34 @@ are:
      - port reference register (clock pin)
      - early / late arrival (ps)
    * - SS
-     - ``u_return_chain.stage_tile_1[81]$_DFF_P_/CLK``
-     - 380.6 / 437.5
+     - ``u_ray_path.u_trunk.hub_phasor[13]$_DFF_P_/CLK``
+     - 383.5 / 441.9
    * - TT
-     - ``u_ray_path.u_phasor.g_stage[4].stage_departure_bin[4]$_DFF_P_/CLK``
-     - 281.8 / 323.3
+     - ``u_ray_path.u_gain_fetch.rx_gain_lo[84]$_DFFE_PP_/CLK``
+     - 284.3 / 326.3
    * - FF
-     - ``u_ray_path.u_trunk.g_tile[7].middle_rx_gain[22]$_DFF_P_/CLK``
-     - 226.0 / 257.4
+     - ``u_return_chain.stage_tile_3[111]$_DFF_P_/CLK``
+     - 228.4 / 259.9
 
 In the sign-off run, sign-off's procedure picked other registers at each
-corner, whose clock arrivals in sign-off's own timing lie 0.1 ps (SS), 0.7 ps
-(TT) and 1.4 ps (FF) from those of the registers above (see `Open points`_).
+corner, whose clock arrivals in sign-off's own timing lie 0.7 ps (SS), 0.8 ps
+(TT) and 0.7 ps (FF) from those of the registers above (see `Open points`_).
 
 A chip that times the top flat, from the netlists and SPEF of both levels,
 must count from the top register nearest the mean of the top's own
 registers, and not from a mean that takes in the tiles' registers, which sit
 behind the tiles' own trees. The project's flat timing in the sign-off run
-does so (mean of the 4,673 top registers 409.0 ps at SS and 241.7 ps at FF),
-and gave +24.6 ps of setup slack at SS and +9.3 ps of hold slack at FF in
-``func``, and +333.9 ps of setup slack at SS in ``shift``.
+does so (mean of the 4,673 top registers 412.7 ps at SS and 244.2 ps at FF),
+and gave +29.0 ps of setup slack at SS and +10.8 ps of hold slack at FF in
+``func``, and +334.7 ps of setup slack at SS in ``shift``.
 
 Inputs, ``clk`` included, are timed with a ``BUFx4_ASAP7_75t_R`` driving
 them and outputs with a 10 fF load. The Liberty views are written without
 the drivers, because a timing model counts the driving cell into every arc
 and the chip times its own. Uncertainty is 25 ps for setup and 8 ps for hold,
 and derates are 5% on cells and wires and 10% on the memories. With these
-constraints sign-off found, in the sign-off run, +32.8 ps of setup slack at
-SS and +9.6 ps of hold slack at FF in ``func``, and +333.8 ps of setup slack
+constraints sign-off found, in the sign-off run, +36.4 ps of setup slack at
+SS and +10.6 ps of hold slack at FF in ``func``, and +334.6 ps of setup slack
 at SS in ``shift``.
 
 Reset
@@ -500,7 +509,7 @@ clock gate passes the clock. After the last shift cycle ``scan_en`` falls,
 and at least one full 10 ns cycle must pass before the first capture pulse
 at the functional clock, because the fall of ``scan_en`` is timed at 10 ns.
 In functional operation ``scan_en`` must be held at 0. Inside the top
-``scan_en`` drives a buffer tree (11.2 fF at its pin in the SS view).
+``scan_en`` drives a buffer tree (12.2 fF at its pin in the SS view).
 In scan, ``rst_n`` is an ordinary data input of the synchronizer's first
 register.
 
@@ -522,37 +531,37 @@ figures for the chip's power budget:
      - sum
    * - full load (bench ``workload``, 512 rays in 32 clusters, every tile
        and lane)
-     - 97.73 mW
-     - 24.65 mW
-     - 122.4 mW
+     - 98.36 mW
+     - 24.76 mW
+     - 123.1 mW
    * - idle (tables loaded, no pass)
-     - 3.08 mW, 3.2% of full load
+     - 3.01 mW, 3.1% of full load
      - 24.04 mW
      - 27.1 mW
    * - partial load (two lanes in four tiles, 240 rays)
-     - 23.26 mW, 23.8% of full load
-     - 24.34 mW
-     - 47.6 mW
+     - 23.55 mW, 23.9% of full load
+     - 24.40 mW
+     - 47.9 mW
 
-Sign-off's own power figures, in the sign-off run, are 12.185 mW for the tile
-and 149.28 mW for the top, both at SS. The top's figure is not a simulation of
+Sign-off's own power figures, in the sign-off run, are 12.166 mW for the tile
+and 149.51 mW for the top, both at SS. The top's figure is not a simulation of
 the engine as a whole but a sum of parts, each taken from its own source:
 
 - The tile is signed off on its own bench, whose full-load run drives every
   lane with a ray at every edge, in passes of 512 rays in 32 clusters that
   follow each other without a gap. Over that run's window the tile draws
-  12.185 mW.
+  12.166 mW.
 - The top's figure counts each of the eight tile instances at those
-  12.185 mW (97.48 mW in all), as if every tile ran that load at once; each
-  memory at its Liberty power (3.44 to 3.53 mW) plus the specification's
-  2.5 mW (5.94 to 6.03 mW a memory, 41.91 mW in all); and the top's own
-  standard cells at the 9.89 mW of the top bench's full-load run.
+  12.166 mW (97.33 mW in all), as if every tile ran that load at once, each
+  memory at its Liberty power (3.44 to 3.56 mW) plus the specification's
+  2.5 mW (5.94 to 6.06 mW a memory, 41.98 mW in all), and the top's own
+  standard cells at the 10.20 mW of the top bench's full-load run.
 
 This sum is the power that sign-off reports for the top and that its IR drop
 runs draw. It lies above the engine's own draw, which the flat full-load run
-gives as 122.4 mW for the same workload: 97.73 mW for the standard cells of
+gives as 123.1 mW for the same workload: 98.36 mW for the standard cells of
 the top and the eight tiles together, where each tile switches only as the
-top's pass drives it, and 24.65 mW for the memories at their Liberty power
+top's pass drives it, and 24.76 mW for the memories at their Liberty power
 with the run's activity, without the specification's 2.5 mW a memory.
 For the chip's supply plan take the flat figures above; whether to add the
 2.5 mW a memory (17.5 mW for the seven) depends on the memories that the chip
@@ -576,22 +585,22 @@ final layout:
      - capacitance at SS, 0.63 V, 100 C
      - leakage at SS
    * - ``rse_tile``, each
-     - 3,267
-     - 357.5
-     - 4.96 pF
-     - 4.32 pF
-     - 0.019 uW
+     - 3,209
+     - 343.0
+     - 4.73 pF
+     - 4.12 pF
+     - 0.018 uW
    * - ``bowhead_rse``, its own rows
-     - 5,181
-     - 785.1
-     - 11.85 pF
-     - 10.30 pF
-     - 0.046 uW
+     - 5,758
+     - 919.7
+     - 14.03 pF
+     - 12.20 pF
+     - 0.055 uW
    * - the engine, top and eight tiles
-     - 31,317
-     - 3,645.1
-     - 51.5 pF
-     - 44.9 pF
+     - 31,430
+     - 3,663.7
+     - 51.9 pF
+     - 45.2 pF
      - 0.20 uW
 
 This is the decap cells' own capacitance between ``VDD`` and ``VSS``. That of
@@ -690,9 +699,9 @@ abstract only. Every figure that rests on them is an estimate:
 - setup and hold of paths into and out of the memories, at every corner,
   with 10% derates on the memories' own delays (part of the top's slack
   figures above);
-- the memories' power in the power runs (24.04 to 24.65 mW) and in
-  sign-off's 149.28 mW (41.91 mW of it);
-- the top's IR drop (1.345% and 1.216%), which draws 2.5 mW from each memory
+- the memories' power in the power runs (24.04 to 24.76 mW) and in
+  sign-off's 149.51 mW (41.98 mW of it);
+- the top's IR drop (1.222% and 1.146%), which draws 2.5 mW from each memory
   beyond its Liberty power, and so the share left for the chip;
 - the memories' insides in the GDS, DRC and LVS, where they are empty cells
   and taken as black boxes at their LEF pins.
@@ -704,17 +713,17 @@ Open points
 - The IR drop share of the chip's grid. The specification's 3% per rail is
   shared out as 1% for the tile and 2% for the top, which leaves nothing for
   the chip's grid from its supply to the top's M9 pins. The two levels use
-  1.72% (``VDD``) and 1.56% (``VSS``) of it in the sign-off run (see
+  1.62% (``VDD``) and 1.53% (``VSS``) of it in the sign-off run (see
   `Power grid and IR drop`_); the chip's share is to be agreed and taken out
   of the levels' limits.
 - The port reference registers of the hand-off SDC are resolved by the
   project's timer, which may pick other registers than sign-off's procedure
   does. In the sign-off run sign-off picked
-  ``u_tap_writer.write_data[121]$_DFF_P_/CLK`` at SS,
-  ``u_return_chain.stage_tile_1[101]$_DFF_P_/CLK`` at TT and
-  ``u_ray_path.u_trunk.g_tile[2].arm_rx_gain[15]$_DFF_P_/CLK`` at FF, whose
-  clock arrivals in sign-off's timing lie 0.1, 0.7 and 1.4 ps from those of
-  the hand-off SDC's registers (see `Port budgets`_). A chip timed with the
+  ``u_return_chain.stage_tile_7[110]$_DFF_P_/CLK`` at SS,
+  ``u_ray_path.u_phasor.g_stage[4].stage_amplitude[11]$_DFF_P_/CLK`` at TT
+  and ``u_return_chain.stage_tile_0[96]$_DFF_P_/CLK`` at FF, whose clock
+  arrivals in sign-off's timing lie 0.7, 0.8 and 0.7 ps from those of the
+  hand-off SDC's registers (see `Port budgets`_). A chip timed with the
   hand-off SDC therefore counts the port budgets from a clock edge that
   differs from sign-off's by about that much.
 
@@ -723,8 +732,9 @@ Sources of the figures
 
 Paths are from the repository's root. ``build/`` is the build folder of the
 clean clone in which the sign-off run, the release runs and the hand-off run
-named at the top were made; the run column names which of them wrote the
-file, and "repository" marks a file of the repository at commit 2952ae5.
+named at the top were made. The run column names which of them wrote the
+file, and "repository" marks a file of the repository (the flow, constraints
+and configurations as at commit eb1314c).
 ``report.json`` is sign-off's report of a level,
 ``build/signoff/LEVEL/report.json``.
 
@@ -741,8 +751,8 @@ file, and "repository" marks a file of the repository at commit 2952ae5.
      - repository
      - levels, memories, clocking, reset and scan sections
      - ``doc/specification.rst``
-   * - commit ddb5a87, clean clone; own checks on the final layouts,
-       "signoff: 12 passed, 0 failed"
+   * - commit eb1314c, clean clone; own checks on the final layouts,
+       "signoff: 14 passed, 0 failed"
      - sign-off
      - the run's log
      - output of ``make signoff SIGNOFF_FLAGS=--record``
@@ -757,13 +767,13 @@ file, and "repository" marks a file of the repository at commit 2952ae5.
      - ``verdict``, ``release``, ``levels``, ``figures``
      - ``build/signoff_release/rse_tile/report.json``,
        ``build/signoff_release/bowhead_rse/report.json``
-   * - sha256 of the final DEFs, cb728d32... and cad93875...
+   * - sha256 of the final DEFs, 896e3bf9... and 4f5d5057...
      - sign-off
      - ``inputs``
      - ``build/signoff/rse_tile/report.json``,
        ``build/signoff/bowhead_rse/report.json``
-   * - commit 2952ae5; view files, README, 16 views, 255 ports agree in six
-       runs
+   * - commit eb1314c; view files, README, 18 views, spare cell lists as
+       long as the DEFs' pools, 255 ports agree in six runs
      - hand-off
      - hand-off check and comparison
      - ``build/handoff/README.txt``, output of ``make handoff``
@@ -784,18 +794,19 @@ file, and "repository" marks a file of the repository at commit 2952ae5.
      - outline table
      - ``doc/flow_top.rst``
    * - abstract: SIZE, implants and M1 to M9 blocked over the L, 1 um strip
-       with 5,384 shapes, 158 on pins left out; 53 shapes up to 47 nm into
+       with 9,130 shapes, 158 on pins left out; 84 shapes up to 47 nm into
        the notch on M2, M3, M5 to M7
      - hand-off
-     - SIZE and OBS; the script's last line
+     - SIZE and OBS, the OBS rectangles that overlap the notch; the
+       script's last line
      - ``build/handoff/bowhead_rse.lef``,
        ``build/bowhead_rse/views/bowhead_rse_lef.log``,
        ``flow/bowhead_rse/abstract.tcl``
    * - GDS in the notch: wire ends and vias up to 47 nm deep, 235/0 and
        31/0 over the whole notch
      - hand-off
-     - layer query of the GDS over the notch, made on the experiment build
-       of commit 0ab8318, whose GDS is byte for byte this one
+     - layer query of the GDS over the notch (KLayout, every shape that
+       overlaps the notch, through the hierarchy)
      - ``build/handoff/bowhead_rse.gds``
    * - rows in the notch (465 of 1,140), 104 of 303 cells after global
        placement, none after detailed placement, ``check_placement``, 3 of
@@ -846,17 +857,17 @@ file, and "repository" marks a file of the repository at commit 2952ae5.
      - sign-off
      - ``routing`` check
      - ``build/signoff/bowhead_rse/report.json``
-   * - wire lengths by layer, 353,853 um in all
+   * - wire lengths by layer, 456,902 um in all
      - sign-off
      - ``wire_length_*``
      - ``build/signoff/bowhead_rse/report.json``
-   * - IR drop of the top, 1.3446% (8.47 mV) and 1.2157% (7.66 mV), worst
-       points (84.078, 124.47) and (73.494, 124.2) um; limit 2%
+   * - IR drop of the top, 1.2216% (7.70 mV) and 1.1456% (7.22 mV), worst
+       points (63.288, 124.47) and (75.816, 124.2) um; limit 2%
      - sign-off
      - ``ir`` check
      - ``build/signoff/bowhead_rse/report.json``
-   * - IR drop of the tile, 0.3781% (2.38 mV) and 0.3473% (2.19 mV), worst
-       points (15.201, 110.97) and (9.963, 35.64) um; limit 1%
+   * - IR drop of the tile, 0.3976% (2.50 mV) and 0.3871% (2.44 mV), worst
+       points (15.336, 110.97) and (14.985, 110.7) um; limit 1%
      - sign-off
      - ``ir`` check
      - ``build/signoff/rse_tile/report.json``
@@ -868,12 +879,12 @@ file, and "repository" marks a file of the repository at commit 2952ae5.
      - sign-off
      - IR report
      - ``build/signoff/bowhead_rse/ir/VDD.log``
-   * - power drawn in the top's IR run: each tile 12.185 mW, each memory
-       5.94 to 6.03 mW
+   * - power drawn in the top's IR run: each tile 12.166 mW, each memory
+       5.94 to 6.06 mW
      - sign-off
      - power list
      - ``build/signoff/bowhead_rse/ir/VDD.tcl``
-   * - memory Liberty power, 3.44 to 3.53 mW
+   * - memory Liberty power, 3.44 to 3.56 mW
      - sign-off
      - instance table
      - ``build/signoff/bowhead_rse/power/instances.tsv``
@@ -890,33 +901,39 @@ file, and "repository" marks a file of the repository at commit 2952ae5.
      - repository
      - clock tree section
      - ``doc/flow_top.rst``, ``flow/bowhead_rse/clock.tcl``
-   * - sign-off's mean clock arrival 415.1 / 308.4 / 247.2 ps, skew 27.6 ps,
-       port register offset 12.2 / 11.2 / 9.4 ps (limit 40.69 ps), 234 port
-       registers, slew 31.6 ps
+   * - sign-off's mean clock arrival 417.5 / 309.8 / 248.4 ps, skew 28.1 ps,
+       port register offset 9.6 / 7.2 / 8.6 ps (limit 40.69 ps), 234 port
+       registers, slew 28.3 ps
      - sign-off
      - ``clocks`` check
      - ``build/signoff/bowhead_rse/report.json``
-   * - tile's mean arrival 195.3 / 140.8 / 110.7 ps
+   * - tile's mean arrival 196.7 / 141.8 / 111.4 ps
      - sign-off
      - ``clock_arrival_clk_func_*``
      - ``build/signoff/rse_tile/report.json``
-   * - earliest and latest sink, SS, TT, FF
+   * - earliest and latest sink, SS, TT, FF (250.7 / 444.3, 186.9 / 329.0,
+       149.8 / 262.7 ps)
      - hand-off
      - latency report
      - ``build/bowhead_rse/reports/view_5_final_SS.txt``, ``_TT.txt``,
        ``_FF.txt``
-   * - clock tree path min / max; ``clk`` 1.70 / 1.79 / 1.93 fF;
-       ``scan_en`` 11.2 fF; clock to ``tap_rd_valid`` 525 / 381 / 298 ps
+   * - clock tree path min / max; ``clk`` 4.44 / 4.53 / 4.67 fF;
+       ``scan_en`` 12.2 fF; clock to ``tap_rd_valid`` 527 / 380 / 295 ps
      - hand-off
      - timing views
      - ``build/handoff/bowhead_rse_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - ``clk``'s wire, about 33 um and 3.28 fF, to the tree's first
+       buffer, a ``BUFx12`` at (15.8, 95.3) um
+     - sign-off
+     - net ``clk``, ``clkbuf_0_clk``; the net's total capacitance
+     - ``build/bowhead_rse/5_final.def``, ``5_final.spef``
    * - port reference registers and their early and late arrival, SS, TT,
-       FF; midpoints 409.0 / 302.6 / 241.7 ps
+       FF; midpoints 412.7 / 305.3 / 244.1 ps
      - hand-off
      - port reference section
      - ``build/handoff/bowhead_rse_func.sdc``, ``bowhead_rse_shift.sdc``,
        ``README.txt``
-   * - sign-off's reference registers; arrivals 0.1 / 0.7 / 1.4 ps from
+   * - sign-off's reference registers; arrivals 0.7 / 0.8 / 0.7 ps from
        those of the hand-off SDC's registers
      - sign-off
      - ``-reference_pin`` of the port delays; ``sink`` arrivals
@@ -927,12 +944,12 @@ file, and "repository" marks a file of the repository at commit 2952ae5.
      - constraints
      - ``constraints/bowhead_rse/func.sdc``, ``shift.sdc``,
        ``interfaces.sdc``, ``views.sdc``
-   * - setup +32.8 ps (SS), hold +9.6 ps (FF), shift setup +333.8 ps
+   * - setup +36.4 ps (SS), hold +10.6 ps (FF), shift setup +334.6 ps
      - sign-off
      - ``setup_slack_*``, ``hold_slack_*``
      - ``build/signoff/bowhead_rse/report.json``
-   * - flat timing, setup +24.6 ps, hold +9.3 ps (``func``), shift setup
-       +333.9 ps, mean of the 4,673 top registers 409.0 / 241.7 ps
+   * - flat timing, setup +29.0 ps, hold +10.8 ps (``func``), shift setup
+       +334.7 ps, mean of the 4,673 top registers 412.7 / 244.2 ps
      - sign-off
      - flat timing output
      - ``build/flat_timing/func_SS.out``, ``func_FF.out``, ``shift_SS.out``
@@ -964,8 +981,8 @@ file, and "repository" marks a file of the repository at commit 2952ae5.
      - repository
      - scan section
      - ``doc/specification.rst``
-   * - flat power, standard cells 97.73 / 3.08 / 23.26 mW, memories
-       24.65 / 24.04 / 24.34 mW, ratios 3.2% and 23.8%
+   * - flat power, standard cells 98.36 / 3.01 / 23.55 mW, memories
+       24.76 / 24.04 / 24.40 mW, ratios 3.1% and 23.9%
      - sign-off
      - power runs
      - ``build/power_ratios/workload.power``, ``idle.power``,
@@ -974,8 +991,8 @@ file, and "repository" marks a file of the repository at commit 2952ae5.
      - repository
      - ``test_workload``, ``test_idle``, ``test_partial``
      - ``tb/rse_bench_pkg.sv``
-   * - sign-off power, top 149.28 mW, tile 12.185 mW; top's own cells
-       9.89 mW (sequential, combinational and clock)
+   * - sign-off power, top 149.51 mW, tile 12.166 mW; top's own cells
+       10.20 mW (sequential, combinational and clock)
      - sign-off
      - ``power`` check, ``power_mw``, ``*_power_mw``
      - ``build/signoff/bowhead_rse/report.json``,

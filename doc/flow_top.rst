@@ -254,8 +254,8 @@ as a tree by location, at most 16 loads a leaf (4,697 loads, 1,365
 buffers, of which 236 are left in the final layout). With 24 loads a leaf
 one leaf net spanned 90 um of the spine east of the inner corner and broke
 the slew limit once routed. The timer sees no slew on these nets in
-``func``, where ``scan_en`` is held, so repair after placement takes them
-too (``-case_ports``).
+``func``, where ``scan_en`` is held, so placement repairs with ``scan_en``
+freed (``place.tcl``).
 
 Every input that switches gets an RVT buffer at its pin (93 ``BUFx2``), as
 sign-off asks; ``rst_n``, ``tick`` and ``tap_rd_en`` met logic directly.

@@ -124,6 +124,9 @@ as follows, and these additions:
   finding.
 - Row points inside the mouth's box are up to 27.48 um from a spare group,
   since no group may stand there.
+- The hand-off constraints' reference registers lie 0.7, 0.8 and 0.7 ps
+  from those that sign-off's SDC script picked, at SS, TT and FF (1.0: 0.1,
+  0.7 and 1.4 ps).
 
 Release 1.0
 -----------

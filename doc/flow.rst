@@ -286,9 +286,10 @@ straps.
 Results
 ~~~~~~~
 
-Results of the run of the current RTL. Setup and hold of the final layout are
-from ``make rse_tile-timing``, one corner a session on the extracted
-parasitics; the earlier stages time SS and FF together on estimated wires.
+Results of release 1.1 (``make signoff`` at eb1314c), spare cells included.
+Setup and hold of the final layout are from ``make rse_tile-timing``, one
+corner a session on the extracted parasitics; the earlier stages time SS and
+FF together on estimated wires.
 
 .. list-table::
    :header-rows: 1
@@ -299,24 +300,22 @@ parasitics; the earlier stages time SS and FF together on estimated wires.
      - setup at SS (ps)
      - hold at FF (ps)
    * - placement
-     - 16,315
-     - 56%
+     - 16,786
+     - 57%
      - met (ideal clock)
      - not repaired
    * - clock tree
-     - 16,669
-     - 57%
-     - +22.6
-     - +6.8
+     - 17,204
+     - 58%
+     - +25.6
+     - +8.5
    * - final, extracted
-     - 16,789
-     - 57.0%
-     - +24.7, TNS 0
-     - +10.5
+     - 17,318
+     - 58.3%
+     - +30.6, TNS 0
+     - +11.3
 
-The clock reaches the registers 161 to 178 ps after the clock pin at SS and
-94 to 105 ps at FF, without derates. Global routing started with 242 tracks
-of overflow and ended with none; detailed routing left no violation. SLVT
-makes up 5.8% of the cells. The final netlist is proven equal to the RTL with
-``scan_en`` at 0. Sign-off's slack and electrical checks pass on the final
-layout (setup +32 ps, hold +9.6 ps); its other checks were not run.
+The timing report gives the clock's network latency to the registers as 180
+to 219 ps at SS and 101 to 127 ps at FF. Detailed routing left no violation,
+and SLVT makes up 5.5% of the cells. Sign-off passed every check on this
+layout (setup +35.0 ps, hold +12.4 ps; ``runs/12_release_1_1.rst``).

@@ -58,7 +58,11 @@ nothing was cut from the function. The engine synthesizes to 141,966 cells
 cells (the top's 23,392 and 8 x 16,884), which include the clock trees,
 buffers and hold repair that the layout flow adds, and besides them 12,794
 tap cells, 31,317 decap cells and 798,313 fillers (the final DEFs of
-``make signoff`` at that commit).
+``make signoff`` at that commit). At release 1.1 (``make signoff`` at eb1314c) the top
+synthesizes to 17,721 cells against the tile's new views, and the final
+layouts hold 164,494 standard cells (the top's 25,950 and 8 x 17,318, with
+1,250 and 468 spare cells), 12,794 tap cells, 31,430 decap cells and 775,900
+fillers.
 
 The locked limits give ``cells`` as 50,000 for the tile and 32,000 for the
 top. These are ceilings at twice each first estimate, not the planned sizes,

@@ -3,13 +3,18 @@
 
 Takes each net named in CHANGED from the router's DEF (ROUTED) into the DEF
 of the edit step (EDIT), whose changed nets have no wires, and writes OUT.
+A net named in BRANCHES (net, instance, pin: the pins it gained) kept its
+wires in the edit; the router routed a branch net eco_branch_NET from its
+driver to its new pins, whose wiring is appended to the net's own, which
+must stay as the base had it. A net named in WHOLE was routed whole
+instead, like the nets that lost a pin.
 Then compares OUT with the base's final DEF (BASE): every net that the
 change leaves alone must keep its entry byte for byte, and every other
 section but NETS must be equal too, the component placements among them.
 Prints the metal and via layers that the changed nets' wiring uses and fails
 on any difference.
 
-Usage: eco_splice.py EDIT ROUTED CHANGED BASE OUT
+Usage: eco_splice.py EDIT ROUTED CHANGED BRANCHES WHOLE BASE OUT
 """
 import re
 import sys
@@ -63,9 +68,23 @@ def layers(entry):
     return metals, cuts
 
 
-def main(edit_path, routed_path, changed_path, base_path, out_path):
+def wiring(entry):
+    """The wiring lines of an entry, from its '+ ROUTED' on, without the
+    closing semicolon."""
+    text = "\n".join(entry)
+    index = text.find("+ ROUTED ")
+    if index < 0:
+        return ""
+    return text[index:].rstrip().rstrip(";").rstrip()
+
+
+def main(edit_path, routed_path, changed_path, branches_path, whole_path, base_path, out_path):
     with open(changed_path) as handle:
         changed = [line.strip() for line in handle if line.strip()]
+    with open(branches_path) as handle:
+        branched = {line.split()[0] for line in handle if line.strip()}
+    with open(whole_path) as handle:
+        branched -= {line.strip() for line in handle if line.strip()}
     if not changed:
         fail(f"{changed_path} names no net")
     edit_head, edit_start, edit, edit_tail = read_def(edit_path)
@@ -86,6 +105,21 @@ def main(edit_path, routed_path, changed_path, base_path, out_path):
     for name in changed:
         if name not in edit or name not in routed:
             fail(f"changed net {name} is missing from the edit's or the router's DEF")
+        if name in branched:
+            branch = f"eco_branch_{name}"
+            if branch not in routed or "+ ROUTED " not in "\n".join(routed[branch]):
+                fail(f"branch {branch} has no wiring in the router's DEF")
+            own = wiring(edit[name])
+            if own != wiring(base[name]):
+                fail(f"net {name} lost its base wiring before the branch")
+            head = "\n".join(edit[name])
+            head = head[:head.find("+ ROUTED ")].rstrip()
+            added = wiring(routed[branch]).replace("+ ROUTED ", "NEW ", 1)
+            edit[name] = (head + "\n      " + own + "\n      " + added + " ;").split("\n")
+            entry_metals, entry_cuts = layers(routed[branch])
+            metals |= entry_metals
+            cuts |= entry_cuts
+            continue
         if connections(edit[name]) != connections(routed[name]):
             fail(f"net {name} has other pins in the router's DEF")
         if not re.search(r"\+ ROUTED ", " ".join(routed[name])):
@@ -117,14 +151,15 @@ def main(edit_path, routed_path, changed_path, base_path, out_path):
 
     with open(out_path, "w") as handle:
         handle.write("\n".join(edit_head + [edit_start] + [line for entry in edit.values() for line in entry] + edit_tail))
-    print(f"eco splice: {len(changed)} changed nets spliced ({len(new)} of them new), {held_same} nets held byte for byte")
+    print(f"eco splice: {len(changed)} changed nets spliced ({len(new)} of them new, {len(branched)} kept their wires and gained a branch), "
+          f"{held_same} nets held byte for byte")
     print(f"eco splice: the changed nets use metal {' '.join(sorted(metals, key=lambda m: int(m[1:])))} "
           f"and vias {' '.join(sorted(cuts, key=lambda v: int(v[1:])))}")
     print("eco splice: PASS")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 6:
+    if len(sys.argv) != 8:
         print(__doc__)
         sys.exit(2)
     main(*sys.argv[1:])

@@ -94,6 +94,16 @@ proc eco_changed {net} {
   dict set changed [$net getName] $net
 }
 
+# A net that loses a pin is routed anew. A net that only gains pins (a
+# register output that the cone reads) keeps its wires, and the route step
+# adds a branch from its driver to the new pins.
+set lost [dict create]
+set gained [dict create]
+proc eco_lost {net} {
+  global lost
+  dict set lost [$net getName] 1
+}
+
 foreach {port cut_name cut_pin gates} $eco_cones {
   set cut_inst [eco_instance $cut_name]
   set cut [eco_iterm $cut_inst $cut_pin]
@@ -157,6 +167,7 @@ foreach {port cut_name cut_pin gates} $eco_cones {
   # The cut pin leaves its net for the cone's output.
   set old [$cut getNet]
   eco_changed $old
+  eco_lost $old
   $cut disconnect
 
   # Each gate's pins. The spare gates are held untouchable against repair;
@@ -169,6 +180,7 @@ foreach {port cut_name cut_pin gates} $eco_cones {
       set net [$iterm getNet]
       if {$net ne "NULL"} {
         eco_changed $net
+        eco_lost $net
         $net setDoNotTouch 0
         $iterm disconnect
       }
@@ -196,6 +208,7 @@ foreach {port cut_name cut_pin gates} $eco_cones {
       }
       $iterm connect $target
       eco_changed $target
+      dict lappend gained [$target getName] "[spare_plain_name $inst] $pin"
     }
     $inst setDoNotTouch 1
     incr index
@@ -203,24 +216,35 @@ foreach {port cut_name cut_pin gates} $eco_cones {
 }
 close $report
 
-# Every changed net loses its wires and is routed anew, since the router
-# routes a net whole: a net that only gains a pin is rerouted all the same.
+# Nets that lose a pin, and the new gate nets, lose their wires (if any)
+# and are routed whole. Nets that only gain pins keep their wires: they go
+# to ECO_BRANCHES with their new pins, and the route step routes a branch.
 set file [open $::env(ECO_CHANGED) w]
+set branches [open $::env(ECO_BRANCHES) w]
 set routed 0
+set branched 0
 foreach name [lsort [dict keys $changed]] {
   set net [dict get $changed $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     eco_fail "net $name has fewer than two pins after the edits"
   }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![dict exists $lost $name]} {
+    foreach pin [dict get $gained $name] {
+      puts $branches "$name $pin"
+    }
+    incr branched
+  } else {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr routed
+  }
   puts $file $name
-  incr routed
 }
+close $branches
 close $file
-puts "eco: [llength $used] spare gates connected in [expr {[llength $eco_cones] / 4}] cones, $routed nets to route"
+puts "eco: [llength $used] spare gates connected in [expr {[llength $eco_cones] / 4}] cones, [dict size $changed] nets changed: $routed to route whole, $branched to gain a branch"
 
 # The database and DEF of the edit, before routing.
 write_db $build/6_eco_edit.odb

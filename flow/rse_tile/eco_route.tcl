@@ -8,7 +8,8 @@ source $::env(FLOW_COMMON)/setup.tcl
 # and only the nets in ECO_CHANGED are routed, between M2 and ECO_TOP_LAYER.
 # The routed DEF goes to ECO_ROUTED; the splice step takes the changed nets'
 # wiring from it into the edit's DEF, so that the special nets of this
-# session never reach the layout.
+# session never reach the layout. Nets that only gain pins are held too, and
+# a branch net from their driver to their new pins is routed instead.
 read_def $build/6_eco_edit.def
 set block [ord::get_db_block]
 set top_layer $::env(ECO_TOP_LAYER)
@@ -19,6 +20,75 @@ foreach name [split [string trim [read $file]] \n] {
   dict set changed $name 1
 }
 close $file
+
+# BRANCHES
+# A net that only gains pins keeps its wires. Its new pins and its driver
+# move to a branch net of their own (eco_branch_NET), which is routed, while
+# the net itself is held with its old wires; the splice step joins the
+# branch's wiring to the net. The branch starts from the driver's pin, which
+# the old wires reach too. Nets named in ECO_WHOLE (those whose branch the
+# router could not fit in an earlier pass) lose their wires and are routed
+# whole instead.
+set whole [dict create]
+if {[file exists $::env(ECO_WHOLE)]} {
+  set file [open $::env(ECO_WHOLE)]
+  foreach name [split [string trim [read $file]] \n] {
+    if {$name ne ""} {
+      dict set whole $name 1
+    }
+  }
+  close $file
+}
+set branches [dict create]
+set file [open $::env(ECO_BRANCHES)]
+foreach line [split [string trim [read $file]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name inst_name pin
+  if {[dict exists $whole $name]} {
+    continue
+  }
+  dict lappend branches $name [list $inst_name $pin]
+}
+close $file
+dict for {name value} $whole {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![dict exists $changed $name]} {
+    puts "eco route: FAIL, $name in ECO_WHOLE is not a changed net"
+    exit 1
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set instances [dict create]
+foreach inst [$block getInsts] {
+  dict set instances [string map {\\ {}} [$inst getName]] $inst
+}
+dict for {name pins} $branches {
+  set net [$block findNet $name]
+  set branch [odb::dbNet_create $block eco_branch_$name]
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $branch
+      incr drivers
+    }
+  }
+  if {$drivers != 1} {
+    puts "eco route: FAIL, net $name has $drivers drivers"
+    exit 1
+  }
+  foreach pin $pins {
+    set iterm [[dict get $instances [lindex $pin 0]] findITerm [lindex $pin 1]]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  dict unset changed $name
+  dict set changed eco_branch_$name 1
+}
 
 # HELD NETS
 set held 0
@@ -54,16 +124,52 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "eco route: $held nets held as special nets with $boxes shapes, [dict size $changed] nets to route"
+puts "eco route: $held nets held as special nets with $boxes shapes, [dict size $changed] nets to route, [dict size $branches] of them branches"
 
 # ROUTE
 set_routing_layers -signal M2-$top_layer
 global_route -congestion_report_file $reports/6_eco_route_congestion_$top_layer.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $reports/6_eco_route_drc_$top_layer.rpt
+# Two kinds of the router's findings come from holding a branched net apart
+# from its branch and vanish once the splice joins them: a short between a
+# net and its own branch (the old wires meet the driver's pin), and the
+# minimum area of the net's own M1 shapes, which stand on that pin. Every
+# other finding counts; its branched nets are routed whole in the next pass
+# (ECO_RETRY).
 set drc_file [open $reports/6_eco_route_drc_$top_layer.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
+set text [read $drc_file]
 close $drc_file
-puts "eco route: router violations with M2 to $top_layer: $violations"
+set violations 0
+set joined 0
+set retry [dict create]
+foreach {match type sources layer} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $text] {
+  set nets [lmap source [regexp -all -inline {net:\S+} $sources] { string range $source 4 end }]
+  set bases [lmap net $nets { regsub {^eco_branch_} $net {} }]
+  if {$type eq "Short" && [llength $nets] == 2 && [lindex $bases 0] eq [lindex $bases 1] && [dict exists $branches [lindex $bases 0]]} {
+    incr joined
+    continue
+  }
+  if {$type eq "Min Area" && $layer eq "M1" && [llength $nets] == 1 && [dict exists $branches [lindex $nets 0]]} {
+    incr joined
+    continue
+  }
+  incr violations
+  foreach net $nets base $bases {
+    if {[string match eco_branch_* $net]} {
+      dict set retry $base 1
+    }
+  }
+}
+if {[regexp -all -line {^\s*violation type} $text] != $violations + $joined} {
+  puts "eco route: FAIL, the router's report could not be read whole"
+  exit 1
+}
+puts "eco route: router violations with M2 to $top_layer: $violations, and $joined between branched nets and their own branches"
+set file [open $::env(ECO_RETRY) w]
+foreach name [dict keys $retry] {
+  puts $file $name
+}
+close $file
 
 # Every changed net has wires, and no held net gained any.
 set unrouted 0

@@ -43,6 +43,13 @@ tile_function=$!
 
 step model-check make model-check
 
+# RELEASE 1.2
+# The patch in eco/ applied to a copy, the patched model's own test and the
+# tile bench's saturation run on the patched RTL.
+step eco-sources make eco-sources
+step eco-model-check make eco-model-check
+step eco-tile-bench make eco-tile-bench
+
 # TILE THROUGH GLOBAL PLACEMENT
 step tile-place make rse_tile-place THREADS=4
 step tile-equivalence make rse_tile-equivalence-place THREADS=4

@@ -45,7 +45,9 @@ $(BUILD)/%/stamps/base_1_1.sha256: $(BUILD)/%/5_final.odb scripts/check_base.py 
 #    database (stage 6_eco_edit).
 # 4. flow/rse_tile/eco_route.tcl routes the changed nets alone, with every
 #    other net held, on M2 to M3 first and one layer more each time the
-#    router leaves a violation (ECO_ROUTE_LAYERS).
+#    router leaves a violation (ECO_ROUTE_LAYERS). A register output that the
+#    cone reads keeps its wires and gains a branch; where the router leaves
+#    a violation on a branch, that net is routed whole in the next pass.
 # 5. scripts/eco_splice.py puts the changed nets' wiring into the edit's DEF
 #    and fails if any other net, cell or section differs from the base.
 # 6. flow/rse_tile/eco_final.tcl writes the database, netlist and
@@ -93,25 +95,33 @@ $(ECO_TILE)/stamps/edit.sha256: $(ECO_CONES)/edits.tcl FORCE
 
 $(ECO_TILE)/6_eco_edit.odb: $(ECO_TILE)/stamps/edit.sha256
 	env $(ECO_TILE_ENV) ECO_BASE=$(BUILD)/rse_tile/5_final.odb ECO_EDITS=$(ECO_CONES)/edits.tcl \
-	  ECO_REPORT=$(ECO_TILE)/spares_used.txt ECO_CHANGED=$(ECO_TILE)/changed_nets.txt \
+	  ECO_REPORT=$(ECO_TILE)/spares_used.txt ECO_CHANGED=$(ECO_TILE)/changed_nets.txt ECO_BRANCHES=$(ECO_TILE)/branches.txt \
 	  $(call layout_command,flow/rse_tile/eco.tcl,$(ECO_TILE)/6_eco_edit.log) > /dev/null
 	grep '^eco:' $(ECO_TILE)/6_eco_edit.log
 
 $(ECO_TILE)/stamps/route.sha256: $(ECO_TILE)/6_eco_edit.odb FORCE
-	$(call content_stamp,$@,$(ECO_TILE)/6_eco_edit.def $(ECO_TILE)/changed_nets.txt flow/rse_tile/eco_route.tcl flow/common/setup.tcl,$(PLATFORM_DIR) $(ECO_ROUTE_LAYERS))
+	$(call content_stamp,$@,$(ECO_TILE)/6_eco_edit.def $(ECO_TILE)/changed_nets.txt $(ECO_TILE)/branches.txt flow/rse_tile/eco_route.tcl flow/common/setup.tcl,$(PLATFORM_DIR) $(ECO_ROUTE_LAYERS))
 
 $(ECO_TILE)/6_eco_route.def: $(ECO_TILE)/stamps/route.sha256
-	rm -f $@ $(ECO_TILE)/6_eco_route_M*.def
+	rm -f $@ $(ECO_TILE)/6_eco_route_M*.def $(ECO_TILE)/whole_nets.txt
+	touch $(ECO_TILE)/whole_nets.txt
 	for layer in $(ECO_ROUTE_LAYERS); do \
-	  if env $(ECO_TILE_ENV) ECO_CHANGED=$(ECO_TILE)/changed_nets.txt ECO_TOP_LAYER=$$layer ECO_ROUTED=$(ECO_TILE)/6_eco_route_$$layer.def \
-	    $(call layout_command,flow/rse_tile/eco_route.tcl,$(ECO_TILE)/6_eco_route_$$layer.log) > /dev/null; then \
-	    grep '^eco route:' $(ECO_TILE)/6_eco_route_$$layer.log; cp $(ECO_TILE)/6_eco_route_$$layer.def $@; exit 0; \
-	  fi; \
-	  grep '^eco route:' $(ECO_TILE)/6_eco_route_$$layer.log; \
+	  for pass in 1 2 3; do \
+	    if env $(ECO_TILE_ENV) ECO_CHANGED=$(ECO_TILE)/changed_nets.txt ECO_BRANCHES=$(ECO_TILE)/branches.txt \
+	      ECO_WHOLE=$(ECO_TILE)/whole_nets.txt ECO_RETRY=$(ECO_TILE)/retry_nets.txt ECO_TOP_LAYER=$$layer \
+	      ECO_ROUTED=$(ECO_TILE)/6_eco_route_$$layer.def \
+	      $(call layout_command,flow/rse_tile/eco_route.tcl,$(ECO_TILE)/6_eco_route_$${layer}_$$pass.log) > /dev/null; then \
+	      grep '^eco route:' $(ECO_TILE)/6_eco_route_$${layer}_$$pass.log; cp $(ECO_TILE)/6_eco_route_$$layer.def $@; exit 0; \
+	    fi; \
+	    grep '^eco route:' $(ECO_TILE)/6_eco_route_$${layer}_$$pass.log; \
+	    [ -s $(ECO_TILE)/retry_nets.txt ] || break; \
+	    cat $(ECO_TILE)/retry_nets.txt >> $(ECO_TILE)/whole_nets.txt; \
+	  done; \
 	done; echo "eco route: FAIL, no layer range in $(ECO_ROUTE_LAYERS) routed cleanly"; exit 1
 
 $(ECO_TILE)/6_eco.def: $(ECO_TILE)/6_eco_route.def scripts/eco_splice.py
-	python3 scripts/eco_splice.py $(ECO_TILE)/6_eco_edit.def $< $(ECO_TILE)/changed_nets.txt $(BUILD)/rse_tile/5_final.def $@
+	python3 scripts/eco_splice.py $(ECO_TILE)/6_eco_edit.def $< $(ECO_TILE)/changed_nets.txt $(ECO_TILE)/branches.txt \
+	  $(ECO_TILE)/whole_nets.txt $(BUILD)/rse_tile/5_final.def $@
 
 $(ECO_TILE)/stamps/final.sha256: $(ECO_TILE)/6_eco.def FORCE
 	$(call content_stamp,$@,$(ECO_TILE)/6_eco.def flow/rse_tile/eco_final.tcl flow/common/setup.tcl flow/common/reports.tcl $(rse_tile_SDC_FILES),$(PLATFORM_DIR))
@@ -151,3 +161,151 @@ rse_tile-eco: $(ECO_TILE)/6_eco.gds $(ECO_TILE)/views/rse_tile.lef $(foreach cor
 rse_tile-eco-synthesis: $(ECO_TILE)/synth/netlist.v
 rse_tile-eco-cones: $(ECO_CONES)/edits.tcl
 .PHONY: rse_tile-eco rse_tile-eco-synthesis rse_tile-eco-cones
+
+# THE TOP'S ECO
+# The top is neither synthesized nor laid out again. Its ECO stage copies the
+# hash-checked 1.1 top's database, DEF, netlist and parasitics as stage
+# 6_eco, once the ECO tile's abstract is found byte for byte that of the 1.1
+# tile; times the copy with the ECO tile's Liberty view at each corner;
+# streams the top's GDS with the ECO tile's GDS; and writes the top's views
+# from the ECO tile's views, each Liberty corner in a session of its own.
+ECO_TOP = $(ECO_DIR)/bowhead_rse
+ECO_TILE_VIEWS = $(ECO_TILE)/views
+ECO_TOP_ENV = LEVEL=bowhead_rse BUILD_DIR=$(ECO_TOP) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_COMMON=flow/common \
+  SDC_FUNC=$(bowhead_rse_SDC_FUNC) SDC_VIEWS=$(bowhead_rse_SDC_VIEWS) \
+  MACRO_LEFS="$(bowhead_rse_FAKERAM_LEF) $(ECO_TILE_VIEWS)/rse_tile.lef" \
+  MACRO_LIBS="$(bowhead_rse_FAKERAM_LIB) $(ECO_TILE_VIEWS)/rse_tile_SS.lib" \
+  MACRO_LIBS_SS="$(bowhead_rse_FAKERAM_LIB) $(ECO_TILE_VIEWS)/rse_tile_SS.lib" \
+  MACRO_LIBS_TT="$(bowhead_rse_FAKERAM_LIB) $(ECO_TILE_VIEWS)/rse_tile_TT.lib" \
+  MACRO_LIBS_FF="$(bowhead_rse_FAKERAM_LIB) $(ECO_TILE_VIEWS)/rse_tile_FF.lib" $(layout_hooks)
+ECO_TOP_COPIED = def odb v spef
+
+$(ECO_TOP)/stamps/copy.sha256: $(BUILD)/bowhead_rse/stamps/base_1_1.sha256 $(ECO_TILE_VIEWS)/rse_tile.lef FORCE
+	$(call content_stamp,$@,$(BUILD)/bowhead_rse/stamps/base_1_1.sha256 $(foreach kind,$(ECO_TOP_COPIED),$(BUILD)/bowhead_rse/5_final.$(kind)) \
+	  $(ECO_TILE_VIEWS)/rse_tile.lef $(BUILD)/rse_tile/rse_tile.lef,)
+
+$(ECO_TOP)/6_eco.odb: $(ECO_TOP)/stamps/copy.sha256
+	cmp $(ECO_TILE_VIEWS)/rse_tile.lef $(BUILD)/rse_tile/rse_tile.lef || { echo "eco top: FAIL, the ECO tile's abstract differs from release 1.1's"; exit 1; }
+	echo "eco top: the ECO tile's abstract is release 1.1's byte for byte"
+	mkdir -p $(ECO_TOP)/reports
+	$(foreach kind,$(filter-out odb,$(ECO_TOP_COPIED)),cp $(BUILD)/bowhead_rse/5_final.$(kind) $(ECO_TOP)/6_eco.$(kind) &&) true
+	cp $(BUILD)/bowhead_rse/5_final.odb $@
+
+$(ECO_TOP)/stamps/timing.sha256: $(ECO_TOP)/6_eco.odb $(foreach corner,SS TT FF,$(ECO_TILE_VIEWS)/rse_tile_$(corner).lib) FORCE
+	$(call content_stamp,$@,$(ECO_TOP)/6_eco.def $(ECO_TOP)/6_eco.spef $(foreach corner,SS TT FF,$(ECO_TILE_VIEWS)/rse_tile_$(corner).lib) \
+	  flow/common/timing.tcl flow/common/timing_view.tcl flow/bowhead_rse/abstract.tcl flow/common/setup.tcl $(bowhead_rse_SDC_FILES),$(PLATFORM_DIR))
+
+$(ECO_TOP)/reports/timing_6_eco_%.txt: $(ECO_TOP)/stamps/timing.sha256
+	env $(ECO_TOP_ENV) CORNERS=$* TIMING_STAGE=6_eco $(call layout_command,flow/common/timing.tcl,$(ECO_TOP)/timing_6_eco_$*.log) > /dev/null
+	head -5 $@
+
+$(ECO_TOP)/views/bowhead_rse.lef: $(ECO_TOP)/stamps/timing.sha256
+	mkdir -p $(ECO_TOP)/views
+	env $(ECO_TOP_ENV) VIEW_STAGE=6_eco VIEW_LEF=$@ $(call layout_command,$(bowhead_rse_ABSTRACT),$(ECO_TOP)/views/bowhead_rse_lef.log) > /dev/null
+
+$(ECO_TOP)/views/bowhead_rse_%.lib: $(ECO_TOP)/stamps/timing.sha256
+	mkdir -p $(ECO_TOP)/views
+	env $(ECO_TOP_ENV) CORNERS=$* VIEW_STAGE=6_eco VIEW_LIB=$@ $(call layout_command,flow/common/timing_view.tcl,$(ECO_TOP)/views/bowhead_rse_$*.log) > /dev/null
+
+$(ECO_TOP)/stamps/gds.sha256: $(ECO_TOP)/6_eco.odb $(ECO_TILE)/6_eco.gds FORCE
+	$(call content_stamp,$@,$(ECO_TOP)/6_eco.def $(ECO_TILE)/6_eco.gds $(ECO_TILE_VIEWS)/rse_tile.lef flow/common/gds.py,$(PLATFORM_DIR))
+
+$(ECO_TOP)/6_eco.gds: $(ECO_TOP)/stamps/gds.sha256
+	$(KLAYOUT) -zz -r flow/common/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(PLATFORM_LEFS) $(bowhead_rse_FAKERAM_LEF) $(ECO_TILE_VIEWS)/rse_tile.lef" -rd cells="$(PLATFORM_GDS) $(ECO_TILE)/6_eco.gds" \
+	  -rd abstracts="$(bowhead_rse_GDS_ABSTRACTS)" -rd design=$(ECO_TOP)/6_eco.def -rd output=$@ > $(ECO_TOP)/6_eco_gds.log 2>&1 \
+	  || { tail -5 $(ECO_TOP)/6_eco_gds.log; exit 1; }
+	tail -1 $(ECO_TOP)/6_eco_gds.log
+
+bowhead_rse-eco-layout: $(ECO_TOP)/6_eco.gds $(ECO_TOP)/reports/timing_6_eco_SS.txt $(ECO_TOP)/reports/timing_6_eco_FF.txt
+bowhead_rse-eco-views: $(ECO_TOP)/views/bowhead_rse.lef $(foreach corner,SS TT FF,$(ECO_TOP)/views/bowhead_rse_$(corner).lib)
+rse_tile-eco-layout: rse_tile-eco
+.PHONY: bowhead_rse-eco-layout bowhead_rse-eco-views rse_tile-eco-layout
+
+# The top's patched RTL, synthesized as for release 1.1 with the ECO tile's
+# timing view: the equivalence reference of the top's ECO sign-off, which
+# compares the unchanged 1.1 top netlist with it.
+ECO_TOP_SOURCES = $(addprefix $(ECO_SRC)/,$(bowhead_rse_SOURCES))
+
+$(ECO_TOP)/stamps/synthesis.sha256: $(ECO_SRC)/patched $(ECO_TILE_VIEWS)/rse_tile_SS.lib FORCE
+	$(call content_stamp,$@,$(ECO_TOP_SOURCES) $(bowhead_rse_SDC_FILES) $(bowhead_rse_FAKERAM_LIB) $(ECO_TILE_VIEWS)/rse_tile_SS.lib tools/synth.tcl,$(PLATFORM_DIR))
+
+$(ECO_TOP)/synth/netlist.v: $(ECO_TOP)/stamps/synthesis.sha256
+	rm -rf $(ECO_TOP)/synth && mkdir -p $(ECO_TOP)/synth
+	env SYNTH_TOP=bowhead_rse SYNTH_SOURCES="$(ECO_TOP_SOURCES)" SYNTH_SDC=$(bowhead_rse_SDC_FUNC) SYNTH_OUT=$(ECO_TOP)/synth \
+	  SYNTH_BLACKBOXES="$(bowhead_rse_BLACKBOXES)" SYNTH_MACRO_LIBS="$(bowhead_rse_FAKERAM_LIB) $(ECO_TILE_VIEWS)/rse_tile_SS.lib" \
+	  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(synthesis_command) > $(ECO_TOP)/synth/synthesis.log 2>&1 || { tail -20 $(ECO_TOP)/synth/synthesis.log; exit 1; }
+
+bowhead_rse-eco-synthesis: $(ECO_TOP)/synth/netlist.v
+bowhead_rse-eco-layout: $(ECO_TOP)/synth/netlist.v
+rse_tile-eco-layout: $(ECO_TILE)/synth/netlist.v
+.PHONY: bowhead_rse-eco-synthesis
+
+# PATCHED MODEL AND TILE BENCH
+# The model's own test on the patched model, and the tile bench's directed
+# saturation run on the patched RTL, model and bench. Both fail on a failed
+# check, through the simulator's exit code.
+ECO_MODEL_SOURCES = $(ECO_SRC)/rtl/rse_pkg.sv $(ECO_SRC)/model/rse_model_pkg.sv
+ECO_TILE_SIM_SOURCES = $(ECO_TILE_SOURCES) sim/icg_model.sv
+ECO_TILE_TEST = saturate
+ECO_TILE_SEED = 13
+
+eco-model-check: $(ECO_SRC)/patched
+	$(call simulation_command,rse_model_check_tb,$(ECO_MODEL_SOURCES) $(ECO_SRC)/tb/rse_model_check_tb.sv,$(SEED))
+
+eco-tile-bench: $(ECO_SRC)/patched
+	$(call simulation_command,rse_tile_tb,$(ECO_TILE_SIM_SOURCES) $(ECO_SRC)/model/rse_model_pkg.sv $(ECO_SRC)/tb/rse_tile_tb.sv,$(SEED)) \
+	  +test=$(ECO_TILE_TEST) +seed=$(ECO_TILE_SEED)
+
+.PHONY: eco-model-check eco-tile-bench
+
+# OWN CHECKS ON THE ECO LAYOUTS
+# The project's checks of make signoff, on the ECO layouts of release 1.2
+# and the patched RTL and bench: layout targets and cell shares, spare
+# cells, scan shift through every chain, flat timing with the ECO tile,
+# the four-state reset check, the power ratios and the decap figures.
+ECO_BENCH = $(addprefix $(ECO_SRC)/,$(POWER_BENCH))
+
+rse_tile-eco-final-targets: rse_tile-eco-layout
+	env LEVEL=rse_tile DEF=$(ECO_TILE)/6_eco.def STAGE=final $(OPENROAD) -exit -no_splash -threads 2 scripts/check_layout_targets.tcl
+	env LEVEL=rse_tile DEF=$(ECO_TILE)/6_eco.def $(OPENROAD) -exit -no_splash -threads 2 scripts/cell_shares.tcl
+
+bowhead_rse-eco-final-targets: bowhead_rse-eco-layout
+	env LEVEL=bowhead_rse DEF=$(ECO_TOP)/6_eco.def STAGE=final TILE_DEF=$(ECO_TILE)/6_eco.def TILE_LEF=$(ECO_TILE_VIEWS)/rse_tile.lef \
+	  $(OPENROAD) -exit -no_splash -threads 2 scripts/check_layout_targets.tcl
+	env LEVEL=bowhead_rse DEF=$(ECO_TOP)/6_eco.def TILE_DEF=$(ECO_TILE)/6_eco.def TILE_LEF=$(ECO_TILE_VIEWS)/rse_tile.lef \
+	  $(OPENROAD) -exit -no_splash -threads 2 scripts/cell_shares.tcl
+
+rse_tile-eco-scan-sim: rse_tile-eco-layout
+	tclsh scripts/scan_shift_sim.tcl -work $(ECO_DIR)/scan/rse_tile -simulator "$(scan_simulation_command)" rse_tile $(ECO_TILE)/6_eco.v
+
+bowhead_rse-eco-scan-sim: bowhead_rse-eco-layout rse_tile-eco-layout
+	tclsh scripts/scan_shift_sim.tcl -work $(ECO_DIR)/scan/bowhead_rse -simulator "$(scan_simulation_command)" bowhead_rse \
+	  $(ECO_TOP)/6_eco.v $(ECO_TILE)/6_eco.v
+
+eco-flat-timing: bowhead_rse-eco-layout rse_tile-eco-layout
+	$(MAKE) --no-print-directory flat-timing FLAT_TIMING_DIR=$(ECO_DIR)/flat_timing FLAT_TOP=$(ECO_TOP) FLAT_TOP_STAGE=6_eco \
+	  FLAT_TILE=$(ECO_TILE) FLAT_TILE_STAGE=6_eco
+
+eco-reset-x-check: $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory reset-x-check RESET_X_DIR=$(ECO_DIR)/reset_x_check RTL_SOURCES="$(ECO_TOP_SOURCES)"
+
+eco-power-ratios: bowhead_rse-eco-layout rse_tile-eco-layout
+	$(MAKE) --no-print-directory power-ratios POWER_DIR=$(ECO_DIR)/power_ratios POWER_TOP_NETLIST=$(ECO_TOP)/6_eco.v \
+	  POWER_TILE_NETLIST=$(ECO_TILE)/6_eco.v RTL_SOURCES="$(ECO_TOP_SOURCES)" POWER_BENCH="$(ECO_BENCH)"
+
+eco-decap-added: bowhead_rse-eco-layout rse_tile-eco-layout
+	python3 scripts/decap_added.py runs/decap_cells.csv rse_tile=$(ECO_TILE)/6_eco.def bowhead_rse=$(ECO_TOP)/6_eco.def
+
+# The worst paths of both ECO layouts and the tile's tap paths, on the ECO
+# sign-off runs' parasitics and figures.
+eco-worst-paths: bowhead_rse-eco-layout rse_tile-eco-layout
+	$(MAKE) --no-print-directory worst-paths WORST_PATHS_DIR=$(ECO_DIR)/worst_paths \
+	  PATHS_ODB_rse_tile=$(ECO_TILE)/6_eco.odb PATHS_ODB_bowhead_rse=$(ECO_TOP)/6_eco.odb \
+	  PATHS_CONFIG_rse_tile=signoff/rse_tile-eco.toml PATHS_CONFIG_bowhead_rse=signoff/bowhead_rse-eco.toml \
+	  PATHS_SIGNOFF_DIR_rse_tile=$(BUILD)/signoff/rse_tile-eco PATHS_SIGNOFF_DIR_bowhead_rse=$(BUILD)/signoff/bowhead_rse-eco \
+	  $(foreach corner,SS FF,PATHS_MACRO_LIBS_bowhead_rse_$(corner)="$(bowhead_rse_FAKERAM_LIB) $(ECO_TILE_VIEWS)/rse_tile_$(corner).lib")
+
+.PHONY: rse_tile-eco-final-targets bowhead_rse-eco-final-targets rse_tile-eco-scan-sim bowhead_rse-eco-scan-sim eco-flat-timing \
+  eco-reset-x-check eco-power-ratios eco-decap-added eco-worst-paths

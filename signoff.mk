@@ -10,6 +10,11 @@
 FLAT_TIMING_RUNS = func_SS func_FF shift_SS shift_FF
 FLAT_TIMING_DIR = $(BUILD)/flat_timing
 FLAT_CONSTRAINTS = constraints/bowhead_rse
+# The folders and stage of each level's netlist and parasitics.
+FLAT_TOP = $(BUILD)/bowhead_rse
+FLAT_TOP_STAGE = 5_final
+FLAT_TILE = $(BUILD)/rse_tile
+FLAT_TILE_STAGE = 5_final
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_TIMING_RUNS))
 
@@ -20,8 +25,8 @@ flat-timing-%:
 	mkdir -p $(FLAT_TIMING_DIR)
 	env PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  FLAT_REPORTS=$(FLAT_TIMING_DIR) FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) \
-	  TOP_NETLIST=$(BUILD)/bowhead_rse/5_final.v TOP_SPEF=$(BUILD)/bowhead_rse/5_final.spef \
-	  TILE_NETLIST=$(BUILD)/rse_tile/5_final.v TILE_SPEF=$(BUILD)/rse_tile/5_final.spef \
+	  TOP_NETLIST=$(FLAT_TOP)/$(FLAT_TOP_STAGE).v TOP_SPEF=$(FLAT_TOP)/$(FLAT_TOP_STAGE).spef \
+	  TILE_NETLIST=$(FLAT_TILE)/$(FLAT_TILE_STAGE).v TILE_SPEF=$(FLAT_TILE)/$(FLAT_TILE_STAGE).spef \
 	  $(call layout_command,scripts/flat_timing.tcl,$(FLAT_TIMING_DIR)/$*.log) \
 	  > $(FLAT_TIMING_DIR)/$*.out 2>&1; status=$$?; \
 	  grep -A7 '^flat timing' $(FLAT_TIMING_DIR)/$*.out || tail -3 $(FLAT_TIMING_DIR)/$*.out; exit $$status
@@ -58,8 +63,10 @@ worst-paths-%: wp_corner = $(word 3,$(subst -, ,$*))
 worst-paths-%:
 	mkdir -p $(WORST_PATHS_DIR)/$(wp_level)
 	env PLATFORM_DIR=$(PLATFORM_DIR) PATHS_LEVEL=$(wp_level) PATHS_MODE=$(wp_mode) PATHS_CORNER=$(wp_corner) \
-	  PATHS_MACRO_LIBS="$($(wp_level)_MACRO_LIBS_$(wp_corner))" PATHS_REPORT=$(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).txt \
-	  PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) PATHS_CONFIG=$(PATHS_CONFIG) \
+	  PATHS_MACRO_LIBS="$(or $(PATHS_MACRO_LIBS_$(wp_level)_$(wp_corner)),$($(wp_level)_MACRO_LIBS_$(wp_corner)))" \
+	  PATHS_REPORT=$(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).txt \
+	  PATHS_ODB=$(or $(PATHS_ODB_$(wp_level)),$(PATHS_ODB)) PATHS_SPEF=$(or $(PATHS_SPEF_$(wp_level)),$(PATHS_SPEF)) \
+	  PATHS_CONFIG=$(or $(PATHS_CONFIG_$(wp_level)),$(PATHS_CONFIG)) PATHS_SIGNOFF_DIR=$(PATHS_SIGNOFF_DIR_$(wp_level)) \
 	  $(call layout_command,scripts/worst_paths.tcl,$(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).log) \
 	  > $(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).out 2>&1; status=$$?; \
 	  grep -A4 '^worst paths' $(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).out || tail -3 $(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).out; exit $$status
@@ -75,7 +82,8 @@ tap-paths:
 	mkdir -p $(WORST_PATHS_DIR)/rse_tile
 	env PLATFORM_DIR=$(PLATFORM_DIR) PATHS_LEVEL=rse_tile PATHS_MODE=func PATHS_CORNER=SS \
 	  PATHS_MACRO_LIBS="$(rse_tile_MACRO_LIBS_SS)" PATHS_REPORT=$(WORST_PATHS_DIR)/rse_tile/tap_paths.txt \
-	  PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) PATHS_CONFIG=$(PATHS_CONFIG) \
+	  PATHS_ODB=$(or $(PATHS_ODB_rse_tile),$(PATHS_ODB)) PATHS_SPEF=$(or $(PATHS_SPEF_rse_tile),$(PATHS_SPEF)) \
+	  PATHS_CONFIG=$(or $(PATHS_CONFIG_rse_tile),$(PATHS_CONFIG)) PATHS_SIGNOFF_DIR=$(PATHS_SIGNOFF_DIR_rse_tile) \
 	  $(call layout_command,scripts/tap_paths.tcl,$(WORST_PATHS_DIR)/rse_tile/tap_paths.log) \
 	  > $(WORST_PATHS_DIR)/rse_tile/tap_paths.out 2>&1; status=$$?; \
 	  grep -A20 '^tap paths' $(WORST_PATHS_DIR)/rse_tile/tap_paths.out || tail -3 $(WORST_PATHS_DIR)/rse_tile/tap_paths.out; exit $$status
@@ -148,21 +156,36 @@ $(POWER_DIR)/%.power: $(POWER_MODELS)/physical.v FORCE
 	  status=$$?; grep '^power' $(POWER_DIR)/$*_power.out || tail -3 $(POWER_DIR)/$*_power.out; exit $$status
 
 # SIGN-OFF OF EVERY LEVEL
-# Each level is rebuilt to GDS from the checkout, the tile first since the
-# top reads its views, and judged by the sign-off command; then the
-# project's own checks run on the final layouts. Every step runs even after
-# a failure, and the last line counts them.
-SIGNOFF_STEPS = rse_tile-layout rse_tile-signoff bowhead_rse-layout bowhead_rse-signoff \
+# Release 1.2 (make signoff): each level's 1.1 layout is rebuilt from the
+# checkout and checked against the hash that 1.1 recorded, the tile's ECO
+# and the top's ECO stage run on them (eco.mk), each ECO layout is judged
+# by the sign-off command through its ECO configuration, the tile first
+# since the top's levels check reads the tile's run, and the project's own
+# checks run on the ECO layouts. make signoff-1.1 signs off release 1.1's
+# layouts through the 1.1 configurations, as 1.1 did. Every step runs even
+# after a failure, and the last line counts them.
+SIGNOFF_STEPS = rse_tile-eco-layout rse_tile-eco-signoff bowhead_rse-eco-layout bowhead_rse-eco-signoff \
+  rse_tile-eco-final-targets bowhead_rse-eco-final-targets rse_tile-eco-spares bowhead_rse-eco-spares \
+  rse_tile-eco-scan-sim bowhead_rse-eco-scan-sim eco-flat-timing eco-reset-x-check eco-power-ratios eco-decap-added
+SIGNOFF_STEPS_1_1 = rse_tile-layout rse_tile-signoff bowhead_rse-layout bowhead_rse-signoff \
   rse_tile-final-targets bowhead_rse-final-targets rse_tile-spares bowhead_rse-spares rse_tile-scan-sim bowhead_rse-scan-sim \
   flat-timing reset-x-check power-ratios decap-added
 
-signoff:
+define signoff_recipe
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(1); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+endef
+
+signoff:
+	$(call signoff_recipe,$(SIGNOFF_STEPS))
+
+signoff-1.1:
+	$(call signoff_recipe,$(SIGNOFF_STEPS_1_1))
+.PHONY: signoff-1.1
 
 rse_tile-layout: rse_tile-gds rse_tile-views rse_tile-timing
 bowhead_rse-layout: bowhead_rse-gds

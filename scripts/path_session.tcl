@@ -17,7 +17,8 @@
 #   PATHS_ODB, PATHS_SPEF, PATHS_CONFIG, PATHS_SIGNOFF_REPORT replace the
 #   default inputs build/LEVEL/5_final.odb,
 #   build/signoff/LEVEL/parasitics/CORNER.spef, signoff/LEVEL.toml and
-#   build/signoff/LEVEL/report.json.
+#   build/signoff/LEVEL/report.json; PATHS_SIGNOFF_DIR replaces the folder
+#   build/signoff/LEVEL of the parasitics and of the report.
 # Times are in ps. The session fails on a missing or empty input, on a mode
 # that the configuration does not list, on an unread report line and on a
 # breakdown that does not add up to the slack.
@@ -35,9 +36,13 @@ namespace eval wp {
   variable macro_libs [expr {[info exists ::env(PATHS_MACRO_LIBS)] ? $::env(PATHS_MACRO_LIBS) : ""}]
   variable count [expr {[info exists ::env(PATHS_COUNT)] ? $::env(PATHS_COUNT) : 3}]
   variable odb build/$level/5_final.odb
-  variable spef build/signoff/$level/parasitics/$corner.spef
+  variable signoff_dir build/signoff/$level
+  if {[info exists ::env(PATHS_SIGNOFF_DIR)] && $::env(PATHS_SIGNOFF_DIR) ne ""} {
+    set signoff_dir $::env(PATHS_SIGNOFF_DIR)
+  }
+  variable spef $signoff_dir/parasitics/$corner.spef
   variable config signoff/$level.toml
-  variable signoff_report build/signoff/$level/report.json
+  variable signoff_report $signoff_dir/report.json
   foreach {name key} {odb PATHS_ODB spef PATHS_SPEF config PATHS_CONFIG signoff_report PATHS_SIGNOFF_REPORT} {
     if {[info exists ::env($key)] && $::env($key) ne ""} {
       set $name $::env($key)

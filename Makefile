@@ -192,5 +192,5 @@ sim:
 model-check:
 	$(call simulation_command,rse_model_check_tb,$(MODEL_SOURCES) tb/rse_model_check_tb.sv,$(SEED))
 include checks.mk
-include signoff.mk
 include eco.mk
+include signoff.mk

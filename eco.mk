@@ -42,15 +42,19 @@ $(BUILD)/%/stamps/base_1_1.sha256: $(BUILD)/%/5_final.odb scripts/check_base.py 
 #    each cone written from the patched synthesis and mapped by synthesis
 #    onto the spare gates' cells alone, then listed as edits.
 # 3. flow/rse_tile/eco.tcl connects the spare gates on the base's routed
-#    database (stage 6_eco_edit).
-# 4. flow/rse_tile/eco_route.tcl routes the changed nets alone, with every
-#    other net held, on M2 to M3 first and one layer more each time the
-#    router leaves a violation (ECO_ROUTE_LAYERS). A register output that the
-#    cone reads keeps its wires and gains a branch; where the router leaves
-#    a violation on a branch, that net is routed whole in the next pass.
-# 5. scripts/eco_splice.py puts the changed nets' wiring into the edit's DEF
-#    and fails if any other net, cell or section differs from the base.
-# 6. flow/rse_tile/eco_final.tcl writes the database, netlist and
+#    database (stage 6_eco_edit); every net keeps its wires.
+# 4. scripts/eco_cut.py takes the first-metal vias off the pins that nets
+#    lost, and the stubs that this leaves on M1 to M3.
+# 5. flow/rse_tile/eco_route.tcl routes only what is new, with every other
+#    net held, on M2 to M3 first and one layer more each time the router
+#    leaves a violation (ECO_ROUTE_LAYERS): the new nets whole, and a branch
+#    from the driver to the new pins of each net that gained pins. Where
+#    the router leaves a violation on a branch, that net is routed whole in
+#    the next pass.
+# 6. scripts/eco_splice.py puts the changed nets' wiring into the cut DEF,
+#    fails if any other net, cell or section differs from the base, and
+#    prints the layers that the change adds to or takes from.
+# 7. flow/rse_tile/eco_final.tcl writes the database, netlist and
 #    parasitics (stage 6_eco); then the abstract, one Liberty view per
 #    corner (each in a session of its own), the GDS and the timing reports.
 ECO_TILE = $(ECO_DIR)/rse_tile
@@ -96,18 +100,23 @@ $(ECO_TILE)/stamps/edit.sha256: $(ECO_CONES)/edits.tcl FORCE
 $(ECO_TILE)/6_eco_edit.odb: $(ECO_TILE)/stamps/edit.sha256
 	env $(ECO_TILE_ENV) ECO_BASE=$(BUILD)/rse_tile/5_final.odb ECO_EDITS=$(ECO_CONES)/edits.tcl \
 	  ECO_REPORT=$(ECO_TILE)/spares_used.txt ECO_CHANGED=$(ECO_TILE)/changed_nets.txt ECO_BRANCHES=$(ECO_TILE)/branches.txt \
+	  ECO_LOST=$(ECO_TILE)/lost_pins.txt \
 	  $(call layout_command,flow/rse_tile/eco.tcl,$(ECO_TILE)/6_eco_edit.log) > /dev/null
 	grep '^eco:' $(ECO_TILE)/6_eco_edit.log
 
-$(ECO_TILE)/stamps/route.sha256: $(ECO_TILE)/6_eco_edit.odb FORCE
-	$(call content_stamp,$@,$(ECO_TILE)/6_eco_edit.def $(ECO_TILE)/changed_nets.txt $(ECO_TILE)/branches.txt flow/rse_tile/eco_route.tcl flow/common/setup.tcl,$(PLATFORM_DIR) $(ECO_ROUTE_LAYERS))
+$(ECO_TILE)/6_eco_cut.def: $(ECO_TILE)/6_eco_edit.odb scripts/eco_cut.py
+	python3 scripts/eco_cut.py $(ECO_TILE)/6_eco_edit.def $(ECO_TILE)/lost_pins.txt $(ECO_TILE)/branches.txt $@ \
+	  $(ECO_TILE)/cut_whole_nets.txt $(filter-out %_tech_1x_201209.lef,$(PLATFORM_LEFS))
+
+$(ECO_TILE)/stamps/route.sha256: $(ECO_TILE)/6_eco_cut.def FORCE
+	$(call content_stamp,$@,$(ECO_TILE)/6_eco_cut.def $(ECO_TILE)/changed_nets.txt $(ECO_TILE)/branches.txt flow/rse_tile/eco_route.tcl flow/common/setup.tcl,$(PLATFORM_DIR) $(ECO_ROUTE_LAYERS))
 
 $(ECO_TILE)/6_eco_route.def: $(ECO_TILE)/stamps/route.sha256
 	rm -f $@ $(ECO_TILE)/6_eco_route_M*.def $(ECO_TILE)/whole_nets.txt
 	touch $(ECO_TILE)/whole_nets.txt
 	for layer in $(ECO_ROUTE_LAYERS); do \
 	  for pass in 1 2 3; do \
-	    if env $(ECO_TILE_ENV) ECO_CHANGED=$(ECO_TILE)/changed_nets.txt ECO_BRANCHES=$(ECO_TILE)/branches.txt \
+	    if env $(ECO_TILE_ENV) ECO_INPUT=$(ECO_TILE)/6_eco_cut.def ECO_CHANGED=$(ECO_TILE)/changed_nets.txt ECO_BRANCHES=$(ECO_TILE)/branches.txt \
 	      ECO_WHOLE=$(ECO_TILE)/whole_nets.txt ECO_RETRY=$(ECO_TILE)/retry_nets.txt ECO_TOP_LAYER=$$layer \
 	      ECO_ROUTED=$(ECO_TILE)/6_eco_route_$$layer.def \
 	      $(call layout_command,flow/rse_tile/eco_route.tcl,$(ECO_TILE)/6_eco_route_$${layer}_$$pass.log) > /dev/null; then \
@@ -120,8 +129,7 @@ $(ECO_TILE)/6_eco_route.def: $(ECO_TILE)/stamps/route.sha256
 	done; echo "eco route: FAIL, no layer range in $(ECO_ROUTE_LAYERS) routed cleanly"; exit 1
 
 $(ECO_TILE)/6_eco.def: $(ECO_TILE)/6_eco_route.def scripts/eco_splice.py
-	python3 scripts/eco_splice.py $(ECO_TILE)/6_eco_edit.def $< $(ECO_TILE)/changed_nets.txt $(ECO_TILE)/branches.txt \
-	  $(ECO_TILE)/whole_nets.txt $(BUILD)/rse_tile/5_final.def $@
+	python3 scripts/eco_splice.py $(ECO_TILE)/6_eco_cut.def $< $(ECO_TILE)/changed_nets.txt $(BUILD)/rse_tile/5_final.def $@
 
 $(ECO_TILE)/stamps/final.sha256: $(ECO_TILE)/6_eco.def FORCE
 	$(call content_stamp,$@,$(ECO_TILE)/6_eco.def flow/rse_tile/eco_final.tcl flow/common/setup.tcl flow/common/reports.tcl $(rse_tile_SDC_FILES),$(PLATFORM_DIR))
@@ -189,6 +197,8 @@ $(ECO_TOP)/6_eco.odb: $(ECO_TOP)/stamps/copy.sha256
 	echo "eco top: the ECO tile's abstract is release 1.1's byte for byte"
 	mkdir -p $(ECO_TOP)/reports
 	$(foreach kind,$(filter-out odb,$(ECO_TOP_COPIED)),cp $(BUILD)/bowhead_rse/5_final.$(kind) $(ECO_TOP)/6_eco.$(kind) &&) true
+	printf '%s\n' "# The spare gates that release 1.2 connects at the top, written by eco.mk: none, since the top's" \
+	  "# ECO stage changes nothing of its own." > $(ECO_TOP)/spares_used.txt
 	cp $(BUILD)/bowhead_rse/5_final.odb $@
 
 $(ECO_TOP)/stamps/timing.sha256: $(ECO_TOP)/6_eco.odb $(foreach corner,SS TT FF,$(ECO_TILE_VIEWS)/rse_tile_$(corner).lib) FORCE
@@ -264,7 +274,8 @@ eco-tile-bench: $(ECO_SRC)/patched
 # The project's checks of make signoff, on the ECO layouts of release 1.2
 # and the patched RTL and bench: layout targets and cell shares, spare
 # cells, scan shift through every chain, flat timing with the ECO tile,
-# the four-state reset check, the power ratios and the decap figures.
+# the four-state reset check, the clock stop check, the power ratios and the
+# decap figures.
 ECO_BENCH = $(addprefix $(ECO_SRC)/,$(POWER_BENCH))
 
 rse_tile-eco-final-targets: rse_tile-eco-layout
@@ -276,6 +287,17 @@ bowhead_rse-eco-final-targets: bowhead_rse-eco-layout
 	  $(OPENROAD) -exit -no_splash -threads 2 scripts/check_layout_targets.tcl
 	env LEVEL=bowhead_rse DEF=$(ECO_TOP)/6_eco.def TILE_DEF=$(ECO_TILE)/6_eco.def TILE_LEF=$(ECO_TILE_VIEWS)/rse_tile.lef \
 	  $(OPENROAD) -exit -no_splash -threads 2 scripts/cell_shares.tcl
+
+# The spare cells against the placed 1.1 layout: the gates that the ECO
+# lists as used are connected, every other one is still free.
+rse_tile-eco-spares: rse_tile-eco-layout
+	env LEVEL=rse_tile DEF=$(ECO_TILE)/6_eco.def PLACED_DEF=$(BUILD)/rse_tile/2_place.def BUILD=$(BUILD) \
+	  USED_SPARES=$(ECO_TILE)/spares_used.txt $(OPENROAD) -exit -no_splash -threads 2 scripts/check_spares.tcl
+
+bowhead_rse-eco-spares: bowhead_rse-eco-layout
+	env LEVEL=bowhead_rse DEF=$(ECO_TOP)/6_eco.def PLACED_DEF=$(BUILD)/bowhead_rse/2_place.def BUILD=$(BUILD) \
+	  TILE_LEF=$(ECO_TILE_VIEWS)/rse_tile.lef USED_SPARES=$(ECO_TOP)/spares_used.txt \
+	  $(OPENROAD) -exit -no_splash -threads 2 scripts/check_spares.tcl
 
 rse_tile-eco-scan-sim: rse_tile-eco-layout
 	tclsh scripts/scan_shift_sim.tcl -work $(ECO_DIR)/scan/rse_tile -simulator "$(scan_simulation_command)" rse_tile $(ECO_TILE)/6_eco.v
@@ -290,6 +312,10 @@ eco-flat-timing: bowhead_rse-eco-layout rse_tile-eco-layout
 
 eco-reset-x-check: $(ECO_SRC)/patched
 	$(MAKE) --no-print-directory reset-x-check RESET_X_DIR=$(ECO_DIR)/reset_x_check RTL_SOURCES="$(ECO_TOP_SOURCES)"
+
+eco-clock-stop-check: $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory clock-stop-check CLOCK_STOP_DIR=$(ECO_DIR)/clock_stop_check RTL_SOURCES="$(ECO_TOP_SOURCES)" \
+	  CLOCK_STOP_BENCH="$(addprefix $(ECO_SRC)/,$(filter-out tb/rse_clock_stop_check.sv,$(CLOCK_STOP_BENCH))) tb/rse_clock_stop_check.sv"
 
 eco-power-ratios: bowhead_rse-eco-layout rse_tile-eco-layout
 	$(MAKE) --no-print-directory power-ratios POWER_DIR=$(ECO_DIR)/power_ratios POWER_TOP_NETLIST=$(ECO_TOP)/6_eco.v \
@@ -307,5 +333,5 @@ eco-worst-paths: bowhead_rse-eco-layout rse_tile-eco-layout
 	  PATHS_SIGNOFF_DIR_rse_tile=$(BUILD)/signoff/rse_tile-eco PATHS_SIGNOFF_DIR_bowhead_rse=$(BUILD)/signoff/bowhead_rse-eco \
 	  $(foreach corner,SS FF,PATHS_MACRO_LIBS_bowhead_rse_$(corner)="$(bowhead_rse_FAKERAM_LIB) $(ECO_TILE_VIEWS)/rse_tile_$(corner).lib")
 
-.PHONY: rse_tile-eco-final-targets bowhead_rse-eco-final-targets rse_tile-eco-scan-sim bowhead_rse-eco-scan-sim eco-flat-timing \
-  eco-reset-x-check eco-power-ratios eco-decap-added eco-worst-paths
+.PHONY: rse_tile-eco-final-targets bowhead_rse-eco-final-targets rse_tile-eco-spares bowhead_rse-eco-spares rse_tile-eco-scan-sim bowhead_rse-eco-scan-sim eco-flat-timing \
+  eco-reset-x-check eco-clock-stop-check eco-power-ratios eco-decap-added eco-worst-paths

@@ -69,15 +69,13 @@ to_ns = "power_to_ns"
 # FROZEN
 # Against release 1.1's final layout, rebuilt by make from the 1.1 sources
 # and checked against the hash in doc/release_notes.rst before the ECO
-# starts. The change adds wires on M1 to M3 and vias V1 and V2, and takes
-# away the old wires of the nets that lost a pin, some of which ran on M4
-# and M5 (doc/specification.rst, "Release 1.2"); M6 and the cuts V5 and
-# above, which it leaves alone, are frozen with the base layers, the pins
-# and the outline.
+# starts. The change adds and takes away wires on M1 to M3 and vias V1 and
+# V2 only (doc/specification.rst, "Release 1.2"): M4 and above and the cuts
+# V3 and above are frozen with the base layers, the pins and the outline.
 [frozen]
 start = "build/rse_tile/5_final.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["M6", "V5", "M7", "V6", "M8", "V7", "M9", "V8"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "release 1.2 is a metal-only change on the spare gates of release 1.1"
 
 # ECO GOALS

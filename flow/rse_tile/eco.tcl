@@ -9,9 +9,9 @@ source $::env(FLOW_COMMON)/spares.tcl
 # patched RTL's synthesis (scripts/eco_cones.py). For each cone, each gate
 # takes the free spare of its cell nearest the cone's registers; its inputs
 # leave the group's tie net for the cone's signals and its output gets a new
-# net. No cell is added, removed, moved or resized. Every net whose pins
-# change loses its wires; the list of those nets goes to ECO_CHANGED for the
-# route step, which routes them alone.
+# net. No cell is added, removed, moved or resized. The nets whose pins
+# change go to ECO_CHANGED, with the pins they gain (ECO_BRANCHES) and lose
+# (ECO_LOST); they keep their wires for the cut and route steps.
 read_db $::env(ECO_BASE)
 set block [ord::get_db_block]
 source $::env(ECO_EDITS)
@@ -94,14 +94,14 @@ proc eco_changed {net} {
   dict set changed [$net getName] $net
 }
 
-# A net that loses a pin is routed anew. A net that only gains pins (a
-# register output that the cone reads) keeps its wires, and the route step
-# adds a branch from its driver to the new pins.
-set lost [dict create]
+# Every changed net keeps its old wires here. The pins that a net loses go
+# to ECO_LOST, and the cut step takes its wires off them; the pins that a
+# net gains go to ECO_BRANCHES, and the route step adds a branch to them.
+set lost {}
 set gained [dict create]
-proc eco_lost {net} {
+proc eco_lost {net iterm} {
   global lost
-  dict set lost [$net getName] 1
+  lappend lost "[$net getName] [spare_plain_name [$iterm getInst]] [[$iterm getMTerm] getName]"
 }
 
 foreach {port cut_name cut_pin gates} $eco_cones {
@@ -167,7 +167,7 @@ foreach {port cut_name cut_pin gates} $eco_cones {
   # The cut pin leaves its net for the cone's output.
   set old [$cut getNet]
   eco_changed $old
-  eco_lost $old
+  eco_lost $old $cut
   $cut disconnect
 
   # Each gate's pins. The spare gates are held untouchable against repair;
@@ -180,7 +180,7 @@ foreach {port cut_name cut_pin gates} $eco_cones {
       set net [$iterm getNet]
       if {$net ne "NULL"} {
         eco_changed $net
-        eco_lost $net
+        eco_lost $net $iterm
         $net setDoNotTouch 0
         $iterm disconnect
       }
@@ -216,35 +216,29 @@ foreach {port cut_name cut_pin gates} $eco_cones {
 }
 close $report
 
-# Nets that lose a pin, and the new gate nets, lose their wires (if any)
-# and are routed whole. Nets that only gain pins keep their wires: they go
-# to ECO_BRANCHES with their new pins, and the route step routes a branch.
+# The changed nets, the pins they gained and the pins they lost.
 set file [open $::env(ECO_CHANGED) w]
 set branches [open $::env(ECO_BRANCHES) w]
-set routed 0
-set branched 0
 foreach name [lsort [dict keys $changed]] {
   set net [dict get $changed $name]
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     eco_fail "net $name has fewer than two pins after the edits"
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL" && ![dict exists $lost $name]} {
+  if {[dict exists $gained $name]} {
     foreach pin [dict get $gained $name] {
       puts $branches "$name $pin"
     }
-    incr branched
-  } else {
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr routed
   }
   puts $file $name
 }
 close $branches
 close $file
-puts "eco: [llength $used] spare gates connected in [expr {[llength $eco_cones] / 4}] cones, [dict size $changed] nets changed: $routed to route whole, $branched to gain a branch"
+set file [open $::env(ECO_LOST) w]
+foreach line $lost {
+  puts $file $line
+}
+close $file
+puts "eco: [llength $used] spare gates connected in [expr {[llength $eco_cones] / 4}] cones, [dict size $changed] nets changed, [llength $lost] pins taken off their nets"
 
 # The database and DEF of the edit, before routing.
 write_db $build/6_eco_edit.odb

@@ -1,16 +1,17 @@
 source $::env(FLOW_COMMON)/setup.tcl
 
 # RELEASE 1.2: ROUTE THE CHANGED NETS ALONE
-# A scratch session on the DEF of the edit step. The router moves
+# A scratch session on the DEF of the cut step (ECO_INPUT). The router moves
 # neighbouring wires and clock trunks of a routed block when it routes a few
 # nets, so every net that the change leaves alone is made a special net
 # here, its wires turned into special wires that the router must keep off,
 # and only the nets in ECO_CHANGED are routed, between M2 and ECO_TOP_LAYER.
 # The routed DEF goes to ECO_ROUTED; the splice step takes the changed nets'
-# wiring from it into the edit's DEF, so that the special nets of this
-# session never reach the layout. Nets that only gain pins are held too, and
-# a branch net from their driver to their new pins is routed instead.
-read_def $build/6_eco_edit.def
+# wiring from it into the cut step's DEF, so that the special nets of this
+# session never reach the layout. Changed nets that kept wires are held
+# too: a net that only lost pins is left as the cut step left it, and a net
+# that gained pins gets a branch net from its driver to its new pins.
+read_def $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set top_layer $::env(ECO_TOP_LAYER)
 
@@ -22,13 +23,14 @@ foreach name [split [string trim [read $file]] \n] {
 close $file
 
 # BRANCHES
-# A net that only gains pins keeps its wires. Its new pins and its driver
-# move to a branch net of their own (eco_branch_NET), which is routed, while
-# the net itself is held with its old wires; the splice step joins the
-# branch's wiring to the net. The branch starts from the driver's pin, which
-# the old wires reach too. Nets named in ECO_WHOLE (those whose branch the
-# router could not fit in an earlier pass) lose their wires and are routed
-# whole instead.
+# A changed net that has wires and gains pins keeps its wires. Its new pins
+# and its driver move to a branch net of their own (eco_branch_NET), which
+# is routed, while the net itself is held with its wires; the splice step
+# joins the branch's wiring to the net. The branch starts from the driver's
+# pin, which the old wires reach too. A changed net without wires (a new
+# net, or one that the cut step could not cut) is routed whole, as are the
+# nets named in ECO_WHOLE (those whose branch the router could not fit in an
+# earlier pass), which lose their wires here.
 set whole [dict create]
 if {[file exists $::env(ECO_WHOLE)]} {
   set file [open $::env(ECO_WHOLE)]
@@ -60,6 +62,20 @@ dict for {name value} $whole {
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+}
+set held_changed [dict create]
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    puts "eco route: FAIL, no changed net $name"
+    exit 1
+  }
+  if {[$net getWire] eq "NULL"} {
+    dict unset branches $name
+  } elseif {![dict exists $branches $name]} {
+    dict unset changed $name
+    dict set held_changed $name 1
   }
 }
 set instances [dict create]
@@ -134,8 +150,8 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_dr
 # from its branch and vanish once the splice joins them: a short between a
 # net and its own branch (the old wires meet the driver's pin), and the
 # minimum area of the net's own M1 shapes, which stand on that pin. Every
-# other finding counts; its branched nets are routed whole in the next pass
-# (ECO_RETRY).
+# other finding counts; the changed nets among its sources that kept wires
+# are routed whole in the next pass (ECO_RETRY).
 set drc_file [open $reports/6_eco_route_drc_$top_layer.rpt]
 set text [read $drc_file]
 close $drc_file
@@ -155,7 +171,7 @@ foreach {match type sources layer} [regexp -all -inline {violation type: ([^\n]*
   }
   incr violations
   foreach net $nets base $bases {
-    if {[string match eco_branch_* $net]} {
+    if {[dict exists $branches $base] || [dict exists $held_changed $base]} {
       dict set retry $base 1
     }
   }

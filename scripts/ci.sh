@@ -42,6 +42,8 @@ signoff run signoff/rse_tile.toml --only "$function_checks" -j 5 --out build/ci/
 tile_function=$!
 
 step model-check make model-check
+step clock-stop-check make clock-stop-check
+step clock-stop-faults make -j4 clock-stop-faults
 
 # RELEASE 1.2
 # The patch in eco/ applied to a copy, the patched model's own test and the
@@ -71,6 +73,11 @@ wait "$tile_function"
 status=$?
 tail -n 20 build/ci/rse_tile_function.log
 record tile-function "$status"
+
+# The tile's ECO configuration on the patched sources: its design, the
+# patched bench and its faults (the three mutants of the new logic and the
+# changed base, which needs the tile's rebuilt final DEF from above).
+step eco-tile-function signoff run signoff/rse_tile-eco.toml --only lock,design,bench,faults -j 10 --out build/ci/rse_tile_eco_function
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -44,7 +44,9 @@ spare-trial:
 # FAULT CASES
 # The layout target, cell share, spare cell, flat timing, cell breakdown and
 # hand-off spare list checks on damaged copies of their inputs, made from
-# tests/cases/; each must fail where the undamaged input passes.
+# tests/cases/; each must fail where the undamaged input passes. The spare
+# cell cases of the metal-only change read the ECO tile's final DEF and its
+# list of used spare gates, so the tile's ECO must have been built.
 check-faults:
 	env BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/check_faults.sh
 

@@ -121,6 +121,64 @@ reset-x-check:
 	  status=$$?; grep 'reset-x-check' $(RESET_X_DIR)/reset_x_check.log; \
 	  [ $$status -eq 0 ] && grep -q '^reset-x-check PASS$$' $(RESET_X_DIR)/reset_x_check.log
 
+# CLOCK STOP CHECK
+# Runs of the top testbench under tb/rse_clock_stop_check.sv, which looks
+# inside the design: every gated clock rises only where the specification
+# lets its gate open (pass window, masks, rays in its stages), reset opens
+# every gate, and each reset branch is released with the state that reset
+# sets. CLOCK_STOP_REPLACE names copies of RTL files that stand in for the
+# files of the same name.
+CLOCK_STOP_DIR = $(BUILD)/clock_stop_check
+CLOCK_STOP_REPLACE ?=
+CLOCK_STOP_RUNS = workload:1 idle:2 partial:3 collide:5 reset:7
+CLOCK_STOP_BENCH = model/rse_model_pkg.sv tb/rse_bench_if.sv tb/rse_bench_pkg.sv tb/rse_clock_stop_check.sv
+CLOCK_STOP_SOURCES = $(filter-out $(addprefix rtl/,$(notdir $(CLOCK_STOP_REPLACE))),$(RTL_SOURCES)) $(CLOCK_STOP_REPLACE) \
+  $(wildcard sim/*.sv) $(CLOCK_STOP_BENCH)
+
+clock-stop-check:
+	@rm -rf $(CLOCK_STOP_DIR) && mkdir -p $(CLOCK_STOP_DIR)
+	@failed=0; \
+	for run in $(CLOCK_STOP_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; \
+	  $(call simulation_command,rse_clock_stop_check,$(CLOCK_STOP_SOURCES),$$seed) +test=$$test +seed=$$seed \
+	    > $(CLOCK_STOP_DIR)/$$test.log 2>&1; status=$$?; \
+	  grep -h '^clock-stop-check' $(CLOCK_STOP_DIR)/$$test.log | grep -v ' PASS$$\| FAIL$$'; \
+	  if [ $$status -ne 0 ] || ! grep -q '^clock-stop-check PASS$$' $(CLOCK_STOP_DIR)/$$test.log; then \
+	    failed=$$((failed + 1)); echo "clock-stop-check: run $$test seed $$seed failed"; fi; \
+	done; \
+	cat $(CLOCK_STOP_DIR)/*.log | awk -v runs=$(words $(CLOCK_STOP_RUNS)) -v failed=$$failed \
+	  '/^clock-stop-check counts:/ { for (i = 3; i < NF; i += 2) total[$$i] += $$(i + 1); counted++ } \
+	  END { verdict = (failed == 0 && counted == runs) ? "PASS" : "FAIL"; \
+	    printf "clock-stop-check %s: %d of %d runs failed, %d gated edges outside their conditions of %d that had to be stopped, %d reset edges missed, %d reset states wrong, %d bench errors\n", \
+	      verdict, failed, runs, total["outside"], total["stopped"], total["reset_missed"], total["reset_state_wrong"], total["bench_errors"]; \
+	    exit verdict != "PASS" }'
+
+# Each case in tests/cases/clock_stop is a deliberate fault in a copy of the
+# RTL, and the check must fail on it by its own counts, not only by the
+# bench's. make -j4 runs four cases side by side.
+CLOCK_STOP_FAULT_DIR = $(BUILD)/clock_stop_faults
+CLOCK_STOP_FAULTS = $(basename $(notdir $(wildcard tests/cases/clock_stop/*.patch)))
+
+clock-stop-faults: $(addprefix clock-stop-fault-,$(CLOCK_STOP_FAULTS))
+	@caught=$$(cat $(foreach fault,$(CLOCK_STOP_FAULTS),$(CLOCK_STOP_FAULT_DIR)/$(fault)/result) | grep -c ': caught$$'); \
+	  echo "clock-stop-faults: $$caught of $(words $(CLOCK_STOP_FAULTS)) faults caught"; \
+	  [ $(words $(CLOCK_STOP_FAULTS)) -gt 0 ] && [ $$caught -eq $(words $(CLOCK_STOP_FAULTS)) ]
+
+clock-stop-fault-%:
+	@rm -rf $(CLOCK_STOP_FAULT_DIR)/$* && mkdir -p $(CLOCK_STOP_FAULT_DIR)/$*
+	@copy=$(CLOCK_STOP_FAULT_DIR)/$*; fault=tests/cases/clock_stop/$*.patch; \
+	  if cp -r rtl $$copy/ && patch -s -p1 -d $$copy < $$fault; then \
+	    replace=$$(sed -n "s|^+++ b/|$$copy/|p" $$fault | tr '\n' ' '); \
+	    $(MAKE) --no-print-directory clock-stop-check CLOCK_STOP_DIR=$$copy/check CLOCK_STOP_REPLACE="$$replace" \
+	      > $$copy/check.out 2>&1; status=$$?; \
+	    summary=$$(grep '^clock-stop-check [A-Z]*:' $$copy/check.out); \
+	    if [ $$status -ne 0 ] && echo "$$summary" | grep -q '^clock-stop-check FAIL' && \
+	       ! echo "$$summary" | grep -q ' 0 gated edges outside .* 0 reset edges missed, 0 reset states wrong,'; \
+	    then verdict=caught; else verdict="not caught"; fi; \
+	  else summary="the patch does not apply"; verdict="not caught"; fi; \
+	  echo "$*: $$summary" > $$copy/result; echo "clock-stop fault $*: $$verdict" >> $$copy/result; cat $$copy/result
+.PHONY: clock-stop-check clock-stop-faults
+
 # POWER RATIOS
 # Each bench run goes first on the RTL, which gives its power window, then on
 # the final netlists of both levels, writing the activity over that window,
@@ -166,10 +224,10 @@ $(POWER_DIR)/%.power: $(POWER_MODELS)/physical.v FORCE
 # after a failure, and the last line counts them.
 SIGNOFF_STEPS = rse_tile-eco-layout rse_tile-eco-signoff bowhead_rse-eco-layout bowhead_rse-eco-signoff \
   rse_tile-eco-final-targets bowhead_rse-eco-final-targets rse_tile-eco-spares bowhead_rse-eco-spares \
-  rse_tile-eco-scan-sim bowhead_rse-eco-scan-sim eco-flat-timing eco-reset-x-check eco-power-ratios eco-decap-added
+  rse_tile-eco-scan-sim bowhead_rse-eco-scan-sim eco-flat-timing eco-reset-x-check eco-clock-stop-check eco-power-ratios eco-decap-added
 SIGNOFF_STEPS_1_1 = rse_tile-layout rse_tile-signoff bowhead_rse-layout bowhead_rse-signoff \
   rse_tile-final-targets bowhead_rse-final-targets rse_tile-spares bowhead_rse-spares rse_tile-scan-sim bowhead_rse-scan-sim \
-  flat-timing reset-x-check power-ratios decap-added
+  flat-timing reset-x-check clock-stop-check power-ratios decap-added
 
 define signoff_recipe
 	@passed=0; failed=0; \
@@ -211,40 +269,54 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff rse_tile-layout bowhead_rse-layout
 
 # HAND-OFF
-# The views that chip integration takes: the GDS, the abstract, Liberty per
-# corner, the netlists, SPEF and spare cell lists of both levels and the
-# constraints of both modes, each standing alone. The last steps fail on a
-# missing or empty view and on a spare cell list that does not match its
-# level's final DEF.
+# The views that chip integration takes: the top's GDS, its abstract and
+# Liberty per corner, the tile's Liberty per corner, the netlists, SPEF and
+# spare cell lists of both levels (the free spare cells, and those that
+# release 1.2 uses) and the constraints of both modes,
+# each standing alone. The last steps fail on a missing or empty view and
+# on a spare cell list that does not match its level's final DEF.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_LEVELS = bowhead_rse rse_tile
 HANDOFF_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
-HANDOFF_FILES = bowhead_rse.gds bowhead_rse.lef $(foreach corner,$(HANDOFF_CORNERS),bowhead_rse_$(corner).lib) \
+HANDOFF_FILES = bowhead_rse.gds bowhead_rse.lef $(foreach corner,$(HANDOFF_CORNERS),bowhead_rse_$(corner).lib rse_tile_$(corner).lib) \
   bowhead_rse.v rse_tile.v $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef)) \
-  $(foreach mode,$(HANDOFF_MODES),bowhead_rse_$(mode).sdc) $(foreach level,$(HANDOFF_LEVELS),$(level)_spare_cells.txt) README.txt
+  $(foreach mode,$(HANDOFF_MODES),bowhead_rse_$(mode).sdc) \
+  $(foreach level,$(HANDOFF_LEVELS),$(level)_spare_cells.txt $(level)_spare_cells_used.txt) README.txt
 
-handoff: bowhead_rse-gds bowhead_rse-views handoff-sdc-check
+# Release 1.2's views come from the ECO layouts (eco.mk): the top's stage
+# 6_eco, a copy of 1.1's top, and the ECO tile's stage 6_eco, whose Liberty
+# views the top is timed with and which the chip takes too.
+HANDOFF_STAGE = 6_eco
+HANDOFF_bowhead_rse = $(ECO_TOP)
+HANDOFF_rse_tile = $(ECO_TILE)
+HANDOFF_bowhead_rse_ENV = $(ECO_TOP_ENV)
+HANDOFF_rse_tile_ENV = $(ECO_TILE_ENV)
+
+handoff: bowhead_rse-eco-layout bowhead_rse-eco-views rse_tile-eco handoff-sdc-check
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD)/bowhead_rse/5_final.gds $(HANDOFF_DIR)/bowhead_rse.gds
-	cp $(BUILD)/bowhead_rse/views/bowhead_rse.lef $(BUILD)/bowhead_rse/views/bowhead_rse_*.lib $(HANDOFF_DIR)/
-	cp $(BUILD)/bowhead_rse/5_final.v $(HANDOFF_DIR)/bowhead_rse.v
-	cp $(BUILD)/rse_tile/5_final.v $(HANDOFF_DIR)/rse_tile.v
+	cp $(ECO_TOP)/6_eco.gds $(HANDOFF_DIR)/bowhead_rse.gds
+	cp $(ECO_TOP)/views/bowhead_rse.lef $(ECO_TOP)/views/bowhead_rse_*.lib $(HANDOFF_DIR)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TILE_VIEWS)/rse_tile_$(corner).lib) $(HANDOFF_DIR)/
+	cp $(ECO_TOP)/6_eco.v $(HANDOFF_DIR)/bowhead_rse.v
+	cp $(ECO_TILE)/6_eco.v $(HANDOFF_DIR)/rse_tile.v
 	cp $(HANDOFF_WORK)/bowhead_rse_*.spef $(HANDOFF_WORK)/rse_tile_*.spef $(HANDOFF_DIR)/
 	cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/bowhead_rse_$(mode).sdc) $(HANDOFF_DIR)/
-	$(foreach level,$(HANDOFF_LEVELS),tclsh scripts/spare_cells.tcl $(level) $(BUILD)/$(level)/5_final.def $(HANDOFF_DIR)/$(level)_spare_cells.txt &&) true
-	bash scripts/handoff.sh readme $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/bowhead_rse/views/bowhead_rse_lef.log
+	$(foreach level,$(HANDOFF_LEVELS),tclsh scripts/spare_cells.tcl $(level) $(HANDOFF_$(level))/6_eco.def $(HANDOFF_DIR)/$(level)_spare_cells.txt \
+	  $(HANDOFF_$(level))/spares_used.txt $(HANDOFF_DIR)/$(level)_spare_cells_used.txt &&) true
+	bash scripts/handoff.sh readme $(HANDOFF_DIR) $(HANDOFF_WORK) $(ECO_TOP)/views/bowhead_rse_lef.log
 	bash scripts/handoff.sh check $(HANDOFF_DIR) $(HANDOFF_FILES)
-	bash scripts/handoff.sh spares $(HANDOFF_DIR) $(foreach level,$(HANDOFF_LEVELS),$(level)=$(BUILD)/$(level)/5_final.def)
+	bash scripts/handoff.sh spares $(HANDOFF_DIR) \
+	  $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_$(level))/6_eco.def=$(HANDOFF_$(level))/spares_used.txt)
 
 # PARASITICS
 # One SPEF for each extraction corner of sign-off, for each level, from its
 # final database.
-$(HANDOFF_WORK)/%_SS.spef: $(BUILD)/%/5_final.odb flow/common/parasitics.tcl
+$(HANDOFF_WORK)/%_SS.spef: $(ECO_DIR)/%/6_eco.odb flow/common/parasitics.tcl
 	mkdir -p $(HANDOFF_WORK)
-	env $($*_ENV) VIEW_STAGE=5_final PARASITIC_CORNERS="$(HANDOFF_CORNERS)" PARASITIC_DIR=$(HANDOFF_WORK) \
+	env $(HANDOFF_$*_ENV) VIEW_STAGE=$(HANDOFF_STAGE) PARASITIC_CORNERS="$(HANDOFF_CORNERS)" PARASITIC_DIR=$(HANDOFF_WORK) \
 	  $(call layout_command,flow/common/parasitics.tcl,$(HANDOFF_WORK)/$*_parasitics.log) > /dev/null
 
 # STANDALONE CONSTRAINTS
@@ -268,7 +340,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_run,$(mode))))
 
 # $(1) is the SDC, $(2) the corner, $(3) the result's name.
 define handoff_timing
-	env $(bowhead_rse_ENV) CORNERS=$(2) HANDOFF_SDC=$(1) HANDOFF_SPEF=$(HANDOFF_WORK)/bowhead_rse_$(2).spef \
+	env $(HANDOFF_bowhead_rse_ENV) HANDOFF_STAGE=$(HANDOFF_STAGE) CORNERS=$(2) HANDOFF_SDC=$(1) HANDOFF_SPEF=$(HANDOFF_WORK)/bowhead_rse_$(2).spef \
 	  HANDOFF_RESULT=$(HANDOFF_WORK)/$(3).txt $(call layout_command,scripts/handoff_timing.tcl,$(HANDOFF_WORK)/$(3).log) \
 	  > $(HANDOFF_WORK)/$(3).out 2>&1 || { tail -3 $(HANDOFF_WORK)/$(3).out; exit 1; }
 endef
@@ -289,7 +361,7 @@ handoff-bad-inputs:
 # reaches the top's pins on the notch edge and on the west edge cleanly.
 HANDOFF_NOTCH_DIR = $(BUILD)/checks/handoff_notch
 
-handoff-notch-test: $(BUILD)/bowhead_rse/views/bowhead_rse.lef
+handoff-notch-test: $(ECO_TOP)/views/bowhead_rse.lef
 	mkdir -p $(HANDOFF_NOTCH_DIR)
 	env PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT=$< NOTCH_WORK=$(HANDOFF_NOTCH_DIR) \
 	  $(OPENROAD) -exit -no_splash -threads 2 tests/cases/handoff_notch.tcl > $(HANDOFF_NOTCH_DIR)/notch.log 2>&1; \

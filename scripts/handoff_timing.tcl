@@ -3,7 +3,11 @@ set corner $::env(CORNERS)
 set sdc $::env(HANDOFF_SDC)
 set spef $::env(HANDOFF_SPEF)
 set result $::env(HANDOFF_RESULT)
-read_stage 5_final
+set stage 5_final
+if {[info exists ::env(HANDOFF_STAGE)]} {
+  set stage $::env(HANDOFF_STAGE)
+}
+read_stage $stage
 
 proc fail {message} {
   puts "handoff timing: $message FAIL"

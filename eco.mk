@@ -335,3 +335,48 @@ eco-worst-paths: bowhead_rse-eco-layout rse_tile-eco-layout
 
 .PHONY: rse_tile-eco-final-targets bowhead_rse-eco-final-targets rse_tile-eco-spares bowhead_rse-eco-spares rse_tile-eco-scan-sim bowhead_rse-eco-scan-sim eco-flat-timing \
   eco-reset-x-check eco-clock-stop-check eco-power-ratios eco-decap-added eco-worst-paths
+
+# FAULT CASES OF THE ECO'S OWN CHECKS
+# Each damages a copy of an input of the tile's ECO and must make its check
+# fail where the undamaged input passes: a held net's wire moved (splice),
+# a net's M4 wire taken away (the cut step's trace must route it whole) and
+# a register input changed in the patched RTL (the cone step must refuse).
+ECO_FAULTS_DIR = $(ECO_DIR)/faults
+
+define eco_fault_expect
+	if [ $(2) ] && grep -q '$(3)' $(ECO_FAULTS_DIR)/$(1).out; then echo "eco fault $(1): fails as it must"; \
+	else echo "eco fault $(1): did not fail with '$(3)' FAIL"; cat $(ECO_FAULTS_DIR)/$(1).out; exit 1; fi
+endef
+
+eco-faults: $(ECO_TILE)/6_eco.def
+	rm -rf $(ECO_FAULTS_DIR) && mkdir -p $(ECO_FAULTS_DIR)/src
+	python3 tests/cases/eco/damage.py held $(ECO_TILE)/6_eco_cut.def $(ECO_TILE)/changed_nets.txt $(ECO_FAULTS_DIR)/held.def
+	python3 scripts/eco_splice.py $(ECO_FAULTS_DIR)/held.def $(ECO_TILE)/6_eco_route.def $(ECO_TILE)/changed_nets.txt \
+	  $(BUILD)/rse_tile/5_final.def $(ECO_FAULTS_DIR)/held_out.def > $(ECO_FAULTS_DIR)/held.out 2>&1; status=$$?; \
+	  $(call eco_fault_expect,held,$$status -ne 0,which the change leaves alone differs from the base)
+	python3 tests/cases/eco/damage.py split $(ECO_TILE)/6_eco_edit.def _00017_ $(ECO_FAULTS_DIR)/split.def
+	python3 scripts/eco_cut.py $(ECO_TILE)/6_eco_edit.def $(ECO_TILE)/lost_pins.txt $(ECO_TILE)/branches.txt $(ECO_FAULTS_DIR)/good.def \
+	  $(ECO_FAULTS_DIR)/good_whole.txt $(filter-out %_tech_1x_201209.lef,$(PLATFORM_LEFS)) > /dev/null
+	! grep -qx '_00017_' $(ECO_FAULTS_DIR)/good_whole.txt
+	python3 scripts/eco_cut.py $(ECO_FAULTS_DIR)/split.def $(ECO_TILE)/lost_pins.txt $(ECO_TILE)/branches.txt $(ECO_FAULTS_DIR)/split_out.def \
+	  $(ECO_FAULTS_DIR)/split_whole.txt $(filter-out %_tech_1x_201209.lef,$(PLATFORM_LEFS)) > $(ECO_FAULTS_DIR)/split.out 2>&1; status=$$?; \
+	  $(call eco_fault_expect,split,$$status -eq 0,_00017_ is routed whole: the cut would leave its pins apart)
+	cp $(ECO_TILE_SOURCES) $(ECO_FAULTS_DIR)/src/
+	sed -i -f tests/cases/eco/register_change.sed $(ECO_FAULTS_DIR)/src/rse_tile.sv
+	! cmp -s $(ECO_FAULTS_DIR)/src/rse_tile.sv $(ECO_SRC)/rtl/rse_tile.sv
+	$(call elaboration_command,rse_tile,$(ECO_ICG_LIB),$(ECO_FAULTS_DIR)/register.json,$(ECO_FAULTS_DIR)/register.v,$(addprefix $(ECO_FAULTS_DIR)/src/,$(notdir $(ECO_TILE_SOURCES)))) \
+	  > $(ECO_FAULTS_DIR)/register_elaboration.log 2>&1
+	python3 scripts/eco_cones.py cones $(ECO_CONES)/base.json $(ECO_FAULTS_DIR)/register.json $(BUILD)/rse_tile/5_final.v \
+	  $(ECO_TILE)/synth/netlist.v $(ECO_FAULTS_DIR)/cones $(LIBERTY_SS) > $(ECO_FAULTS_DIR)/register.out 2>&1; status=$$?; \
+	  $(call eco_fault_expect,register,$$status -ne 0,register inputs change)
+.PHONY: eco-faults
+
+# PICTURE OF THE CHANGE
+# The tile with the spare gates that the change uses and the wires that it
+# adds and takes away (scripts/eco_picture.py), written to runs/images/ and
+# committed.
+eco-picture: $(ECO_TILE)/6_eco.def
+	mkdir -p runs/images
+	python3 scripts/eco_picture.py $(BUILD)/rse_tile/5_final.def $(ECO_TILE)/6_eco.def $(ECO_TILE)/changed_nets.txt \
+	  $(ECO_TILE)/spares_used.txt runs/images/eco_tile_1.2.png 0.05
+.PHONY: eco-picture

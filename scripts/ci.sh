@@ -63,6 +63,12 @@ step tile-early signoff run signoff/rse_tile.toml --early build/rse_tile/2_place
 # timing views at every corner, so the tile is taken to its views first.
 step tile-views make rse_tile-views THREADS=4
 step top-synthesis make bowhead_rse-synthesis THREADS=4
+
+# THE TILE'S ECO
+# The release 1.2 change on the tile just rebuilt, after its base check,
+# and the fault cases of the ECO's own checks.
+step tile-eco make rse_tile-eco THREADS=4
+step eco-faults make eco-faults
 step top-early signoff run signoff/bowhead_rse.toml --early build/bowhead_rse/synth/netlist.v -j 4 --out build/ci/bowhead_rse_early
 
 wait "$top_function"

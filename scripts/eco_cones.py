@@ -4,11 +4,14 @@
 cones: compares the elaborations of the base RTL and of the patched RTL
 (unoptimized word-level netlists in JSON, one bit a number). Every output
 port bit and every register input bit is traced back to its leaves
-(register outputs, input ports and constants), a word-level cell's output
-reading all of its inputs; an endpoint whose leaves differ is a changed
-cone. Elaborations are not optimized, so identical RTL gives identical
-leaves; synthesized netlists are not compared, since two syntheses of the
-same logic may read different registers. A changed register input fails,
+(register outputs, input ports and constants), and the logic on the way is
+summed up in a digest of each cell's kind, parameters and inputs; an
+endpoint whose digest differs is a changed cone. Elaborations are not
+optimized, so identical RTL gives identical digests; synthesized netlists
+are not compared, since two syntheses of the same logic may read different
+registers. The digests tell that the logic differs, not whether its
+function does: sign-off's equivalence of the final netlist with the patched
+synthesis decides that. A changed register input fails,
 since new state cannot be made in metal. For each changed output
 port, the base's buffer and inverter chain in front of the port is kept:
 the change cuts the chain's first input, and the new cone, written from the
@@ -29,6 +32,7 @@ final netlist and PATCHED.v the patched RTL's synthesized netlist.
   eco_cones.py edits OUT_DIR
 """
 import gzip
+import hashlib
 import json
 import os
 import re
@@ -228,6 +232,9 @@ class Elaboration:
                     self.points[f"port {label}"] = bit
         self.driver = {}
         self.registers = {}
+        self.cell_of = {}
+        self.cell_inputs = {}
+        self.cell_kinds = {}
         for name, cell in module["cells"].items():
             directions = cell.get("port_directions", {})
             state = cell["type"].startswith("$") and re.search(r"dff|dlatch|sr$|mem", cell["type"])
@@ -241,17 +248,63 @@ class Elaboration:
                         self.registers[bit] = f"register {self.names.get(bit, name)}"
                 continue
             reads = [bit for pin, bits in cell["connections"].items() if directions.get(pin) == "input" for bit in bits]
+            self.cell_inputs[name] = sorted((pin, bits) for pin, bits in cell["connections"].items() if directions.get(pin) == "input")
+            self.cell_kinds[name] = (cell["type"], sorted(cell.get("parameters", {}).items()))
             for pin, bits in cell["connections"].items():
                 if directions.get(pin) == "output":
-                    for bit in bits:
+                    for index, bit in enumerate(bits):
                         if isinstance(bit, int):
                             self.driver[bit] = reads
+                            self.cell_of[bit] = (name, pin, index)
                 # A box without directions is a leaf of its own.
                 if not directions:
                     for bit in bits:
                         if isinstance(bit, int):
                             self.registers.setdefault(bit, f"box {name}")
         self.memo = {}
+        self.shapes = {}
+        self.cell_shapes = {}
+
+    def shape(self, bit):
+        """A digest of the logic that drives a bit: each cell's kind and
+        parameters and the digests of its inputs, down to register outputs,
+        input ports and constants by name. Unchanged RTL elaborates to the
+        same digests; a changed operator or constant changes them even where
+        the leaves stay the same."""
+        stack = [bit]
+        on_path = set()
+        while stack:
+            current = stack[-1]
+            if current in self.shapes:
+                stack.pop()
+                on_path.discard(current)
+                continue
+            if not isinstance(current, int):
+                text = f"constant {current}"
+            elif current in self.registers:
+                text = self.registers[current]
+            elif current in self.inputs:
+                text = self.inputs[current]
+            elif current in self.cell_of:
+                cell, pin, index = self.cell_of[current]
+                if cell not in self.cell_shapes:
+                    pending = [read for _, bits in self.cell_inputs[cell] for read in bits if read not in self.shapes]
+                    if pending:
+                        if current in on_path:
+                            fail(f"loop through bit {current} of the elaboration")
+                        on_path.add(current)
+                        stack.extend(pending)
+                        continue
+                    parts = [repr(self.cell_kinds[cell])]
+                    parts += [f"{input_pin}:{','.join(self.shapes[read] for read in bits)}" for input_pin, bits in self.cell_inputs[cell]]
+                    self.cell_shapes[cell] = hashlib.sha1("|".join(parts).encode()).hexdigest()
+                text = f"{self.cell_shapes[cell]} {pin} {index}"
+            else:
+                text = f"undriven {self.names.get(current, current)}"
+            self.shapes[current] = hashlib.sha1(text.encode()).hexdigest()
+            stack.pop()
+            on_path.discard(current)
+        return self.shapes[bit]
 
     def leaves(self, bit):
         if not isinstance(bit, int):
@@ -283,8 +336,10 @@ def cones(base_rtl, patched_rtl, base_path, patched_path, out_dir, liberty):
     missing = sorted(set(after.points) ^ set(before.points))
     if missing:
         fail(f"endpoints in one elaboration only: {', '.join(missing[:5])}")
-    changed = [point for point in sorted(after.points) if before.leaves(before.points[point]) != after.leaves(after.points[point])]
-    print(f"eco cones: {len(after.points)} endpoints of the elaborations compared, {len(changed)} changed")
+    changed = [point for point in sorted(after.points) if before.shape(before.points[point]) != after.shape(after.points[point])]
+    other_leaves = [point for point in changed if before.leaves(before.points[point]) != after.leaves(after.points[point])]
+    print(f"eco cones: {len(after.points)} endpoints of the elaborations compared, {len(changed)} changed "
+          f"({len(other_leaves)} of them read other leaves)")
     registers = [point for point in changed if not point.startswith("port ")]
     if registers:
         fail(f"register inputs change ({', '.join(registers[:5])}): new state is not made in metal")

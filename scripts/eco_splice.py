@@ -176,7 +176,7 @@ def main(edit_path, routed_path, changed_path, base_path, out_path):
         if name not in edit:
             fail(f"net {name} of the base is gone")
         if edit[name] != entry:
-            fail(f"net {name}, which the change leaves alone, differs from the base")
+            fail(f"net {name}, which the change leaves alone differs from the base")
         held_same += 1
     new = sorted(set(edit) - set(base))
     stray = [name for name in new if name not in changed_set]

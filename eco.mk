@@ -341,6 +341,7 @@ eco-worst-paths: bowhead_rse-eco-layout rse_tile-eco-layout
 # fail where the undamaged input passes: a held net's wire moved (splice),
 # a net's M4 wire taken away (the cut step's trace must route it whole) and
 # a register input changed in the patched RTL (the cone step must refuse).
+# The cut step's trace must also find every net of the 1.1 tile joined.
 ECO_FAULTS_DIR = $(ECO_DIR)/faults
 
 define eco_fault_expect
@@ -354,6 +355,7 @@ eco-faults: $(ECO_TILE)/6_eco.def
 	python3 scripts/eco_splice.py $(ECO_FAULTS_DIR)/held.def $(ECO_TILE)/6_eco_route.def $(ECO_TILE)/changed_nets.txt \
 	  $(BUILD)/rse_tile/5_final.def $(ECO_FAULTS_DIR)/held_out.def > $(ECO_FAULTS_DIR)/held.out 2>&1; status=$$?; \
 	  $(call eco_fault_expect,held,$$status -ne 0,which the change leaves alone differs from the base)
+	python3 scripts/eco_cut.py trace $(BUILD)/rse_tile/5_final.def $(filter-out %_tech_1x_201209.lef,$(PLATFORM_LEFS))
 	python3 tests/cases/eco/damage.py split $(ECO_TILE)/6_eco_edit.def _00017_ $(ECO_FAULTS_DIR)/split.def
 	python3 scripts/eco_cut.py $(ECO_TILE)/6_eco_edit.def $(ECO_TILE)/lost_pins.txt $(ECO_TILE)/branches.txt $(ECO_FAULTS_DIR)/good.def \
 	  $(ECO_FAULTS_DIR)/good_whole.txt $(filter-out %_tech_1x_201209.lef,$(PLATFORM_LEFS)) > /dev/null

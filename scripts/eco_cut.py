@@ -16,6 +16,10 @@ The pins' M1 and M2 shapes come from the cells' LEF, placed as the DEF
 places the cells. Writes OUT (the DEF with the cuts), and WHOLE (one net a line).
 
 Usage: eco_cut.py EDIT LOST GAINED OUT WHOLE LEF...
+       eco_cut.py trace DEF LEF...
+The second form traces every routed net between cells' pins of DEF and
+fails unless each is joined: a check of the trace on a layout whose nets
+are known to be joined.
 LOST and GAINED list "net instance pin" for each pin that a net lost or
 gained; the pins gained are left out of the trace, since the route step
 reaches them by a branch.
@@ -290,7 +294,49 @@ def main(edit_path, lost_path, gained_path, out_path, whole_path, lefs):
           f"{len(lost) - len(whole)} nets keep the rest of their wires, {len(whole)} are routed whole")
 
 
+def trace(def_path, lefs):
+    macros = read_lef_pins(lefs)
+    head, start, entries, tail = read_def(def_path)
+    text = "\n".join(head)
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    places = {}
+    for name, master, x, y, orient in re.findall(r"\n    - (\S+) (\S+) (?:\+ SOURCE \S+ )?\+ (?:PLACED|FIXED|FIRM) \( (\d+) (\d+) \) (\S+)", text):
+        places[name.replace("\\", "")] = (master, int(x), int(y), orient)
+    traced = apart = unread = skipped = 0
+    for net, entry in entries.items():
+        entry_head, elements = parse_wiring(entry)
+        if elements is None:
+            unread += 1
+            continue
+        if not elements:
+            continue
+        pins = []
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry_head):
+            inst = inst.replace("\\", "")
+            rects = None
+            if inst != "PIN" and inst in places and places[inst][0] in macros:
+                master, x, y, orient = places[inst]
+                rects = placed_rects(macros[master], x, y, orient, pin, dbu)
+            if rects is None:
+                pins = None
+                break
+            pins.append(rects)
+        if pins is None or len(pins) < 2 or len(elements) > 400:
+            skipped += 1
+            continue
+        traced += 1
+        if not connected(elements, pins):
+            apart += 1
+            print(f"eco cut trace: {net} has its pins apart")
+    verdict = "PASS" if apart == 0 and traced > 0 else "FAIL"
+    print(f"eco cut trace: {traced} nets traced, {apart} with pins apart; {unread} with wiring not read and {skipped} "
+          f"with a block pin, a pin without M1 or M2 shape or over 400 statements left out {verdict}")
+    return verdict == "PASS"
+
+
 if __name__ == "__main__":
+    if len(sys.argv) >= 3 and sys.argv[1] == "trace":
+        sys.exit(0 if trace(sys.argv[2], sys.argv[3:]) else 1)
     if len(sys.argv) < 7:
         print(__doc__)
         sys.exit(2)

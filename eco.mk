@@ -288,6 +288,16 @@ bowhead_rse-eco-final-targets: bowhead_rse-eco-layout
 	env LEVEL=bowhead_rse DEF=$(ECO_TOP)/6_eco.def TILE_DEF=$(ECO_TILE)/6_eco.def TILE_LEF=$(ECO_TILE_VIEWS)/rse_tile.lef \
 	  $(OPENROAD) -exit -no_splash -threads 2 scripts/cell_shares.tcl
 
+# THE TOP FROZEN
+# Sign-off's frozen check does not run on a final layout equal to its start,
+# and the top's ECO layout is release 1.1's. This check stands in for it:
+# the top's ECO DEF must hash to the sum that 1.1 recorded, and its netlist
+# must be the rebuilt 1.1 top's byte for byte.
+bowhead_rse-eco-frozen: bowhead_rse-eco-layout
+	python3 scripts/check_base.py bowhead_rse $(ECO_TOP)/6_eco.def doc/release_notes.rst 1.1
+	cmp $(ECO_TOP)/6_eco.v $(BUILD)/bowhead_rse/5_final.v && \
+	  echo "frozen bowhead_rse: $(ECO_TOP)/6_eco.v is the 1.1 top's netlist byte for byte PASS"
+
 # The spare cells against the placed 1.1 layout: the gates that the ECO
 # lists as used are connected, every other one is still free.
 rse_tile-eco-spares: rse_tile-eco-layout
@@ -333,7 +343,7 @@ eco-worst-paths: bowhead_rse-eco-layout rse_tile-eco-layout
 	  PATHS_SIGNOFF_DIR_rse_tile=$(BUILD)/signoff/rse_tile-eco PATHS_SIGNOFF_DIR_bowhead_rse=$(BUILD)/signoff/bowhead_rse-eco \
 	  $(foreach corner,SS FF,PATHS_MACRO_LIBS_bowhead_rse_$(corner)="$(bowhead_rse_FAKERAM_LIB) $(ECO_TILE_VIEWS)/rse_tile_$(corner).lib")
 
-.PHONY: rse_tile-eco-final-targets bowhead_rse-eco-final-targets rse_tile-eco-spares bowhead_rse-eco-spares rse_tile-eco-scan-sim bowhead_rse-eco-scan-sim eco-flat-timing \
+.PHONY: bowhead_rse-eco-frozen rse_tile-eco-final-targets bowhead_rse-eco-final-targets rse_tile-eco-spares bowhead_rse-eco-spares rse_tile-eco-scan-sim bowhead_rse-eco-scan-sim eco-flat-timing \
   eco-reset-x-check eco-clock-stop-check eco-power-ratios eco-decap-added eco-worst-paths
 
 # FAULT CASES OF THE ECO'S OWN CHECKS

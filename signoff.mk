@@ -222,7 +222,7 @@ $(POWER_DIR)/%.power: $(POWER_MODELS)/physical.v FORCE
 # checks run on the ECO layouts. make signoff-1.1 signs off release 1.1's
 # layouts through the 1.1 configurations, as 1.1 did. Every step runs even
 # after a failure, and the last line counts them.
-SIGNOFF_STEPS = rse_tile-eco-layout rse_tile-eco-signoff bowhead_rse-eco-layout bowhead_rse-eco-signoff \
+SIGNOFF_STEPS = rse_tile-eco-layout rse_tile-eco-signoff bowhead_rse-eco-layout bowhead_rse-eco-signoff bowhead_rse-eco-frozen \
   rse_tile-eco-final-targets bowhead_rse-eco-final-targets rse_tile-eco-spares bowhead_rse-eco-spares \
   rse_tile-eco-scan-sim bowhead_rse-eco-scan-sim eco-flat-timing eco-reset-x-check eco-clock-stop-check eco-power-ratios eco-decap-added
 SIGNOFF_STEPS_1_1 = rse_tile-layout rse_tile-signoff bowhead_rse-layout bowhead_rse-signoff \

@@ -392,3 +392,10 @@ eco-picture: $(ECO_TILE)/6_eco.def
 	python3 scripts/eco_picture.py $(BUILD)/rse_tile/5_final.def $(ECO_TILE)/6_eco.def $(ECO_TILE)/changed_nets.txt \
 	  $(ECO_TILE)/spares_used.txt runs/images/eco_tile_1.2.png 0.05
 .PHONY: eco-picture
+
+# EQUIVALENCE OF THE ECO TILE
+# The ECO tile's final netlist against the patched RTL, with the scan
+# outputs taken off and scan_en held at 0, as for the base's final netlist.
+rse_tile-eco-equivalence: $(ECO_TILE)/6_eco.odb
+	$(call equivalence_recipe,rse_tile,$(ECO_TILE_SOURCES),$(ECO_TILE)/6_eco.v,$(ECO_TILE)/synth/stages,$(ECO_TILE)/equivalence,$(LIBERTY_SS),scan_out,scan_en)
+.PHONY: rse_tile-eco-equivalence

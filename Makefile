@@ -39,6 +39,8 @@ FLOW_COMMON_FILES = $(filter-out flow/common/abstract.tcl flow/common/timing_vie
   flow/common/parasitics.tcl,$(wildcard flow/common/*.tcl))
 
 # LEVEL RULES
+# A stamp's inputs are built before it is summed: a missing input would be
+# left out of the sum, and the stage would run again once it exists.
 # A level's rules.mk sets LEVEL_SOURCES, LEVEL_SDC_FILES, LEVEL_SDC_FUNC and
 # optionally LEVEL_SDC_VIEWS, LEVEL_BLACKBOXES, LEVEL_MACRO_LEFS,
 # LEVEL_MACRO_LIBS and LEVEL_MACRO_LIBS_SS, _TT and _FF (each prefixed by the
@@ -52,7 +54,7 @@ $(1)_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREA
   MACRO_LIBS_SS="$$($(1)_MACRO_LIBS_SS)" MACRO_LIBS_TT="$$($(1)_MACRO_LIBS_TT)" MACRO_LIBS_FF="$$($(1)_MACRO_LIBS_FF)" \
   $(layout_hooks)
 
-$(BUILD)/$(1)/stamps/synthesis.sha256: FORCE
+$(BUILD)/$(1)/stamps/synthesis.sha256: $$($(1)_MACRO_LIBS) FORCE
 	$$(call content_stamp,$$@,$$($(1)_SOURCES) $$($(1)_SDC_FILES) $$($(1)_MACRO_LIBS) tools/synth.tcl,$$($(1)_BLACKBOXES) $$($(1)_MACRO_LIBS) $(PLATFORM_DIR))
 
 $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/stamps/synthesis.sha256
@@ -62,7 +64,7 @@ $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/stamps/synthesis.sha256
 	  $(synthesis_command) > $(BUILD)/$(1)/synth/synthesis.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synthesis.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(BUILD)/$(1)/synth/synthesis.log
 
-$(BUILD)/$(1)/stamps/floorplan.sha256: $(BUILD)/$(1)/synth/netlist.v FORCE
+$(BUILD)/$(1)/stamps/floorplan.sha256: $(BUILD)/$(1)/synth/netlist.v $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) FORCE
 	$$(call content_stamp,$$@,$$< flow/$(1)/floorplan.tcl $$(wildcard flow/$(1)/setup.tcl) $(FLOW_COMMON_FILES) $$($(1)_SDC_FILES) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS),$(PLATFORM_DIR))
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sha256

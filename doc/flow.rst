@@ -77,6 +77,12 @@ cluster after it and two loads stay at least eight edges apart. The power
 window runs from the first ray to the last tap word (``[power]`` in
 ``signoff/rse_tile.toml``).
 
+From release 1.2 ``make signoff`` judges the ECO layouts of both levels
+through ``signoff/rse_tile-eco.toml`` and ``signoff/bowhead_rse-eco.toml``,
+whose designs (``designs/LEVEL-eco.json``) take the patched RTL, model and
+benches under ``build/eco/src``. ``make signoff-1.1`` runs release 1.1's
+steps through ``signoff/rse_tile.toml`` and ``signoff/bowhead_rse.toml``.
+
 ``make images`` draws the final layouts of both levels into ``doc/images/``.
 OpenROAD draws the blocks and the placed cells, registers and clock gates in
 cyan and the other cells in yellow, without the power grid and the wires, and
@@ -319,3 +325,140 @@ The timing report gives the clock's network latency to the registers as 180
 to 219 ps at SS and 101 to 127 ps at FF. Detailed routing left no violation,
 and SLVT makes up 5.5% of the cells. Sign-off passed every check on this
 layout (setup +35.0 ps, hold +12.4 ps; ``runs/12_release_1_1.rst``).
+
+ECO of release 1.2
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the tile in metal and vias only, on its routed 1.1
+database (``doc/specification.rst``, section "Release 1.2: the metal-only
+change"). ``make rse_tile-eco`` runs the steps below, whose rules are in
+``eco.mk``. Each writes under ``build/eco/rse_tile/`` unless named
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - command or script
+     - writes
+   * - base check
+     - ``make rse_tile-base-check`` (``scripts/check_base.py``)
+     - ``build/rse_tile/stamps/base_1_1.sha256``
+   * - patched sources
+     - ``make eco-sources``
+     - ``build/eco/src/``
+   * - synthesis of the patched tile
+     - ``make rse_tile-eco-synthesis``
+     - ``synth/netlist.v``
+   * - changed cones
+     - ``make rse_tile-eco-cones`` (``scripts/eco_cones.py``)
+     - ``cones/``: each cone, its mapping and ``edits.tcl``
+   * - edit
+     - ``flow/rse_tile/eco.tcl``
+     - ``6_eco_edit.odb``, ``6_eco_edit.def``, ``spares_used.txt``,
+       ``changed_nets.txt``, ``branches.txt``, ``lost_pins.txt``
+   * - cut
+     - ``scripts/eco_cut.py``
+     - ``6_eco_cut.def``, ``cut_whole_nets.txt``
+   * - route
+     - ``flow/rse_tile/eco_route.tcl``
+     - ``6_eco_route.def``, ``whole_nets.txt``,
+       ``reports/6_eco_route_drc_LAYER.rpt``
+   * - splice
+     - ``scripts/eco_splice.py``
+     - ``6_eco.def``
+   * - final
+     - ``flow/rse_tile/eco_final.tcl``
+     - ``6_eco.odb``, ``6_eco.v``, ``6_eco.spef``, ``reports/6_eco_*``
+   * - views, GDS and timing
+     - ``flow/common/abstract.tcl``, ``timing_view.tcl``, ``gds.py``,
+       ``timing.tcl``
+     - ``views/``, ``6_eco.gds``, ``reports/timing_6_eco_SS.txt``,
+       ``_FF.txt``
+
+Every step depends on the base check. It hashes the rebuilt
+``5_final.def`` and compares the sum with the one under "Release 1.1" in
+``doc/release_notes.rst``, and the build stops on a difference. The stages
+that rebuild the base are those above, unchanged since 1.1.
+
+The cone step elaborates the RTL before and after the patch into
+unoptimized word-level netlists and traces every output port bit and every
+register input bit back to register outputs, input ports and constants,
+summing the logic on the way up in a digest of each cell's kind,
+parameters and inputs. An endpoint whose digest differs is changed: a new
+operator or constant counts even where the endpoint reads the same leaves
+(``make eco-faults`` changes a register's constant input and the step must
+refuse it). The digest tells that the logic differs, not whether its
+function does; sign-off's equivalence of the final netlist with the
+patched synthesis decides that. Synthesized netlists are not
+compared, because two syntheses of the same logic may read different
+registers. A changed register input fails the step, since new state cannot
+be made in metal. For a changed port the base's buffer and inverter chain
+in front of the port is kept, and the cone, written from the patched
+netlist's cells and their Liberty functions, drives the chain's first
+input. Synthesis then maps each cone with every cell but the spare gates'
+cells barred, as for the trial mappings, and the step writes each gate's
+pins and their signals as the edit list.
+
+The edit step works on ``5_final.odb``. A spare gate is free while all its
+inputs are on its group's tie net and its output is open. Each gate of a
+cone takes the free spare of its cell nearest the centre of the cone's
+registers and of the cut cell. Its inputs leave the tie net for the cone's
+signals, its output gets a new net, and the cut pin moves to the cone's
+output. The spare gates are released from ``dont_touch`` for the edit and
+held again after it. No cell is added, removed, moved or resized. Every net
+keeps its wires here; the pins that each net gains and loses are listed.
+
+The cut step works on the edit's DEF. On each pin that a net lost it takes
+away the first-metal via that lands there, and leaves the rest of the old
+path, down to the via's M2 landing and its patch, as a stub of the net, so
+that wires on M4 and above stay as they were. It then traces the net's
+remaining pins through its remaining wires, with the pins' M1 and M2 shapes
+read from the cells' LEF. A net that the cut would split, that an M1 or M2
+wire joins to the lost pin, or whose wires lie on M1 to M3 alone, loses its
+wires and is routed whole: on M1 to M3 the change costs those masks anyway,
+and a trunk left over a lost pin would leave the new net no way onto it.
+``make eco-faults`` runs the same trace on every net of the 1.1 tile's
+final DEF, which must find each joined (19,313 nets traced; 15 with wiring
+that it cannot read and 299 with a block pin, a pin without M1 or M2 shape
+or over 400 wire statements are left out), and takes an M4 wire off a net
+that the cut keeps, which the trace must then route whole.
+
+The route step is a session of its own on the cut step's DEF. When it routes a
+few nets in a routed block, the router also moves neighbouring wires and
+clock trunks, so every net that the change leaves alone is made a special
+net whose wires the router must keep off. A net that only gains pins is
+held too, and a branch net from its driver to its new pins is routed in its
+place, as is a net that kept wires and gained pins. Routing uses M2 to M3
+first. If findings remain, the changed nets among them that kept wires are
+routed whole in the next pass, up to three passes, and then
+the top layer goes up by one, to M6 at most. Two kinds of finding come from
+holding a net apart from its own branch, a short between them at the
+driver's pin and the minimum area of the net's own M1 shapes on that pin.
+They disappear when the splice joins the two, so they are counted apart.
+The step fails on any other finding, on a changed net without wires and on
+a held net that gained any.
+
+The splice step puts the changed nets' wiring into the cut step's DEF, with
+each branch's wiring added to its net's own. It fails unless every other
+net keeps the base's entry byte for byte and every other section
+(components, pins, special nets and vias) is the base's, and it prints the
+wire and via statements that the change adds and takes away and the
+layers they lie on: the masks that the change costs.
+
+The final step reads the spliced DEF and creates the supply pins again
+after the signal pins, in the order that the base's database holds them,
+because the abstract lists pins in that order. No cell moved, so the filler
+step must add no cell, and the step fails if it does. It then checks the
+placement and antennas and writes the database, netlist and parasitics. The
+views are written as for the base's final stage, each Liberty corner in a
+session of its own, and the top's ECO stage checks that the abstract is the
+1.1 tile's byte for byte (``doc/flow_top.rst``).
+
+In the sign-off run of ``runs/13_release_1_2.rst`` the change connected 64
+spare gates and changed 204 nets: 80 routed whole and 124 that kept their
+wires and gained a branch, on M2 and M3 in two passes, the second without a
+violation. It added and took away wires on M1, V1, M2, V2 and M3 only, and
+19,517 nets kept their DEF entries byte for byte. The stage's own report
+gives +30.6 ps of setup slack at SS and +11.3 ps of hold at FF, the
+figures of the 1.1 final stage, and the antenna check found no violation.

@@ -12,6 +12,8 @@ placement are ``make bowhead_rse-clock``, ``bowhead_rse-route`` and
 ``bowhead_rse-eco`` and ``bowhead_rse-final`` (``3_cts``, ``4_route``,
 ``4_eco``, ``5_final``), with setup repaired at SS and hold at FF; ``bowhead_rse-timing``, ``bowhead_rse-gds`` and
 ``bowhead_rse-picture-final`` time, stream and draw the final layout.
+Release 1.2 adds a stage ``6_eco`` after the final layout (see `ECO stage
+of release 1.2`_).
 
 Outline
 ~~~~~~~
@@ -482,6 +484,48 @@ places its cells there by a means that does not take the top by its
 bounding box. The top stands at R0 with its origin on a multiple of
 1.728 um in x and 8.64 um in y, so that its pins lie on the platform's
 tracks.
+
+ECO stage of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes only the tile (``doc/flow.rst``, "ECO of release
+1.2"), so the top is neither synthesized nor laid out again for it. Its
+stage ``6_eco``, under ``build/eco/bowhead_rse/`` with its rules in
+``eco.mk``, is not the repair stage ``4_eco`` above:
+
+- It starts only once the top's rebuilt ``5_final.def`` matches the hash
+  that 1.1 recorded and the ECO tile's abstract is the 1.1 tile's byte for
+  byte. Either difference stops the build.
+- It copies the 1.1 top's database, DEF, netlist and parasitics as
+  ``6_eco``.
+- It times the copy at SS and FF with the ECO tile's timing view of each
+  corner (``reports/timing_6_eco_SS.txt``, ``_FF.txt``).
+- It streams the top's GDS with the ECO tile's GDS (``6_eco.gds``).
+- ``make bowhead_rse-eco-views`` writes the top's abstract and timing views
+  from the copy with the ECO tile's views, each Liberty corner in a session
+  of its own.
+
+The patched top RTL is synthesized with the ECO tile's SS view, as the
+reference of the top's ECO sign-off, whose equivalence check compares the
+unchanged 1.1 netlist with it. ``signoff/bowhead_rse-eco.toml`` freezes the
+netlist, placement, base layers, clock tree, pins, outline and every metal
+and cut layer against the 1.1 top, and its goals allow no cell added,
+removed, moved or resized and no net rerouted. Its levels check reads the
+ECO tile's own run (``build/signoff/rse_tile-eco/report.json``) on the GDS
+that the top names, so ``make signoff`` signs off the tile first. The
+frozen check stops on the top's ECO DEF with "frozen.start is the final
+layout itself", since that DEF is 1.1's byte for byte, and the five ECO
+goals that take their figures from it fail with it. They stand as tool
+rows in ``signoff/pending``, and ``make bowhead_rse-eco-frozen``, a step of
+``make signoff``, checks instead that the DEF hashes to 1.1's recorded sum
+and that the netlist is the 1.1 top's byte for byte. ``make
+eco-flat-timing`` times both levels flat with the ECO tile's netlist and
+parasitics, as ``make flat-timing`` does for 1.1.
+
+In the sign-off run of ``runs/13_release_1_2.rst`` the copied DEF and
+netlist are the 1.1 top's byte for byte. Timed with the ECO tile's views, the top
+has +29.0 ps of setup slack at SS and +10.8 ps of hold at FF, the figures of
+its 1.1 final stage.
 
 Results
 ~~~~~~~

@@ -383,6 +383,14 @@ Tap word layout, lane k (transmit antenna k) in bits ``32k+31:32k``:
    * - 32k+31:32k+16
      - quadrature tap of lane k, signed
 
+Each tap is a signed 16-bit value from -32767 to 32767, so ``16'h8000``
+never appears in a field of ``tap_rd_data``. Its value is the one that the
+reference model gives (``round_tap`` in ``model/rse_model_pkg.sv``, with
+``eco/release_1_2.patch`` applied), which computes the specification's
+arithmetic bit for bit: rounding to nearest, ties to even, and saturation to
+-32767 and 32767. This range holds from release 1.2. Releases 1.0 and 1.1
+saturate to -32768 at the low end, and their model is the unpatched one.
+
 A disabled lane's field is zero, and every field of a disabled tile's word is
 zero. With ``LANES`` less than four the upper fields are zero.
 
@@ -431,7 +439,11 @@ Tile ports
 ``rse_tile`` is placed eight times, ``u_tile_0`` to ``u_tile_7``. Its clock
 ``clk`` comes from the top's clock gate for that tile, and its reset ``rst`` is
 synchronous and active high. All inputs come from registers in the top, and
-all outputs are registered in the tile.
+all outputs come from registers in the tile. From release 1.2, bit 0 of each
+16-bit field of ``tap_word`` passes the saturation logic after its register:
+it is the register's bit 0 OR (bit 15 AND NOT any of bits 14 to 1), so a
+field that the register holds as ``16'h8000`` is seen as ``16'h8001``, and
+each field of ``tap_word`` lies in -32767 to 32767.
 
 .. list-table::
    :header-rows: 1

@@ -62,7 +62,7 @@ tap cells, 31,317 decap cells and 798,313 fillers (the final DEFs of
 synthesizes to 17,721 cells against the tile's new views, and the final
 layouts hold 164,494 standard cells (the top's 25,950 and 8 x 17,318, with
 1,250 and 468 spare cells), 12,794 tap cells, 31,430 decap cells and 775,900
-fillers.
+fillers. Release 1.2 connects 64 of each tile's spare gates and adds no cell.
 
 The locked limits give ``cells`` as 50,000 for the tile and 32,000 for the
 top. These are ceilings at twice each first estimate, not the planned sizes,
@@ -308,16 +308,25 @@ Tap rounding (tile)
 ~~~~~~~~~~~~~~~~~~~
 
 At a cluster's last ray each lane rounds accumulator bits 39:15 to the nearest
-integer, ties to even, and saturates to 16 bits:
+integer, ties to even, and saturates to the symmetric range -32767 to 32767:
 
 ::
 
    t = acc >>> 15
    f = acc[14:0]
    if f > 16384 or (f == 16384 and t is odd):  t = t + 1
-   tap = min(max(t, -32768), 32767)
+   tap = min(max(t, -32767), 32767)
 
-A disabled lane's field of the tap word is zero.
+Every tap therefore negates within 16 bits, and ``16'h8000`` never leaves a
+tile. A disabled lane's field of the tap word is zero.
+
+The range is that of release 1.2. Releases 1.0 and 1.1 saturate to -32768
+at the low end. Release 1.2 keeps their rounding, which loads -32768 into
+the tap word register, and changes the field on its way to the port: bit 0
+of each 16-bit field leaves the tile as bit 0 OR (bit 15 AND NOT any of bits
+14 to 1), so a register field of ``16'h8000`` leaves as ``16'h8001`` and
+every other value passes unchanged (see `Release 1.2: the metal-only
+change`_).
 
 Cluster rule
 ~~~~~~~~~~~~
@@ -406,7 +415,9 @@ A tile registers its inputs, forms the receive product in two stages, copies
 it with each lane's own transmit gain (already recoded into radix-4 Booth
 digits) into that lane's operand registers, forms
 the lane product in two stages, accumulates in a one-cycle loop and rounds at
-the cluster end. The tap word and ``tap_valid`` are registered outputs.
+the cluster end. The tap word and ``tap_valid`` are registered outputs. From
+release 1.2, bit 0 of each tap field passes the saturation logic after its
+register on the way to the port.
 
 Clocking and clock gates
 ------------------------
@@ -610,9 +621,10 @@ Change groups stand beside each lane's rounding (the logic between
 ``g_lane[k].u_lane.accumulator_i`` and ``accumulator_q`` and the lane's 32
 bits of ``tap_fields``) and beside each of the eight 16-bit fields of
 ``tap_fields``, the output word. Release 1.2 may place the fix on either side
-of the tap word register, so both get a group. We measured on the layout of
-``make signoff`` at commit eb1314c with ``make rse_tile-spares``, ``make
-rse_tile-final-targets`` and the sign-off command's run:
+of the tap word register, so both get a group. It was placed after the
+register (see `Release 1.2: the metal-only change`_). Measured on the
+layout of ``make signoff`` at commit eb1314c with ``make rse_tile-spares``,
+``make rse_tile-final-targets`` and the sign-off command's run:
 
 - 24 groups, 12 change and 12 cover, 444 gates and 24 tie cells
   (55.3 um2, 1.2% of the core): 48 NAND2, 36 NAND4, 96 NOR2, 60 NOR4,
@@ -653,7 +665,7 @@ edge (x 95.6 to 130.6 um, y 99.4 to 130.4 um) holds no spare cell. The 15 um
 rule is therefore measured outside that box, and row points inside it are
 up to 27.48 um from a group.
 
-We measured the top on the layout of ``make signoff`` at commit eb1314c,
+The top, measured on the layout of ``make signoff`` at commit eb1314c,
 which holds the mouth change of ``runs/11_spine_mouth.rst``, with ``make
 bowhead_rse-spares`` and ``make bowhead_rse-final-targets``:
 
@@ -675,6 +687,177 @@ bowhead_rse-spares`` and ``make bowhead_rse-final-targets``:
 An allowance for the spare cells in the structure check cannot be listed:
 the command fails an ``[[allow]]`` entry that matches no finding, as an entry
 ``constant_output`` for ``spare_g*`` did on the tile (``--only structure``).
+
+Release 1.2: the metal-only change
+----------------------------------
+
+Release 1.2 makes the tap range symmetric (see `Tap rounding (tile)`_) by a
+change in metal and vias on the routed tile of release 1.1. The RTL,
+reference model, bench, flow and constraints of 1.1 stay as they are, so
+that make rebuilds 1.1's layouts, and the build stops when a rebuilt final
+DEF differs from the hash that 1.1 recorded (``doc/release_notes.rst``).
+The changes to the RTL, the model and the benches are
+``eco/release_1_2.patch``, which make applies to a copy under
+``build/eco/src`` (``make eco-sources``).
+The layout flow of the change is in ``doc/flow.rst``.
+
+Where the logic sits
+~~~~~~~~~~~~~~~~~~~~
+
+The new logic sits after the tap word register, between ``tap_fields`` and
+the ``tap_word`` ports, and the RTL patch puts it in the same place, so that
+equivalence compares the same registers. On the 1.1 tile at SS the paths
+from the tap word registers to the ports have at least 370.3 ps of slack,
+and the rounding paths into those registers at least 146.6 ps
+(``make tap-paths``, ``runs/12_release_1_1.rst``). A spare gate cannot be
+resized, so the logic goes on the paths with the most slack.
+
+Changed ports and their cones
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The elaborations of 1.1's RTL and of the patched RTL were compared endpoint
+by endpoint, every output port bit and every register input bit, 2,255 in
+all (``scripts/eco_cones.py``). Eight differ: the ports ``tap_word[16f]``
+for f = 0 to 7, bit 0 of each field. No register input differs, so the
+change needs no new state.
+
+Each changed port reads the 16 registers of its field. Synthesis maps this
+cone onto the spare gates' cells alone, into 8 gates: 3 ``NAND4xp75``,
+1 ``NOR4xp75``, 1 ``NAND2x1``, 1 ``OAI21x1`` and 2 ``INVx1``, all LVT. The
+cone reads the registers' ``QN`` outputs, since the scan flops have no
+``Q``. In 1.1's layout bit 0 of a field reaches its port through an inverter
+and a port buffer. The cone drives the inverter's input, which leaves the
+bit 0 register's ``QN`` net. The inverter, the port buffer and the port's
+net stay as they are. The trial mapping of 1.1 (see `Trial mappings`_)
+took 9 gates for the same function from the true outputs to a true output.
+
+Spare gates used
+~~~~~~~~~~~~~~~~
+
+The eight cones use 64 of the tile's 444 spare gates, all from its twelve
+change groups (``spare_g00`` to ``spare_g11``). Each gate is the free spare
+of its cell nearest the centre of its cone's registers and inverter, and
+none is more than 11.0 um from it (Manhattan distance).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - used
+     - pool
+     - free after 1.2
+   * - ``nand4``
+     - 24
+     - 36
+     - 12
+   * - ``nor4``
+     - 8
+     - 60
+     - 52
+   * - ``nand2``
+     - 8
+     - 48
+     - 40
+   * - ``oai21``
+     - 8
+     - 36
+     - 28
+   * - ``inv``
+     - 16
+     - 48
+     - 32
+   * - ``nor2``, ``aoi21``, ``aoi22``, ``oai22``, ``xor2``, ``buf``
+     - 0
+     - 216
+     - 216
+   * - total
+     - 64
+     - 444
+     - 380
+
+Nets the change reroutes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change must reroute 204 of the tile's nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - wiring
+   * - outputs of the new gates (``eco_tap_word_N_gI``)
+     - 64
+     - routed whole
+   * - ``QN`` nets of the bit 0 registers, which lose the inverter's input
+       and gain a cone input
+     - 8
+     - five keep their wires, less the first-metal via on the inverter's
+       input, and gain a branch; three, whose wires lay on M1 to M3 alone,
+       are routed whole
+   * - tie nets of the twelve groups (``spare_gNN_low``), which lose the
+       inputs of the gates used
+     - 12
+     - routed whole (their wires lay on M1 to M3 alone)
+   * - register outputs that gain cone inputs
+     - 120
+     - 119 keep their wires and gain a branch from their driver to the new
+       pins; one (``_00012_``) is routed whole, because the router left a
+       spacing finding on its branch in the first pass
+   * - total
+     - 204
+     -
+
+A net that loses a pin keeps its old wires where that costs no mask beyond
+those the change needs anyway: ``scripts/eco_cut.py`` takes away only the
+first-metal via on the lost pin, leaves the rest of the old path as a stub
+of the net, and traces the net's remaining pins through its remaining
+wires. A net whose wires lie on M1 to M3 alone is routed whole instead. The
+new gate nets, the nets routed whole and the branches are routed alone, on
+M2 and M3, with every other net held. The router left no violation among
+them. The other 19,517 nets of the tile keep their DEF entries byte for
+byte, and no cell is added, removed, moved or resized. The tile's pins,
+outline and abstract (``rse_tile.lef``) are those of 1.1, the abstract byte
+for byte.
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+The change adds 2,751 wire and via statements and takes away 890, all on
+M1, M2 and M3 and the vias V1 and V2 (``scripts/eco_splice.py``). The old
+wires of the five bit 0 nets that ran on M4 and M5 stay as they were. The
+change therefore costs the masks of five layers: M1, V1, M2, V2 and M3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - change
+   * - M1, V1, M2, V2, M3
+     - shapes added and taken away
+   * - V3, M4 and above
+     - unchanged (frozen in ``signoff/rse_tile-eco.toml``)
+   * - implants, active, poly and the other base layers
+     - unchanged, since no cell changes
+
+Nothing of the top's own changes: its netlist, placement, clock tree and
+every layer are those of 1.1 (frozen in ``signoff/bowhead_rse-eco.toml``,
+no net rerouted). In the chip, the five masks change inside the eight tile
+instances only.
+
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched reference model defines the new range (``round_tap`` in
+``model/rse_model_pkg.sv`` after the patch). The patched tile bench has a
+run ``+test=saturate`` in which, for I and Q of every lane, a tap rounds to
+exactly -32768, one saturates from below it, and taps of -32768 + 2^k for
+k = 1 to 14 are reached. The top bench's ``extremes`` run reaches -32768
+and -32769 in every lane of every tile. Three faults of the new logic, each
+a patch of the release patch in ``eco/faults/``, must fail the patched tile
+bench. Each level's ECO sign-off configuration holds the layout to the
+changes above: no cell added, removed, moved or resized, at most 204 nets
+rerouted in the tile and none in the top.
 
 RTL freeze and outline
 ----------------------

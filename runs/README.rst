@@ -285,3 +285,43 @@ each level.
      - 0
      - 3,614.7 um2 of the top's cells, engine 53.4%, 1,250 spare cells
      - 12_release_1_1.rst
+   * - release 1.2: ECO build on the 1.1 tile, 204 nets routed on M2 and
+       M3
+     - tile
+     - ECO
+     - +30.6 / 0
+     - +11.3
+     -
+     - 0
+     - 17,318 cells, 64 spare gates connected
+     - 13_release_1_2.rst
+   * - the same, the top's ECO stage on the 1.1 top, ECO tile views
+     - top
+     - ECO
+     - +29.0 / 0
+     - +10.8
+     -
+     -
+     - 25,950 cells, the 1.1 layout
+     - 13_release_1_2.rst
+
+   * - release 1.2: make signoff from a clean clone at 340f5ed, ECO tile
+       (release run PASS)
+     - tile
+     - sign-off
+     - +35.0 / 0
+     - +12.1
+     -
+     - 0
+     - 2,605.0 um2, 58.3%, 64 spare gates used, 204 nets rerouted
+     - 13_release_1_2.rst
+   * - the same, top (OPEN: frozen check and ECO goals, tool rows; the
+       release run FAIL on the same two checks)
+     - top
+     - sign-off
+     - +36.4 / 0
+     - +10.6
+     -
+     - 0
+     - 3,614.7 um2 of the top's cells, engine 53.4%, 1.1's layout
+     - 13_release_1_2.rst

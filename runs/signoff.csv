@@ -16,6 +16,23 @@ bowhead_rse,setup_slack_ns,0.036377
 bowhead_rse,synth_cells,17721
 bowhead_rse,timed_endpoints,28161
 bowhead_rse,wire_length_um,456902
+bowhead_rse-eco,bench_pass_cycles,550
+bowhead_rse-eco,bench_power_from_ns,2849
+bowhead_rse-eco,bench_power_to_ns,5916
+bowhead_rse-eco,bench_tap_latency_cycles,33
+bowhead_rse-eco,cell_area_um2,3614.7
+bowhead_rse-eco,core_area_um2,81125.5
+bowhead_rse-eco,die_area_um2,82451
+bowhead_rse-eco,excepted_endpoints,4
+bowhead_rse-eco,exceptions,3
+bowhead_rse-eco,hold_slack_ns,0.010596
+bowhead_rse-eco,max_delays_ns,0.4
+bowhead_rse-eco,period_ns,0.8138
+bowhead_rse-eco,power_mw,149.543
+bowhead_rse-eco,setup_slack_ns,0.036377
+bowhead_rse-eco,synth_cells,17755
+bowhead_rse-eco,timed_endpoints,28161
+bowhead_rse-eco,wire_length_um,456902
 rse_tile,bench_power_from_ns,8
 rse_tile,bench_power_to_ns,16269
 rse_tile,cell_area_um2,2604.99
@@ -30,3 +47,17 @@ rse_tile,setup_slack_ns,0.035043
 rse_tile,synth_cells,15524
 rse_tile,timed_endpoints,10714
 rse_tile,wire_length_um,77693.8
+rse_tile-eco,bench_power_from_ns,8
+rse_tile-eco,bench_power_to_ns,16269
+rse_tile-eco,cell_area_um2,2604.99
+rse_tile-eco,core_area_um2,4520.97
+rse_tile-eco,die_area_um2,4852.22
+rse_tile-eco,excepted_endpoints,0
+rse_tile-eco,exceptions,1
+rse_tile-eco,hold_slack_ns,0.012138
+rse_tile-eco,period_ns,0.8138
+rse_tile-eco,power_mw,12.1702
+rse_tile-eco,setup_slack_ns,0.035043
+rse_tile-eco,synth_cells,15623
+rse_tile-eco,timed_endpoints,10714
+rse_tile-eco,wire_length_um,78479.4

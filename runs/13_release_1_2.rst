@@ -1,0 +1,431 @@
+Release 1.2: symmetric tap saturation as a metal-only change
+============================================================
+
+Release 1.2 makes the taps saturate to -32767 to 32767 by a change in metal
+and vias on the tile of release 1.1 (``doc/specification.rst``, section
+"Release 1.2: the metal-only change"). The top's own layout stays as it is.
+This record gives the sign-off run of the release, ``make signoff
+SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`` in a clean clone of commit 340f5ed
+with an empty build folder (59 minutes), and the runs made on its layouts
+in the same clone: the release runs, the hand-off, the worst and tap paths
+and the picture of the change. The sign-off command was version 1.6d. The
+same command ran twice before, at commit bebb97b and again at 340f5ed, on
+machines whose build folders were lost before the top's release run ended;
+both wrote the same ``runs/signoff.csv`` and the same final DEFs as the run
+recorded here, and the second of them also ran the hand-off, the worst
+paths and the picture, with the results given below. The commits after
+bebb97b add the ECO tile's equivalence job, the stamp order of the
+synthesis and floorplan stages and documents, and change no output. A
+rehearsal at commit 28d7cf8, whose ECO made the same tile DEF, found the
+top's frozen check unable to run (below).
+
+How the change was reached
+--------------------------
+
+Four versions of the tile's route step were run before the one of this
+release, the last bullet below, each on the same edit and judged by the
+layers that the change costs:
+
+- Every changed net routed whole, with every other net held as a special
+  net: the router left no violation on M2 and M3, but 65 of the 140
+  register output nets that the cones read had run on M4 and above, so
+  taking away their old wires changed M4, V3, M5, V4, M6 and V5 too.
+- Register outputs that only gain pins keep their wires and gain a branch
+  from their driver: M6 and V5 and above no longer changed, but five of the
+  eight bit 0 nets that lose the port inverter's input ran on M4 and M5,
+  which still changed.
+- Every net that loses a pin cut at the first-metal via on that pin, with
+  the stub left behind taken away on M1 to M3: the router stopped with no
+  access point to a spare gate's input (DRT-0073), since its tie net's
+  trunk on M2 ran over the freed pin.
+- The same, with the nets whose wires lie on M1 to M3 alone (all tie nets)
+  routed whole: the router found the minimum area broken on three bit 0
+  nets, where a stub ended on a lone via's M3 landing.
+- The nets that lose a pin cut at their first-metal via alone, which keeps
+  the whole old path down to the via's M2 landing and its patch, and the
+  nets whose wires lie on M1 to M3 alone routed whole: the change costs M1,
+  V1, M2, V2 and M3 only. A sign-off run of frozen, placement, slack,
+  equiv, lvs, routing, rtl and drc on that layout passed before the whole
+  run below.
+
+Base check
+----------
+
+Each level's 1.1 layout was rebuilt from the RTL in the empty build folder,
+and both final DEFs match the sums that 1.1 recorded:
+
+.. code-block:: text
+
+   base rse_tile: build/rse_tile/5_final.def is release 1.1's final DEF (sha256 896e3bf92c21eafc9db2c88698121ca5dc2ba3bc6fde55f2019f65f2eaec3154) PASS
+   base bowhead_rse: build/bowhead_rse/5_final.def is release 1.1's final DEF (sha256 4f5d50575087fbeca0490daf32889e982845325b6af0ff35bd9fa16113d3c6b2) PASS
+
+The tile's ECO configuration lists the fault case ``changed_base``: a copy
+of the project and build whose tile DEF has one filler cell moved by one
+site, on which the base check must stop. Sign-off's ``faults`` check passed
+it with the three mutants of the new logic (4 of 4).
+
+The tile's ECO
+--------------
+
+The changed cones and their mapping onto the spare gates (one of the eight
+cones shown):
+
+.. code-block:: text
+
+   eco cones: 2255 endpoints of the elaborations compared, 8 changed (8 of them read other leaves)
+   eco cones: tap_word[0]: 16 leaves, 7 cells in the patched netlist, cut at _18008_/A (inverting chain)
+   eco cones: tap_word[0]: 8 gates mapped
+   eco cones: 8 cones, 64 gates
+
+Every cone reads the ``QN`` outputs of its field's 16 tap word registers
+and drives the input of the inverter in front of its port. Each maps into
+3 ``NAND4xp75``, 1 ``NOR4xp75``, 1 ``NAND2x1``, 1 ``OAI21x1`` and 2
+``INVx1``. The edit, cut and route steps:
+
+.. code-block:: text
+
+   eco: 444 free spare gates
+   eco: 64 spare gates connected in 8 cones, 204 nets changed, 192 pins taken off their nets
+   eco cut: 20 nets lost pins; 5 first-metal vias or patches on lost pins taken away, 5 nets keep the rest of their wires, 15 are routed whole
+   eco route: 19642 nets held as special nets with 316231 shapes, 204 nets to route, 125 of them branches
+   eco route: router violations with M2 to M3: 3, and 250 between branched nets and their own branches
+   eco route: FAIL with M2 to M3
+   eco route: 19641 nets held as special nets with 316219 shapes, 204 nets to route, 124 of them branches
+   eco route: router violations with M2 to M3: 0, and 248 between branched nets and their own branches
+   eco route: 0 changed nets without wires, 0 held nets with new wires
+
+The 15 nets routed whole by the cut step are the twelve tie nets and three
+bit 0 nets, whose wires lay on M1 to M3 alone. In the first routing pass
+the router left one spacing violation on M2 (three findings) on the branch
+of ``_00012_``, a register output; the second pass routed that net whole
+and left no violation. The 248 other findings are shorts between a net and
+its own branch at the driver's pin and the minimum area of the net's own M1
+shapes on that pin, which the splice joins; sign-off's router check, LVS
+and DRC on the spliced layout passed (below). The splice:
+
+.. code-block:: text
+
+   eco splice: 204 changed nets spliced (64 of them new): 80 routed whole, 124 kept their wires and gained a branch, 0 kept their wires as cut; 19517 other nets held byte for byte
+   eco splice: 2751 wire and via statements added, on M1 M2 M3 V1 V2; 890 taken away, on M1 M2 M3 V1 V2
+   eco splice: layers changed M1 M2 M3 V1 V2
+   eco splice: PASS
+
+The final step and the GDS:
+
+.. code-block:: text
+
+   eco final: 17318 cells and 59336 filler and decap cells, no gap to fill
+   stage 6_eco
+   cells 17318 (buffers 1137), taps 1021, fill 59336
+   SLVT 952 cells, 5.5%
+   setup at SS: 30.6 ps worst, 0.0 ps total
+   hold at FF: 11.3 ps worst, 0.0 ps total
+   gds: build/eco/rse_tile/6_eco.gds, 182 cells under rse_tile
+
+The ECO tile's final DEF hashes to
+``5005b9880f1afe1ade539e441271dd6055156915d83b0a334025bf675569a1ad``,
+the same sum as the ECO of the development build and of the rehearsal.
+
+.. image:: images/eco_tile_1.2.png
+   :width: 300
+   :alt: the tile with the 64 spare gates used in red, the tap word registers in blue and the wires added in grey, green and orange by layer
+
+``runs/images/eco_tile_1.2.png`` (``make eco-picture``): the tile with the
+used spare gates in red, the free ones in dark green, the tap word
+registers in blue, the wires that the change adds on M1 (grey), M2 (green)
+and M3 (orange), and those it takes away in magenta; the bar is 10 um. The
+eight cones sit in four places, two fields each, beside their registers.
+
+The top's ECO stage
+-------------------
+
+.. code-block:: text
+
+   eco top: the ECO tile's abstract is release 1.1's byte for byte
+   gds: build/eco/bowhead_rse/6_eco.gds, 235 cells under bowhead_rse
+
+The top's ``6_eco.def`` and ``6_eco.v`` are the 1.1 files, copied after the
+base check. Timed with the ECO tile's Liberty views, the top's own report
+gives +29.0 ps of setup slack at SS and +10.8 ps of hold at FF, as at 1.1.
+
+Sign-off
+--------
+
+``make signoff`` ended ``signoff: 16 passed, 0 failed``. Its two sign-off
+steps:
+
+.. code-block:: text
+
+   SIGNOFF PASS rse_tile-eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, record
+   SIGNOFF OPEN bowhead_rse-eco (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults, record
+
+The tile's configuration passed every check, among them ``frozen`` (17
+items: base layers, pins, outline and every layer from V3 and M4 up
+unchanged), ``goals`` (no cell added, removed, moved or resized, 204 nets
+rerouted against at most 204, and the die area), ``equiv`` against the
+patched RTL's synthesis, ``rtl`` against the patched RTL, ``bench`` (13
+items, with the ``saturate`` run), ``faults`` (4 of 4: the three mutants
+of the new logic and ``changed_base``), ``drc``, ``lvs`` and ``routing``.
+
+The top's configuration passed 28 checks, ``levels`` among them (the ECO
+tile's run says PASS on the GDS that the top names), and its ``frozen``
+check stopped:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed
+           error run: frozen.start is the final layout itself
+
+The top's ECO DEF is the 1.1 top's final DEF byte for byte, since release
+1.2 changes nothing of the top's own, and the command does not compare a
+layout with itself. The five ECO goals take their figures from that check
+and failed with it (``this run measured no figure cells_added``, and so
+for the others). The six items stand in ``signoff/pending`` as tool rows,
+so the verdict is OPEN. The check was tried again on this run's layouts,
+``signoff run signoff/bowhead_rse-eco.toml --only frozen,goals --out
+build/signoff_retry/frozen``, and stopped with the same message. ``make
+bowhead_rse-eco-frozen``, a step of ``make signoff``, stands in:
+
+.. code-block:: text
+
+   base bowhead_rse: build/eco/bowhead_rse/6_eco.def is release 1.1's final DEF (sha256 4f5d50575087fbeca0490daf32889e982845325b6af0ff35bd9fa16113d3c6b2) PASS
+   frozen bowhead_rse: build/eco/bowhead_rse/6_eco.v is the 1.1 top's netlist byte for byte PASS
+
+.. list-table:: Sign-off figures, release 1.2 against 1.1 (``runs/12_release_1_1.rst``)
+   :header-rows: 1
+
+   * - figure
+     - tile 1.2
+     - tile 1.1
+     - top 1.2
+     - top 1.1
+   * - setup at SS
+     - +35.0 ps
+     - +35.0 ps
+     - +36.4 ps
+     - +36.4 ps
+   * - hold at FF
+     - +12.1 ps
+     - +12.4 ps
+     - +10.6 ps
+     - +10.6 ps
+   * - tile output paths at SS (``output_setup``)
+     - +258.3 ps, ``tap_fields[11]`` to ``tap_word[0]``
+     -
+     -
+     -
+   * - static IR drop
+     - 0.398%
+     - 0.398%
+     - 1.222%
+     - 1.222%
+   * - power (sign-off's own run)
+     - 12.17 mW
+     - 12.17 mW
+     - 149.54 mW
+     - 149.51 mW
+   * - die area
+     - 4,852.2 um2
+     - 4,852.2 um2
+     - 82,451.0 um2
+     - 82,451.0 um2
+   * - mutants caught, all and control
+     - 29 of 30, 16 of 20
+     - 29 of 30, 16 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - line and branch coverage
+     - 100%, 100%
+     -
+     - 99.6%, 98.5%
+     -
+   * - worst slew at SS
+     - 0.199 ns
+     -
+     - 0.296 ns
+     - 0.297 ns
+   * - synthesized cells (``files.synth``)
+     - 15,623 (patched RTL)
+     - 15,524
+     - 17,755 (patched RTL)
+     - 17,721
+
+The tile's hold slack fell by 0.3 ps and its setup slack did not move: the
+worst paths lie elsewhere (``Tap paths`` below). The patched RTL's
+synthesis, the equivalence reference, has 99 more cells in the tile than
+1.1's, a synthesis of the whole tile again, not the layout's cell count,
+which is unchanged at 17,318.
+
+Own checks on the ECO layouts
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - printed
+   * - ``rse_tile-eco-final-targets``
+     - utilization 58.3%, pins, chains, routing to M6 PASS; SLVT 5.5%, gated
+       flops 98.5% PASS
+   * - ``bowhead_rse-eco-final-targets``
+     - utilization 53.4%, macros, channels, chains, routing to M7 PASS;
+       SLVT 7.5%, gated flops 92.0% PASS
+   * - ``rse_tile-eco-spares``
+     - 64 gates listed and used, 380 free, ties and open outputs of the free
+       ones, placement of all 468 spare cells: PASS; free coverage
+       14.86 um, pool at the change sites 0 ``nand4`` within 10 um (figures,
+       not judged)
+   * - ``bowhead_rse-eco-spares``
+     - no gate used, 1,167 free, coverage 14.94 um: PASS
+   * - ``rse_tile-eco-scan-sim``, ``bowhead_rse-eco-scan-sim``
+     - 4 and 16 chains shifted: PASS
+   * - ``eco-flat-timing``
+     - func setup +29.0 ps at SS, hold +10.8 ps at FF; shift +334.7 ps and
+       +10.8 ps: PASS (1.1: the same)
+   * - ``eco-reset-x-check``
+     - control outputs known from edge 5: PASS
+   * - ``eco-clock-stop-check``
+     - 0 of 1,073,882 gated edges outside their conditions: PASS
+   * - ``eco-power-ratios``
+     - full load 98.371 mW (1.1: 98.36), idle 3.1%, partial 23.9%: PASS
+   * - ``eco-decap-added``
+     - tile 4.73 pF, top 14.03 pF at TT (1.1: the same)
+
+The ECO tile's final netlist was also proved equivalent to the patched RTL
+in the development build, whose ``6_eco.def`` has the same hash (``make
+rse_tile-eco-equivalence``, 11 s, scan outputs off and ``scan_en`` at 0);
+the same job on the 1.1 tile's final netlist found the ``tap_word`` bit 0
+ports different, as it must (``tools/logs/eco_equivalence.txt``).
+
+Release runs
+------------
+
+.. code-block:: text
+
+   signoff run signoff/rse_tile-eco.toml --release -j 6 --out build/signoff_release/rse_tile-eco
+   SIGNOFF PASS rse_tile-eco: 30 passed; not applicable: macros, antenna, rebuilt, levels
+
+   signoff run signoff/bowhead_rse-eco.toml --release -j 10 --out build/signoff_release/bowhead_rse-eco
+   ERROR frozen       0 of 1 items passed, 20 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   ERROR goals        3 of 8 items passed, 0 s
+   SIGNOFF FAIL bowhead_rse-eco (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults
+
+Both ran in the same clone, on the recorded layouts, one after the other
+(16 and 31 minutes). The tile's release run passed every check, the bench
+and the mutants on the design's own bench among them. The top's release
+run passed 29 checks, ``record`` among them, and failed on the same two
+checks as the recorded run: a release allows no open item, so the tool
+rows of ``signoff/pending`` count as failures there. The three goals of
+the top that passed are the bench's pass and latency cycles and the die
+area; the five ECO goals have no figure, since the frozen check did not
+run. Release 1.2 is therefore not signed off at the top by the sign-off
+command: the top stays SIGNOFF FAIL in its release run until the command
+compares a layout with an equal start. The stand-in ``make
+bowhead_rse-eco-frozen`` passed in the recorded run (above).
+
+Hand-off
+--------
+
+``make handoff`` in the same clone, on the same layouts:
+
+.. code-block:: text
+
+   handoff sdc func_SS: reference u_ray_path.u_trunk.hub_phasor[13]$_DFF_P_/CLK, 255 ports agree
+   ...
+   handoff sdc shift_FF: reference u_return_chain.stage_tile_3[111]$_DFF_P_/CLK, 255 ports agree
+   handoff check: 23 views PASS
+   handoff spares bowhead_rse: 1250 listed, 1250 in 6_eco.def less 0 in use PASS
+   handoff spares bowhead_rse used: 0 listed, 0 connected in 6_eco.def, 0 in spares_used.txt PASS
+   handoff spares rse_tile: 404 listed, 468 in 6_eco.def less 64 in use PASS
+   handoff spares rse_tile used: 64 listed, 64 connected in 6_eco.def, 64 in spares_used.txt PASS
+
+The hand-off of the earlier run at 340f5ed, which printed the same lines,
+was compared file by file with the hand-off of 1.1, made again by ``make
+handoff`` in a clean clone of commit eb1314c on the same machine (its final
+DEFs hash to the sums of 1.1): the top's abstract, netlist, SPEF of each
+corner and both SDC files are the same byte for byte; each of the top's
+Liberty views differs in two tables of the clock pin (the maximum clock
+tree path, and at FF one pulse width table), 10 to 16 values by 0.01 ps;
+the tile's netlist and SPEF, the GDS, the README and the spare cell lists
+differ; the tile's Liberty views and the lists of used spare gates are
+new. ``make handoff-notch-test`` on the hand-off abstract:
+
+.. code-block:: text
+
+   notch test: 3 of 3 nets to the top's pins routed, 0 violations
+   notch test: PASS
+
+Tap paths
+---------
+
+``make -j2 eco-worst-paths`` in the same clone, on sign-off's parasitics.
+Each worst slack lies within 0.6 ps of sign-off's (tile func SS setup
+34.5 ps against 35.0, top 35.9 against 36.4; hold within 0.05 ps). The tap
+paths of the tile at SS:
+
+.. code-block:: text
+
+   tap paths rse_tile func SS setup:
+     lane field  paths                          slack levels clock-to-output     cells     wires  worst path
+        0     I  accumulator to tap word      168.325     13         125.798   441.055     4.559  g_lane[0].u_lane.accumulator_i[15]$_DFFE_PP_ -> tap_fields[9]$_DFF_P_
+        0     I  tap word to tap_word port    233.960      7         116.594   218.966    32.610  tap_fields[11]$_DFF_P_ -> tap_word[0]
+        ...
+        3     Q  accumulator to tap word      146.598     15         122.781   467.478     4.071  g_lane[3].u_lane.accumulator_q[15]$_DFFE_PP_ -> tap_fields[125]$_DFF_P_
+        3     Q  tap word to tap_word port    277.245      6         128.640   188.641     9.644  tap_fields[113]$_DFF_P_ -> tap_word[112]
+
+The tap word to port paths of the eight fields now run through their cones
+(6 or 7 levels) and keep 234.0 to 295.1 ps, against at least 370.3 ps at
+1.1; the accumulator to tap word paths keep at least 146.6 ps, as at 1.1.
+
+Mutant survivors and the stopped clocks
+---------------------------------------
+
+Sign-off's mutant check on the patched RTL caught 29 of 30 drawn mutants of
+the tile and 16 of 20 in its control logic, as at 1.1. Its survivors hold a
+lane's clock-gate enable open (the enable ``rst | (lane_enable &
+(|stage_valid[4:0]))`` or one of its terms stuck at 1), drop the reset term
+of the input gate's enable, or invert the reset value of a lane's
+``accumulate_valid``. At the top (1.1) the survivors hold the west return
+chain's window, the ray pipeline's enable and a tile's clock-gate enable
+open. Sign-off's bench may not look inside the design (a ``bind`` or a
+``dut.`` reference fails its design check), and none of these mutants
+changes a port output that the specification fixes: ``tap_word`` is
+undefined after reset until the first ``tap_valid``, and a clock that
+should stop, in a disabled tile or lane or between passes, shows only in
+power.
+
+The project's own check ``make clock-stop-check`` (``tb/rse_clock_stop_check.sv``)
+drives the top with the bench's own runs (workload, idle, partial, collide
+and reset, no new stimulus) and watches all 64 gated clocks and the state
+that each reset branch releases through the design's hierarchy: a gated
+clock may rise only where the specification lets its gate open (the pass
+window, the tile and lane masks, the stages that a ray occupies), reset
+opens every gate, and each branch leaves reset with the state that reset
+sets. On the RTL, and on the patched RTL in the sign-off run:
+
+.. code-block:: text
+
+   clock-stop-check PASS: 0 of 5 runs failed, 0 gated edges outside their conditions of 1073882 that had to be stopped, 0 reset edges missed, 0 reset states wrong, 0 bench errors
+
+``make clock-stop-faults`` applies 13 faults to copies of the RTL, among
+them the eight survivors of 1.1, and the check must fail on each by its own
+counts. In CI at commit 55198d3: ``clock-stop-faults: 13 of 13 faults
+caught``. The tile's survivors fail it by 7,088 to 8,650 gated edges
+outside their conditions (lane gates), 256 missed reset edges and 64 wrong
+reset states (input gate reset term) and 64 wrong reset states
+(``accumulate_valid``); the top's by 14,620 to 21,123 edges. The
+specification gives no cycle count between a pass window's end and its
+gates' stop; the check allows three edges, and the RTL stops them after
+two.
+
+Not run or not shown
+--------------------
+
+- Sign-off does not count ``make clock-stop-check``, so its mutant
+  figures stay those above.
+- The cut step's stubs and the splice's joined findings are judged by
+  sign-off's router check, LVS and DRC on the final GDS, not by the
+  router's own report.
+- The layout pictures of ``doc/images/`` were not drawn again: the top's
+  layout is 1.1's and the tile's cells did not move.

@@ -157,8 +157,12 @@ to a later release stays open until that run is made. Test names are runs of the
        1.2. The change is a patch in ``eco/`` that make applies to a copy,
        and the build stops when a rebuilt base's final DEF differs from the
        hash recorded at 1.1.
-     - open until release 1.2. Run: the 1.2 build from a clean checkout, and
-       once with a deliberately changed base, which must stop
+     - closed at release 1.2. Runs: the 1.2 sign-off from a clean
+       checkout, whose base check found both rebuilt 1.1 final DEFs equal
+       to the recorded hashes (``runs/13_release_1_2.rst``), and the fault
+       case ``changed_base`` (``[[fault]]`` in
+       ``signoff/rse_tile-eco.toml``), a base with one filler cell moved,
+       which the base check must stop
    * - PR-2
      - The top's synthesis, floorplan and later stages read the tile's
        views, so an ECO tile view synthesized and laid out the top again and
@@ -168,8 +172,17 @@ to a later release stays open until that run is made. Test names are runs of the
        the ECO tile's views, checks that the tile's abstract is unchanged and
        streams the GDS with the ECO tile. Each level has an ECO sign-off
        configuration with a ``[frozen]`` table and the ECO's own targets.
-     - open until release 1.2. Run: whole sign-off of both ECO
-       configurations, and flat timing with the ECO tile
+     - closed at release 1.2, but for the top's frozen check. Runs: the
+       whole runs of both ECO configurations, ``signoff/rse_tile-eco.toml``
+       (frozen, goals) and ``signoff/bowhead_rse-eco.toml`` (levels, slack
+       with the ECO tile's views), and flat timing with the ECO tile (``make
+       eco-flat-timing``), in ``runs/13_release_1_2.rst``. The top's frozen
+       check does not run on a layout equal to its start, and the top's ECO
+       DEF is 1.1's byte for byte: that check and the five ECO goals that
+       take their figures from it stay open as tool rows in
+       ``signoff/pending`` (the top's release run fails on them), and
+       ``make bowhead_rse-eco-frozen`` (the DEF's hash and the netlist
+       against 1.1's) stands in
    * - PR-3
      - The 1.2 change reads 16 bits of each tap field. In two-input gates it
        takes about 14 gates a field, 112 in a tile, against 84 to 108 usable
@@ -184,7 +197,9 @@ to a later release stays open until that run is made. Test names are runs of the
        patch in the same place.
      - run: ``make spare-trial`` at 1.1, the trial mapping's gate count
        against each level's pool (specification, section "Spare cells");
-       the rounding path's slack per lane and field from ``make tap-paths``
+       the rounding path's slack per lane and field from ``make tap-paths``.
+       At 1.2 the change took 8 gates a field, 64 of the tile's 444, after
+       the tap word register (``runs/13_release_1_2.rst``)
    * - PR-4
      - A spare flop fails the layout target check, which counts every flop
        and fails on one that is off a chain. With its clock tied it is also

@@ -31,8 +31,155 @@ of layouts, whose final DEFs hash to the sums that sign-off's reports list
   its level's final DEF, and the project's and the written constraints
   agreed at all 255 ports in all six runs. The notch test passed.
 
+Release 1.2 changes the tile in metal only and leaves the top's own layout
+as it is (see `Release 1.2`_). The sections after it give the figures of
+release 1.1's runs above unless they say otherwise.
+
 The last section lists each figure with the file it was read from, so that
 the notes can be brought up to date when the views are written again.
+
+Release 1.2
+-----------
+
+Release 1.2 makes the range of every tap symmetric, -32767 to 32767
+(``doc/interface.rst``). The change sits in each tile after its tap word
+register and is made in metal and vias only, on the tile's layout of
+release 1.1: 64 of the tile's spare gates are connected and 204 of its nets
+are routed again. No cell is added, removed, moved or resized, and the
+tile's pins and abstract are those of 1.1. The top's own layout is that of
+1.1: its netlist, placement, clock tree and wiring do not change. The
+figures of the change come from ``make signoff SIGNOFF_JOBS=10
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit 340f5ed, which ended
+``signoff: 16 passed, 0 failed``, and from ``make handoff`` in the same
+clone on the same layouts, which wrote 23 views and passed its checks
+(``runs/13_release_1_2.rst``). The tile's ECO sign-off passed, in the
+recorded and in the release run; the top's is OPEN on its frozen check,
+which does not run on a layout equal to its start (``signoff/pending``),
+and its release run failed on that check and the goals that rest on it.
+
+Views at release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - view
+     - at 1.2
+     - reason
+   * - ``bowhead_rse.gds``
+     - replaced
+     - it holds the ECO tile's layout in all eight tile instances; the
+       top's own shapes are those of 1.1
+   * - ``bowhead_rse.lef``
+     - the same as 1.1's, byte for byte
+     - the top's outline, pins, obstructions and supply straps do not
+       change, and the tile's abstract is 1.1's byte for byte
+   * - ``bowhead_rse_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - written again from the ECO tile's timing views; two tables of the
+       clock pin (its maximum clock tree path, and at FF a pulse width)
+       differ from 1.1's in the last digit, by 0.01 ps
+     - the top's timing views are written with the tile's views loaded
+   * - ``rse_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - new in the hand-off
+     - the ECO tile's timing views, with which the top was timed; the
+       outputs ``tap_word[16f]`` pass the new logic
+   * - ``bowhead_rse.v``, ``bowhead_rse_*.spef``
+     - unchanged, copies of 1.1's
+     - the top's netlist and wiring are frozen
+   * - ``rse_tile.v``, ``rse_tile_*.spef``
+     - replaced
+     - the ECO tile's netlist, with the 64 spare gates connected, and its
+       extracted parasitics
+   * - ``bowhead_rse_func.sdc``, ``bowhead_rse_shift.sdc``
+     - unchanged
+     - the constraints, the top's registers and its clock tree are those
+       of 1.1
+   * - ``bowhead_rse_spare_cells.txt``
+     - the same cells; its header counts them as free and names the list
+       of used gates
+     - the change uses no spare cell of the top
+   * - ``rse_tile_spare_cells.txt``
+     - lists the free spare cells
+     - the 380 gates that stay free, with the tie cells of their groups
+   * - ``rse_tile_spare_cells_used.txt``, ``bowhead_rse_spare_cells_used.txt``
+     - new
+     - each of the 64 gates of the change, with its kind, cell, place and
+       the net it drives; the top's list holds no gate
+
+A chip that holds release 1.1 takes the 1.2 GDS and the tile's new netlist
+and parasitics. In the chip's masks the change reaches M1, V1, M2, V2 and
+M3, inside the eight tile instances only. The base layers, V3 and M4 and
+above do not change.
+
+How the change was made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change follows the steps for a metal-only change under `Spare cells`_.
+Make runs them in this order, ``make signoff`` all but the top's views:
+
+#. The layouts of release 1.1 are rebuilt from the unchanged RTL, flow and
+   constraints, and each level's final DEF is checked against the hash
+   that the 1.1 release notes record. A different base stops the build.
+#. ``eco/release_1_2.patch`` is applied to a copy of the RTL, model and
+   benches, and the patched tile is synthesized. This netlist is the
+   reference of the ECO tile's equivalence check.
+#. The RTL before and after the patch is elaborated, and the two are
+   compared at every output port bit and register input bit (2,255
+   endpoints). Eight ports differ, ``tap_word[16f]``. Each of their cones is
+   written from the patched netlist and mapped by synthesis onto the spare
+   gates' cells alone, into 8 gates.
+#. On the routed 1.1 tile, each gate of a cone takes the free spare of its
+   cell nearest the cone's registers (at most 11.0 um away). Its inputs
+   leave the group's tie net for the cone's signals, its output gets a net
+   of its own, and the cone's output takes over the input of the inverter
+   that drives the port buffer.
+#. A net that loses a pin keeps its old wires, less the first-metal via
+   on that pin, where they reach M4 or above; one whose wires lie on M1 to
+   M3 alone is routed whole.
+#. The changed nets are routed alone, with every other net held, on M2 and
+   M3: 80 whole, and a branch to the new pins for each of the 124 nets that
+   kept their wires.
+#. Their wiring is put into 1.1's DEF, and the result is checked against
+   1.1's: every other net (19,517) byte for byte, and every cell, pin and
+   special net the same.
+#. The ECO tile's database, netlist, parasitics, abstract, timing views and
+   GDS are written. The abstract is 1.1's byte for byte.
+#. The top's stage copies the 1.1 top's database, checks that the tile's
+   abstract is unchanged, times the top with the ECO tile's timing view at
+   each corner and streams the GDS with the ECO tile (``make
+   bowhead_rse-eco-layout``). ``make bowhead_rse-eco-views`` writes the
+   top's abstract and timing views from it.
+#. Each level is signed off by its own ECO configuration
+   (``signoff/rse_tile-eco.toml``, ``signoff/bowhead_rse-eco.toml``), with
+   the patched RTL and benches as the design, a ``[frozen]`` table against
+   the 1.1 layout, and goals of no cell added, removed, moved or resized
+   and at most 204 nets (tile) and no net (top) rerouted. At the top the
+   frozen check does not run on a layout equal to its start, and ``make
+   bowhead_rse-eco-frozen`` stands in for it (``signoff/pending``).
+
+Changes against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The taps saturate to -32767 instead of -32768 at the low end, so a tap
+  word never holds ``16'h8000`` in a field. Nothing else of the function
+  changes, nor the ports, pins, outline, modes, constraints, clock tree or
+  power grid.
+- In each tile, bit 0 of each tap field passes a cone of 8 spare gates
+  between the tap word register and the port. On the 1.1 tile these paths
+  had at least 370.3 ps of slack at SS (``runs/12_release_1_1.rst``). The
+  tile's outputs go to registers of the top's return chains, which the top
+  times with the ECO tile's timing views, so the chip's side of the ports
+  does not see the change.
+
+Of the sign-off figures only the tile's hold slack at FF moved, from +12.4
+to +12.1 ps, and the top's sign-off power, from 149.51 to 149.54 mW. Setup
+at SS (tile +35.0 ps, top +36.4 ps), the top's hold (+10.6 ps), IR drop
+(0.398% and 1.222%), flat timing (func +29.0 ps and +10.8 ps, shift
++334.7 ps and +10.8 ps) and the power ratios (full load 98.37 mW, idle
+3.1%, partial 23.9%) are those of 1.1. The tile's tap word to ``tap_word``
+paths lost about 135 ps to the new cones and keep at least +234.0 ps at SS
+(``make eco-worst-paths``).
 
 Changes against release 1.0
 ---------------------------
@@ -689,6 +836,12 @@ A metal-only change takes spare cells as follows:
   are.
 - Write the level's views again. In the tile the abstract must not change,
   so the top needs only the new tile views and GDS.
+
+Release 1.2 made its change in this way (see `How the change was made`_).
+It connected 64 gates of each tile, all from the twelve groups beside the
+lanes' rounding and the tap word registers: 24 ``nand4``, 8 ``nor4``,
+8 ``nand2``, 8 ``oai21`` and 16 ``inv``. The other 380 gates of the tile and
+every spare cell of the top are still free.
 
 Figures that rest on the memories' views
 ----------------------------------------

@@ -1,6 +1,178 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 makes the tap range symmetric, -32767 to 32767, so that every
+tap negates within 16 bits and ``16'h8000`` never leaves a tile. It is a
+metal-only change of the tile on the layouts of release 1.1: in each tile,
+bit 0 of each 16-bit tap field leaves the tap word register through a cone
+of 8 spare gates as bit 0 OR (bit 15 AND NOT any of bits 14 to 1). The
+top's own layout is 1.1's. The RTL, reference model, bench, flow and
+constraints of 1.1 stay in the repository as they are. The changes to the
+RTL, the model and the benches are ``eco/release_1_2.patch``, and the layout
+change is the ECO stage of each level (``doc/flow.rst``,
+``doc/flow_top.rst``).
+
+What it is built from
+~~~~~~~~~~~~~~~~~~~~~
+
+- Layouts: ``make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`` in a clean
+  checkout of commit 340f5ed, with sign-off command 1.6d. It rebuilt both
+  1.1 layouts from the RTL, found their final DEFs equal to the sums under
+  release 1.1 below, made the ECO of both levels and ended ``signoff: 16
+  passed, 0 failed`` (``runs/13_release_1_2.rst``).
+- Release runs: ``signoff run signoff/rse_tile-eco.toml --release`` and
+  ``signoff run signoff/bowhead_rse-eco.toml --release`` in the same clone,
+  on those layouts: SIGNOFF PASS at the tile, SIGNOFF FAIL at the top on
+  its frozen check and goals (below).
+- Hand-off views: ``make handoff`` in the same clone, on the same layouts
+  (23 views and the free and used spare cell lists of both levels passed
+  their checks), then ``make handoff-notch-test``.
+
+Each level's final DEF of release 1.2 is its ECO stage's ``6_eco.def``. The
+top's is a copy of its 1.1 final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``6_eco.def``, sha256
+   * - ``rse_tile``
+     - ``5005b9880f1afe1ade539e441271dd6055156915d83b0a334025bf675569a1ad``
+   * - ``bowhead_rse``
+     - ``4f5d50575087fbeca0490daf32889e982845325b6af0ff35bd9fa16113d3c6b2``,
+       release 1.1's
+
+Masks
+~~~~~
+
+The change costs the masks of five layers, M1, V1, M2, V2 and M3, in the
+tile and so inside the eight tile instances of the top. Wires are added and
+taken away on those layers only; the five nets that lost a pin and ran on
+M4 and M5 keep those wires. The base layers, V3 and M4 and above do not
+change, and the top's own shapes do not change on any layer
+(``doc/specification.rst``, section "Release 1.2: the metal-only change").
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rse_tile`` (``signoff/rse_tile-eco.toml``)
+     - ``bowhead_rse`` (``signoff/bowhead_rse-eco.toml``)
+   * - verdict of the recorded run
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF OPEN, 28 checks passed; frozen and goals open on tool rows
+   * - verdict of the release run
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF FAIL, 29 checks passed; frozen and goals failed, since a
+       release allows no open item
+   * - frozen
+     - 17 of 17 items: base layers, pins, outline, and V3, M4 and every
+       layer above them unchanged
+     - does not run: "frozen.start is the final layout itself"; ``make
+       bowhead_rse-eco-frozen`` stands in (DEF hash and netlist equal to
+       1.1's)
+   * - cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - no figure (taken from the frozen check); 0 by the stand-in, the
+       layout being 1.1's byte for byte
+   * - nets rerouted (goal)
+     - 204 (at most 204)
+     - no figure; 0 by the stand-in
+   * - setup at SS, hold at FF
+     - +35.0 ps, +12.1 ps
+     - +36.4 ps, +10.6 ps
+   * - die area against the frozen outline
+     - 4,852.2 of 4,852.3 um2
+     - 82,451.0 of 82,451.1 um2
+   * - static IR drop (worst rail)
+     - 0.398% (at most 1%)
+     - 1.222% (at most 2%)
+   * - coverage of lines and branches (patched RTL)
+     - 100%, 100%
+     - 99.6%, 98.5%
+   * - mutants caught, all and control (patched RTL)
+     - 29 of 30, 16 of 20
+     - 28 of 30, 19 of 20
+   * - faults
+     - 4 of 4: the three mutants of the new logic and ``changed_base``
+     - none listed
+
+The project's own checks in the same run, on the ECO layouts: layout
+targets at both levels (tile 58.3% utilization, engine 53.4% of the L,
+widest channel 12.00 um, SLVT 5.5% and 7.5%, flops behind gates 98.5% and
+92.0%), the spare cell checks at both levels (the tile's 64 used gates
+connected, its 380 free ones tied and open), scan shift through all 4 and
+16 chains, the reset check, the clock-stop check (0 of 1,073,882 gated
+edges outside their conditions), flat timing (func +29.0 ps setup and
++10.8 ps hold, shift +334.7 ps and +10.8 ps) and the power ratios (idle
+3.1% and partial load 23.9% of the 98.37 mW full load), each as at 1.1.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Function: the low bound of a tap is -32767 instead of -32768 (model,
+  specification, interface note). Nothing else changes.
+- Tile: 64 of its 444 spare gates connected, 8 for each of the ports
+  ``tap_word[16f]`` (3 ``NAND4xp75``, 1 ``NOR4xp75``, 1 ``NAND2x1``,
+  1 ``OAI21x1`` and 2 ``INVx1``, LVT), and 204 nets routed again: 64 new
+  gate nets, 8 register outputs that lost the port inverter's input, 12 tie
+  nets and 120 register outputs that gained cone inputs. 80 of them are
+  routed whole and 124 keep their wires and gain a branch; the other
+  19,517 nets are held byte for byte. No cell added,
+  removed, moved or resized; the abstract is 1.1's byte for byte.
+- Top: its ECO stage copies the 1.1 top, times it with the ECO tile's
+  views and streams the GDS with the ECO tile. Its netlist, placement,
+  clock tree and wiring are 1.1's.
+- The build stops when a rebuilt 1.1 final DEF differs from the hash below.
+  The patched RTL, model and benches live only under ``build/eco/src``.
+- Benches: the patched tile bench's run ``+test=saturate`` reaches -32768
+  exactly and from below in I and Q of every lane, and -32768 + 2^k for
+  k = 1 to 14; the top's ``extremes`` run reaches -32768 and -32769 in every
+  lane of every tile. Three faults of the new logic in ``eco/faults/`` fail
+  the patched tile bench. CI applies the patch and runs the patched model's
+  test and the ``saturate`` run.
+- Sign-off: one ECO configuration for each level, with the locked limits of
+  1.1, a ``[frozen]`` table against the 1.1 layout and the ECO's goals.
+  ``make signoff`` signs off release 1.2; ``make signoff-1.1`` keeps the
+  steps of 1.1. The top's frozen check and its five ECO goals stand as
+  tool rows in ``signoff/pending``, with ``make bowhead_rse-eco-frozen`` in
+  their place.
+- Own checks: ``make clock-stop-check`` watches every gated clock and the
+  state that reset sets (``tb/rse_clock_stop_check.sv``), and ``make
+  clock-stop-faults`` shows it failing on 13 faults, the eight mutants
+  that survive sign-off among them. ``make rse_tile-eco-equivalence``
+  proves the ECO tile's netlist against the patched RTL.
+- The design review's PR-1 and PR-2 are closed (``doc/design_review.rst``).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.1 below stand, and these are added:
+
+- Each tile has 380 free spare gates left. Of the kinds that the change
+  used, 12 ``nand4``, 52 ``nor4``, 40 ``nand2``, 28 ``oai21`` and 32 ``inv``
+  remain, fewer of them beside the tap word registers.
+- The mutants that survived sign-off at 1.1 (tile 21, 96, 104, 105 and
+  106, top 16, 21 and 94) hold clock-gate enables open or change the reset
+  terms of enables and valid bits. None of them changes a port output that
+  the specification fixes: ``tap_word`` is undefined after reset until the
+  first ``tap_valid``, and a clock that should stop shows only in power.
+  Sign-off's bench cannot look inside the design, since a ``bind`` or a
+  ``dut.`` reference fails its design check. The project's own check of the
+  stopped clocks is in ``runs/13_release_1_2.rst``.
+- On the patched RTL, sign-off's mutant check caught 29 of 30 drawn
+  mutants of the tile (16 of 20 in its control logic) and 28 of 30 of the
+  top (19 of 20), as at 1.1.
+- The top's ECO sign-off is OPEN, not PASS, on the tool rows above, and
+  its release run FAIL on the same checks: the sign-off command has not
+  signed off the top of release 1.2.
+
 Release 1.1
 -----------
 

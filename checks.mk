@@ -43,10 +43,12 @@ spare-trial:
 
 # FAULT CASES
 # The layout target, cell share, spare cell, flat timing, cell breakdown and
-# hand-off spare list checks on damaged copies of their inputs, made from
-# tests/cases/; each must fail where the undamaged input passes. The spare
-# cell cases of the metal-only change read the ECO tile's final DEF and its
-# list of used spare gates, so the tile's ECO must have been built.
+# hand-off spare list checks, and the top's ECO stage, on damaged copies of
+# their inputs, made from tests/cases/; each must fail where the undamaged
+# input passes. The spare cell cases of the metal-only change read the ECO
+# tile's final DEF and its list of used spare gates, and the top's ECO cases
+# run the top's ECO stage on a damaged copy of the 1.1 top beside the built
+# one, so both levels' ECO must have been built.
 check-faults:
 	env BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/check_faults.sh
 

@@ -174,9 +174,12 @@ rse_tile-eco-cones: $(ECO_CONES)/edits.tcl
 # The top is neither synthesized nor laid out again. Its ECO stage copies the
 # hash-checked 1.1 top's database, DEF, netlist and parasitics as stage
 # 6_eco, once the ECO tile's abstract is found byte for byte that of the 1.1
-# tile; times the copy with the ECO tile's Liberty view at each corner;
-# streams the top's GDS with the ECO tile's GDS; and writes the top's views
-# from the ECO tile's views, each Liberty corner in a session of its own.
+# tile, and stops unless the copy is still 1.1's top (make
+# bowhead_rse-eco-frozen, below); times the copy with the ECO tile's Liberty
+# view at each corner; streams the top's GDS with the ECO tile's GDS; and
+# writes the top's views from the ECO tile's views, each Liberty corner in a
+# session of its own. ECO_TOP_SOURCE names the folder copied: the rebuilt
+# 1.1 top, or in the fault cases of make check-faults a damaged copy of it.
 ECO_TOP = $(ECO_DIR)/bowhead_rse
 ECO_TILE_VIEWS = $(ECO_TILE)/views
 ECO_TOP_ENV = LEVEL=bowhead_rse BUILD_DIR=$(ECO_TOP) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_COMMON=flow/common \
@@ -187,19 +190,38 @@ ECO_TOP_ENV = LEVEL=bowhead_rse BUILD_DIR=$(ECO_TOP) PLATFORM_DIR=$(PLATFORM_DIR
   MACRO_LIBS_TT="$(bowhead_rse_FAKERAM_LIB) $(ECO_TILE_VIEWS)/rse_tile_TT.lib" \
   MACRO_LIBS_FF="$(bowhead_rse_FAKERAM_LIB) $(ECO_TILE_VIEWS)/rse_tile_FF.lib" $(layout_hooks)
 ECO_TOP_COPIED = def odb v spef
+ECO_TOP_SOURCE ?= $(BUILD)/bowhead_rse
+
+# The top unchanged: the ECO stage's copy in folder $(1) is release 1.1's
+# top when its DEF hashes to the sum that 1.1 recorded and its database,
+# netlist and parasitics are the rebuilt 1.1 top's byte for byte. Any
+# difference fails.
+define eco_top_frozen_recipe
+	python3 scripts/check_base.py bowhead_rse $(1)/6_eco.def doc/release_notes.rst 1.1
+	@for kind in $(filter-out def,$(ECO_TOP_COPIED)); do \
+	  if cmp -s $(1)/6_eco.$$kind $(BUILD)/bowhead_rse/5_final.$$kind; then \
+	    echo "frozen bowhead_rse: $(1)/6_eco.$$kind is the 1.1 top's 5_final.$$kind byte for byte PASS"; \
+	  else echo "frozen bowhead_rse: FAIL, $(1)/6_eco.$$kind differs from the 1.1 top's 5_final.$$kind or is missing"; exit 1; fi; \
+	done
+endef
 
 $(ECO_TOP)/stamps/copy.sha256: $(BUILD)/bowhead_rse/stamps/base_1_1.sha256 $(ECO_TILE_VIEWS)/rse_tile.lef FORCE
-	$(call content_stamp,$@,$(BUILD)/bowhead_rse/stamps/base_1_1.sha256 $(foreach kind,$(ECO_TOP_COPIED),$(BUILD)/bowhead_rse/5_final.$(kind)) \
+	$(call content_stamp,$@,$(BUILD)/bowhead_rse/stamps/base_1_1.sha256 $(foreach kind,$(ECO_TOP_COPIED),$(ECO_TOP_SOURCE)/5_final.$(kind)) \
 	  $(ECO_TILE_VIEWS)/rse_tile.lef $(BUILD)/rse_tile/rse_tile.lef,)
 
+# The copy is checked before the stage ends; a copy that is not 1.1's top is
+# deleted and the build stops.
 $(ECO_TOP)/6_eco.odb: $(ECO_TOP)/stamps/copy.sha256
 	cmp $(ECO_TILE_VIEWS)/rse_tile.lef $(BUILD)/rse_tile/rse_tile.lef || { echo "eco top: FAIL, the ECO tile's abstract differs from release 1.1's"; exit 1; }
 	echo "eco top: the ECO tile's abstract is release 1.1's byte for byte"
 	mkdir -p $(ECO_TOP)/reports
-	$(foreach kind,$(filter-out odb,$(ECO_TOP_COPIED)),cp $(BUILD)/bowhead_rse/5_final.$(kind) $(ECO_TOP)/6_eco.$(kind) &&) true
+	rm -f $(foreach kind,$(ECO_TOP_COPIED),$(ECO_TOP)/6_eco.$(kind)) $@.copy
+	$(foreach kind,$(filter-out odb,$(ECO_TOP_COPIED)),cp $(ECO_TOP_SOURCE)/5_final.$(kind) $(ECO_TOP)/6_eco.$(kind) &&) true
+	cp $(ECO_TOP_SOURCE)/5_final.odb $@.copy && mv $@.copy $@
+	$(MAKE) --no-print-directory bowhead_rse-eco-frozen-copy || { rm -f $(foreach kind,$(ECO_TOP_COPIED),$(ECO_TOP)/6_eco.$(kind)); \
+	  echo "eco top: FAIL, the copy is not release 1.1's top; stage 6_eco deleted"; exit 1; }
 	printf '%s\n' "# The spare gates that release 1.2 connects at the top, written by eco.mk: none, since the top's" \
 	  "# ECO stage changes nothing of its own." > $(ECO_TOP)/spares_used.txt
-	cp $(BUILD)/bowhead_rse/5_final.odb $@
 
 $(ECO_TOP)/stamps/timing.sha256: $(ECO_TOP)/6_eco.odb $(foreach corner,SS TT FF,$(ECO_TILE_VIEWS)/rse_tile_$(corner).lib) FORCE
 	$(call content_stamp,$@,$(ECO_TOP)/6_eco.def $(ECO_TOP)/6_eco.spef $(foreach corner,SS TT FF,$(ECO_TILE_VIEWS)/rse_tile_$(corner).lib) \
@@ -288,15 +310,17 @@ bowhead_rse-eco-final-targets: bowhead_rse-eco-layout
 	env LEVEL=bowhead_rse DEF=$(ECO_TOP)/6_eco.def TILE_DEF=$(ECO_TILE)/6_eco.def TILE_LEF=$(ECO_TILE_VIEWS)/rse_tile.lef \
 	  $(OPENROAD) -exit -no_splash -threads 2 scripts/cell_shares.tcl
 
-# THE TOP FROZEN
-# Sign-off's frozen check does not run on a final layout equal to its start,
-# and the top's ECO layout is release 1.1's. This check stands in for it:
-# the top's ECO DEF must hash to the sum that 1.1 recorded, and its netlist
-# must be the rebuilt 1.1 top's byte for byte.
+# THE TOP UNCHANGED
+# The step of the top's ECO stage that stops the build unless its copy is
+# release 1.1's top (eco_top_frozen_recipe, above). make
+# bowhead_rse-eco-frozen builds the stage and runs the step again on it;
+# bowhead_rse-eco-frozen-copy runs it on the stage's folder as it stands,
+# as the stage itself does.
 bowhead_rse-eco-frozen: bowhead_rse-eco-layout
-	python3 scripts/check_base.py bowhead_rse $(ECO_TOP)/6_eco.def doc/release_notes.rst 1.1
-	cmp $(ECO_TOP)/6_eco.v $(BUILD)/bowhead_rse/5_final.v && \
-	  echo "frozen bowhead_rse: $(ECO_TOP)/6_eco.v is the 1.1 top's netlist byte for byte PASS"
+	$(call eco_top_frozen_recipe,$(ECO_TOP))
+
+bowhead_rse-eco-frozen-copy:
+	$(call eco_top_frozen_recipe,$(ECO_TOP))
 
 # The spare cells against the placed 1.1 layout: the gates that the ECO
 # lists as used are connected, every other one is still free.
@@ -343,7 +367,7 @@ eco-worst-paths: bowhead_rse-eco-layout rse_tile-eco-layout
 	  PATHS_SIGNOFF_DIR_rse_tile=$(BUILD)/signoff/rse_tile-eco PATHS_SIGNOFF_DIR_bowhead_rse=$(BUILD)/signoff/bowhead_rse-eco \
 	  $(foreach corner,SS FF,PATHS_MACRO_LIBS_bowhead_rse_$(corner)="$(bowhead_rse_FAKERAM_LIB) $(ECO_TILE_VIEWS)/rse_tile_$(corner).lib")
 
-.PHONY: bowhead_rse-eco-frozen rse_tile-eco-final-targets bowhead_rse-eco-final-targets rse_tile-eco-spares bowhead_rse-eco-spares rse_tile-eco-scan-sim bowhead_rse-eco-scan-sim eco-flat-timing \
+.PHONY: bowhead_rse-eco-frozen bowhead_rse-eco-frozen-copy rse_tile-eco-final-targets bowhead_rse-eco-final-targets rse_tile-eco-spares bowhead_rse-eco-spares rse_tile-eco-scan-sim bowhead_rse-eco-scan-sim eco-flat-timing \
   eco-reset-x-check eco-clock-stop-check eco-power-ratios eco-decap-added eco-worst-paths
 
 # FAULT CASES OF THE ECO'S OWN CHECKS

@@ -235,6 +235,51 @@ run_eco_spare_case () {
   report $fault
 }
 
+# A top ECO case runs the top's ECO stage into a scratch folder on a copy of
+# the rebuilt 1.1 top with one file damaged: the DEF by
+# tests/cases/eco_base/change_base.py (one filler moved by a site), or the
+# netlist by a sed script of tests/cases/eco_base. The stage must stop with
+# the text given and leave none of its copy behind, where its check on the
+# built stage passes. Needs the top's ECO stage built. $1 fault, $2 damage
+# script, $3 text expected on the failing line
+run_eco_top_case () {
+  fault=$1 damage=$2 expected=$3
+  verdict=ok
+  source=$out/${fault}_source scratch=$out/${fault}_eco
+  rm -rf $source $scratch && mkdir -p $source
+  for kind in def odb v spef; do
+    ln -s "$(readlink -f $build/bowhead_rse/5_final.$kind)" $source/5_final.$kind
+  done
+  case $damage in
+    *.py)
+      rm $source/5_final.def && cp $build/bowhead_rse/5_final.def $source/5_final.def
+      python3 $damage $source/5_final.def > $out/${fault}_damage.log 2>&1 || verdict=wrong
+      cmp -s $source/5_final.def $build/bowhead_rse/5_final.def && verdict=wrong
+      ;;
+    *.sed)
+      rm $source/5_final.v && sed -f $damage $build/bowhead_rse/5_final.v > $source/5_final.v
+      cmp -s $source/5_final.v $build/bowhead_rse/5_final.v && verdict=wrong
+      ;;
+  esac
+  ${MAKE:-make} --no-print-directory bowhead_rse-eco-frozen-copy BUILD=$build > $out/${fault}_good.log 2>&1
+  echo $? > $out/${fault}_good.status
+  ${MAKE:-make} --no-print-directory $scratch/6_eco.odb BUILD=$build ECO_TOP=$scratch ECO_TOP_SOURCE=$source \
+    > $out/${fault}_bad.log 2>&1
+  echo $? > $out/${fault}_bad.status
+  good_line=$(grep -c " PASS$" $out/${fault}_good.log)" PASS lines on the built stage"
+  bad_line=$(grep -m1 -E "^(base|frozen) bowhead_rse: FAIL" $out/${fault}_bad.log)
+  [ "$(cat $out/${fault}_good.status)" -eq 0 ] || verdict=wrong
+  grep -q -E "^(base|frozen) bowhead_rse: FAIL" $out/${fault}_good.log && verdict=wrong
+  [ "$(grep -c " PASS$" $out/${fault}_good.log)" -eq 4 ] || verdict=wrong
+  case "$bad_line" in *"FAIL"*"$expected"*) ;; *) verdict=wrong ;; esac
+  grep -q "stage 6_eco deleted" $out/${fault}_bad.log || verdict=wrong
+  [ "$(cat $out/${fault}_bad.status)" -ne 0 ] || verdict=wrong
+  for kind in def odb v spef; do
+    [ ! -e $scratch/6_eco.$kind ] || verdict=wrong
+  done
+  report $fault
+}
+
 layout=scripts/check_layout_targets.tcl
 shares=scripts/cell_shares.tcl
 rm -f $out/eco_spares_good.status
@@ -263,6 +308,8 @@ run_eco_spare_case eco_spare_tied tests/cases/spare_cells/list_tied.sed used "sp
 run_eco_spare_case eco_spare_retied spare_retied used "/A still on the tie net"
 run_eco_spare_case eco_spare_moved spare_moved placement "1 moved"
 run_eco_spare_case eco_spare_foreign tests/cases/spare_cells/list_foreign.sed list "is no spare gate of rse_tile"
+run_eco_top_case eco_top_def tests/cases/eco_base/change_base.py "differs from release 1.1's"
+run_eco_top_case eco_top_netlist tests/cases/eco_base/resize_cell.sed "6_eco.v differs from the 1.1 top's 5_final.v"
 
 if [ $failures -ne 0 ]; then
   echo "faults: FAIL, $failures cases"

@@ -1,9 +1,17 @@
-# RELEASE 1.2: THE TOP'S ECO
-# The top of release 1.1, copied unchanged by make bowhead_rse-eco-layout
-# (eco.mk) once its rebuilt final DEF matched the hash of 1.1, with the ECO
+# RELEASE 1.2: THE TOP WITH THE ECO TILE
+# An ordinary top sign-off of release 1.1's top, unchanged, with the ECO
 # tile in its GDS and timing views. The design is the patched RTL, model and
 # bench (make eco-sources); the equivalence reference is the patched RTL's
 # synthesis. signoff/bowhead_rse.toml stays the configuration of 1.1.
+#
+# The top takes no change of its own in release 1.2, so it has no ECO to
+# compare and this file has no [frozen] table and no ECO goals (cells added,
+# removed, moved or resized, nets rerouted): the command's frozen check
+# compares a change with its start and refuses a final layout equal to it.
+# That the top's layout is 1.1's is shown by the build: the rebuilt 1.1 top's
+# final DEF must hash to the sum that 1.1 recorded (make
+# bowhead_rse-base-check), and the top's ECO stage copies it unchanged and
+# stops unless the copy is still 1.1's (make bowhead_rse-eco-frozen, eco.mk).
 include = "signoff/bowhead_rse.limits.toml"
 design = "designs/bowhead_rse-eco.json"
 patience = 3
@@ -82,35 +90,3 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "scan shift, in which the synchronizer's registers shift through their scan inputs"
-
-# FROZEN
-# Against release 1.1's top, rebuilt by make and checked against the hash in
-# doc/release_notes.rst: the top changes nothing of its own, so its netlist,
-# placement, base layers, clock tree, pins, outline and every metal and cut
-# layer are frozen.
-[frozen]
-start = "build/bowhead_rse/5_final.def"
-keep = ["netlist", "placement", "base_layers", "clock_tree", "pins", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.2 changes the tile only; the top takes the ECO tile with the same abstract"
-
-# ECO GOALS
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0

@@ -272,7 +272,7 @@ run_eco_top_case () {
   grep -q -E "^(base|frozen) bowhead_rse: FAIL" $out/${fault}_good.log && verdict=wrong
   [ "$(grep -c " PASS$" $out/${fault}_good.log)" -eq 4 ] || verdict=wrong
   case "$bad_line" in *"FAIL"*"$expected"*) ;; *) verdict=wrong ;; esac
-  grep -q "stage 6_eco deleted" $out/${fault}_bad.log || verdict=wrong
+  grep -q "^eco top: FAIL, the copy is not release 1.1's top; stage 6_eco deleted" $out/${fault}_bad.log || verdict=wrong
   [ "$(cat $out/${fault}_bad.status)" -ne 0 ] || verdict=wrong
   for kind in def odb v spef; do
     [ ! -e $scratch/6_eco.$kind ] || verdict=wrong

@@ -4,20 +4,156 @@ Release 1.2: symmetric tap saturation as a metal-only change
 Release 1.2 makes the taps saturate to -32767 to 32767 by a change in metal
 and vias on the tile of release 1.1 (``doc/specification.rst``, section
 "Release 1.2: the metal-only change"). The top's own layout stays as it is.
-This record gives the sign-off run of the release, ``make signoff
-SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`` in a clean clone of commit 340f5ed
-with an empty build folder (59 minutes), and the runs made on its layouts
-in the same clone: the release runs, the hand-off, the worst and tap paths
-and the picture of the change. The sign-off command was version 1.6d. The
-same command ran twice before, at commit bebb97b and again at 340f5ed, on
-machines whose build folders were lost before the top's release run ended;
-both wrote the same ``runs/signoff.csv`` and the same final DEFs as the run
-recorded here, and the second of them also ran the hand-off, the worst
-paths and the picture, with the results given below. The commits after
-bebb97b add the ECO tile's equivalence job, the stamp order of the
-synthesis and floorplan stages and documents, and change no output. A
-rehearsal at commit 28d7cf8, whose ECO made the same tile DEF, found the
-top's frozen check unable to run (below).
+The sign-off command was version 1.6d throughout.
+
+This record gives two sign-off runs of the release. The first, ``make
+signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`` in a clean clone of commit
+340f5ed with an empty build folder (59 minutes), and the runs made on its
+layouts in the same clone (the release runs, the hand-off, the worst and
+tap paths and the picture of the change), signed off the tile; the top's
+configuration then still held a ``[frozen]`` table and ECO goals, and ended
+OPEN, and FAIL in its release run. The top takes no change of its own, so
+its configuration asked for a frozen comparison that a level with no change
+does not have, and it was removed at commit c87f64c. The second, the same
+command in a clean clone of c87f64c with an empty build folder (63
+minutes), its release runs and hand-off, signed off both levels (next
+section). The sections after it give the first run as it happened; both
+runs made the same final DEFs and GDS files and the same
+``runs/signoff.csv``.
+
+The same command ran twice before the first run, at commit bebb97b and
+again at 340f5ed, on machines whose build folders were lost before the
+top's release run ended; both wrote the same ``runs/signoff.csv`` and the
+same final DEFs as the run recorded here, and the second of them also ran
+the hand-off, the worst paths and the picture, with the results given
+below. The commits after bebb97b add the ECO tile's equivalence job, the
+stamp order of the synthesis and floorplan stages and documents, and change
+no output. A rehearsal at commit 28d7cf8, whose ECO made the same tile DEF,
+found the top's frozen check unable to run (below).
+
+Sign-off at both levels, commit c87f64c
+---------------------------------------
+
+Commit c87f64c makes the top's 1.2 configuration
+(``signoff/bowhead_rse-eco.toml``) an ordinary top sign-off of the
+unchanged 1.1 top with the ECO tile's views, GDS and patched RTL: it has no
+``[frozen]`` table and none of the goals ``cells_added``,
+``cells_removed``, ``cells_moved``, ``cells_resized`` and
+``nets_rerouted``, and nothing else in it changed. The six rows that listed
+those items left ``signoff/pending``, which is empty. That the top's layout
+is 1.1's became a step of the top's ECO stage, which stops the build unless
+the copied DEF hashes to 1.1's recorded sum and the copied database,
+netlist and parasitics are the rebuilt 1.1 top's byte for byte.
+
+``make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`` in a clean clone of
+c87f64c with an empty build folder ended ``signoff: 16 passed, 0 failed``
+in 63 minutes. The base check found both rebuilt 1.1 final DEFs equal to
+the recorded sums, and the top's ECO stage checked its copy:
+
+.. code-block:: text
+
+   base bowhead_rse: build/eco/bowhead_rse/6_eco.def is release 1.1's final DEF (sha256 4f5d50575087fbeca0490daf32889e982845325b6af0ff35bd9fa16113d3c6b2) PASS
+   frozen bowhead_rse: build/eco/bowhead_rse/6_eco.odb is the 1.1 top's 5_final.odb byte for byte PASS
+   frozen bowhead_rse: build/eco/bowhead_rse/6_eco.v is the 1.1 top's 5_final.v byte for byte PASS
+   frozen bowhead_rse: build/eco/bowhead_rse/6_eco.spef is the 1.1 top's 5_final.spef byte for byte PASS
+   SIGNOFF PASS rse_tile-eco: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, record
+   SIGNOFF PASS bowhead_rse-eco: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The ECO tile's final DEF hashes to ``5005b988...a1ad`` and the top's to
+1.1's ``4f5d5057...c6b2``, as in the first run, and both levels' GDS files
+are the first run's byte for byte. ``runs/signoff.csv`` came out
+unchanged. Each level's ``report.json`` was compared with the first run's:
+every figure is the same but the RTL simulation's run time, and every
+item's text is the same but for the build folder's path, the ``lock``
+item, and at the top the ``frozen`` item and the five ECO goals that this
+configuration no longer holds; the tables below give those figures. The top
+passed every check that it ran: ``levels`` (the ECO tile's run says PASS
+on the GDS and RTL that the top names), ``goals`` (3 of 3: the bench's pass
+and latency cycles and the die area), ``equiv``, ``rtl``, ``bench``,
+``slack``, ``drc``, ``lvs`` and the rest; ``frozen`` has nothing to
+compare. ``lock`` had nothing to compare in these two runs, since the clone
+had no copy of the locked limits beside it; the release runs below
+compared them. Every own check printed the figures of the first run
+(``Own checks on the ECO layouts``).
+
+Release runs of the second run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same clone, on the same layouts, one after the other, with a copy
+of the locked limits beside the clone:
+
+.. code-block:: text
+
+   signoff run signoff/rse_tile-eco.toml --release -j 10 --out build/signoff_release/rse_tile-eco
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       17 of 17 items passed, 104 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 95 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rse_tile-eco: 30 passed; not applicable: macros, antenna, rebuilt, levels
+
+   signoff run signoff/bowhead_rse-eco.toml --release -j 10 --out build/signoff_release/bowhead_rse-eco
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  mutants      2 of 2 items passed, 998 s
+   PASS  drc          3 of 3 items passed, 1759 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bowhead_rse-eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's release run took 10 minutes and the top's 29. Both compared the
+locked limits (``lock``) and the recorded figures (``record``); the top's
+``levels`` check found the ECO tile's run PASS on the GDS and RTL that the
+top names. Release 1.2 is signed off at both levels.
+
+Hand-off of the second run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` in the same clone, on the same layouts, printed the lines
+of the first run (``Hand-off, first run``), with ``handoff check: 23 views
+PASS`` and the spare cell lists of both levels passed (tile 404 free and
+64 used, top 1,250 and 0). Each of the 23 files in ``build/handoff``,
+``README.txt`` among them, was compared by sha256 with the hand-off of the
+first run at 340f5ed, which the same machine still held: all 23 are the
+same byte for byte. They
+are written from the same final DEFs, databases and parasitics, by the same
+scripts, each Liberty corner in a session of its own, and the hand-off
+holds no commit or date. So the comparison of the first run's hand-off
+with that of 1.1 (``Hand-off, first run``) holds for this one too.
+``make handoff-notch-test`` on the hand-off abstract ended ``notch test:
+PASS`` (3 of 3 nets to the top's pins routed, 0 violations).
+
+Fault cases of the top's ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-faults`` in the same clone runs the top's ECO stage into a
+scratch folder on a copy of the rebuilt 1.1 top with one file damaged, and
+its check on the built stage, which must pass:
+
+.. code-block:: text
+
+   eco_top_def: ok, exit 2
+     undamaged: 4 PASS lines on the built stage
+     damaged:   base bowhead_rse: FAIL, build/checks/faults/eco_top_def_eco/6_eco.def hashes to 9a163b07...19e9, which differs from release 1.1's 4f5d5057...c6b2
+   eco_top_netlist: ok, exit 2
+     undamaged: 4 PASS lines on the built stage
+     damaged:   frozen bowhead_rse: FAIL, build/checks/faults/eco_top_netlist_eco/6_eco.v differs from the 1.1 top's 5_final.v or is missing
+   faults: PASS
+
+In ``eco_top_def`` one filler cell of the copied DEF is moved by one site
+(``tests/cases/eco_base/change_base.py``), in ``eco_top_netlist`` one
+``INVx1`` of the copied netlist becomes an ``INVx2``
+(``tests/cases/eco_base/resize_cell.sed``). Each stopped the stage with
+"eco top: FAIL, the copy is not release 1.1's top; stage 6_eco deleted"
+and left none of the four copied files. All 27 cases of the script passed
+at c87f64c (5 minutes). The first try of the two new cases, on an earlier
+build, took the echoed recipe line, which holds the word FAIL, for the
+check's own: it called the netlist case's correct stop wrong, and passed
+the DEF case on that line, whose text happened to match; the cases were
+corrected to read only the check's lines before c87f64c, and after it to
+read only the stage's own stop line (commit dde9092), at which all 27
+cases passed again in the same clone.
 
 How the change was reached
 --------------------------
@@ -148,8 +284,8 @@ The top's ``6_eco.def`` and ``6_eco.v`` are the 1.1 files, copied after the
 base check. Timed with the ECO tile's Liberty views, the top's own report
 gives +29.0 ps of setup slack at SS and +10.8 ps of hold at FF, as at 1.1.
 
-Sign-off
---------
+Sign-off, first run (commit 340f5ed)
+------------------------------------
 
 ``make signoff`` ended ``signoff: 16 passed, 0 failed``. Its two sign-off
 steps:
@@ -190,6 +326,11 @@ bowhead_rse-eco-frozen``, a step of ``make signoff``, stands in:
 
    base bowhead_rse: build/eco/bowhead_rse/6_eco.def is release 1.1's final DEF (sha256 4f5d50575087fbeca0490daf32889e982845325b6af0ff35bd9fa16113d3c6b2) PASS
    frozen bowhead_rse: build/eco/bowhead_rse/6_eco.v is the 1.1 top's netlist byte for byte PASS
+
+The top's configuration of this run asked for a frozen comparison that a
+level with no change does not have; commit c87f64c removed it, and the
+second run signed off the top (``Sign-off at both levels, commit
+c87f64c``).
 
 .. list-table:: Sign-off figures, release 1.2 against 1.1 (``runs/12_release_1_1.rst``)
    :header-rows: 1
@@ -297,8 +438,8 @@ rse_tile-eco-equivalence``, 11 s, scan outputs off and ``scan_en`` at 0);
 the same job on the 1.1 tile's final netlist found the ``tap_word`` bit 0
 ports different, as it must (``tools/logs/eco_equivalence.txt``).
 
-Release runs
-------------
+Release runs, first run
+-----------------------
 
 .. code-block:: text
 
@@ -320,12 +461,13 @@ rows of ``signoff/pending`` count as failures there. The three goals of
 the top that passed are the bench's pass and latency cycles and the die
 area; the five ECO goals have no figure, since the frozen check did not
 run. Release 1.2 is therefore not signed off at the top by the sign-off
-command: the top stays SIGNOFF FAIL in its release run until the command
-compares a layout with an equal start. The stand-in ``make
-bowhead_rse-eco-frozen`` passed in the recorded run (above).
+command in this run. The top's configuration asked for a frozen comparison
+that a level with no change does not have, and commit c87f64c removed it;
+the second run's release runs passed at both levels (``Sign-off at both
+levels, commit c87f64c``).
 
-Hand-off
---------
+Hand-off, first run
+-------------------
 
 ``make handoff`` in the same clone, on the same layouts:
 
@@ -421,6 +563,11 @@ two.
 
 Not run or not shown
 --------------------
+
+- At commit c87f64c, ``make eco-worst-paths``, ``make eco-picture`` and the
+  ECO tile's equivalence job were not run again: both levels' final DEFs
+  and GDS files are those of the first run byte for byte, and
+  ``runs/signoff.csv`` came out unchanged.
 
 - Sign-off does not count ``make clock-stop-check``, so its mutant
   figures stay those above.

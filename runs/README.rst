@@ -316,7 +316,28 @@ each level.
      - 2,605.0 um2, 58.3%, 64 spare gates used, 204 nets rerouted
      - 13_release_1_2.rst
    * - the same, top (OPEN: frozen check and ECO goals, tool rows; the
-       release run FAIL on the same two checks)
+       release run FAIL on the same two checks; the configuration asked for
+       a frozen comparison that a level with no change does not have)
+     - top
+     - sign-off
+     - +36.4 / 0
+     - +10.6
+     -
+     - 0
+     - 3,614.7 um2 of the top's cells, engine 53.4%, 1.1's layout
+     - 13_release_1_2.rst
+   * - release 1.2: make signoff from a clean clone at c87f64c, ECO tile
+       (release run PASS; same layout as at 340f5ed)
+     - tile
+     - sign-off
+     - +35.0 / 0
+     - +12.1
+     -
+     - 0
+     - 2,605.0 um2, 58.3%, 64 spare gates used, 204 nets rerouted
+     - 13_release_1_2.rst
+   * - the same, top, an ordinary top sign-off of the unchanged 1.1 top with
+       the ECO tile (PASS; release run PASS)
      - top
      - sign-off
      - +36.4 / 0

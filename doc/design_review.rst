@@ -172,17 +172,20 @@ to a later release stays open until that run is made. Test names are runs of the
        the ECO tile's views, checks that the tile's abstract is unchanged and
        streams the GDS with the ECO tile. Each level has an ECO sign-off
        configuration with a ``[frozen]`` table and the ECO's own targets.
-     - closed at release 1.2, but for the top's frozen check. Runs: the
-       whole runs of both ECO configurations, ``signoff/rse_tile-eco.toml``
-       (frozen, goals) and ``signoff/bowhead_rse-eco.toml`` (levels, slack
-       with the ECO tile's views), and flat timing with the ECO tile (``make
-       eco-flat-timing``), in ``runs/13_release_1_2.rst``. The top's frozen
-       check does not run on a layout equal to its start, and the top's ECO
-       DEF is 1.1's byte for byte: that check and the five ECO goals that
-       take their figures from it stay open as tool rows in
-       ``signoff/pending`` (the top's release run fails on them), and
-       ``make bowhead_rse-eco-frozen`` (the DEF's hash and the netlist
-       against 1.1's) stands in
+       Since the top takes no change of its own, its configuration is an
+       ordinary top sign-off of the unchanged 1.1 top with the ECO tile,
+       and its ECO stage stops the build unless its copy is 1.1's top.
+     - closed at release 1.2 with the sign-off run at commit c87f64c. Runs:
+       the whole and the release runs of both 1.2 configurations, all four
+       SIGNOFF PASS: ``signoff/rse_tile-eco.toml`` (frozen, goals) and
+       ``signoff/bowhead_rse-eco.toml`` (levels, slack with the ECO tile's
+       views); the top's ECO stage's check of its copy (the DEF's hash, the
+       database, netlist and parasitics against 1.1's), with the fault cases
+       ``eco_top_def`` and ``eco_top_netlist`` of ``make check-faults``; and
+       flat timing with the ECO tile (``make eco-flat-timing``), in
+       ``runs/13_release_1_2.rst``. The first run, at 340f5ed, ended OPEN at
+       the top and FAIL in its release run, since its configuration asked
+       for a frozen comparison that a level with no change does not have
    * - PR-3
      - The 1.2 change reads 16 bits of each tap field. In two-input gates it
        takes about 14 gates a field, 112 in a tile, against 84 to 108 usable

@@ -497,7 +497,12 @@ stage ``6_eco``, under ``build/eco/bowhead_rse/`` with its rules in
   that 1.1 recorded and the ECO tile's abstract is the 1.1 tile's byte for
   byte. Either difference stops the build.
 - It copies the 1.1 top's database, DEF, netlist and parasitics as
-  ``6_eco``.
+  ``6_eco``, and checks the copy (``make bowhead_rse-eco-frozen``): its DEF
+  must hash to 1.1's recorded sum and its database, netlist and parasitics
+  must be the rebuilt 1.1 top's byte for byte, or the copy is deleted and
+  the build stops. ``make check-faults`` runs the stage on a copy with one
+  filler moved in the DEF and on one with a cell resized in the netlist,
+  and each must stop it.
 - It times the copy at SS and FF with the ECO tile's timing view of each
   corner (``reports/timing_6_eco_SS.txt``, ``_FF.txt``).
 - It streams the top's GDS with the ECO tile's GDS (``6_eco.gds``).
@@ -507,20 +512,15 @@ stage ``6_eco``, under ``build/eco/bowhead_rse/`` with its rules in
 
 The patched top RTL is synthesized with the ECO tile's SS view, as the
 reference of the top's ECO sign-off, whose equivalence check compares the
-unchanged 1.1 netlist with it. ``signoff/bowhead_rse-eco.toml`` freezes the
-netlist, placement, base layers, clock tree, pins, outline and every metal
-and cut layer against the 1.1 top, and its goals allow no cell added,
-removed, moved or resized and no net rerouted. Its levels check reads the
-ECO tile's own run (``build/signoff/rse_tile-eco/report.json``) on the GDS
-that the top names, so ``make signoff`` signs off the tile first. The
-frozen check stops on the top's ECO DEF with "frozen.start is the final
-layout itself", since that DEF is 1.1's byte for byte, and the five ECO
-goals that take their figures from it fail with it. They stand as tool
-rows in ``signoff/pending``, and ``make bowhead_rse-eco-frozen``, a step of
-``make signoff``, checks instead that the DEF hashes to 1.1's recorded sum
-and that the netlist is the 1.1 top's byte for byte. ``make
-eco-flat-timing`` times both levels flat with the ECO tile's netlist and
-parasitics, as ``make flat-timing`` does for 1.1.
+unchanged 1.1 netlist with it. ``signoff/bowhead_rse-eco.toml`` is an
+ordinary top sign-off of the unchanged 1.1 top with the ECO tile's views,
+GDS and patched RTL. It has no ``[frozen]`` table and no ECO goals: the top
+takes no change of its own, so there is no change to compare with a start,
+and the stage's own check shows that the layout is 1.1's. Its levels check
+reads the ECO tile's own run (``build/signoff/rse_tile-eco/report.json``)
+on the GDS that the top names, so ``make signoff`` signs off the tile
+first. ``make eco-flat-timing`` times both levels flat with the ECO tile's
+netlist and parasitics, as ``make flat-timing`` does for 1.1.
 
 In the sign-off run of ``runs/13_release_1_2.rst`` the copied DEF and
 netlist are the 1.1 top's byte for byte. Timed with the ECO tile's views, the top

@@ -49,13 +49,11 @@ are routed again. No cell is added, removed, moved or resized, and the
 tile's pins and abstract are those of 1.1. The top's own layout is that of
 1.1: its netlist, placement, clock tree and wiring do not change. The
 figures of the change come from ``make signoff SIGNOFF_JOBS=10
-SIGNOFF_FLAGS=--record`` in a clean checkout of commit 340f5ed, which ended
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit c87f64c, which ended
 ``signoff: 16 passed, 0 failed``, and from ``make handoff`` in the same
 clone on the same layouts, which wrote 23 views and passed its checks
-(``runs/13_release_1_2.rst``). The tile's ECO sign-off passed, in the
-recorded and in the release run; the top's is OPEN on its frozen check,
-which does not run on a layout equal to its start (``signoff/pending``),
-and its release run failed on that check and the goals that rest on it.
+(``runs/13_release_1_2.rst``). Both levels' 1.2 sign-off passed, in the
+recorded and in the release run.
 
 Views at release 1.2
 ~~~~~~~~~~~~~~~~~~~~
@@ -152,11 +150,12 @@ Make runs them in this order, ``make signoff`` all but the top's views:
    top's abstract and timing views from it.
 #. Each level is signed off by its own ECO configuration
    (``signoff/rse_tile-eco.toml``, ``signoff/bowhead_rse-eco.toml``), with
-   the patched RTL and benches as the design, a ``[frozen]`` table against
-   the 1.1 layout, and goals of no cell added, removed, moved or resized
-   and at most 204 nets (tile) and no net (top) rerouted. At the top the
-   frozen check does not run on a layout equal to its start, and ``make
-   bowhead_rse-eco-frozen`` stands in for it (``signoff/pending``).
+   the patched RTL and benches as the design. The tile's has a ``[frozen]``
+   table against the 1.1 tile and goals of no cell added, removed, moved
+   or resized and at most 204 nets rerouted. The top takes no change of its
+   own: its configuration is an ordinary top sign-off with the ECO tile,
+   and its ECO stage stops the build unless its copy is 1.1's top (``make
+   bowhead_rse-eco-frozen``).
 
 Changes against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

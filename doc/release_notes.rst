@@ -19,17 +19,23 @@ What it is built from
 ~~~~~~~~~~~~~~~~~~~~~
 
 - Layouts: ``make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`` in a clean
-  checkout of commit 340f5ed, with sign-off command 1.6d. It rebuilt both
+  checkout of commit c87f64c, with sign-off command 1.6d. It rebuilt both
   1.1 layouts from the RTL, found their final DEFs equal to the sums under
   release 1.1 below, made the ECO of both levels and ended ``signoff: 16
-  passed, 0 failed`` (``runs/13_release_1_2.rst``).
+  passed, 0 failed``, with SIGNOFF PASS at both levels
+  (``runs/13_release_1_2.rst``).
 - Release runs: ``signoff run signoff/rse_tile-eco.toml --release`` and
   ``signoff run signoff/bowhead_rse-eco.toml --release`` in the same clone,
-  on those layouts: SIGNOFF PASS at the tile, SIGNOFF FAIL at the top on
-  its frozen check and goals (below).
+  on those layouts: SIGNOFF PASS at both levels.
 - Hand-off views: ``make handoff`` in the same clone, on the same layouts
   (23 views and the free and used spare cell lists of both levels passed
-  their checks), then ``make handoff-notch-test``.
+  their checks; all 23 files are those of the earlier run's hand-off at
+  340f5ed byte for byte), then ``make handoff-notch-test``.
+- An earlier run of the same command at commit 340f5ed made the same final
+  DEFs, GDS files and sign-off figures, but the top's configuration then
+  held a ``[frozen]`` table and ECO goals, and ended OPEN, and FAIL in its
+  release run: it asked for a frozen comparison that a level with no change
+  does not have, and it was removed (``runs/13_release_1_2.rst``).
 
 Each level's final DEF of release 1.2 is its ECO stage's ``6_eco.def``. The
 top's is a copy of its 1.1 final DEF.
@@ -65,25 +71,24 @@ Sign-off
      - ``rse_tile`` (``signoff/rse_tile-eco.toml``)
      - ``bowhead_rse`` (``signoff/bowhead_rse-eco.toml``)
    * - verdict of the recorded run
-     - SIGNOFF PASS, 29 checks
-     - SIGNOFF OPEN, 28 checks passed; frozen and goals open on tool rows
+     - SIGNOFF PASS, 28 checks (``lock`` had nothing to compare)
+     - SIGNOFF PASS, 28 checks (``lock`` had nothing to compare)
    * - verdict of the release run
-     - SIGNOFF PASS, 30 checks
-     - SIGNOFF FAIL, 29 checks passed; frozen and goals failed, since a
-       release allows no open item
+     - SIGNOFF PASS, 30 checks, ``lock`` among them
+     - SIGNOFF PASS, 30 checks, ``lock`` and ``levels`` among them
    * - frozen
      - 17 of 17 items: base layers, pins, outline, and V3, M4 and every
        layer above them unchanged
-     - does not run: "frozen.start is the final layout itself"; ``make
-       bowhead_rse-eco-frozen`` stands in (DEF hash and netlist equal to
-       1.1's)
+     - no comparison, since the top takes no change of its own; its ECO
+       stage stops the build unless its copy's DEF hashes to 1.1's
+       recorded sum and its database, netlist and parasitics are 1.1's byte
+       for byte (passed)
    * - cells added, removed, moved, resized
      - 0, 0, 0, 0
-     - no figure (taken from the frozen check); 0 by the stand-in, the
-       layout being 1.1's byte for byte
+     - no goal; the layout is 1.1's byte for byte
    * - nets rerouted (goal)
      - 204 (at most 204)
-     - no figure; 0 by the stand-in
+     - no goal; the layout is 1.1's byte for byte
    * - setup at SS, hold at FF
      - +35.0 ps, +12.1 ps
      - +36.4 ps, +10.6 ps
@@ -137,12 +142,17 @@ Changes since release 1.1
   lane of every tile. Three faults of the new logic in ``eco/faults/`` fail
   the patched tile bench. CI applies the patch and runs the patched model's
   test and the ``saturate`` run.
-- Sign-off: one ECO configuration for each level, with the locked limits of
-  1.1, a ``[frozen]`` table against the 1.1 layout and the ECO's goals.
-  ``make signoff`` signs off release 1.2; ``make signoff-1.1`` keeps the
-  steps of 1.1. The top's frozen check and its five ECO goals stand as
-  tool rows in ``signoff/pending``, with ``make bowhead_rse-eco-frozen`` in
-  their place.
+- Sign-off: one configuration for each level on the 1.2 layouts, with the
+  locked limits of 1.1. The tile's has a ``[frozen]`` table against the 1.1
+  tile and the ECO's goals; the top's is an ordinary top sign-off of the
+  unchanged 1.1 top with the ECO tile's views, GDS and patched RTL, since
+  the top takes no change of its own. ``make signoff`` signs off release
+  1.2; ``make signoff-1.1`` keeps the steps of 1.1. ``signoff/pending`` is
+  empty.
+- The top's ECO stage checks its copy (``make bowhead_rse-eco-frozen``)
+  and stops the build on a difference; ``make check-faults`` shows it stop
+  on a copy with one filler moved and on one with a cell resized in the
+  netlist.
 - Own checks: ``make clock-stop-check`` watches every gated clock and the
   state that reset sets (``tb/rse_clock_stop_check.sv``), and ``make
   clock-stop-faults`` shows it failing on 13 faults, the eight mutants
@@ -169,9 +179,6 @@ Those of release 1.1 below stand, and these are added:
 - On the patched RTL, sign-off's mutant check caught 29 of 30 drawn
   mutants of the tile (16 of 20 in its control logic) and 28 of 30 of the
   top (19 of 20), as at 1.1.
-- The top's ECO sign-off is OPEN, not PASS, on the tool rows above, and
-  its release run FAIL on the same checks: the sign-off command has not
-  signed off the top of release 1.2.
 
 Release 1.1
 -----------

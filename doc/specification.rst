@@ -841,8 +841,9 @@ change therefore costs the masks of five layers: M1, V1, M2, V2 and M3.
      - unchanged, since no cell changes
 
 Nothing of the top's own changes: its netlist, placement, clock tree and
-every layer are those of 1.1 (frozen in ``signoff/bowhead_rse-eco.toml``,
-no net rerouted). In the chip, the five masks change inside the eight tile
+every layer are those of 1.1 (the top's ECO stage stops the build unless
+its copy's DEF hashes to 1.1's recorded sum and its database, netlist and
+parasitics are 1.1's byte for byte). In the chip, the five masks change inside the eight tile
 instances only.
 
 Verification of the change

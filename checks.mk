@@ -55,7 +55,13 @@ check-faults:
 # LANDING CHECKS
 ci:
 	bash scripts/ci.sh
-.PHONY: ci check-faults
+
+# The rule by which the landing checks make a sign-off run once more
+# (scripts/bench_race.py, scripts/bench_run.sh), on cut-down reports and with
+# a stand-in for the command.
+check-bench-race:
+	sh tests/cases/bench_race/run.sh
+.PHONY: ci check-faults check-bench-race
 
 # SCAN SHIFT SIMULATION
 # Shifts a pattern through every chain of a level's final netlist; the top

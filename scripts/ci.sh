@@ -30,16 +30,36 @@ step() {
 
 mkdir -p build/ci
 
+# Sign-off runs whose benches run go through scripts/bench_run.sh, which
+# makes a run once more when its only fault is a bench refused as it starts
+# ("Text file busy"), and keeps the first run's log.
+bench_run() {
+  bash scripts/bench_run.sh "$@"
+}
+
+# The end of a bench run's log, after the first run's verdict where it was
+# made twice.
+bench_show() {
+  local name=$1
+  if [ -f build/ci/$name.first.log ]; then
+    head -n 5 build/ci/$name.log
+    echo "..."
+  fi
+  tail -n 20 build/ci/$name.log
+}
+
 # FUNCTION
 # Sign-off's function checks of both levels run beside the flow, each on
 # five cores, and are collected at the end.
 function_checks="lock,design,bench,coverage,mutants"
-signoff run signoff/bowhead_rse.toml --only "$function_checks" -j 5 --out build/ci/bowhead_rse_function \
-  > build/ci/bowhead_rse_function.log 2>&1 &
+bench_run bowhead_rse_function signoff/bowhead_rse.toml --only "$function_checks" -j 5 &
 top_function=$!
-signoff run signoff/rse_tile.toml --only "$function_checks" -j 5 --out build/ci/rse_tile_function \
-  > build/ci/rse_tile_function.log 2>&1 &
+bench_run rse_tile_function signoff/rse_tile.toml --only "$function_checks" -j 5 &
 tile_function=$!
+
+# The rerun rule's own cases: only a report whose every unmet item is a
+# refused bench may be run again.
+step bench-race-cases make check-bench-race
 
 step model-check make model-check
 step clock-stop-check make clock-stop-check
@@ -73,17 +93,21 @@ step top-early signoff run signoff/bowhead_rse.toml --early build/bowhead_rse/sy
 
 wait "$top_function"
 status=$?
-tail -n 20 build/ci/bowhead_rse_function.log
+bench_show bowhead_rse_function
 record top-function "$status"
 wait "$tile_function"
 status=$?
-tail -n 20 build/ci/rse_tile_function.log
+bench_show rse_tile_function
 record tile-function "$status"
 
 # The tile's ECO configuration on the patched sources: its design, the
 # patched bench and its faults (the three mutants of the new logic and the
 # changed base, which needs the tile's rebuilt final DEF from above).
-step eco-tile-function signoff run signoff/rse_tile-eco.toml --only lock,design,bench,faults -j 10 --out build/ci/rse_tile_eco_function
+echo "=== eco-tile-function: signoff run signoff/rse_tile-eco.toml --only lock,design,bench,faults -j 10"
+bench_run rse_tile_eco_function signoff/rse_tile-eco.toml --only lock,design,bench,faults -j 10
+status=$?
+bench_show rse_tile_eco_function
+record eco-tile-function "$status"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -127,8 +127,14 @@ $(3)/$(1)_%.lib: $(BUILD)/$(1)/stamps/views_$(2).sha256
 	env $$($(1)_ENV) CORNERS=$$* VIEW_STAGE=$(2) VIEW_LIB=$$@ $$(call layout_command,flow/common/timing_view.tcl,$(3)/$(1)_$$*.log) > /dev/null
 
 $(1)-$(4): $(3)/$(1).lef $(3)/$(1)_SS.lib $(3)/$(1)_TT.lib $(3)/$(1)_FF.lib
+	$$(call view_corners,$(1),$(3))
 .PHONY: $(1)-$(4)
 endef
+
+# Each corner's Liberty view must have its own corner's delays: every delay
+# table slower from FF to TT to SS (scripts/view_corners.py). $(1) is the
+# level and $(2) the folder of its views.
+view_corners = python3 scripts/view_corners.py $(1) $(2)/$(1)_SS.lib $(2)/$(1)_TT.lib $(2)/$(1)_FF.lib
 
 # TIMING
 # Setup at SS and hold at FF of a routed stage, each corner in a session of

@@ -61,7 +61,14 @@ ci:
 # a stand-in for the command.
 check-bench-race:
 	sh tests/cases/bench_race/run.sh
-.PHONY: ci check-faults check-bench-race
+
+# The corner check of the Liberty views (scripts/view_corners.py) on damaged
+# copies of the tile's fast view: its slow view in its place, one clock-to-
+# output table made slower, one arc renamed, the view cut short. Reads the
+# views that make rse_tile-views wrote.
+check-view-corners:
+	sh tests/cases/view_corners/run.sh rse_tile $(BUILD)/rse_tile
+.PHONY: ci check-faults check-bench-race check-view-corners
 
 # SCAN SHIFT SIMULATION
 # Shifts a pattern through every chain of a level's final netlist; the top

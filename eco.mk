@@ -166,6 +166,7 @@ $(ECO_TILE)/reports/timing_6_eco_%.txt: $(ECO_TILE)/stamps/views.sha256
 
 rse_tile-eco: $(ECO_TILE)/6_eco.gds $(ECO_TILE)/views/rse_tile.lef $(foreach corner,SS TT FF,$(ECO_TILE)/views/rse_tile_$(corner).lib) \
   $(ECO_TILE)/reports/timing_6_eco_SS.txt $(ECO_TILE)/reports/timing_6_eco_FF.txt
+	$(call view_corners,rse_tile,$(ECO_TILE)/views)
 rse_tile-eco-synthesis: $(ECO_TILE)/synth/netlist.v
 rse_tile-eco-cones: $(ECO_CONES)/edits.tcl
 .PHONY: rse_tile-eco rse_tile-eco-synthesis rse_tile-eco-cones
@@ -251,6 +252,7 @@ $(ECO_TOP)/6_eco.gds: $(ECO_TOP)/stamps/gds.sha256
 
 bowhead_rse-eco-layout: $(ECO_TOP)/6_eco.gds $(ECO_TOP)/reports/timing_6_eco_SS.txt $(ECO_TOP)/reports/timing_6_eco_FF.txt
 bowhead_rse-eco-views: $(ECO_TOP)/views/bowhead_rse.lef $(foreach corner,SS TT FF,$(ECO_TOP)/views/bowhead_rse_$(corner).lib)
+	$(call view_corners,bowhead_rse,$(ECO_TOP)/views)
 rse_tile-eco-layout: rse_tile-eco
 .PHONY: bowhead_rse-eco-layout bowhead_rse-eco-views rse_tile-eco-layout
 

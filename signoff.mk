@@ -273,8 +273,9 @@ SIGNOFF_FLAGS ?=
 # Liberty per corner, the tile's Liberty per corner, the netlists, SPEF and
 # spare cell lists of both levels (the free spare cells, and those that
 # release 1.2 uses) and the constraints of both modes,
-# each standing alone. The last steps fail on a missing or empty view and
-# on a spare cell list that does not match its level's final DEF.
+# each standing alone. The last steps fail on a missing or empty view, on a
+# Liberty view without its own corner's delays and on a spare cell list that
+# does not match its level's final DEF.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_CORNERS = SS TT FF
@@ -308,6 +309,7 @@ handoff: bowhead_rse-eco-layout bowhead_rse-eco-views rse_tile-eco handoff-sdc-c
 	  $(HANDOFF_$(level))/spares_used.txt $(HANDOFF_DIR)/$(level)_spare_cells_used.txt &&) true
 	bash scripts/handoff.sh readme $(HANDOFF_DIR) $(HANDOFF_WORK) $(ECO_TOP)/views/bowhead_rse_lef.log
 	bash scripts/handoff.sh check $(HANDOFF_DIR) $(HANDOFF_FILES)
+	$(foreach level,$(HANDOFF_LEVELS),$(call view_corners,$(level),$(HANDOFF_DIR)) &&) true
 	bash scripts/handoff.sh spares $(HANDOFF_DIR) \
 	  $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_$(level))/6_eco.def=$(HANDOFF_$(level))/spares_used.txt)
 

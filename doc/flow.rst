@@ -285,7 +285,14 @@ The views of the placed tile let the top start with the tile's real outline
 and pins; their clock is ideal, so their arcs leave out the tile's clock
 latency. The views of the final tile are the hand-off. Each timing view is
 written in a session with only its own corner loaded, from ``views.sdc``,
-with the extracted parasitics of the final layout. The abstract blocks every
+with the extracted parasitics of the final layout. A view written with
+several corners loaded can carry the slow corner's delays into the fast
+view and so hide hold misses at the top; ``scripts/view_corners.py`` fails
+the views unless every delay and transition table, the clock tree paths
+among them, is slower from FF to TT to SS at every point that the three
+tables share (``make check-view-corners`` shows it fail on a fast view
+replaced by the slow one, on one clock-to-output table made slower, and on
+a renamed arc). The abstract blocks every
 layer up to M6 over the whole tile and carries the supply pins on the M6
 straps.
 

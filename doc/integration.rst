@@ -225,7 +225,9 @@ holds.
    * - ``bowhead_rse_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - one timing view per corner, each written in a session with only its
        own corner loaded, from the functional constraints without input
-       drivers (``constraints/bowhead_rse/views.sdc``)
+       drivers (``constraints/bowhead_rse/views.sdc``); ``make handoff``
+       fails unless every delay table of each level's views is slower from
+       FF to TT to SS
    * - ``bowhead_rse.v``, ``rse_tile.v``
      - the final netlists of the top and of the tile, with scan chains
    * - ``bowhead_rse_SS.spef`` and ``rse_tile_SS.spef``, likewise ``_TT``

@@ -80,8 +80,10 @@ step tile-early signoff run signoff/rse_tile.toml --early build/rse_tile/2_place
 
 # TOP CONSTRAINTS ON ITS SYNTHESIZED NETLIST
 # The top's synthesis and its sign-off read the tile's abstract and its
-# timing views at every corner, so the tile is taken to its views first.
+# timing views at every corner, so the tile is taken to its views first;
+# the views' corner check runs there, and then on its damaged inputs.
 step tile-views make rse_tile-views THREADS=4
+step view-corner-cases make check-view-corners
 step top-synthesis make bowhead_rse-synthesis THREADS=4
 
 # THE TILE'S ECO

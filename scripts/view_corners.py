@@ -9,7 +9,9 @@ therefore be present in all three views and be strictly slower from FF to
 TT to SS at every point of the three tables' indices that lies inside all
 of their ranges (each corner's view picks its own index points, so the
 tables are read there by linear interpolation). Constraint arcs (setup, hold, recovery, removal,
-pulse width) are left out, since their order between corners is not fixed.
+pulse width) are left out, since their order between corners is not fixed,
+and so are tables that are zero at every corner (an ideal clock's tree path
+in the views of a placed stage), which the script counts and names.
 
 Usage: view_corners.py LEVEL SS.lib TT.lib FF.lib
 Exit 0 when every table is ordered, 1 when one is not or an arc is missing,
@@ -105,6 +107,8 @@ def tables(path):
                     if not values:
                         raise ValueError(f"{path}: {pin_name}: {table.group(1)} without values")
                     template = templates.get(table.group(2).strip().strip('"'), (None, None))
+                    if table.group(2).strip().strip('"') == "scalar":
+                        template = ([0.0], None)
                     index_1 = index(table_body, "index_1") or template[0]
                     index_2 = index(table_body, "index_2") or template[1]
                     if not index_1:
@@ -171,6 +175,7 @@ def main(argv):
         return 2
     faults = []
     keys = set(views["SS"]) | set(views["TT"]) | set(views["FF"])
+    zero = []
     pairs = (("FF", "TT"), ("TT", "SS"))
     families = ("delay", "transition")
     smallest = {(pair, family): None for pair in pairs for family in families}
@@ -182,6 +187,11 @@ def main(argv):
         common = points([views[corner][key] for corner in views])
         if not common:
             faults.append(f"{'/'.join(key[1:4])} {key[6]}: no common point")
+            continue
+        if all(value == 0 for corner in views for row in views[corner][key].rows for value in row):
+            # An ideal clock's tree path, as in the views of a placed stage:
+            # no corner's delay is in it.
+            zero.append(key)
             continue
         family = "delay" if key[6].startswith("cell_") else "transition"
         for faster, slower in pairs:
@@ -200,13 +210,20 @@ def main(argv):
         if least is not None:
             margin, key = least
             print(f"view corners {level}: least {family} margin of {faster} below {slower}: {margin:.4g} "
-                  f"({key[1]} from {key[2]}, {key[3]}, {key[6]})")
+                  f"({key[1]} from {key[2] or 'no pin'}, {key[3]}, {key[6]})")
+    if zero:
+        print(f"view corners {level}: {len(zero)} tables are zero at every corner and not judged"
+              f" (first: {zero[0][1]} from {zero[0][2] or 'nothing'}, {zero[0][3]}, {zero[0][6]})")
+    if len(zero) == len(keys):
+        print(f"view corners {level}: no table with a delay FAIL")
+        return 1
     if faults:
         print(f"view corners {level}: {len(faults)} of {len(keys)} delay tables out of corner order FAIL")
         for fault in faults[:5]:
             print("  " + fault)
         return 1
-    print(f"view corners {level}: {len(keys)} delay tables, each slower from FF to TT to SS at every common point, PASS")
+    print(f"view corners {level}: {len(keys) - len(zero)} delay tables, "
+          "each slower from FF to TT to SS at every common point, PASS")
     return 0
 
 

@@ -561,6 +561,73 @@ specification gives no cycle count between a pass window's end and its
 gates' stop; the check allows three edges, and the RTL stops them after
 two.
 
+Landing checks and the views' corner check, after the sign-off
+----------------------------------------------------------------
+
+The landing checks (``make ci``, through ``.ci/run``, in a fresh clone with
+an empty HOME) failed once on commit 72f9696, after 634 s: 17 of 18 steps
+passed, and the tile's function run of sign-off ended SIGNOFF FAIL on its
+mutant check, which judged none of its mutants:
+
+.. code-block:: text
+
+   ERROR mutants      0 of 1 items passed, 53 s
+           error run: the bench did not start: prlimit: failed to execute
+           .../build/ci/rse_tile_function/mutants/bench0/test=mixed,seed=3.sh: Text file busy
+
+The command runs its benches side by side, and one bench script was refused
+as it started; the same step had passed in every earlier landing run, and
+the top's function run beside it passed. Nothing in the design or the bench
+changed. Commit bd134d0 makes the landing checks run such a sign-off run
+once more, whole, when ``scripts/bench_race.py`` finds that every unmet
+item of its report is that refusal, and counts only the second verdict; a
+second refusal or any other failure fails, and the first run's log and
+report are kept (``scripts/bench_run.sh``). ``make check-bench-race`` shows
+the rule on cut-down reports and with a stand-in for the command: 13 of 13
+cases as expected, and, with the rule's reason emptied in a scratch copy of
+the script, the case of a bench refused for another reason was wrongly let
+through and the cases failed (``bench race cases: FAIL, 1 cases``). The
+landing checks at bd134d0 in a fresh clone with an empty HOME: ``ci: 19
+passed, 0 failed`` in 685 s, with no run made twice.
+
+Each Liberty view was already written in a session with only its own
+corner loaded. Commits 476ae44 and c68e5d0 add ``scripts/view_corners.py``,
+which fails a level's three views unless every delay and transition table
+(clock-to-output and clock tree paths among them) is slower from FF to TT to
+SS at every index point that the three tables share; each view picks its
+own index points, so the tables are read there by interpolation. ``make
+LEVEL-views``, ``make rse_tile-eco``, ``make bowhead_rse-eco-views`` and
+``make handoff`` run it. On the views of the c87f64c sign-off build:
+
+.. code-block:: text
+
+   view corners rse_tile: least delay margin of FF below TT: 24.56 (clk from no pin, min_clock_tree_path, cell_rise)
+   view corners rse_tile: 1068 delay tables, each slower from FF to TT to SS at every common point, PASS
+   view corners bowhead_rse: least delay margin of FF below TT: 55.99 (clk from no pin, min_clock_tree_path, cell_rise)
+   view corners bowhead_rse: 1268 delay tables, each slower from FF to TT to SS at every common point, PASS
+
+The least margins of transitions are 1.04 ps (tile) and 1.32 ps (top), FF
+below TT, at the smallest loads. The placed tile's views
+(``make rse_tile-views-place``) first stopped the check on scalar tables;
+read as one point, with their four ideal clock tree tables (zero at every
+corner) counted and left out, they pass with 1064 tables. ``make
+check-view-corners`` fails the check on four damaged copies of the tile's
+fast view (the slow view in its place: 1068 of 1068 tables out of order;
+one clock-to-output table 1.5 times slower: 1 of 1068; one arc renamed:
+missing at two corners; the view cut in half: unreadable) and passes the
+undamaged views. A trial that wrote the tile's fast view with SS and FF
+both loaded stopped with an error asking which corner to write, so the
+layout tool as installed does not fall into this trap unseen; the check
+guards the views whichever tool writes them.
+
+The landing checks at 476ae44 in a fresh clone with an empty HOME ran the
+check on the tile's views that they build, and its cases: ``ci: 20 passed,
+0 failed`` in 661 s.
+
+``make handoff`` at 476ae44, on the layouts of the c87f64c sign-off build,
+ran the corner check on both levels' views and passed, and its 23 files are
+those of the hand-off recorded above byte for byte.
+
 Not run or not shown
 --------------------
 

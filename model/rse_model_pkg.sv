@@ -160,11 +160,12 @@ package rse_model_pkg;
     end
 
     // saturate
+    // The range is symmetric, so that every tap negates within 16 bits.
     if (whole > 32767) begin
       whole = 32767;
     end
-    if (whole < -32768) begin
-      whole = -32768;
+    if (whole < -32767) begin
+      whole = -32767;
     end
     return whole[15:0];
   endfunction

@@ -1993,7 +1993,7 @@ package rse_bench_pkg;
             continue;
           end
           // the model's rounding must give the bound or the value itself
-          expected = target > 32767 ? 32767 : target < -32768 ? -32768 : target;
+          expected = target > 32767 ? 32767 : target < -32767 ? -32767 : target;
           if (round_tap(acc) !== 16'(expected)) begin
             report_error($sformatf("model rounds %0d to %0d, expected %0d", target, $signed(round_tap(acc)), expected));
             continue;
@@ -2033,7 +2033,7 @@ package rse_bench_pkg;
           lane = (t + c) % LANES;
           quadrature = (lane + c) % 2 == 1;
           expected = targets[c * TILES + t];
-          expected = expected > 32767 ? 32767 : expected < -32768 ? -32768 : expected;
+          expected = expected > 32767 ? 32767 : expected < -32767 ? -32767 : expected;
           if (model.tap_known[pass_active_bank][{c[4:0], t[2:0]}] &&
               word[32 * lane + (quadrature ? 16 : 0) +: 16] === 16'(expected)) begin
             held++;
@@ -2200,7 +2200,85 @@ package rse_bench_pkg;
       require(model.last_pass_clean && model.last_pass_clusters == 6'(BOUND_CLUSTERS), "boundary pass clean");
       require(bound_taps_held(targets) == BOUND_CLUSTERS * TILES, "every boundary tap in the model's tap words");
       publish("pass of boundary taps");
+      test_most_negative();
       require(words_checked >= 6 * 256, "tap words checked");
+    endtask
+
+    // MOST NEGATIVE TAPS
+    // Every tile aims all its lanes at one value in each cluster, in-phase in
+    // the lanes whose transmit gain is real and quadrature in the others, which
+    // swap from one cluster to the next. Clusters 0 and 1 round to -32768,
+    // clusters 2 and 3 to -32769, so each reaches both parts of every lane of
+    // every tile. Clusters 4 and 5 take -32768 + 2^k for k from 1 to 14, and
+    // 32767 and 32768.
+    function void most_negative_targets(output int targets [BOUND_CLUSTERS * TILES]);
+      for (int t = 0; t < TILES; t++) begin
+        targets[t] = -32768;
+        targets[TILES + t] = -32768;
+        targets[2 * TILES + t] = -32769;
+        targets[3 * TILES + t] = -32769;
+        targets[4 * TILES + t] = -32768 + (1 << (t + 1));
+        targets[5 * TILES + t] = t < 6 ? -32768 + (1 << (t + 9)) : 32761 + t;
+      end
+    endfunction
+
+    // Fields of the last pass whose rounding, before saturation, gives the
+    // cluster's value, and which the model holds as 16'h8001
+    function int most_negative_fields(int cluster, int value);
+      logic [127:0] word;
+      logic [31:0] scaled;
+      logic [23:0] bulk;
+      logic [23:0] trim;
+      logic [23:0] transmit;
+      logic [39:0] acc;
+      bit quadrature;
+      int fields;
+      fields = 0;
+      scaled = scale_phasor(cordic_phasor(32'(cluster % 4) << 30), 16'hFFFF);
+      for (int t = 0; t < TILES; t++) begin
+        word = model.tap_buffer[pass_active_bank][{cluster[4:0], t[2:0]}];
+        bulk = image[t < 4 ? TABLE_RX_GAIN_LO : TABLE_RX_GAIN_HI][72 + cluster][24 * (t % 4) +: 24];
+        trim = image[t < 4 ? TABLE_RX_GAIN_LO : TABLE_RX_GAIN_HI][80 + cluster][24 * (t % 4) +: 24];
+        for (int k = 0; k < LANES; k++) begin
+          transmit = image[TABLE_TX_GAIN][64 + cluster][24 * k +: 24];
+          quadrature = (k + cluster) % 2 == 1;
+          acc = bound_sum(scaled, bulk, trim, transmit, quadrature);
+          if (rounded_whole(acc) == longint'(value) && model.tap_known[pass_active_bank][{cluster[4:0], t[2:0]}] &&
+              word[32 * k + (quadrature ? 16 : 0) +: 16] === 16'h8001) begin
+            fields++;
+          end
+        end
+      end
+      return fields;
+    endfunction
+
+    // Both parts of every lane of every tile at -32768 and below it
+    task test_most_negative();
+      int targets [BOUND_CLUSTERS * TILES];
+      int found;
+      int lowest [2];
+      int below [2];
+      most_negative_targets(targets);
+      make_bound_rays(targets, found);
+      require(found == BOUND_CLUSTERS * TILES, "gains for every most negative tap");
+      queue_rays(BOUND_CLUSTERS * (BOUND_BULK_RAYS + 1), 256);
+      queue_table(TABLE_TX_GAIN, 64, 24, 256);
+      queue_table(TABLE_RX_GAIN_LO, 64, 24, 256);
+      queue_table(TABLE_RX_GAIN_HI, 64, 24, 256);
+      queue_register(REG_RAY_COUNT, BOUND_CLUSTERS * (BOUND_BULK_RAYS + 1), 0);
+      wait_cfg_idle();
+      run_pass("pass of most negative taps");
+      require(model.last_pass_clean && model.last_pass_clusters == 6'(BOUND_CLUSTERS), "most negative pass clean");
+      require(bound_taps_held(targets) == BOUND_CLUSTERS * TILES, "every most negative tap in the model's tap words");
+      for (int c = 0; c < 2; c++) begin
+        lowest[c] = most_negative_fields(c, -32768);
+        below[c] = most_negative_fields(2 + c, -32769);
+      end
+      $display("most negative taps: fields at -32768 %0d and %0d, at -32769 %0d and %0d, of %0d each", lowest[0],
+               lowest[1], below[0], below[1], TILES * LANES);
+      require(lowest[0] == TILES * LANES && lowest[1] == TILES * LANES, "every field of every tile at -32768");
+      require(below[0] == TILES * LANES && below[1] == TILES * LANES, "every field of every tile at -32769");
+      publish("pass of most negative taps");
     endtask
 
     // Constrained random traffic against the model

@@ -448,11 +448,50 @@ module rse_model_check_tb;
     check(round_tap(40'd1073692672) == 16'd32766, "32766.5 rounds to 32766");
     check(round_tap(40'd1073741823) == 16'd32767, "just under 32768 saturates");
     check(round_tap(40'h7F_FFFF_FFFF) == 16'd32767, "largest accumulator");
-    check(round_tap(40'h80_0000_0000) == 16'h8000, "smallest accumulator");
-    check(round_tap(40'(-1073758208)) == 16'h8000, "-32768.5 rounds to -32768");
-    check(round_tap(40'(-1073774592)) == 16'h8000, "-32769 saturates");
-    check(round_tap(40'(-1073741824)) == 16'h8000, "-32768 exactly");
-    check(round_tap(40'(-1073790976)) == 16'h8000, "-32769.5 saturates");
+    check(round_tap(40'd1073709056) == 16'd32767, "32767 exactly");
+    check(round_tap(40'h80_0000_0000) == 16'h8001, "smallest accumulator saturates to -32767");
+    check(round_tap(40'(-1073758208)) == 16'h8001, "-32768.5 rounds to -32768 and saturates");
+    check(round_tap(40'(-1073774592)) == 16'h8001, "-32769 saturates");
+    check(round_tap(40'(-1073741824)) == 16'h8001, "-32768 exactly saturates");
+    check(round_tap(40'(-1073725440)) == 16'h8001, "-32767.5 rounds to -32768 and saturates");
+    check(round_tap(40'(-1073790976)) == 16'h8001, "-32769.5 saturates");
+    check(round_tap(40'(-1073709056)) == 16'h8001, "-32767 exactly");
+    check(round_tap(40'(-1073725439)) == 16'h8001, "just over -32767.5 rounds to -32767");
+    check(round_tap(40'(-1073692672)) == 16'h8002, "-32766.5 rounds to -32766");
+
+    // Symmetric range: rounding, then the bounds -32767 and 32767, around both
+    // bounds and zero
+    begin
+      longint acc;
+      longint whole;
+      longint expected;
+      int mismatches;
+      int most_negative;
+      int at_lower_bound;
+      mismatches = 0;
+      most_negative = 0;
+      at_lower_bound = 0;
+      for (int n = 0; n < 3 * 8192; n++) begin
+        acc = longint'(n % 8192) * 1024 - 4194304 + longint'(n / 8192 - 1) * 1073741824;
+        whole = acc >>> 15;
+        if ((acc & 32767) > 16384 || ((acc & 32767) == 16384 && (whole & 1) != 0)) begin
+          whole = whole + 1;
+        end
+        expected = whole > 32767 ? 32767 : whole < -32767 ? -32767 : whole;
+        if (round_tap(40'(acc)) !== 16'(expected)) begin
+          mismatches++;
+        end
+        if (round_tap(40'(acc)) === 16'h8000) begin
+          most_negative++;
+        end
+        if (whole <= -32768) begin
+          at_lower_bound++;
+        end
+      end
+      check(mismatches == 0, $sformatf("symmetric range: %0d accumulators round wrongly", mismatches));
+      check(most_negative == 0, $sformatf("symmetric range: %0d taps of -32768", most_negative));
+      check(at_lower_bound > 4000, "symmetric range: accumulators at and below -32768 tried");
+    end
 
     // REGISTERS AND RESET VALUES
     model = new();

@@ -2,7 +2,7 @@
 THREADS ?= 4
 LEVEL ?= rse_tile
 SEED ?= 1
-BUILD ?= build
+BUILD ?= build/1g35
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
@@ -202,3 +202,4 @@ model-check:
 include checks.mk
 include eco.mk
 include signoff.mk
+include release.mk

@@ -1,5 +1,5 @@
 # CLOCK
-create_clock -name clk -period 813.8 [get_ports clk]
+create_clock -name clk -period 739.8 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -24,6 +24,6 @@ set_case_analysis 0 [get_ports scan_en]
 set cfg_delay 400
 set tick_delay 370
 set tap_delay 325
-set scan_delay [expr {0.2 * 813.8}]
+set scan_delay 162.8
 
 source [file join [file dirname [info script]] interfaces.sdc]

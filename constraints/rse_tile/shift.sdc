@@ -9,6 +9,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# PORT BUDGETS
+# A fifth of the 10 ns shift clock.
+set port_budget 2000
+
 source [file join [file dirname [info script]] interfaces.sdc]
 
 # DRIVERS

@@ -63,3 +63,20 @@ load_ff = 15
 [power]
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# FAULTS
+# The three mutants of the symmetric saturation, each a patch of
+# rtl/rse_tile.sv, must fail the tile's bench: bit 0 passed through without
+# the OR, bit 9 left out of the zero test of bits 14 to 1, and the bit 15
+# term removed. The bench compiles the patched RTL, so no build step is needed.
+[[fault]]
+patch = "tests/cases/saturation/saturation_bit0_or_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/saturation/saturation_zero_test_bit9.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/saturation/saturation_sign_term_removed.patch"
+fails = "bench"

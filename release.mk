@@ -20,3 +20,10 @@ release-1.2:
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_1_2_TREE) BUILD=$(RELEASE_1_2_BUILD) THREADS=$(THREADS) $(RELEASE_1_2_TARGETS)
 	$(foreach level,rse_tile bowhead_rse,python3 scripts/check_base.py $(level) $(RELEASE_1_2_BUILD)/eco/$(level)/6_eco.def doc/release_notes.rst 1.2 &&) true
 .PHONY: release-1.2
+
+# THE TILE'S PINS
+# flow/rse_tile/pins.txt, which the tile's floorplan reads, holds the signal
+# pins of release 1.2's final tile DEF; this rebuilds 1.2 and writes it anew.
+tile-pin-places: release-1.2
+	python3 scripts/pin_places.py $(RELEASE_1_2_DIR)/build/eco/rse_tile/6_eco.def flow/rse_tile/pins.txt
+.PHONY: tile-pin-places

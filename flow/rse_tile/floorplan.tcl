@@ -1,16 +1,17 @@
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/scan_swap.tcl
-source $::env(FLOW_COMMON)/pins.tcl
 read_stage synth
 read_constraints
 
 # CORE SIZE
-# The core holds the synthesized cells, with every flop already counted as
-# its scan twin, at 58% utilization of the routed tile. Taps, the scan enable
-# tree, the clock tree and timing repair add about 8% to the synthesized
-# area by the end of routing (doc/flow.rst), so the core is sized for that
-# growth. Its height is fixed at 408 rows (110.16 um) to match the south row
-# of the top; the width follows from the area.
+# The outline is frozen: 760 sites by 408 rows (41.04 x 110.16 um), the core
+# that release 1.0 sized at the RTL freeze from its synthesized cells, every
+# flop counted as its scan twin, at 58% utilization of the routed tile with
+# 8% growth for taps, the scan enable tree, the clock tree and timing
+# repair (doc/flow.rst). Its height matches the south row of the top. The
+# top's floorplan follows from the tile's size, so both outlines, the pins
+# and the channels stay those of release 1.2 whatever the synthesized area;
+# the stage prints what the same sizing rule would give now.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,10 +31,11 @@ set site_width 0.054
 set rows 408
 set core_height [expr {$rows * $row_height}]
 set core_area [expr {$cell_area * $growth / $utilization}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+set sized_sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+set sites 760
 set core_width [expr {$sites * $site_width}]
-puts [format "core: cells %.1f um2 x %.2f / %.2f = %.1f um2, %d sites x %d rows = %.3f x %.2f um" \
-  $cell_area $growth $utilization $core_area $sites $rows $core_width $core_height]
+puts [format "core: cells %.1f um2 x %.2f / %.2f = %.1f um2 would take %d sites; frozen at %d sites x %d rows = %.3f x %.2f um" \
+  $cell_area $growth $utilization $core_area $sized_sites $sites $rows $core_width $core_height]
 
 # The margin of four rows round the core leaves room for the pins on the
 # north edge and for the top's power connections.
@@ -73,13 +75,36 @@ pdngen
 # PINS
 # Every pin is on the north edge, which faces the spine in both rows of the
 # top, in bus order from west to east: clock and reset, the ray, the lane
-# enables, scan in, then the tap word and scan out.
-set pin_order [ordered_ports {
-  clk rst ray_valid_next ray_valid ray_first ray_last ray_phasor* ray_rx_gain* ray_tx_gain*
-  lane_en* scan_en scan_in* tap_valid tap_word* scan_out*
-}]
-set_io_pin_constraint -region top:* -group -order -pin_names $pin_order
-place_pins -hor_layers M4 -ver_layers {M3 M5}
+# enables, scan in, then the tap word and scan out. The pins stand where
+# release 1.2 has them: flow/rse_tile/pins.txt holds each signal pin's layer
+# and box from 1.2's final DEF (scripts/pin_places.py, make tile-pin-places).
+# The pin placer, which 1.0 to 1.2 ran here, slides the group along the
+# edge by the netlist, and on 1.3's moved it 0.216 um west. The stage stops
+# unless every signal port gets exactly one pin from the table.
+set pin_table [open [file join [file dirname [info script]] pins.txt]]
+set pin_count 0
+foreach line [split [read $pin_table] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign $line name layer_name x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$bterm eq "NULL" || $layer eq "NULL" || [llength [$bterm getBPins]]} {
+    error "pins: $name on $layer_name is no unplaced port of the tile"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus PLACED
+  incr pin_count
+}
+close $pin_table
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] != 1} {
+    error "pins: port [$bterm getName] has [llength [$bterm getBPins]] pins"
+  }
+}
+puts "pins: $pin_count pins placed from the table"
 
 # ROUTING LAYERS
 set_routing_layers -signal M2-M6 -clock M2-M6

@@ -34,12 +34,17 @@ foreach line [scan_stitch 4 scan_in scan_out] {
 lassign [scan_enable_tree scan_en BUFx4_ASAP7_75t_R 40] loads buffers
 puts "scan enable tree: $loads loads, $buffers buffers"
 
-# INPUT BUFFERS
+# PORT BUFFERS
 # Every input pin gets a buffer of its own, so that no port meets logic
 # directly. This comes after the scan stitch, which joins scan_in to the
 # first flop of each chain, and after the scan enable tree; the clock and
-# the scan enable, held by case analysis, are left out.
+# the scan enable, held by case analysis, are left out. Every output gets
+# one too, so that no port's net also feeds logic inside the tile: the
+# timing view gives each output arc the other outputs' largest load, and a
+# tap bit that also fed the saturation of bit 0 put 760 ps into the view's
+# arc to tap_word[0] where the tile's own timing gave 484 ps.
 buffer_ports -inputs
+buffer_ports -outputs
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

@@ -27,3 +27,15 @@ release-1.2:
 tile-pin-places: release-1.2
 	python3 scripts/pin_places.py $(RELEASE_1_2_DIR)/build/eco/rse_tile/6_eco.def flow/rse_tile/pins.txt
 .PHONY: tile-pin-places
+
+# RELEASE 1.3'S SOURCES AGAINST RELEASE 1.2'S
+# Release 1.3 changes no RTL: its rtl/, model/ and tb/ must equal the sign-off
+# commit's with eco/release_1_2.patch applied, file for file, and the check
+# fails on any difference, a file added or a file missing.
+release-1.2-sources:
+	rm -rf $(RELEASE_1_2_DIR)/sources && mkdir -p $(RELEASE_1_2_DIR)/sources
+	git archive $(RELEASE_1_2_COMMIT) rtl model tb | tar -x -C $(RELEASE_1_2_DIR)/sources
+	patch -d $(RELEASE_1_2_DIR)/sources -p1 -s --no-backup-if-mismatch < eco/release_1_2.patch
+	diff -r $(RELEASE_1_2_DIR)/sources/rtl rtl && diff -r $(RELEASE_1_2_DIR)/sources/model model && diff -r $(RELEASE_1_2_DIR)/sources/tb tb
+	@echo "release 1.2 sources: rtl, model and tb equal c87f64c's with eco/release_1_2.patch applied PASS"
+.PHONY: release-1.2-sources

@@ -1,9 +1,13 @@
 # LAYOUT TARGETS
 # Floorplan, pin, macro, channel, scan and layer targets of a placed level,
-# then its SLVT share and the share of flops behind clock gates.
+# then its SLVT share and the share of flops behind clock gates. The top
+# counts its tiles' cells from the placed tile's DEF and reads the tile's
+# abstract that it was placed with.
 %-targets: $(BUILD)/%/2_place.odb
-	env LEVEL=$* DEF=$(BUILD)/$*/2_place.def STAGE=place $(OPENROAD) -exit -no_splash -threads 2 scripts/check_layout_targets.tcl
-	env LEVEL=$* DEF=$(BUILD)/$*/2_place.def $(OPENROAD) -exit -no_splash -threads 2 scripts/cell_shares.tcl
+	env LEVEL=$* DEF=$(BUILD)/$*/2_place.def STAGE=place TILE_DEF=$(BUILD)/rse_tile/2_place.def TILE_LEF=$(bowhead_rse_TILE_VIEWS)/rse_tile.lef \
+	  $(OPENROAD) -exit -no_splash -threads 2 scripts/check_layout_targets.tcl
+	env LEVEL=$* DEF=$(BUILD)/$*/2_place.def TILE_LEF=$(bowhead_rse_TILE_VIEWS)/rse_tile.lef \
+	  $(OPENROAD) -exit -no_splash -threads 2 scripts/cell_shares.tcl
 
 # CELL BREAKDOWN
 # Each level's cells by function, counted on the synthesized netlist that is
@@ -67,7 +71,7 @@ check-bench-race:
 # output table made slower, one arc renamed, the view cut short. Reads the
 # views that make rse_tile-views wrote.
 check-view-corners:
-	sh tests/cases/view_corners/run.sh rse_tile $(BUILD)/rse_tile
+	env BUILD=$(BUILD) sh tests/cases/view_corners/run.sh rse_tile $(BUILD)/rse_tile
 .PHONY: ci check-faults check-bench-race check-view-corners
 
 # SCAN SHIFT SIMULATION

@@ -1,3 +1,9 @@
+# SIGN-OFF CONFIGURATIONS
+# Each level's configuration of the 1.35168 GHz grade, whose layouts are
+# built in BUILD.
+SIGNOFF_NAME_rse_tile = rse_tile-1g35
+SIGNOFF_NAME_bowhead_rse = bowhead_rse-1g35
+
 # OWN SIGN-OFF CHECKS
 # Flat timing of the top with its eight tiles, the four-state reset check
 # and the idle and partial power ratios. Each fails when it cannot measure.
@@ -39,19 +45,24 @@ flat-timing-%:
 # reads build/signoff/LEVEL, so sign-off's timing must have run on the same
 # layout; each worst slack is printed beside sign-off's. The top's
 # tiles are timed by their Liberty views. PATHS_ODB, PATHS_SPEF and
-# PATHS_CONFIG replace the default inputs.
+# PATHS_CONFIG replace the default inputs: the level's final database in
+# BUILD, and the parasitics and configuration of its sign-off run.
 WORST_PATHS_DIR = $(BUILD)/worst_paths
 WORST_PATHS_LEVELS = rse_tile bowhead_rse
 WORST_PATHS_CASES = tests/cases/worst_paths
-worst_paths_modes = $(shell awk '/^\[/ { inside = ($$0 == "[[mode]]") } inside && sub(/^name *= *"/, "") && sub(/".*$$/, "")' signoff/$(1).toml)
+worst_paths_modes = $(shell awk '/^\[/ { inside = ($$0 == "[[mode]]") } inside && sub(/^name *= *"/, "") && sub(/".*$$/, "")' signoff/$(SIGNOFF_NAME_$(1)).toml)
 WORST_PATHS_RUNS = $(foreach level,$(WORST_PATHS_LEVELS),$(foreach mode,$(call worst_paths_modes,$(level)),$(level)-$(mode)-SS $(level)-$(mode)-FF))
 PATHS_ODB ?=
 PATHS_SPEF ?=
 PATHS_CONFIG ?=
 
+# The inputs of one level's path session; $(1) is the level.
+paths_inputs = PATHS_ODB=$(or $(PATHS_ODB),$(BUILD)/$(1)/5_final.odb) PATHS_SPEF=$(PATHS_SPEF) \
+  PATHS_CONFIG=$(or $(PATHS_CONFIG),signoff/$(SIGNOFF_NAME_$(1)).toml) PATHS_SIGNOFF_DIR=build/signoff/$(SIGNOFF_NAME_$(1))
+
 worst-paths: $(addprefix worst-paths-,$(WORST_PATHS_RUNS)) tap-paths
 	@for level in $(WORST_PATHS_LEVELS); do \
-	  case " $(WORST_PATHS_RUNS) " in *" $$level-"*) ;; *) echo "worst paths: signoff/$$level.toml lists no mode FAIL"; exit 1;; esac; \
+	  case " $(WORST_PATHS_RUNS) " in *" $$level-"*) ;; *) echo "worst paths: the configuration of $$level lists no mode FAIL"; exit 1;; esac; \
 	done
 
 # Two threads a session; make -j2 runs two side by side.
@@ -63,10 +74,8 @@ worst-paths-%: wp_corner = $(word 3,$(subst -, ,$*))
 worst-paths-%:
 	mkdir -p $(WORST_PATHS_DIR)/$(wp_level)
 	env PLATFORM_DIR=$(PLATFORM_DIR) PATHS_LEVEL=$(wp_level) PATHS_MODE=$(wp_mode) PATHS_CORNER=$(wp_corner) \
-	  PATHS_MACRO_LIBS="$(or $(PATHS_MACRO_LIBS_$(wp_level)_$(wp_corner)),$($(wp_level)_MACRO_LIBS_$(wp_corner)))" \
-	  PATHS_REPORT=$(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).txt \
-	  PATHS_ODB=$(or $(PATHS_ODB_$(wp_level)),$(PATHS_ODB)) PATHS_SPEF=$(or $(PATHS_SPEF_$(wp_level)),$(PATHS_SPEF)) \
-	  PATHS_CONFIG=$(or $(PATHS_CONFIG_$(wp_level)),$(PATHS_CONFIG)) PATHS_SIGNOFF_DIR=$(PATHS_SIGNOFF_DIR_$(wp_level)) \
+	  PATHS_MACRO_LIBS="$($(wp_level)_MACRO_LIBS_$(wp_corner))" \
+	  PATHS_REPORT=$(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).txt $(call paths_inputs,$(wp_level)) \
 	  $(call layout_command,scripts/worst_paths.tcl,$(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).log) \
 	  > $(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).out 2>&1; status=$$?; \
 	  grep -A4 '^worst paths' $(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).out || tail -3 $(WORST_PATHS_DIR)/$(wp_level)/$(wp_mode)_$(wp_corner).out; exit $$status
@@ -82,8 +91,7 @@ tap-paths:
 	mkdir -p $(WORST_PATHS_DIR)/rse_tile
 	env PLATFORM_DIR=$(PLATFORM_DIR) PATHS_LEVEL=rse_tile PATHS_MODE=func PATHS_CORNER=SS \
 	  PATHS_MACRO_LIBS="$(rse_tile_MACRO_LIBS_SS)" PATHS_REPORT=$(WORST_PATHS_DIR)/rse_tile/tap_paths.txt \
-	  PATHS_ODB=$(or $(PATHS_ODB_rse_tile),$(PATHS_ODB)) PATHS_SPEF=$(or $(PATHS_SPEF_rse_tile),$(PATHS_SPEF)) \
-	  PATHS_CONFIG=$(or $(PATHS_CONFIG_rse_tile),$(PATHS_CONFIG)) PATHS_SIGNOFF_DIR=$(PATHS_SIGNOFF_DIR_rse_tile) \
+	  $(call paths_inputs,rse_tile) \
 	  $(call layout_command,scripts/tap_paths.tcl,$(WORST_PATHS_DIR)/rse_tile/tap_paths.log) \
 	  > $(WORST_PATHS_DIR)/rse_tile/tap_paths.out 2>&1; status=$$?; \
 	  grep -A20 '^tap paths' $(WORST_PATHS_DIR)/rse_tile/tap_paths.out || tail -3 $(WORST_PATHS_DIR)/rse_tile/tap_paths.out; exit $$status
@@ -186,6 +194,8 @@ clock-stop-fault-%:
 POWER_DIR = $(BUILD)/power_ratios
 POWER_TOP_NETLIST ?= $(BUILD)/bowhead_rse/5_final.v
 POWER_TILE_NETLIST ?= $(BUILD)/rse_tile/5_final.v
+POWER_TOP_SPEF ?= $(BUILD)/bowhead_rse/5_final.spef
+POWER_TILE_SPEF ?= $(BUILD)/rse_tile/5_final.spef
 POWER_BENCH = model/rse_model_pkg.sv tb/rse_bench_if.sv tb/rse_bench_pkg.sv tb/bowhead_rse_tb.sv
 POWER_MODELS = $(POWER_DIR)/models
 POWER_GATE_SOURCES = $(POWER_MODELS)/primitives.v $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,R L SL,$(POWER_MODELS)/cells_$(group)_$(vt).v)) \
@@ -209,41 +219,28 @@ $(POWER_DIR)/%.power: $(POWER_MODELS)/physical.v FORCE
 	  $(call activity_simulation_command,bowhead_rse_tb,$(POWER_GATE_SOURCES) +test=$* +seed=$(power_seed_$*),1,$(POWER_DIR)/$*.saif,bowhead_rse_tb.dut,$${from}000,$$((to + 1))000) \
 	  > $(POWER_DIR)/$*_gates.log 2>&1 || { tail -3 $(POWER_DIR)/$*_gates.log; exit 1; }
 	env PLATFORM_DIR=$(PLATFORM_DIR) POWER_RUN=$* POWER_ACTIVITY=$(POWER_DIR)/$*.saif POWER_RESULT=$@ \
-	  TOP_NETLIST=$(POWER_TOP_NETLIST) TILE_NETLIST=$(POWER_TILE_NETLIST) \
+	  TOP_NETLIST=$(POWER_TOP_NETLIST) TILE_NETLIST=$(POWER_TILE_NETLIST) TOP_SPEF=$(POWER_TOP_SPEF) TILE_SPEF=$(POWER_TILE_SPEF) \
 	  $(call layout_command,scripts/power_ratios.tcl,$(POWER_DIR)/$*_power.log) > $(POWER_DIR)/$*_power.out 2>&1; \
 	  status=$$?; grep '^power' $(POWER_DIR)/$*_power.out || tail -3 $(POWER_DIR)/$*_power.out; exit $$status
 
 # SIGN-OFF OF EVERY LEVEL
-# Release 1.2 (make signoff): each level's 1.1 layout is rebuilt from the
-# checkout and checked against the hash that 1.1 recorded, the tile's ECO
-# and the top's ECO stage run on them (eco.mk), each ECO layout is judged
-# by the sign-off command through its ECO configuration, the tile first
-# since the top's levels check reads the tile's run, and the project's own
-# checks run on the ECO layouts. make signoff-1.1 signs off release 1.1's
-# layouts through the 1.1 configurations, as 1.1 did. Every step runs even
-# after a failure, and the last line counts them.
-SIGNOFF_STEPS = rse_tile-eco-layout rse_tile-eco-signoff bowhead_rse-eco-layout bowhead_rse-eco-signoff bowhead_rse-eco-frozen \
-  rse_tile-eco-final-targets bowhead_rse-eco-final-targets rse_tile-eco-spares bowhead_rse-eco-spares \
-  rse_tile-eco-scan-sim bowhead_rse-eco-scan-sim eco-flat-timing eco-reset-x-check eco-clock-stop-check eco-power-ratios eco-decap-added
-SIGNOFF_STEPS_1_1 = rse_tile-layout rse_tile-signoff bowhead_rse-layout bowhead_rse-signoff \
+# Release 1.3, the 1.35168 GHz grade (make signoff): each level's layout is
+# built from the checkout in BUILD, judged by the sign-off command through
+# the grade's configuration, the tile first since the top's levels check
+# reads the tile's run, and the project's own checks run on the final
+# layouts. Every step runs even after a failure, and the last line counts
+# them. Releases 1.1 and 1.2 are rebuilt by make release-1.2 (release.mk).
+SIGNOFF_STEPS = rse_tile-layout $(SIGNOFF_NAME_rse_tile)-signoff bowhead_rse-layout $(SIGNOFF_NAME_bowhead_rse)-signoff \
   rse_tile-final-targets bowhead_rse-final-targets rse_tile-spares bowhead_rse-spares rse_tile-scan-sim bowhead_rse-scan-sim \
   flat-timing reset-x-check clock-stop-check power-ratios decap-added
 
-define signoff_recipe
+signoff:
 	@passed=0; failed=0; \
-	for step in $(1); do \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
-endef
-
-signoff:
-	$(call signoff_recipe,$(SIGNOFF_STEPS))
-
-signoff-1.1:
-	$(call signoff_recipe,$(SIGNOFF_STEPS_1_1))
-.PHONY: signoff-1.1
 
 rse_tile-layout: rse_tile-gds rse_tile-views rse_tile-timing
 bowhead_rse-layout: bowhead_rse-gds
@@ -256,9 +253,13 @@ SIGNOFF_FLAGS ?=
 %-signoff:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# The top counts its tiles' cells from the tile's final DEF and reads the
+# tile's abstract, both in BUILD.
 %-final-targets:
-	env LEVEL=$* DEF=$(BUILD)/$*/5_final.def STAGE=final $(OPENROAD) -exit -no_splash -threads 2 scripts/check_layout_targets.tcl
-	env LEVEL=$* DEF=$(BUILD)/$*/5_final.def $(OPENROAD) -exit -no_splash -threads 2 scripts/cell_shares.tcl
+	env LEVEL=$* DEF=$(BUILD)/$*/5_final.def STAGE=final TILE_DEF=$(BUILD)/rse_tile/5_final.def TILE_LEF=$(BUILD)/rse_tile/rse_tile.lef \
+	  $(OPENROAD) -exit -no_splash -threads 2 scripts/check_layout_targets.tcl
+	env LEVEL=$* DEF=$(BUILD)/$*/5_final.def TILE_LEF=$(BUILD)/rse_tile/rse_tile.lef \
+	  $(OPENROAD) -exit -no_splash -threads 2 scripts/cell_shares.tcl
 
 # The spare cells of the final layout against the placed one: in place and
 # fixed, tied, open, out of the spine's mouth, their coverage, their pool
@@ -269,13 +270,13 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff rse_tile-layout bowhead_rse-layout
 
 # HAND-OFF
-# The views that chip integration takes: the top's GDS, its abstract and
-# Liberty per corner, the tile's Liberty per corner, the netlists, SPEF and
-# spare cell lists of both levels (the free spare cells, and those that
-# release 1.2 uses) and the constraints of both modes,
-# each standing alone. The last steps fail on a missing or empty view, on a
-# Liberty view without its own corner's delays and on a spare cell list that
-# does not match its level's final DEF.
+# The views that chip integration takes, all from the final stage of both
+# levels: the top's GDS, its abstract and Liberty per corner, the tile's
+# Liberty per corner, the netlists, SPEF and spare cell lists of both levels
+# and the constraints of both modes, each standing alone. The last steps
+# fail on a missing or empty view, on a Liberty view without its own
+# corner's delays and on a spare cell list that does not match its level's
+# final DEF.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_CORNERS = SS TT FF
@@ -284,41 +285,29 @@ HANDOFF_LEVELS = bowhead_rse rse_tile
 HANDOFF_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_FILES = bowhead_rse.gds bowhead_rse.lef $(foreach corner,$(HANDOFF_CORNERS),bowhead_rse_$(corner).lib rse_tile_$(corner).lib) \
   bowhead_rse.v rse_tile.v $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef)) \
-  $(foreach mode,$(HANDOFF_MODES),bowhead_rse_$(mode).sdc) \
-  $(foreach level,$(HANDOFF_LEVELS),$(level)_spare_cells.txt $(level)_spare_cells_used.txt) README.txt
+  $(foreach mode,$(HANDOFF_MODES),bowhead_rse_$(mode).sdc) $(foreach level,$(HANDOFF_LEVELS),$(level)_spare_cells.txt) README.txt
 
-# Release 1.2's views come from the ECO layouts (eco.mk): the top's stage
-# 6_eco, a copy of 1.1's top, and the ECO tile's stage 6_eco, whose Liberty
-# views the top is timed with and which the chip takes too.
-HANDOFF_STAGE = 6_eco
-HANDOFF_bowhead_rse = $(ECO_TOP)
-HANDOFF_rse_tile = $(ECO_TILE)
-HANDOFF_bowhead_rse_ENV = $(ECO_TOP_ENV)
-HANDOFF_rse_tile_ENV = $(ECO_TILE_ENV)
-
-handoff: bowhead_rse-eco-layout bowhead_rse-eco-views rse_tile-eco handoff-sdc-check
+handoff: bowhead_rse-gds bowhead_rse-views rse_tile-views handoff-sdc-check
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(ECO_TOP)/6_eco.gds $(HANDOFF_DIR)/bowhead_rse.gds
-	cp $(ECO_TOP)/views/bowhead_rse.lef $(ECO_TOP)/views/bowhead_rse_*.lib $(HANDOFF_DIR)/
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TILE_VIEWS)/rse_tile_$(corner).lib) $(HANDOFF_DIR)/
-	cp $(ECO_TOP)/6_eco.v $(HANDOFF_DIR)/bowhead_rse.v
-	cp $(ECO_TILE)/6_eco.v $(HANDOFF_DIR)/rse_tile.v
+	cp $(BUILD)/bowhead_rse/5_final.gds $(HANDOFF_DIR)/bowhead_rse.gds
+	cp $(BUILD)/bowhead_rse/views/bowhead_rse.lef $(BUILD)/bowhead_rse/views/bowhead_rse_*.lib $(HANDOFF_DIR)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/rse_tile/rse_tile_$(corner).lib) $(HANDOFF_DIR)/
+	cp $(BUILD)/bowhead_rse/5_final.v $(HANDOFF_DIR)/bowhead_rse.v
+	cp $(BUILD)/rse_tile/5_final.v $(HANDOFF_DIR)/rse_tile.v
 	cp $(HANDOFF_WORK)/bowhead_rse_*.spef $(HANDOFF_WORK)/rse_tile_*.spef $(HANDOFF_DIR)/
 	cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/bowhead_rse_$(mode).sdc) $(HANDOFF_DIR)/
-	$(foreach level,$(HANDOFF_LEVELS),tclsh scripts/spare_cells.tcl $(level) $(HANDOFF_$(level))/6_eco.def $(HANDOFF_DIR)/$(level)_spare_cells.txt \
-	  $(HANDOFF_$(level))/spares_used.txt $(HANDOFF_DIR)/$(level)_spare_cells_used.txt &&) true
-	bash scripts/handoff.sh readme $(HANDOFF_DIR) $(HANDOFF_WORK) $(ECO_TOP)/views/bowhead_rse_lef.log
+	$(foreach level,$(HANDOFF_LEVELS),tclsh scripts/spare_cells.tcl $(level) $(BUILD)/$(level)/5_final.def $(HANDOFF_DIR)/$(level)_spare_cells.txt &&) true
+	bash scripts/handoff.sh readme $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/bowhead_rse/views/bowhead_rse_lef.log
 	bash scripts/handoff.sh check $(HANDOFF_DIR) $(HANDOFF_FILES)
 	$(foreach level,$(HANDOFF_LEVELS),$(call view_corners,$(level),$(HANDOFF_DIR)) &&) true
-	bash scripts/handoff.sh spares $(HANDOFF_DIR) \
-	  $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_$(level))/6_eco.def=$(HANDOFF_$(level))/spares_used.txt)
+	bash scripts/handoff.sh spares $(HANDOFF_DIR) $(foreach level,$(HANDOFF_LEVELS),$(level)=$(BUILD)/$(level)/5_final.def)
 
 # PARASITICS
 # One SPEF for each extraction corner of sign-off, for each level, from its
 # final database.
-$(HANDOFF_WORK)/%_SS.spef: $(ECO_DIR)/%/6_eco.odb flow/common/parasitics.tcl
+$(HANDOFF_WORK)/%_SS.spef: $(BUILD)/%/5_final.odb flow/common/parasitics.tcl
 	mkdir -p $(HANDOFF_WORK)
-	env $(HANDOFF_$*_ENV) VIEW_STAGE=$(HANDOFF_STAGE) PARASITIC_CORNERS="$(HANDOFF_CORNERS)" PARASITIC_DIR=$(HANDOFF_WORK) \
+	env $($*_ENV) VIEW_STAGE=5_final PARASITIC_CORNERS="$(HANDOFF_CORNERS)" PARASITIC_DIR=$(HANDOFF_WORK) \
 	  $(call layout_command,flow/common/parasitics.tcl,$(HANDOFF_WORK)/$*_parasitics.log) > /dev/null
 
 # STANDALONE CONSTRAINTS
@@ -342,7 +331,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_run,$(mode))))
 
 # $(1) is the SDC, $(2) the corner, $(3) the result's name.
 define handoff_timing
-	env $(HANDOFF_bowhead_rse_ENV) HANDOFF_STAGE=$(HANDOFF_STAGE) CORNERS=$(2) HANDOFF_SDC=$(1) HANDOFF_SPEF=$(HANDOFF_WORK)/bowhead_rse_$(2).spef \
+	env $(bowhead_rse_ENV) HANDOFF_STAGE=5_final CORNERS=$(2) HANDOFF_SDC=$(1) HANDOFF_SPEF=$(HANDOFF_WORK)/bowhead_rse_$(2).spef \
 	  HANDOFF_RESULT=$(HANDOFF_WORK)/$(3).txt $(call layout_command,scripts/handoff_timing.tcl,$(HANDOFF_WORK)/$(3).log) \
 	  > $(HANDOFF_WORK)/$(3).out 2>&1 || { tail -3 $(HANDOFF_WORK)/$(3).out; exit 1; }
 endef
@@ -354,7 +343,7 @@ handoff-sdc-check: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_WORK)/project_$(run).
 # The checks above on bad inputs: an empty view, a missing one, constraints
 # that read another file and a port budget changed by 1 ps.
 handoff-bad-inputs:
-	sh tests/cases/handoff_bad_views.sh
+	env BUILD=$(BUILD) sh tests/cases/handoff_bad_views.sh
 .PHONY: handoff handoff-sdc-check handoff-bad-inputs
 
 # NOTCH TEST
@@ -363,7 +352,7 @@ handoff-bad-inputs:
 # reaches the top's pins on the notch edge and on the west edge cleanly.
 HANDOFF_NOTCH_DIR = $(BUILD)/checks/handoff_notch
 
-handoff-notch-test: $(ECO_TOP)/views/bowhead_rse.lef
+handoff-notch-test: $(BUILD)/bowhead_rse/views/bowhead_rse.lef
 	mkdir -p $(HANDOFF_NOTCH_DIR)
 	env PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT=$< NOTCH_WORK=$(HANDOFF_NOTCH_DIR) \
 	  $(OPENROAD) -exit -no_splash -threads 2 tests/cases/handoff_notch.tcl > $(HANDOFF_NOTCH_DIR)/notch.log 2>&1; \

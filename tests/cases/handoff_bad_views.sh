@@ -5,7 +5,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=${BUILD:-build}
+build=${BUILD:-build/1g35}
 out=$build/checks/handoff_bad
 rm -rf $out && mkdir -p $out
 files=$(make --no-print-directory -s --eval='handoff-files: ; @echo $(HANDOFF_FILES)' handoff-files)
@@ -54,7 +54,7 @@ copy $build/handoff_work $out/slack
 sed -i 's/^\(set_input_delay .* -max\) 370 \(\[get_ports tick\]\)$/\1 371 \2/' $out/slack/bowhead_rse_func.sdc
 grep -q ' -max 371 \[get_ports tick\]' $out/slack/bowhead_rse_func.sdc || echo "handoff bad input slack: tick budget not found"
 rm -f $out/slack/handoff_func_SS.txt $out/slack/handoff_func_SS.log $out/slack/handoff_func_SS.out
-make --no-print-directory -s HANDOFF_WORK=$out/slack $out/slack/handoff_func_SS.txt > $out/slack_timing.log 2>&1
+make --no-print-directory -s BUILD=$build HANDOFF_WORK=$out/slack $out/slack/handoff_func_SS.txt > $out/slack_timing.log 2>&1
 expect_failure slack bash scripts/handoff.sh compare $out/slack $runs
 
 echo "handoff bad inputs: $caught of $cases failed as expected"

@@ -6,8 +6,8 @@
 set -u
 cd "$(dirname "$0")/../../.."
 level=${1:-rse_tile}
-views=${2:-${BUILD:-build}/rse_tile}
-out=${BUILD:-build}/checks/view_corners
+views=${2:-${BUILD:-build/1g35}/rse_tile}
+out=${BUILD:-build/1g35}/checks/view_corners
 rm -rf $out && mkdir -p $out
 python3 tests/cases/view_corners/make_cases.py $views/${level}_FF.lib $out || { echo "view corner cases: FAIL, no cases written"; exit 1; }
 failures=0

@@ -49,12 +49,14 @@ bench_show() {
 }
 
 # FUNCTION
-# Sign-off's function checks of both levels run beside the flow, each on
-# five cores, and are collected at the end.
+# Sign-off's function checks of both levels, each through its configuration
+# of the 1.35168 GHz grade, run beside the flow, each on five cores, and are
+# collected at the end. The tile's run adds its fault cases, the mutants of
+# the symmetric saturation.
 function_checks="lock,design,bench,coverage,mutants"
-bench_run bowhead_rse_function signoff/bowhead_rse.toml --only "$function_checks" -j 5 &
+bench_run bowhead_rse_function signoff/bowhead_rse-1g35.toml --only "$function_checks" -j 5 &
 top_function=$!
-bench_run rse_tile_function signoff/rse_tile.toml --only "$function_checks" -j 5 &
+bench_run rse_tile_function signoff/rse_tile-1g35.toml --only "$function_checks,faults" -j 5 &
 tile_function=$!
 
 # The rerun rule's own cases: only a report whose every unmet item is a
@@ -65,18 +67,19 @@ step model-check make model-check
 step clock-stop-check make clock-stop-check
 step clock-stop-faults make -j4 clock-stop-faults
 
-# RELEASE 1.2
-# The patch in eco/ applied to a copy, the patched model's own test and the
-# tile bench's saturation run on the patched RTL.
-step eco-sources make eco-sources
-step eco-model-check make eco-model-check
-step eco-tile-bench make eco-tile-bench
+# EARLIER RELEASES
+# The first step of make release-1.2: the worktree of release 1.2's
+# sign-off commit, at the folder and commit that release.mk names.
+release_tree=$(make -s --no-print-directory --eval='release-tree: ; @echo $(RELEASE_1_2_TREE) $(RELEASE_1_2_COMMIT)' release-tree)
+step release-1.2-tree bash scripts/release_tree.sh $release_tree
 
 # TILE THROUGH GLOBAL PLACEMENT
+# The grade's build folder, as the Makefile and the configurations name it.
+build=build/1g35
 step tile-place make rse_tile-place THREADS=4
 step tile-equivalence make rse_tile-equivalence-place THREADS=4
 step tile-targets make rse_tile-targets
-step tile-early signoff run signoff/rse_tile.toml --early build/rse_tile/2_place.def -j 4 --out build/ci/rse_tile_early
+step tile-early signoff run signoff/rse_tile-1g35.toml --early $build/rse_tile/2_place.def -j 4 --out build/ci/rse_tile_early
 
 # TOP CONSTRAINTS ON ITS SYNTHESIZED NETLIST
 # The top's synthesis and its sign-off read the tile's abstract and its
@@ -85,13 +88,7 @@ step tile-early signoff run signoff/rse_tile.toml --early build/rse_tile/2_place
 step tile-views make rse_tile-views THREADS=4
 step view-corner-cases make check-view-corners
 step top-synthesis make bowhead_rse-synthesis THREADS=4
-
-# THE TILE'S ECO
-# The release 1.2 change on the tile just rebuilt, after its base check,
-# and the fault cases of the ECO's own checks.
-step tile-eco make rse_tile-eco THREADS=4
-step eco-faults make eco-faults
-step top-early signoff run signoff/bowhead_rse.toml --early build/bowhead_rse/synth/netlist.v -j 4 --out build/ci/bowhead_rse_early
+step top-early signoff run signoff/bowhead_rse-1g35.toml --early $build/bowhead_rse/synth/netlist.v -j 4 --out build/ci/bowhead_rse_early
 
 wait "$top_function"
 status=$?
@@ -101,15 +98,6 @@ wait "$tile_function"
 status=$?
 bench_show rse_tile_function
 record tile-function "$status"
-
-# The tile's ECO configuration on the patched sources: its design, the
-# patched bench and its faults (the three mutants of the new logic and the
-# changed base, which needs the tile's rebuilt final DEF from above).
-echo "=== eco-tile-function: signoff run signoff/rse_tile-eco.toml --only lock,design,bench,faults -j 10"
-bench_run rse_tile_eco_function signoff/rse_tile-eco.toml --only lock,design,bench,faults -j 10
-status=$?
-bench_show rse_tile_eco_function
-record eco-tile-function "$status"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -39,7 +39,7 @@ run_case () {
   shift 4
   rm -f $out/$name.calls
   env SIGNOFF="sh tests/cases/bench_race/signoff_stub.sh" BENCH_RUN_DIR=$out/runs STUB_CASES=$out \
-    STUB_CALLS=$out/$name.calls STUB_REPORTS="$*" bash scripts/bench_run.sh $name signoff/rse_tile.toml --only mutants
+    STUB_CALLS=$out/$name.calls STUB_REPORTS="$*" bash scripts/bench_run.sh $name signoff/rse_tile-1g35.toml --only mutants
   status=$?
   calls=$(cat $out/$name.calls 2>/dev/null || echo 0)
   first=no

@@ -4,7 +4,8 @@ module reset_x_check;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real PERIOD_NS = 0.8138;
+  // The functional clock of the 1.35168 GHz grade.
+  localparam real PERIOD_NS = 0.7398;
   localparam int  FALL_EDGE = 4;
   localparam int  RESET_CYCLES = 8;
   localparam int  KNOWN_BY = 5;

@@ -200,6 +200,5 @@ sim:
 model-check:
 	$(call simulation_command,rse_model_check_tb,$(MODEL_SOURCES) tb/rse_model_check_tb.sv,$(SEED))
 include checks.mk
-include eco.mk
 include signoff.mk
 include release.mk

@@ -46,15 +46,13 @@ spare-trial:
 .PHONY: spare-trial
 
 # FAULT CASES
-# The layout target, cell share, spare cell, flat timing, cell breakdown and
-# hand-off spare list checks, and the top's ECO stage, on damaged copies of
-# their inputs, made from tests/cases/; each must fail where the undamaged
-# input passes. The spare cell cases of the metal-only change read the ECO
-# tile's final DEF and its list of used spare gates, and the top's ECO cases
-# run the top's ECO stage on a damaged copy of the 1.1 top beside the built
-# one, so both levels' ECO must have been built.
+# The layout target, cell share, spare cell, flat timing, cell breakdown,
+# hand-off spare list and release checks on damaged copies of their inputs,
+# made from tests/cases/; each must fail where the undamaged input passes.
+# They read both levels' placed and final layouts in BUILD, and the release
+# check's case reads the tile of release 1.2 that make release-1.2 rebuilt.
 check-faults:
-	env BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/check_faults.sh
+	env BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) RELEASE_DEF=$(RELEASE_1_2_BUILD)/eco/rse_tile/6_eco.def bash scripts/check_faults.sh
 
 # LANDING CHECKS
 ci:

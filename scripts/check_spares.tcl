@@ -2,9 +2,8 @@
 # LEVEL and DEF name the layout, PLACED_DEF the placed layout whose spare
 # cells it must keep (by default the level's 2_place.def in BUILD), and
 # SPARE_TRIAL the trial mappings (runs/spare_trial.csv). USED_SPARES names
-# the list of spare gates that a metal-only change connected, as
-# flow/rse_tile/eco.tcl writes it (an empty list for a level that uses
-# none); without it every spare gate must be free, as in release 1.1.
+# the list of spare gates that a metal-only change connected (an empty list
+# for a level that uses none); without it every spare gate must be free.
 set level $::env(LEVEL)
 set def_file $::env(DEF)
 set build build

@@ -1,7 +1,7 @@
 # SETTINGS
 # After a metal-only change, USED names the list of spare gates that it
-# connected (flow/rse_tile/eco.tcl writes it), and the gates in use go to
-# USED_OUTPUT instead of OUTPUT.
+# connected, in the form that scripts/check_spares.tcl reads, and the gates
+# in use go to USED_OUTPUT instead of OUTPUT.
 lassign $argv level def output used_list used_output
 if {$level eq "" || $def eq "" || $output eq "" || [llength $argv] ni {3 5}} {
   puts "usage: spare_cells.tcl LEVEL DEF OUTPUT \[USED USED_OUTPUT\]"

@@ -106,27 +106,13 @@ switch $::env(FAULT) {
     puts "$swapped cells made SLVT"
   }
   spare_moved {
-    # a spare gate moved by one site, still fixed; SPARE_INSTANCE names
-    # another gate than spare_g00_nand2_0
-    set name spare_g00_nand2_0
-    if {[info exists ::env(SPARE_INSTANCE)]} {
-      set name $::env(SPARE_INSTANCE)
-    }
-    set inst [$block findInst $name]
+    # a spare gate moved by one site, still fixed
+    set inst [$block findInst spare_g00_nand2_0]
     lassign [$inst getLocation] x y
     $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x + 54}] $y
     $inst setPlacementStatus FIRM
     puts "moved [$inst getName] by one site"
-  }
-  spare_retied {
-    # input A of the gate SPARE_INSTANCE put back on its group's tie net
-    set inst [$block findInst $::env(SPARE_INSTANCE)]
-    regexp {^(spare_g\d\d)_} [$inst getName] -> prefix
-    set iterm [$inst findITerm A]
-    $iterm disconnect
-    $iterm connect [$block findNet ${prefix}_low]
-    puts "put [$inst getName]/A back on ${prefix}_low"
   }
   spare_pool {
     # every four-input NOR spare removed

@@ -4,6 +4,11 @@
 SIGNOFF_NAME_rse_tile = rse_tile-1g35
 SIGNOFF_NAME_bowhead_rse = bowhead_rse-1g35
 
+# The grade's functional clock period, which the bench runs of the clock
+# stop check and the power ratios are given, as sign-off gives it to its
+# own bench runs, so that the power runs toggle at the grade's clock.
+BENCH_PERIOD_NS = 0.7398
+
 # OWN SIGN-OFF CHECKS
 # Flat timing of the top with its eight tiles, the four-state reset check
 # and the idle and partial power ratios. Each fails when it cannot measure.
@@ -148,7 +153,7 @@ clock-stop-check:
 	@failed=0; \
 	for run in $(CLOCK_STOP_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; \
-	  $(call simulation_command,rse_clock_stop_check,$(CLOCK_STOP_SOURCES),$$seed) +test=$$test +seed=$$seed \
+	  $(call simulation_command,rse_clock_stop_check,$(CLOCK_STOP_SOURCES),$$seed) +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(CLOCK_STOP_DIR)/$$test.log 2>&1; status=$$?; \
 	  grep -h '^clock-stop-check' $(CLOCK_STOP_DIR)/$$test.log | grep -v ' PASS$$\| FAIL$$'; \
 	  if [ $$status -ne 0 ] || ! grep -q '^clock-stop-check PASS$$' $(CLOCK_STOP_DIR)/$$test.log; then \
@@ -211,12 +216,12 @@ $(POWER_MODELS)/physical.v:
 	bash scripts/power_ratios.sh models $(POWER_MODELS) $(PLATFORM_DIR)
 
 $(POWER_DIR)/%.power: $(POWER_MODELS)/physical.v FORCE
-	$(call simulation_command,bowhead_rse_tb,$(RTL_SOURCES) $(wildcard sim/*.sv) $(POWER_BENCH) +test=$* +seed=$(power_seed_$*),1) \
+	$(call simulation_command,bowhead_rse_tb,$(RTL_SOURCES) $(wildcard sim/*.sv) $(POWER_BENCH) +test=$* +seed=$(power_seed_$*) +period_ns=$(BENCH_PERIOD_NS),1) \
 	  > $(POWER_DIR)/$*_rtl.log 2>&1 || { tail -3 $(POWER_DIR)/$*_rtl.log; exit 1; }
 	from=$$(sed -n 's/^FIGURE power_from_ns //p' $(POWER_DIR)/$*_rtl.log); \
 	  to=$$(sed -n 's/^FIGURE power_to_ns //p' $(POWER_DIR)/$*_rtl.log); \
 	  [ -n "$$from" ] && [ -n "$$to" ] || { echo "power ratios: $* gives no power window FAIL"; exit 1; }; \
-	  $(call activity_simulation_command,bowhead_rse_tb,$(POWER_GATE_SOURCES) +test=$* +seed=$(power_seed_$*),1,$(POWER_DIR)/$*.saif,bowhead_rse_tb.dut,$${from}000,$$((to + 1))000) \
+	  $(call activity_simulation_command,bowhead_rse_tb,$(POWER_GATE_SOURCES) +test=$* +seed=$(power_seed_$*) +period_ns=$(BENCH_PERIOD_NS),1,$(POWER_DIR)/$*.saif,bowhead_rse_tb.dut,$${from}000,$$((to + 1))000) \
 	  > $(POWER_DIR)/$*_gates.log 2>&1 || { tail -3 $(POWER_DIR)/$*_gates.log; exit 1; }
 	env PLATFORM_DIR=$(PLATFORM_DIR) POWER_RUN=$* POWER_ACTIVITY=$(POWER_DIR)/$*.saif POWER_RESULT=$@ \
 	  TOP_NETLIST=$(POWER_TOP_NETLIST) TILE_NETLIST=$(POWER_TILE_NETLIST) TOP_SPEF=$(POWER_TOP_SPEF) TILE_SPEF=$(POWER_TILE_SPEF) \

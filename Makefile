@@ -202,3 +202,4 @@ model-check:
 include checks.mk
 include signoff.mk
 include release.mk
+include boundary.mk

@@ -39,11 +39,12 @@ simulation_command = $(POPPY) sim $(2) --top $(1) --seed $(3)
 # synthesis stages, $(5) the folder, $(6) the Liberty files. For a netlist
 # with stitched chains, $(7) names the scan outputs, which are taken off the
 # reference and a copy of the netlist, and $(8) the scan enable, held at 0.
+# A cell pin on a scan output (a port buffer) is left unconnected in the copy.
 define equivalence_recipe
 	rm -rf $(5) && mkdir -p $(5)/inputs
 	$(GATESYN) ref --top $(1) $(foreach lib,$(6),--lib $(lib)) $(foreach port,$(7),--remove-port $(port)) \
 	  --findings $(5)/inputs/findings.txt -o $(5)/inputs/reference.v $(2)
-	$(if $(7),sed $(foreach port,$(7),-e '/^ *$(port),$$/d' -e '/^ *output .*[] ]$(port);$$/d' -e '/^ *assign $(port)\[/d'),cat) $(3) > $(5)/inputs/netlist.v
+	$(if $(7),sed $(foreach port,$(7),-e '/^ *$(port),$$/d' -e '/^ *output .*[] ]$(port);$$/d' -e '/^ *assign $(port)\[/d' -e 's/(\($(port)\(\[[0-9]*\]\)\{0,1\}\))/()/g'),cat) $(3) > $(5)/inputs/netlist.v
 	cp -r $(4) $(5)/inputs/stages
 	printf '%s\n' \
 	  "input_paths:" \

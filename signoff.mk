@@ -47,11 +47,12 @@ flat-timing-%:
 # final layout, in every mode of its sign-off configuration, each mode and
 # corner in a session of its own on sign-off's extracted parasitics, with
 # each path's time split by where it goes (scripts/worst_paths.tcl). It
-# reads build/signoff/LEVEL, so sign-off's timing must have run on the same
-# layout; each worst slack is printed beside sign-off's. The top's
-# tiles are timed by their Liberty views. PATHS_ODB, PATHS_SPEF and
-# PATHS_CONFIG replace the default inputs: the level's final database in
-# BUILD, and the parasitics and configuration of its sign-off run.
+# reads the level's sign-off run in build/signoff, so sign-off's timing
+# must have run on the same layout; each worst slack is printed beside
+# sign-off's. The top's tiles are timed by their Liberty views. PATHS_ODB,
+# PATHS_SPEF, PATHS_CONFIG and PATHS_SIGNOFF_DIR replace the default
+# inputs: the level's final database in BUILD, and the configuration,
+# parasitics and report of its sign-off run.
 WORST_PATHS_DIR = $(BUILD)/worst_paths
 WORST_PATHS_LEVELS = rse_tile bowhead_rse
 WORST_PATHS_CASES = tests/cases/worst_paths
@@ -60,10 +61,11 @@ WORST_PATHS_RUNS = $(foreach level,$(WORST_PATHS_LEVELS),$(foreach mode,$(call w
 PATHS_ODB ?=
 PATHS_SPEF ?=
 PATHS_CONFIG ?=
+PATHS_SIGNOFF_DIR ?=
 
 # The inputs of one level's path session; $(1) is the level.
 paths_inputs = PATHS_ODB=$(or $(PATHS_ODB),$(BUILD)/$(1)/5_final.odb) PATHS_SPEF=$(PATHS_SPEF) \
-  PATHS_CONFIG=$(or $(PATHS_CONFIG),signoff/$(SIGNOFF_NAME_$(1)).toml) PATHS_SIGNOFF_DIR=build/signoff/$(SIGNOFF_NAME_$(1))
+  PATHS_CONFIG=$(or $(PATHS_CONFIG),signoff/$(SIGNOFF_NAME_$(1)).toml) PATHS_SIGNOFF_DIR=$(or $(PATHS_SIGNOFF_DIR),build/signoff/$(SIGNOFF_NAME_$(1)))
 
 worst-paths: $(addprefix worst-paths-,$(WORST_PATHS_RUNS)) tap-paths
 	@for level in $(WORST_PATHS_LEVELS); do \

@@ -16,6 +16,23 @@ bowhead_rse,setup_slack_ns,0.036377
 bowhead_rse,synth_cells,17721
 bowhead_rse,timed_endpoints,28161
 bowhead_rse,wire_length_um,456902
+bowhead_rse-1g35,bench_pass_cycles,550
+bowhead_rse-1g35,bench_power_from_ns,2590
+bowhead_rse-1g35,bench_power_to_ns,5378
+bowhead_rse-1g35,bench_tap_latency_cycles,33
+bowhead_rse-1g35,cell_area_um2,3684.1
+bowhead_rse-1g35,core_area_um2,81125.5
+bowhead_rse-1g35,die_area_um2,82451
+bowhead_rse-1g35,excepted_endpoints,4
+bowhead_rse-1g35,exceptions,3
+bowhead_rse-1g35,hold_slack_ns,0.010234
+bowhead_rse-1g35,max_delays_ns,0.4
+bowhead_rse-1g35,period_ns,0.7398
+bowhead_rse-1g35,power_mw,167.8
+bowhead_rse-1g35,setup_slack_ns,0.033296
+bowhead_rse-1g35,synth_cells,17974
+bowhead_rse-1g35,timed_endpoints,28161
+bowhead_rse-1g35,wire_length_um,454167
 bowhead_rse-eco,bench_pass_cycles,550
 bowhead_rse-eco,bench_power_from_ns,2849
 bowhead_rse-eco,bench_power_to_ns,5916
@@ -47,6 +64,20 @@ rse_tile,setup_slack_ns,0.035043
 rse_tile,synth_cells,15524
 rse_tile,timed_endpoints,10714
 rse_tile,wire_length_um,77693.8
+rse_tile-1g35,bench_power_from_ns,7
+rse_tile-1g35,bench_power_to_ns,14790
+rse_tile-1g35,cell_area_um2,2635.67
+rse_tile-1g35,core_area_um2,4520.97
+rse_tile-1g35,die_area_um2,4852.22
+rse_tile-1g35,excepted_endpoints,0
+rse_tile-1g35,exceptions,1
+rse_tile-1g35,hold_slack_ns,0.013245
+rse_tile-1g35,period_ns,0.7398
+rse_tile-1g35,power_mw,13.7626
+rse_tile-1g35,setup_slack_ns,0.037185
+rse_tile-1g35,synth_cells,15784
+rse_tile-1g35,timed_endpoints,10714
+rse_tile-1g35,wire_length_um,77225.3
 rse_tile-eco,bench_power_from_ns,8
 rse_tile-eco,bench_power_to_ns,16269
 rse_tile-eco,cell_area_um2,2604.99

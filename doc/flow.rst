@@ -3,15 +3,16 @@ Implementation flow
 
 Each level (``rse_tile``, ``bowhead_rse``) is built by make in stages, each
 reading the database of the stage before and writing its own, so a stage can
-be run again alone. The tools behind each stage are listed in
-``tools/README.rst``.
+be run again alone. Every stage writes under ``BUILD``, by default
+``build/1g35``, the folder of release 1.3's 1.35168 GHz grade. The tools
+behind each stage are listed in ``tools/README.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - command
-     - writes (under ``build/LEVEL/``)
+     - writes (under ``build/1g35/LEVEL/``)
    * - synthesis
      - ``make LEVEL-synthesis``
      - ``synth/netlist.v``, ``synth/stages/``, ``synth/reports/``
@@ -59,7 +60,9 @@ below. ``make sim`` and ``make model-check`` run the top testbench and
 the reference model's test in the simulator, with ``SEED`` (default 1).
 
 Sign-off judges each level with its own bench, named in
-``designs/LEVEL.json``: the top with ``tb/bowhead_rse_tb.sv`` and the tile with
+``designs/LEVEL-1g35.json``, which gives every bench run
+``+period_ns=0.7398`` so that the benches and their power runs clock at the
+grade's period: the top with ``tb/bowhead_rse_tb.sv`` and the tile with
 ``tb/rse_tile_tb.sv``. The top never makes gaps inside clusters, resets in
 mid-cluster or lane changes within a pass, so from the top's bench alone these
 stages of the tile cannot be seen. The tile's bench drives its ports with all
@@ -75,13 +78,14 @@ tables of 256 entries, drawn as the top's bench draws them. The passes follow
 each other without a gap, so the first cluster of each later pass joins the
 cluster after it and two loads stay at least eight edges apart. The power
 window runs from the first ray to the last tap word (``[power]`` in
-``signoff/rse_tile.toml``).
+``signoff/rse_tile-1g35.toml``).
 
-From release 1.2 ``make signoff`` judges the ECO layouts of both levels
-through ``signoff/rse_tile-eco.toml`` and ``signoff/bowhead_rse-eco.toml``,
-whose designs (``designs/LEVEL-eco.json``) take the patched RTL, model and
-benches under ``build/eco/src``. ``make signoff-1.1`` runs release 1.1's
-steps through ``signoff/rse_tile.toml`` and ``signoff/bowhead_rse.toml``.
+``make signoff`` judges the layouts of release 1.3 in ``build/1g35``
+through ``signoff/rse_tile-1g35.toml`` and ``signoff/bowhead_rse-1g35.toml``,
+each of which includes the grade's locked limits. Releases 1.1 and 1.2 are
+rebuilt by ``make release-1.2`` from a worktree of their sign-off commit
+c87f64c, with that commit's own flow and make files (README, section
+"Release").
 
 ``make images`` draws the final layouts of both levels into ``doc/images/``.
 OpenROAD draws the blocks and the placed cells, registers and clock gates in
@@ -111,15 +115,24 @@ Tile
 Floorplan
 ~~~~~~~~~
 
-The core is sized from the synthesized netlist so that the routed tile has
-58% utilization (cells and taps over core), as sign-off counts it. Because
-the flops are swapped for their scan twins after the floorplan, each flop is
-counted at its twin's area. Taps, the scan enable tree, the clock tree, hold
-buffers and timing repair then add to the cells. In the first complete runs
-they added 6.6% to 7.9% of the sizing area by the end of routing, so the core
-is sized for 8% growth. The core height is fixed at 408 rows (110.16 um), so
-that the tile stands as tall as the south row of the top, and the width
-follows from the area. A margin of four rows (1.08 um) surrounds the core.
+The outline is frozen at 760 sites by 408 rows (41.04 x 110.16 um of
+core), the core that release 1.0 sized at its RTL freeze. The sizing rule
+aims the routed tile at 58% utilization (cells and taps over core), as
+sign-off counts it. Because the flops are swapped for their scan twins after
+the floorplan, each flop is counted at its twin's area. Taps, the scan
+enable tree, the clock tree, hold buffers and timing repair then add to the
+cells. In the first complete runs they added 6.6% to 7.9% of the sizing
+area by the end of routing, so the core is sized for 8% growth. The core
+height is 408 rows (110.16 um), so that the tile stands as tall as the
+south row of the top, and the width followed from the area. A margin of
+four rows (1.08 um) surrounds the core.
+
+Since release 1.3 the floorplan keeps 760 sites whatever the synthesized
+area and prints what the rule would give. At 739.8 ps synthesis picks larger
+forms, and the rule gave 767 sites: a die 43.578 um wide, over the outline
+goal, and a top 1.3 um wider, since the top's floorplan follows the tile's
+size (``runs/14_release_1_3.rst``). With the core frozen both outlines, the
+pins and the channels stay those of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -141,16 +154,23 @@ follows from the area. A margin of four rows (1.08 um) surrounds the core.
    * - routed tile
      - 2,578 um2 of cells and taps, 57.0%
 
-The first cut of the plan (60 x 112 um) assumed 25,000 cells. At 15,524
-cells the tile is about 70% of that width, and the top's outline is
-re-derived from these figures.
+The table gives release 1.0's sizing. The first cut of the plan (60 x
+112 um) assumed 25,000 cells. At 15,524 cells the tile is about 70% of that
+width, and the top's outline was re-derived from these figures.
 
 Every pin is on the north edge, which faces the spine in both rows of the top
-(the west row is placed mirrored). Pins are found by query and placed in bus
-order from west to east: ``clk``, ``rst``, the ray inputs, the transmit gains,
-``lane_en``, ``scan_en``, ``scan_in``, ``tap_valid``, ``tap_word`` and
-``scan_out``, on M3 and M5. Taps are placed every 25 um in each row with
-caps at the row ends. The grid has rails on M1 and M2 and VDD and VSS straps
+(the west row is placed mirrored), in bus order from west to east: ``clk``,
+``rst``, the ray inputs, the transmit gains, ``lane_en``, ``scan_en``,
+``scan_in``, ``tap_valid``, ``tap_word`` and ``scan_out``, on M3 and M5.
+Releases 1.0 to 1.2 placed them with the pin placer in that order. On 1.3's
+netlist the placer slid the group 0.216 um west, so since 1.3 the floorplan
+places every signal pin from ``flow/rse_tile/pins.txt``, a table of each
+pin's layer and box in release 1.2's final tile DEF, and stops unless every
+signal port gets exactly one pin from it. ``scripts/pin_places.py`` writes
+the table, and ``make tile-pin-places`` rebuilds release 1.2 and writes it
+anew; the floorplan then equals 1.2's pin for pin.
+
+Taps are placed every 25 um in each row with caps at the row ends. The grid has rails on M1 and M2 and VDD and VSS straps
 every 5.4 um on M5 and M6. The supply pins are on the M6 straps, where the
 top's grid connects. Signals and clocks route on M2 to M6.
 
@@ -170,14 +190,24 @@ below each other buffer. Every other input but the clock then gets a buffer
 of its own, so that no pin meets logic directly, and placement repairs slew
 and capacitance and legalizes.
 
+Since release 1.3 every output gets a buffer of its own as well, so that no
+port's net also feeds logic inside the tile. A timing view charges each
+output arc with the largest load of the other outputs. On 1.3's first
+layout ``tap_word[15]``'s net also fed the saturation of bit 0, and the
+view gave the arc to ``tap_word[0]`` 760 ps at its smallest load where the
+tile's own timing gave 484 ps, so the top's return chain missed by 140 ps
+after its clock tree. With the buffers the view's arc is 443.7 ps
+(``runs/14_release_1_3.rst``).
+
 Port budgets
 ~~~~~~~~~~~~
 
 Every tile input is driven by a register of the top's trunk on the spine, and
 every tile output is captured by a register of a return chain on the spine.
-The budgets are the time that the top's side of these paths takes, as shares
-of the period (813.8 ps in ``func``, 10 ns in ``shift``), counted from the mean
-clock arrival at the tile's registers.
+The budgets are the time that the top's side of these paths takes, counted
+from the mean clock arrival at the tile's registers. Each mode file sets
+them (``port_budget``): 162.8 ps in ``func`` and 2.0 ns, a fifth of the
+10 ns clock, in ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -201,18 +231,33 @@ clock arrival at the tile's registers.
    * - total
      - 160 ps
      - 160 ps
-   * - budget, 20% of the period
+   * - budget in ``func``
      - 162.8 ps
      - 162.8 ps
 
-The tile keeps 80% of the period less the uncertainty, about 626 ps, for the
-path from its pin to its first register, or from its output register to its
-pin, which needs under 150 ps because the tile registers every input and
-output. The minimum delays are 0, so hold at the tile's input registers is
-checked with no help from the top. Inputs are driven by ``BUFx4`` and
-outputs carry 15 fF (75 um of wire and a buffer's input). In ``func``
-``scan_en`` is held at 0; in ``shift`` it is free with the same input budget
-on the 10 ns clock.
+Up to release 1.2 the budget was a fifth of the 813.8 ps period. The top's
+side of these paths does not shrink with the period, and a fifth of
+739.8 ps (148 ps) would leave it 12 ps short on each side, so since release
+1.3 the budget is 162.8 ps as a fixed time. The tile keeps the period less
+the budget and the uncertainty, 552 ps at 739.8 ps, for the path from its
+pin to its first register, or from its output register to its pin, which
+needs under 150 ps because the tile registers every input and output.
+The minimum delays are 0, so hold at the tile's input registers is checked
+with no help from the top. Inputs are driven by ``BUFx4`` and outputs carry
+15 fF (75 um of wire and a buffer's input). In ``func`` ``scan_en`` is held
+at 0; in ``shift`` it is free with the budget of ``shift``.
+
+The estimate above does not hold for the top as built. ``make
+tile-boundary`` times the top's paths into and out of every tile and counts
+the top's share of the period from the mean clock arrival at the tile's
+registers. On the layouts of 1.3 in ``build/1g35`` (final DEFs
+``32ceb0d5...`` for the tile and ``6cf24cb3...`` for the top) the share
+reached 377.8 ps into the tiles (flat, ``ray_tx_gain`` of ``u_tile_1``) and
+482.8 ps out of them (with timing views, ``tap_valid`` of ``u_tile_6``),
+while every slack was positive (at least 116.7 ps in and 44.7 ps out). The
+paths close because the tile's side takes far less than the time left to
+it. The tile's budgets therefore do not bound these paths, and only the
+top's timing covers them. The check ends FAIL, and this is open (README).
 
 The drivers are set in ``func.sdc`` and ``shift.sdc`` only. ``views.sdc``
 holds the functional clock, derates, case analysis, loads and budgets without
@@ -299,10 +344,14 @@ straps.
 Results
 ~~~~~~~
 
-Results of release 1.1 (``make signoff`` at eb1314c), spare cells included.
-Setup and hold of the final layout are from ``make rse_tile-timing``, one
-corner a session on the extracted parasitics; the earlier stages time SS and
-FF together on estimated wires.
+Results of release 1.3, from the stage reports of ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=10`` in a clean clone of
+commit b9b5f12, spare cells included. The floorplan reported that the
+sizing rule would take 767 sites (2,449.1 um2 of sizing area) and kept 760,
+and placed all 300 signal pins from the table. Setup and hold of the final
+layout are from ``make rse_tile-timing``, one corner a session on the
+extracted parasitics; the earlier stages time SS and FF together, on
+estimated wires up to the global routes.
 
 .. list-table::
    :header-rows: 1
@@ -313,159 +362,61 @@ FF together on estimated wires.
      - setup at SS (ps)
      - hold at FF (ps)
    * - placement
-     - 16,786
-     - 57%
-     - met (ideal clock)
+     -
+     - 58%
+     - -13.2 (ideal clock)
      - not repaired
    * - clock tree
-     - 17,204
-     - 58%
-     - +25.6
-     - +8.5
+     - 17,513
+     - 59%
+     - +26.4
+     - +6.9
+   * - global route, repaired
+     - 17,695
+     - 59%
+     - +17.7
+     - +12.7
+   * - detailed route, extracted
+     - 17,695
+     - 59%
+     - +30.2, TNS 0
+     - +11.5
    * - final, extracted
-     - 17,318
-     - 58.3%
-     - +30.6, TNS 0
-     - +11.3
+     - 17,695
+     - 59.0%
+     - +30.25, TNS 0
+     - +11.47
 
-The timing report gives the clock's network latency to the registers as 180
-to 219 ps at SS and 101 to 127 ps at FF. Detailed routing left no violation,
-and SLVT makes up 5.5% of the cells. Sign-off passed every check on this
-layout (setup +35.0 ps, hold +12.4 ps; ``runs/12_release_1_1.rst``).
+Detailed routing left no violation, and SLVT makes up 6.2% of the cells.
+Sign-off passed every check on this layout (setup +37.2 ps, hold +13.2 ps).
+The worst paths of the final layout (``runs/14_release_1_3.rst``) are the
+lanes' operand register to ``product_rows`` (+30.2 ps), ``product_rows``
+to ``lane_product`` (+33.0 ps), the receive gain rows (+31.7 ps) and the
+one-cycle accumulate loop (+37.0 ps). Release 1.1's results are in
+``runs/12_release_1_1.rst``.
 
 ECO of release 1.2
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.2 changes the tile in metal and vias only, on its routed 1.1
+Release 1.2 changed the tile in metal and vias only, on its routed 1.1
 database (``doc/specification.rst``, section "Release 1.2: the metal-only
-change"). ``make rse_tile-eco`` runs the steps below, whose rules are in
-``eco.mk``. Each writes under ``build/eco/rse_tile/`` unless named
-otherwise.
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - command or script
-     - writes
-   * - base check
-     - ``make rse_tile-base-check`` (``scripts/check_base.py``)
-     - ``build/rse_tile/stamps/base_1_1.sha256``
-   * - patched sources
-     - ``make eco-sources``
-     - ``build/eco/src/``
-   * - synthesis of the patched tile
-     - ``make rse_tile-eco-synthesis``
-     - ``synth/netlist.v``
-   * - changed cones
-     - ``make rse_tile-eco-cones`` (``scripts/eco_cones.py``)
-     - ``cones/``: each cone, its mapping and ``edits.tcl``
-   * - edit
-     - ``flow/rse_tile/eco.tcl``
-     - ``6_eco_edit.odb``, ``6_eco_edit.def``, ``spares_used.txt``,
-       ``changed_nets.txt``, ``branches.txt``, ``lost_pins.txt``
-   * - cut
-     - ``scripts/eco_cut.py``
-     - ``6_eco_cut.def``, ``cut_whole_nets.txt``
-   * - route
-     - ``flow/rse_tile/eco_route.tcl``
-     - ``6_eco_route.def``, ``whole_nets.txt``,
-       ``reports/6_eco_route_drc_LAYER.rpt``
-   * - splice
-     - ``scripts/eco_splice.py``
-     - ``6_eco.def``
-   * - final
-     - ``flow/rse_tile/eco_final.tcl``
-     - ``6_eco.odb``, ``6_eco.v``, ``6_eco.spef``, ``reports/6_eco_*``
-   * - views, GDS and timing
-     - ``flow/common/abstract.tcl``, ``timing_view.tcl``, ``gds.py``,
-       ``timing.tcl``
-     - ``views/``, ``6_eco.gds``, ``reports/timing_6_eco_SS.txt``,
-       ``_FF.txt``
-
-Every step depends on the base check. It hashes the rebuilt
-``5_final.def`` and compares the sum with the one under "Release 1.1" in
-``doc/release_notes.rst``, and the build stops on a difference. The stages
-that rebuild the base are those above, unchanged since 1.1.
-
-The cone step elaborates the RTL before and after the patch into
-unoptimized word-level netlists and traces every output port bit and every
-register input bit back to register outputs, input ports and constants,
-summing the logic on the way up in a digest of each cell's kind,
-parameters and inputs. An endpoint whose digest differs is changed: a new
-operator or constant counts even where the endpoint reads the same leaves
-(``make eco-faults`` changes a register's constant input and the step must
-refuse it). The digest tells that the logic differs, not whether its
-function does; sign-off's equivalence of the final netlist with the
-patched synthesis decides that. Synthesized netlists are not
-compared, because two syntheses of the same logic may read different
-registers. A changed register input fails the step, since new state cannot
-be made in metal. For a changed port the base's buffer and inverter chain
-in front of the port is kept, and the cone, written from the patched
-netlist's cells and their Liberty functions, drives the chain's first
-input. Synthesis then maps each cone with every cell but the spare gates'
-cells barred, as for the trial mappings, and the step writes each gate's
-pins and their signals as the edit list.
-
-The edit step works on ``5_final.odb``. A spare gate is free while all its
-inputs are on its group's tie net and its output is open. Each gate of a
-cone takes the free spare of its cell nearest the centre of the cone's
-registers and of the cut cell. Its inputs leave the tie net for the cone's
-signals, its output gets a new net, and the cut pin moves to the cone's
-output. The spare gates are released from ``dont_touch`` for the edit and
-held again after it. No cell is added, removed, moved or resized. Every net
-keeps its wires here; the pins that each net gains and loses are listed.
-
-The cut step works on the edit's DEF. On each pin that a net lost it takes
-away the first-metal via that lands there, and leaves the rest of the old
-path, down to the via's M2 landing and its patch, as a stub of the net, so
-that wires on M4 and above stay as they were. It then traces the net's
-remaining pins through its remaining wires, with the pins' M1 and M2 shapes
-read from the cells' LEF. A net that the cut would split, that an M1 or M2
-wire joins to the lost pin, or whose wires lie on M1 to M3 alone, loses its
-wires and is routed whole: on M1 to M3 the change costs those masks anyway,
-and a trunk left over a lost pin would leave the new net no way onto it.
-``make eco-faults`` runs the same trace on every net of the 1.1 tile's
-final DEF, which must find each joined (19,313 nets traced; 15 with wiring
-that it cannot read and 299 with a block pin, a pin without M1 or M2 shape
-or over 400 wire statements are left out), and takes an M4 wire off a net
-that the cut keeps, which the trace must then route whole.
-
-The route step is a session of its own on the cut step's DEF. When it routes a
-few nets in a routed block, the router also moves neighbouring wires and
-clock trunks, so every net that the change leaves alone is made a special
-net whose wires the router must keep off. A net that only gains pins is
-held too, and a branch net from its driver to its new pins is routed in its
-place, as is a net that kept wires and gained pins. Routing uses M2 to M3
-first. If findings remain, the changed nets among them that kept wires are
-routed whole in the next pass, up to three passes, and then
-the top layer goes up by one, to M6 at most. Two kinds of finding come from
-holding a net apart from its own branch, a short between them at the
-driver's pin and the minimum area of the net's own M1 shapes on that pin.
-They disappear when the splice joins the two, so they are counted apart.
-The step fails on any other finding, on a changed net without wires and on
-a held net that gained any.
-
-The splice step puts the changed nets' wiring into the cut step's DEF, with
-each branch's wiring added to its net's own. It fails unless every other
-net keeps the base's entry byte for byte and every other section
-(components, pins, special nets and vias) is the base's, and it prints the
-wire and via statements that the change adds and takes away and the
-layers they lie on: the masks that the change costs.
-
-The final step reads the spliced DEF and creates the supply pins again
-after the signal pins, in the order that the base's database holds them,
-because the abstract lists pins in that order. No cell moved, so the filler
-step must add no cell, and the step fails if it does. It then checks the
-placement and antennas and writes the database, netlist and parasitics. The
-views are written as for the base's final stage, each Liberty corner in a
-session of its own, and the top's ECO stage checks that the abstract is the
-1.1 tile's byte for byte (``doc/flow_top.rst``).
+change"). Its steps were a check that the rebuilt 1.1 tile's final DEF
+hashes to the sum that 1.1 recorded, the patched sources, a comparison of
+the RTL before and after the patch endpoint by endpoint, the mapping of
+each changed cone onto the spare gates' cells, the edit on the routed
+database, the cut of the wires that the edit leaves without a pin, the
+routing of the changed nets alone with every other net held, the splice of
+their wiring into the base's DEF and a final step with the views and GDS.
+Since release 1.3 folds the patch into the RTL, these scripts and their
+rules are no longer in this tree. They are those of commit c87f64c, release
+1.2's sign-off commit, and ``make release-1.2`` runs them in a worktree of
+that commit, with its own make, and checks the result against the sums of
+1.2 (README, section "Release").
 
 In the sign-off run of ``runs/13_release_1_2.rst`` the change connected 64
 spare gates and changed 204 nets: 80 routed whole and 124 that kept their
 wires and gained a branch, on M2 and M3 in two passes, the second without a
 violation. It added and took away wires on M1, V1, M2, V2 and M3 only, and
 19,517 nets kept their DEF entries byte for byte. The stage's own report
-gives +30.6 ps of setup slack at SS and +11.3 ps of hold at FF, the
-figures of the 1.1 final stage, and the antenna check found no violation.
+gave +30.6 ps of setup slack at SS and +11.3 ps of hold at FF, the figures
+of the 1.1 final stage, and the antenna check found no violation.

@@ -10,10 +10,11 @@ such as ``build/rse_tile/views_place`` to start from the placed tile, and
 ``bowhead_rse_TILE_GDS`` the tile's layout for the GDS. The stages beyond
 placement are ``make bowhead_rse-clock``, ``bowhead_rse-route`` and
 ``bowhead_rse-eco`` and ``bowhead_rse-final`` (``3_cts``, ``4_route``,
-``4_eco``, ``5_final``), with setup repaired at SS and hold at FF; ``bowhead_rse-timing``, ``bowhead_rse-gds`` and
+``4_eco``, ``5_final``), with setup repaired at SS and hold at FF;
+``bowhead_rse-timing``, ``bowhead_rse-gds`` and
 ``bowhead_rse-picture-final`` time, stream and draw the final layout.
-Release 1.2 adds a stage ``6_eco`` after the final layout (see `ECO stage
-of release 1.2`_).
+Release 1.2's stage ``6_eco`` is no longer in this tree (see `ECO stage of
+release 1.2`_).
 
 Outline
 ~~~~~~~
@@ -80,8 +81,9 @@ Utilization
 
 The specification's utilization is the cell area of the whole engine (the
 top's and every tile's standard cells, taps included) plus the memories, over
-the L-shaped core. Figures of the final layout, without filler cells
-(``make bowhead_rse-final-targets``):
+the L-shaped core. Figures of the final layout of release 1.3, without
+filler cells (``make bowhead_rse-final-targets`` in the sign-off run of
+release 1.3, ``make signoff`` in a clean clone of b9b5f12):
 
 .. list-table::
    :header-rows: 1
@@ -94,16 +96,16 @@ the L-shaped core. Figures of the final layout, without filler cells
      - 16,181 um2
    * - L-shaped core
      - 64,944 um2
-   * - top's standard cells (25,950, spare cells included) and taps
-     - 3,750 um2
-   * - tiles' standard cells and taps, 8 x 2,634.8 um2
-     - 21,078 um2
+   * - top's standard cells (26,146, spare cells included) and taps
+     - 3,819 um2
+   * - tiles' standard cells and taps, 8 x 2,665.4 um2
+     - 21,323 um2
    * - memories, 7 x 1,404.5 um2
      - 9,831 um2
    * - engine utilization
-     - 53.4%
+     - 53.9% (53.4% at releases 1.1 and 1.2)
    * - top's own, over the L less tiles and memories (16,295 um2)
-     - 23.0%
+     - 23.4%
 
 With 12 um pin channels and 2.16 um between tiles the same engine filled
 49.1% of a 352.404 x 251.1 um box.
@@ -285,11 +287,11 @@ hold buffers). Two ``BUFx4`` after each tile's gate move the tile's clock
 about 25 ps later at FF; on global routes the return words then kept 6 ps and
 the tile inputs 16 ps of hold slack without buffers.
 
-Arrival at the top's registers in the final layout, extracted, taken as the
-midpoint of the early and the late rising arrival with the derates, one
-corner a session (the tiles' clock pins and the memories are no registers
-here; ``make bowhead_rse-arrivals``, and ``make rse_tile-arrivals`` for the
-tile):
+Arrival at the top's registers in the final layout of release 1.1,
+extracted, taken as the midpoint of the early and the late rising arrival
+with the derates, one corner a session (the tiles' clock pins and the
+memories are no registers here; ``make bowhead_rse-arrivals``, and ``make
+rse_tile-arrivals`` for the tile):
 
 .. list-table::
    :header-rows: 1
@@ -311,8 +313,8 @@ Sign-off's ``clocks`` check holds the port registers to the mean arrival. The
 tile's flops, with the tile's own constraints (its ``clk`` driven by a
 ``BUFx4``), are clocked 195.5 to 204.8 ps at SS and 109.1 to 119.5 ps at FF
 after the edge at its pin, measured the same way.
-The tree builder made 399 buffers, to which come the 7 memory and 16 tile
-delay buffers. Its deepest path has 13 levels, and the balance against the
+In that layout the tree builder made 399 buffers, to which come the 7
+memory and 16 tile delay buffers. Its deepest path has 13 levels, and the balance against the
 tiles' insertion delay sets its depth.
 
 Port budgets
@@ -326,7 +328,7 @@ the registers.
    :header-rows: 1
 
    * - ports
-     - ``func`` (813.8 ps)
+     - ``func`` (739.8 ps)
      - ``shift`` (10 ns)
    * - ``cfg_*`` in and out
      - 400 ps
@@ -346,6 +348,12 @@ the registers.
    * - ``rst_n``
      - at most 400 ps to the synchronizer, no hold check
      - same
+
+The budgets are times in ps, the same in both speed grades, since the
+fabric and the convolver take the same time at either clock. The scan
+ports' 162.8 ps was a fifth of 813.8 ps up to release 1.2 and stays a fixed
+time at 739.8 ps, as the tile's budgets do (``doc/flow.rst``); the scan
+ports are unused in ``func``.
 
 Inputs, the clock included, are driven by ``BUFx4`` and outputs carry 10 fF.
 Uncertainty is 25 ps for setup and 8 ps for hold, derates are 5% on cells and
@@ -415,6 +423,24 @@ four rounds and its last search still listed 0.295 ns; with the searches on
 the global routes and in placement its first search finds no pin over 90% of
 a limit (``runs/10_closure.rst``). It stays as the scripted last step on the
 routed database.
+
+Since release 1.3 the stage also repairs timing on the extracted routes.
+At 739.8 ps the detailed routes of the first layouts lost about 33 ps
+against the global routes on which the route stage repaired, and the last
+misses (to -10.3 ps) were input paths from ``tap_rd_addr`` and
+``cfg_tdata`` through hold buffers that the global routes' clock had called
+for. After the limit rounds the stage runs up to three timing rounds while
+an end misses: setup is repaired at SS aiming at 6 ps and hold at FF aiming
+at 2 ps, without moving a placed cell, and each round's limits are searched
+again. Every round, limit or timing, is one procedure: it edits the routed
+database, locks the cells that the edit left alone while the new and
+resized ones are legalized, takes the wires off every net of a new, moved,
+resized or removed cell and routes those nets again, then extracts and
+times the result. On the first such layout one timing round changed 86
+cells and routed 176 nets again, with no router violation, and setup went
+from -10.3 to +5.3 ps after the final stage, with +10.4 ps of hold. On the
+layout of release 1.3 the routes met timing, and the stage made no round
+(``runs/14_release_1_3.rst``).
 
 The final stage fills the remaining gaps with filler cells, checks the
 supply nets, writes the DEF, netlist and SPEF and reports both corners on the
@@ -488,56 +514,39 @@ tracks.
 ECO stage of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 changes only the tile (``doc/flow.rst``, "ECO of release
-1.2"), so the top is neither synthesized nor laid out again for it. Its
-stage ``6_eco``, under ``build/eco/bowhead_rse/`` with its rules in
-``eco.mk``, is not the repair stage ``4_eco`` above:
+Release 1.2 changed only the tile (``doc/flow.rst``, "ECO of release
+1.2"), so the top was neither synthesized nor laid out again for it. Its
+stage ``6_eco`` was not the repair stage ``4_eco`` above. It started only
+once the top's rebuilt ``5_final.def`` matched the hash that 1.1 recorded
+and the ECO tile's abstract was the 1.1 tile's byte for byte. It copied
+the 1.1 top's database, DEF, netlist and parasitics and checked that the
+copy was 1.1's top byte for byte, timed the copy at SS and FF with the ECO
+tile's timing views, streamed the top's GDS with the ECO tile's GDS and
+wrote the top's abstract and timing views from the copy. Its sign-off was
+an ordinary top sign-off of the unchanged 1.1 top with the ECO tile's
+views, GDS and patched RTL, with no ``[frozen]`` table and no ECO goals,
+since the top took no change of its own.
 
-- It starts only once the top's rebuilt ``5_final.def`` matches the hash
-  that 1.1 recorded and the ECO tile's abstract is the 1.1 tile's byte for
-  byte. Either difference stops the build.
-- It copies the 1.1 top's database, DEF, netlist and parasitics as
-  ``6_eco``, and checks the copy (``make bowhead_rse-eco-frozen``): its DEF
-  must hash to 1.1's recorded sum and its database, netlist and parasitics
-  must be the rebuilt 1.1 top's byte for byte, or the copy is deleted and
-  the build stops. ``make check-faults`` runs the stage on a copy with one
-  filler moved in the DEF and on one with a cell resized in the netlist,
-  and each must stop it.
-- It times the copy at SS and FF with the ECO tile's timing view of each
-  corner (``reports/timing_6_eco_SS.txt``, ``_FF.txt``).
-- It streams the top's GDS with the ECO tile's GDS (``6_eco.gds``).
-- ``make bowhead_rse-eco-views`` writes the top's abstract and timing views
-  from the copy with the ECO tile's views, each Liberty corner in a session
-  of its own.
-
-The patched top RTL is synthesized with the ECO tile's SS view, as the
-reference of the top's ECO sign-off, whose equivalence check compares the
-unchanged 1.1 netlist with it. ``signoff/bowhead_rse-eco.toml`` is an
-ordinary top sign-off of the unchanged 1.1 top with the ECO tile's views,
-GDS and patched RTL. It has no ``[frozen]`` table and no ECO goals: the top
-takes no change of its own, so there is no change to compare with a start,
-and the stage's own check shows that the layout is 1.1's. Its levels check
-reads the ECO tile's own run (``build/signoff/rse_tile-eco/report.json``)
-on the GDS that the top names, so ``make signoff`` signs off the tile
-first. ``make eco-flat-timing`` times both levels flat with the ECO tile's
-netlist and parasitics, as ``make flat-timing`` does for 1.1.
+The stage, its rules and its configuration are those of commit c87f64c,
+release 1.2's sign-off commit. Since release 1.3 they are no longer in this
+tree, and ``make release-1.2`` runs the stage in a worktree of that commit
+with its own make (README, section "Release").
 
 In the sign-off run of ``runs/13_release_1_2.rst`` the copied DEF and
-netlist are the 1.1 top's byte for byte. Timed with the ECO tile's views, the top
-has +29.0 ps of setup slack at SS and +10.8 ps of hold at FF, the figures of
-its 1.1 final stage.
+netlist were the 1.1 top's byte for byte. Timed with the ECO tile's views,
+the top had +29.0 ps of setup slack at SS and +10.8 ps of hold at FF, the
+figures of its 1.1 final stage.
 
 Results
 ~~~~~~~
 
-The layout of release 1.1 (``make signoff`` at eb1314c), from the frozen
-RTL with the routed tile's views and GDS, on the floorplan of
+The layout of release 1.3, from the stage reports of ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=10`` in a clean clone of
+commit b9b5f12, with the final tile's views and GDS, on the floorplan of
 ``runs/07_spine_utilization.rst`` with the groups of
 ``runs/11_spine_mouth.rst`` in the north strip. Stages up to routing time SS
 and FF together on estimated wires, and the routed, ECO and final rows are
-extracted. The final row's hold figure at SS comes from the session of the
-SS timing view (one corner a session). Run times are wall times at 4
-threads.
+extracted.
 
 .. list-table::
    :header-rows: 1
@@ -546,57 +555,42 @@ threads.
      - cells of the top (no taps or fill)
      - setup at SS (ps)
      - hold at FF (ps)
-     - run time
-   * - synthesis
-     - 17,721 and the 15 macros
-     - estimate met, 0 to spare
-     -
-     -
    * - placement, spare cells included
-     - 25,372
-     - 0.0, TNS 0 (ideal clock)
+     -
+     - -0.3 (ideal clock)
      - not repaired
-     -
    * - clock tree and repair
-     - 24,493
-     - +25.7
-     - +9.0
-     - 14 s
+     - 24,913
+     - +29.5
+     - +7.4
    * - global route, before repair
-     - 24,493
-     - +19.7
-     - -11.0, TNS -28.4
-     -
+     - 24,913
+     - -9.5, TNS -9.5
+     - -5.7, TNS -11.3
    * - global route, repaired
-     - 25,950
-     - +20.0
-     - +10.6
-     -
+     - 26,146
+     - +25.1
+     - +11.6
    * - detailed route, extracted
-     - 25,950
-     - +29.0, TNS 0
-     - +10.8
-     - 247 s with the above
+     - 26,146
+     - +27.8, TNS 0
+     - +11.3
    * - ECO, no round needed
-     - 25,950
-     - +29.0, TNS 0
-     - +10.8
-     - 5 s
+     - 26,146
+     - +27.8, TNS 0
+     - +11.3
    * - final, extracted
-     - 25,950
-     - +29.0, TNS 0
-     - +10.8 (SS hold +28.3)
-     - 9 s
+     - 26,146
+     - +27.8, TNS 0
+     - +11.3
 
-Global routing ended with no overflow and 513,878 um of wire. Its tightest
-place was the north strip's east end, at (174.4, 236.0) um, with 126% of
-what detailed routing can fill. Detailed routing left no violation, and the
-ECO stage's first search found no net near a limit. The final layout holds
-3,103 hold buffers (2,812 ``HB1``, 200 ``HB2``, 61 ``HB3``, 30 ``HB4``),
-mostly on the return chains, the configuration input registers (whose
-minimum input delay is 0), the trunk and the memories' write data. SLVT
-makes up 7.5% of the top's cells and the engine fills 53.4% of the L.
-Sign-off's figures for this layout are in ``runs/12_release_1_1.rst``.
+Detailed routing left no violation, and the ECO stage's limit search and
+timing check found nothing to repair. SLVT makes up 15.0% of the top's
+cells in the stage report (15.1% of the 26,131 that the cell share check
+counts) and the engine fills 53.9% of the L. Sign-off passed every check
+on this layout (setup +33.3 ps at SS, hold +10.2 ps at FF). The layout of
+release 1.1 is in ``runs/12_release_1_1.rst``, and the runs that closed
+1.3 are in ``runs/14_release_1_3.rst``.
 
 Congestion
 ~~~~~~~~~~

@@ -6,7 +6,10 @@ working concrete cases through it. A second reading of the plan against the
 requirements found four more cases (R2-1 to R2-4). The plan for the releases
 after 1.0, spare cells in 1.1 and the symmetric tap saturation as a
 metal-only change in 1.2, was read the same way against the requirements,
-the released specification and the run records (PR-1 to PR-5). Each finding
+the released specification and the run records (PR-1 to PR-5). The plan
+for release 1.3, the same engine closed at 1.35168 GHz, was read against
+the requirements, the grade's locked limits, the released specification,
+the flow notes and the worst-path record (SG-1 to SG-4). Each finding
 below has the failing case, its severity, the fix now in the specification
 or the plan, and the test or run that covers it. A finding whose run belongs
 to a later release stays open until that run is made. Test names are runs of the top testbench
@@ -160,9 +163,11 @@ to a later release stays open until that run is made. Test names are runs of the
      - closed at release 1.2. Runs: the 1.2 sign-off from a clean
        checkout, whose base check found both rebuilt 1.1 final DEFs equal
        to the recorded hashes (``runs/13_release_1_2.rst``), and the fault
-       case ``changed_base`` (``[[fault]]`` in
-       ``signoff/rse_tile-eco.toml``), a base with one filler cell moved,
-       which the base check must stop
+       case ``changed_base`` (``[[fault]]`` of release 1.2's tile ECO
+       configuration at c87f64c), a base with one filler cell moved, which
+       the base check must stop. Since 1.3 ``make check-faults`` moves one
+       filler cell in a copy of the rebuilt 1.2 tile's DEF, which the same
+       check must fail against the release notes' sum
    * - PR-2
      - The top's synthesis, floorplan and later stages read the tile's
        views, so an ECO tile view synthesized and laid out the top again and
@@ -177,12 +182,12 @@ to a later release stays open until that run is made. Test names are runs of the
        and its ECO stage stops the build unless its copy is 1.1's top.
      - closed at release 1.2 with the sign-off run at commit c87f64c. Runs:
        the whole and the release runs of both 1.2 configurations, all four
-       SIGNOFF PASS: ``signoff/rse_tile-eco.toml`` (frozen, goals) and
-       ``signoff/bowhead_rse-eco.toml`` (levels, slack with the ECO tile's
-       views); the top's ECO stage's check of its copy (the DEF's hash, the
+       SIGNOFF PASS: the tile's ECO configuration (frozen, goals) and the
+       top's (levels, slack with the ECO tile's views), both of commit
+       c87f64c; the top's ECO stage's check of its copy (the DEF's hash, the
        database, netlist and parasitics against 1.1's), with the fault cases
-       ``eco_top_def`` and ``eco_top_netlist`` of ``make check-faults``; and
-       flat timing with the ECO tile (``make eco-flat-timing``), in
+       ``eco_top_def`` and ``eco_top_netlist`` of that commit's ``make
+       check-faults``; and flat timing with the ECO tile, in
        ``runs/13_release_1_2.rst``. The first run, at 340f5ed, ended OPEN at
        the top and FAIL in its release run, since its configuration asked
        for a frozen comparison that a level with no change does not have
@@ -232,6 +237,75 @@ to a later release stays open until that run is made. Test names are runs of the
        and after: 525 and 260 nets across, 749 and 92 expected violations
        in the mouth); the goal of no place there above detailed capacity is
        not shown
+   * - SG-1
+     - Each level took its own 3-point utilization allowance, but the top's
+       utilization counts every tile eight times. A tile has 123 um2 before
+       61%, and eight tiles that use it add 984 um2 to the engine, which
+       leaves 76 um2 of the 1,060 um2 before 55% of the L for the top's own
+       faster adders, upsizing and hold repair. Duplicated operand
+       registers alone would take 52 um2 a tile.
+     - medium
+     - One engine budget: at most 90 um2 more in each tile and 340 um2 more
+       in the top's own cells, hold repair included. Fixes that add no area
+       come first, and a register is duplicated only on a failing path.
+     - run: the utilization of each layout of 1.3 in
+       ``runs/14_release_1_3.rst``. The tile's final layouts had 2,669,
+       2,663 and 2,665.4 um2 of cells, at most 34.2 um2 over 1.2's
+       2,634.8 um2; on the layout of 1.3 the top's own cells rose by
+       69.4 um2 and the engine fills 53.9% of the L (53.4% at 1.2). The
+       record gives final figures, not placed ones, and the engine's for
+       the last layout only. The layout target check of the 1.3 sign-off
+       run (``make signoff`` in a clean clone of b9b5f12) gives the same
+       59.0% for the tile and 53.9% for the engine
+   * - SG-2
+     - A fifth of 739.8 ps is 148 ps, 12 ps short of the about 160 ps that
+       the top's side of each tile port path takes, so the tile would be
+       signed off against a budget that the top cannot meet, and only flat
+       timing would show it.
+     - medium
+     - The tile's ``func`` budgets stay at 162.8 ps as a fixed time in its
+       constraints and its sign-off configuration.
+     - run: ``make tile-boundary`` on the layouts of 1.3, which ends FAIL.
+       Every slack is positive (at least 116.7 ps into the tiles and
+       44.7 ps out of them), but the top's share of the period is up to
+       377.8 ps in and 482.8 ps out against the 162.8 ps budgets: the
+       budgets do not bound the top's side as built, and the paths close
+       only because the tile's side takes far less than the rest of the
+       period. In the 1.3 sign-off run flat timing passes (``func`` setup
+       +27.8 ps at SS, hold +11.3 ps at FF), and so does the top's
+       sign-off with the tiles' views (setup +33.3 ps). Open (README)
+   * - SG-3
+     - Carry-save between the phasor's two micro-rotations loses a carry:
+       the second adds the first one's result shifted with rounding toward
+       minus infinity, and with s = 4, c = 4 and a shift of 3,
+       (4 >>> 3) + (4 >>> 3) = 0 where 8 >>> 3 = 1. One LSB moves a phasor,
+       and the locked bench fails on its taps.
+     - medium
+     - The phasor keeps its stage structure with a parallel-prefix carry;
+       carry-save is not used there.
+     - No phasor change was made: the plan's third step was not taken,
+       since the phasor's stages met after the first step (+27.9 ps on the
+       layout of 1.3, ``runs/14_release_1_3.rst``). The RTL is release
+       1.2's (``make release-1.2-sources``), so no RTL-to-RTL equivalence
+       run was needed. In the 1.3 sign-off run the locked benches passed
+       unchanged in sign-off's bench check at both levels (10 runs of the
+       tile's bench, 12 of the top's, each at ``+period_ns=0.7398``), and
+       its lock check found none of the 10 locked files changed
+   * - SG-4
+     - Closing 1.3 changes the clock periods in the constraints and the
+       synthesis and placement settings, which 1.1's base build reads in
+       the same build folders. A clean checkout would rebuild "1.1" with
+       1.3's flow, its base hash check would stop, and 1.2's ECO could
+       never be made, the same kind of failure as PR-1.
+     - medium
+     - Releases 1.1 and 1.2 are rebuilt from a worktree of the release 1.2
+       sign-off commit c87f64c, its whole tree, in a build folder of its
+       own (``make release-1.2``), and the release notes' sums judge the
+       result.
+     - run: ``make release-1.2`` at commit 5805e90 passed both 1.1 base
+       hash checks, made 1.2's ECO, and found both ECO DEFs equal to the
+       recorded sums (tile ``5005b988...``, top ``4f5d5057...``) in
+       8 minutes 11 s (``runs/14_release_1_3.rst``)
 
 Not taken: measuring the top's utilization with the tiles as solid blocks,
 which would need an L of about 127,000 um2 with a third of it empty.

@@ -2,14 +2,18 @@ Bowhead-RSE integration notes
 =============================
 
 ``bowhead_rse`` is a hard block with eight ``rse_tile`` blocks and seven
-256x128 memories inside, one clock ``clk`` (1.2288 GHz in ``func``, 100 MHz
-in ``shift``) and one supply pair ``VDD``/``VSS`` at 0.63 V (SS). These notes
+256x128 memories inside, one clock ``clk`` (1.35168 GHz in ``func`` at
+release 1.3, 1.2288 GHz in releases 1.0 to 1.2, and 100 MHz in ``shift``)
+and one supply pair ``VDD``/``VSS`` at 0.63 V (SS). These notes
 give what the chip needs to place, power, clock and time it from its views.
 
-Every figure below names the run that gave it. All of them rest on one pair
-of layouts, whose final DEFs hash to the sums that sign-off's reports list
-(``896e3bf9...`` for the tile, ``4f5d5057...`` for the top, see
-``doc/integration_pins.rst``):
+Every figure below names the run that gave it. `Release 1.3`_ gives what
+changes for the chip at the 1.35168 GHz grade, with the figures of its
+sign-off run, and `Release 1.2`_ the metal-only change of 1.2. The sections
+after them describe the views as they are built, with the figures of
+release 1.1's runs. Those rest on one pair of layouts, whose final DEFs
+hash to the sums that sign-off's reports list (``896e3bf9...`` for the
+tile, ``4f5d5057...`` for the top, see ``doc/integration_pins.rst``):
 
 - The sign-off run: ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
   at commit eb1314c, which built both levels from the RTL to GDS. It judged
@@ -31,12 +35,138 @@ of layouts, whose final DEFs hash to the sums that sign-off's reports list
   its level's final DEF, and the project's and the written constraints
   agreed at all 255 ports in all six runs. The notch test passed.
 
-Release 1.2 changes the tile in metal only and leaves the top's own layout
-as it is (see `Release 1.2`_). The sections after it give the figures of
-release 1.1's runs above unless they say otherwise.
+Release 1.2 changed the tile in metal only and left the top's own layout
+as it was. Release 1.3 lays out both levels again at 739.8 ps, so the
+figures of 1.1 in the later sections describe the views of 1.1 and 1.2,
+not the new layouts of 1.3. `Release 1.3`_ gives the figures of 1.3 that
+its sign-off run measured; these notes give no other figure of 1.3.
 
 The last section lists each figure with the file it was read from, so that
 the notes can be brought up to date when the views are written again.
+
+Release 1.3
+-----------
+
+Each release is one speed grade of the same engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``clk`` in ``func``
+     - ``clk`` in ``shift``
+   * - 1.0, 1.1, 1.2
+     - 1.2288 GHz (813.8 ps)
+     - 100 MHz
+   * - 1.3
+     - 1.35168 GHz (739.8 ps), ten cycles a sample at 135.168 MSPS
+     - 100 MHz
+
+Release 1.3 is release 1.2's engine, cycle for cycle, at the faster clock.
+The function, ports, pins, outline, modes and supply are those of 1.2, and
+so are the port budgets in ps (configuration 400 ps, tick 370 ps, tap port
+325 ps), since the fabric and the convolver take the same time at either
+clock. Both levels are synthesized and laid out again at 739.8 ps, so every
+layer of both levels is new, and a chip that holds release 1.2 takes every
+view again. The top's 255 pins and its outline, and the tile's outline and
+pins, equal 1.2's. The figures of this section come from ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=10`` in a clean clone of
+commit b9b5f12, which ended ``signoff: 15 passed, 0 failed`` with SIGNOFF
+PASS at both levels.
+
+Views at release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the views from the final stage (``5_final``) of
+both levels in ``build/1g35``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - at 1.3
+   * - ``bowhead_rse.gds``, ``bowhead_rse.lef``
+     - new layouts, made by the same floorplan scripts in the outline and
+       pins of 1.2
+   * - ``bowhead_rse_SS.lib``, ``_TT.lib``, ``_FF.lib``,
+       ``rse_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - written again from the new layouts; every tile output passes a
+       buffer of its own in front of its pin
+   * - ``bowhead_rse.v``, ``rse_tile.v`` and their SPEF
+     - new
+   * - ``bowhead_rse_func.sdc``
+     - stands alone as before, with the clock at 739.8 ps; the port
+       budgets in ps are unchanged, and the scan ports keep 162.8 ps, now
+       a fixed time; the reference register is resolved on the new layout
+   * - ``bowhead_rse_shift.sdc``
+     - 10 ns, as before
+   * - ``bowhead_rse_spare_cells.txt``, ``rse_tile_spare_cells.txt``
+     - the free spare cells only, since every spare cell is free: 1.2's
+       gates are in the RTL. There are no lists of used gates. The sign-off
+       run's spare check found 444 gates and 24 tie cells in the tile and
+       1,153 gates and 82 tie cells in the top, all free
+
+Each level's final DEF of release 1.3 hashes to the sum below
+(``doc/release_notes.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``5_final.def``, sha256
+   * - ``rse_tile``
+     - ``32ceb0d555e93cb93bdb500a95f7fb93338b7d8f6cd99995fff0caac2afd98d5``
+   * - ``bowhead_rse``
+     - ``6cf24cb3591311f97c53f9e45ba70f07db82884059ceb156dddc22409e003e0e``
+
+Figures at release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - at 1.3, sign-off run
+     - at 1.1
+   * - top, setup at SS and hold at FF (``func``), sign-off with the tiles'
+       views
+     - +33.3 ps, +10.2 ps
+     - +36.4 ps, +10.6 ps
+   * - flat timing, ``func`` setup at SS and hold at FF
+     - +27.8 ps, +11.3 ps
+     - +29.0 ps, +10.8 ps
+   * - flat timing, ``shift`` setup at SS
+     - +321.4 ps
+     - +334.7 ps
+   * - IR drop of the top at its M9 pins, ``VDD`` and ``VSS``
+     - 1.528%, 1.394%, each memory at 2.75 mW
+     - 1.222%, 1.146%, each memory at 2.5 mW
+   * - IR drop of the tile at its M6 pins, ``VDD`` and ``VSS``
+     - 0.396%, 0.379%
+     - 0.398%, 0.387%
+   * - left of 3% for the chip's grid, ``VDD``
+     - 1.08%
+     - 1.38%
+   * - standard-cell power at full load (``make power-ratios``)
+     - 111.41 mW, memories 27.05 mW
+     - 98.36 mW, memories 24.76 mW
+   * - idle and partial load, share of full load
+     - 3.3%, 24.0%
+     - 3.1%, 23.9%
+   * - sign-off's power, tile and top
+     - 13.76 mW, 167.8 mW
+     - 12.166 mW, 149.51 mW
+   * - decap cells, tile and top's own rows, at SS
+     - 4.57 pF, 11.43 pF
+     - 4.12 pF, 12.20 pF
+
+The tile's port budgets are a fixed 162.8 ps in ``func`` in 1.3, where they
+were a fifth of the period. ``make tile-boundary`` shows that the top's
+side of the paths across the tile boundary takes up to 377.8 ps in and
+482.8 ps out, so the tile's budgets do not bound these paths; the top's
+timing covers them, with at least 44.7 ps of slack (README). This is inside
+the top and does not reach the chip's side of the ports.
 
 Release 1.2
 -----------
@@ -101,7 +231,7 @@ Views at release 1.2
      - lists the free spare cells
      - the 380 gates that stay free, with the tie cells of their groups
    * - ``rse_tile_spare_cells_used.txt``, ``bowhead_rse_spare_cells_used.txt``
-     - new
+     - new at 1.2 (not in the hand-off of 1.3)
      - each of the 64 gates of the change, with its kind, cell, place and
        the net it drives; the top's list holds no gate
 
@@ -114,7 +244,9 @@ How the change was made
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The change follows the steps for a metal-only change under `Spare cells`_.
-Make runs them in this order, ``make signoff`` all but the top's views:
+The make files of commit c87f64c, release 1.2's sign-off commit, run them
+in this order, and ``make release-1.2`` runs them so in a worktree of that
+commit:
 
 #. The layouts of release 1.1 are rebuilt from the unchanged RTL, flow and
    constraints, and each level's final DEF is checked against the hash
@@ -145,17 +277,14 @@ Make runs them in this order, ``make signoff`` all but the top's views:
    GDS are written. The abstract is 1.1's byte for byte.
 #. The top's stage copies the 1.1 top's database, checks that the tile's
    abstract is unchanged, times the top with the ECO tile's timing view at
-   each corner and streams the GDS with the ECO tile (``make
-   bowhead_rse-eco-layout``). ``make bowhead_rse-eco-views`` writes the
-   top's abstract and timing views from it.
-#. Each level is signed off by its own ECO configuration
-   (``signoff/rse_tile-eco.toml``, ``signoff/bowhead_rse-eco.toml``), with
-   the patched RTL and benches as the design. The tile's has a ``[frozen]``
+   each corner and streams the GDS with the ECO tile, and the top's
+   abstract and timing views are written from the copy.
+#. Each level is signed off by its own ECO configuration, with the patched
+   RTL and benches as the design. The tile's has a ``[frozen]``
    table against the 1.1 tile and goals of no cell added, removed, moved
    or resized and at most 204 nets rerouted. The top takes no change of its
    own: its configuration is an ordinary top sign-off with the ECO tile,
-   and its ECO stage stops the build unless its copy is 1.1's top (``make
-   bowhead_rse-eco-frozen``).
+   and its ECO stage stops the build unless its copy is 1.1's top.
 
 Changes against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,8 +306,8 @@ at SS (tile +35.0 ps, top +36.4 ps), the top's hold (+10.6 ps), IR drop
 (0.398% and 1.222%), flat timing (func +29.0 ps and +10.8 ps, shift
 +334.7 ps and +10.8 ps) and the power ratios (full load 98.37 mW, idle
 3.1%, partial 23.9%) are those of 1.1. The tile's tap word to ``tap_word``
-paths lost about 135 ps to the new cones and keep at least +234.0 ps at SS
-(``make eco-worst-paths``).
+paths lost about 135 ps to the new cones and kept at least +234.0 ps at SS
+(the tap paths on the ECO layouts, ``runs/13_release_1_2.rst``).
 
 Changes against release 1.0
 ---------------------------

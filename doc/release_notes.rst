@@ -1,6 +1,151 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.35168 GHz speed grade of the engine: ``func`` runs at
+739.8 ps, ten cycles a sample at 135.168 MSPS, and scan shift stays at
+100 MHz. The function is release 1.2's cycle for cycle, symmetric
+saturation included, and so are the ports, pins, outline, floorplan, modes
+and the port budgets in ps. Both levels are synthesized and laid out again
+at the new period. Releases 1.0 to 1.2 are the 1.2288 GHz grade (813.8 ps).
+
+What it is built from
+~~~~~~~~~~~~~~~~~~~~~
+
+- RTL, model and benches: release 1.2's with ``eco/release_1_2.patch``
+  folded in (commit b131b1a, at which the RTL of 1.3 is frozen); ``make
+  release-1.2-sources`` checks them file for file against c87f64c with the
+  patch applied. No RTL changed for the grade.
+- Constraints and configurations: ``func`` at 739.8 ps at both levels, the
+  tile's port budgets a fixed 162.8 ps in ``func``, ``signoff/LEVEL-1g35.toml``
+  with the grade's locked limits, and every bench run given
+  ``+period_ns=0.7398`` (commit 51adc85).
+- Layouts: ``make signoff SIGNOFF_FLAGS=--record THREADS=8
+  SIGNOFF_JOBS=10`` in a clean clone of commit b9b5f12, with sign-off
+  command 1.6d. It built both levels from the RTL to GDS in ``build/1g35``
+  and ended ``signoff: 15 passed, 0 failed`` in 44 minutes, with SIGNOFF
+  PASS at both levels. Its final DEFs equal byte for byte those of the two
+  earlier builds of the same layout (``runs/14_release_1_3.rst``).
+
+Each level's final DEF of release 1.3 is its ``5_final.def`` in
+``build/1g35``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``5_final.def``, sha256
+   * - ``rse_tile``
+     - ``32ceb0d555e93cb93bdb500a95f7fb93338b7d8f6cd99995fff0caac2afd98d5``
+   * - ``bowhead_rse``
+     - ``6cf24cb3591311f97c53f9e45ba70f07db82884059ceb156dddc22409e003e0e``
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rse_tile`` (``signoff/rse_tile-1g35.toml``)
+     - ``bowhead_rse`` (``signoff/bowhead_rse-1g35.toml``)
+   * - verdict of the recorded run
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks, ``levels`` among them
+   * - setup at SS, hold at FF (``func``)
+     - +37.2 ps, +13.2 ps
+     - +33.3 ps, +10.2 ps
+   * - setup at SS (``shift``)
+     - +7,383.2 ps
+     - +321.3 ps
+   * - die area against the frozen outline
+     - 4,852.2 of 4,852.3 um2
+     - 82,451.0 of 82,451.1 um2
+   * - static IR drop, VDD and VSS
+     - 0.396%, 0.379% (at most 1%)
+     - 1.528%, 1.394% (at most 2%), each SRAM at 2.75 mW
+   * - power at SS on the full-load run
+     - 13.76 mW
+     - 167.8 mW
+   * - coverage of lines and branches
+     - 100%, 100%
+     - 99.6%, 98.5%
+   * - mutants caught, all and control
+     - 29 of 30, 16 of 20
+     - 28 of 30 (2 set aside by the command's rule), 19 of 20
+   * - faults
+     - 3 of 3: the saturation mutants
+     - none listed
+   * - DRC, judged violations
+     - 0, on 36 of the die's 60 windows
+     - 0, on 172 of the die's 858 windows
+
+The project's own checks in the same run, on the final layouts: layout
+targets at both levels (tile 59.0% utilization, engine 53.9% of the L,
+widest channel 12.00 um, SLVT 6.2% and 15.1%, flops behind gates 98.5% and
+92.0%), the spare cell checks at both levels (tile 444 gates and top 1,153
+gates, all free), scan shift through all 4 and 16 chains, the reset check,
+the clock-stop check (0 of 1,073,882 gated edges outside their
+conditions), flat timing (func +27.8 ps setup and +11.3 ps hold, shift
++321.4 ps and +11.3 ps), the power ratios (idle 3.3% and partial load 24.0%
+of the 111.41 mW full load) and the decap sums (tile 3,322 cells, 4.57 pF
+at SS; top 5,488 cells, 11.43 pF).
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Clock: ``func`` at 739.8 ps (1.35168 GHz) instead of 813.8 ps. The
+  tile's port budgets stay at 162.8 ps as a fixed time instead of a fifth
+  of the period, and the top's scan ports keep 162.8 ps in ``func``. The
+  other port budgets are unchanged in ps.
+- Sources: the patch of 1.2 is folded into ``rtl/``, ``model/`` and
+  ``tb/``, whose benches and model are the locked files of the grade. The
+  three saturation mutants are fault cases of the tile's configuration
+  (``tests/cases/saturation``).
+- Layout: both levels laid out again at 739.8 ps. The tile's core is frozen
+  at 760 sites by 408 rows and its pins come from a table of 1.2's final
+  DEF (``flow/rse_tile/pins.txt``), so both outlines and all pins equal
+  1.2's. Every tile output has a buffer of its own. The top's ECO stage
+  repairs setup and hold on the extracted routes in up to three timing
+  rounds. The spare cell pool of 1.1 is laid again in the new base layers,
+  and all of it is free, since 1.2's gates are now in the RTL.
+- Build: the grade builds in ``build/1g35``; ``make signoff`` signs off
+  release 1.3, and ``make release-1.2`` rebuilds releases 1.1 and 1.2 from
+  a worktree of c87f64c. Release 1.2's ECO machinery (its make file,
+  configurations, scripts and cases) is no longer in this tree.
+- Checks: ``make tile-boundary`` times the top's paths into and out of
+  each tile beside the tile's budgets; ``make release-1.2-sources`` and
+  ``make tile-pin-places`` as above. The power ratios, the clock stop check
+  and the reset check run at 739.8 ps.
+- Hand-off: from the final stage of both levels, with the standalone
+  constraints at 739.8 ps and the free spare cell lists only.
+- The design review's SG-1 to SG-4 are in ``doc/design_review.rst``.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of releases 1.1 and 1.2 below stand, but for the spare gates that 1.2
+used, which 1.3 frees (all 444 gates of each tile are free), and these are
+added:
+
+- ``make tile-boundary`` ends FAIL on the layouts of 1.3: every slack of
+  the top's paths into and out of the tiles is positive, but the top's
+  share of the period is up to 377.8 ps in and 482.8 ps out against the
+  tile's 162.8 ps budgets, so the tile's own sign-off does not bound these
+  paths; the top's timing and flat timing cover them.
+- Each SRAM draws 2.75 mW in the top's IR analysis, its 2.5 mW at
+  1.2288 GHz scaled with the clock; the memories' views stay typical only,
+  so that figure and the timing into and out of them remain estimates.
+- The mutants that survive sign-off are those of 1.1 and 1.2: tile 22 (the
+  change at ``rtl/rse_lane.sv`` line 37 that 1.1 numbered 21), 96, 104,
+  105 and 106, top 16, 21 and 94. ``make clock-stop-faults`` catches all
+  eight in the landing checks.
+- Sign-off's RTL check of the top proves all but 66 of its 16,478 compare
+  points; those, products of the scale stage, rest on 64 random runs of
+  20,000 cycles without a difference.
+
 Release 1.2
 -----------
 
@@ -26,7 +171,9 @@ What it is built from
   (``runs/13_release_1_2.rst``).
 - Release runs: ``signoff run signoff/rse_tile-eco.toml --release`` and
   ``signoff run signoff/bowhead_rse-eco.toml --release`` in the same clone,
-  on those layouts: SIGNOFF PASS at both levels.
+  on those layouts: SIGNOFF PASS at both levels. Since release 1.3 these
+  configurations are files of the worktree of c87f64c that ``make
+  release-1.2`` makes, and no longer of this tree.
 - Hand-off views: ``make handoff`` in the same clone, on the same layouts
   (23 views and the free and used spare cell lists of both levels passed
   their checks; all 23 files are those of the earlier run's hand-off at
@@ -37,14 +184,16 @@ What it is built from
   release run: it asked for a frozen comparison that a level with no change
   does not have, and it was removed (``runs/13_release_1_2.rst``).
 
-Each level's final DEF of release 1.2 is its ECO stage's ``6_eco.def``. The
-top's is a copy of its 1.1 final DEF.
+Each level's final DEF of release 1.2 is its ECO stage's ``6_eco.def``,
+which ``make release-1.2`` rebuilds with its worktree of c87f64c, under
+``build/release_1_2/build/eco/LEVEL/``. The top's is a copy of its 1.1
+final DEF.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - ``6_eco.def``, sha256
+     - ``6_eco.def`` as ``make release-1.2`` rebuilds it, sha256
    * - ``rse_tile``
      - ``5005b9880f1afe1ade539e441271dd6055156915d83b0a334025bf675569a1ad``
    * - ``bowhead_rse``
@@ -68,8 +217,8 @@ Sign-off
    :header-rows: 1
 
    * - figure
-     - ``rse_tile`` (``signoff/rse_tile-eco.toml``)
-     - ``bowhead_rse`` (``signoff/bowhead_rse-eco.toml``)
+     - ``rse_tile`` (``signoff/rse_tile-eco.toml`` of c87f64c)
+     - ``bowhead_rse`` (``signoff/bowhead_rse-eco.toml`` of c87f64c)
    * - verdict of the recorded run
      - SIGNOFF PASS, 28 checks (``lock`` had nothing to compare)
      - SIGNOFF PASS, 28 checks (``lock`` had nothing to compare)
@@ -105,7 +254,8 @@ Sign-off
      - 29 of 30, 16 of 20
      - 28 of 30, 19 of 20
    * - faults
-     - 4 of 4: the three mutants of the new logic and ``changed_base``
+     - 4 of 4: the three mutants of the new logic and ``changed_base``,
+       cases of c87f64c
      - none listed
 
 The project's own checks in the same run, on the ECO layouts: layout
@@ -135,29 +285,35 @@ Changes since release 1.1
   views and streams the GDS with the ECO tile. Its netlist, placement,
   clock tree and wiring are 1.1's.
 - The build stops when a rebuilt 1.1 final DEF differs from the hash below.
-  The patched RTL, model and benches live only under ``build/eco/src``.
+  The patched RTL, model and benches live only under ``build/eco/src``
+  (since release 1.3, which folds the patch into the repository's sources,
+  in the build folder of the worktree of ``make release-1.2``).
 - Benches: the patched tile bench's run ``+test=saturate`` reaches -32768
   exactly and from below in I and Q of every lane, and -32768 + 2^k for
   k = 1 to 14; the top's ``extremes`` run reaches -32768 and -32769 in every
   lane of every tile. Three faults of the new logic in ``eco/faults/`` fail
-  the patched tile bench. CI applies the patch and runs the patched model's
+  the patched tile bench (since release 1.3 they are patches of
+  ``rtl/rse_tile.sv`` in ``tests/cases/saturation``). CI applies the patch and runs the patched model's
   test and the ``saturate`` run.
 - Sign-off: one configuration for each level on the 1.2 layouts, with the
   locked limits of 1.1. The tile's has a ``[frozen]`` table against the 1.1
   tile and the ECO's goals; the top's is an ordinary top sign-off of the
   unchanged 1.1 top with the ECO tile's views, GDS and patched RTL, since
-  the top takes no change of its own. ``make signoff`` signs off release
-  1.2; ``make signoff-1.1`` keeps the steps of 1.1. ``signoff/pending`` is
-  empty.
-- The top's ECO stage checks its copy (``make bowhead_rse-eco-frozen``)
-  and stops the build on a difference; ``make check-faults`` shows it stop
-  on a copy with one filler moved and on one with a cell resized in the
-  netlist.
+  the top takes no change of its own. ``make signoff`` signed off release
+  1.2 and ``make signoff-1.1`` kept the steps of 1.1; since release 1.3 both
+  are targets of the worktree of ``make release-1.2``. ``signoff/pending``
+  was empty.
+- The top's ECO stage checks its copy (``make bowhead_rse-eco-frozen``, run
+  by the worktree of ``make release-1.2`` since release 1.3) and stops
+  the build on a difference; that commit's ``make check-faults`` shows it
+  stop on a copy with one filler moved and on one with a cell resized in
+  the netlist.
 - Own checks: ``make clock-stop-check`` watches every gated clock and the
   state that reset sets (``tb/rse_clock_stop_check.sv``), and ``make
   clock-stop-faults`` shows it failing on 13 faults, the eight mutants
-  that survive sign-off among them. ``make rse_tile-eco-equivalence``
-  proves the ECO tile's netlist against the patched RTL.
+  that survive sign-off among them. ``make rse_tile-eco-equivalence``, a
+  target of the worktree of ``make release-1.2`` since release 1.3, proves
+  the ECO tile's netlist against the patched RTL.
 - The design review's PR-1 and PR-2 are closed (``doc/design_review.rst``).
 
 Known limitations
@@ -198,7 +354,8 @@ What it is built from
   ended ``signoff: 14 passed, 0 failed`` (``runs/12_release_1_1.rst``).
 - Release runs: ``signoff run signoff/rse_tile.toml --release`` and
   ``signoff run signoff/bowhead_rse.toml --release`` in the same clone, on
-  those layouts.
+  those layouts. Since release 1.3 these configurations are files of the
+  worktree of ``make release-1.2``, and no longer of this tree.
 - Hand-off views: ``make handoff`` in the same clone, on the same layouts
   (18 views and both spare cell lists passed their check), then ``make
   handoff-notch-test``.
@@ -327,7 +484,7 @@ What it is built from
   ``signoff: 12 passed, 0 failed``.
 - Release runs: ``signoff run signoff/rse_tile.toml --release`` and
   ``signoff run signoff/bowhead_rse.toml --release`` on those layouts, both
-  SIGNOFF PASS.
+  SIGNOFF PASS (the configurations of commit ddb5a87).
 - Hand-off views: ``make handoff`` in the same clone at commit 2952ae5, whose
   changes after ddb5a87 are the top's abstract (the pins' own wires left out
   along the notch, 934f023), documents, pictures and records; it rebuilt only

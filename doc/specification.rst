@@ -697,9 +697,11 @@ reference model, bench, flow and constraints of 1.1 stay as they are, so
 that make rebuilds 1.1's layouts, and the build stops when a rebuilt final
 DEF differs from the hash that 1.1 recorded (``doc/release_notes.rst``).
 The changes to the RTL, the model and the benches are
-``eco/release_1_2.patch``, which make applies to a copy under
-``build/eco/src`` (``make eco-sources``).
-The layout flow of the change is in ``doc/flow.rst``.
+``eco/release_1_2.patch``, which the make files of release 1.2's sign-off
+commit c87f64c apply to a copy under ``build/eco/src``. Release 1.3 folds
+the patch into the RTL, model and benches, and ``make release-1.2``
+rebuilds 1.1 and the change in a worktree of c87f64c. The layout flow of
+the change is in ``doc/flow.rst``.
 
 Where the logic sits
 ~~~~~~~~~~~~~~~~~~~~
@@ -717,8 +719,8 @@ Changed ports and their cones
 
 The elaborations of 1.1's RTL and of the patched RTL were compared endpoint
 by endpoint, every output port bit and every register input bit, 2,255 in
-all (``scripts/eco_cones.py``). Eight differ: the ports ``tap_word[16f]``
-for f = 0 to 7, bit 0 of each field. No register input differs, so the
+all (``scripts/eco_cones.py`` of c87f64c). Eight differ: the ports
+``tap_word[16f]`` for f = 0 to 7, bit 0 of each field. No register input differs, so the
 change needs no new state.
 
 Each changed port reads the 16 registers of its field. Synthesis maps this
@@ -809,24 +811,24 @@ The change must reroute 204 of the tile's nets:
      -
 
 A net that loses a pin keeps its old wires where that costs no mask beyond
-those the change needs anyway: ``scripts/eco_cut.py`` takes away only the
-first-metal via on the lost pin, leaves the rest of the old path as a stub
-of the net, and traces the net's remaining pins through its remaining
-wires. A net whose wires lie on M1 to M3 alone is routed whole instead. The
-new gate nets, the nets routed whole and the branches are routed alone, on
-M2 and M3, with every other net held. The router left no violation among
-them. The other 19,517 nets of the tile keep their DEF entries byte for
-byte, and no cell is added, removed, moved or resized. The tile's pins,
-outline and abstract (``rse_tile.lef``) are those of 1.1, the abstract byte
-for byte.
+those the change needs anyway: the cut step (``scripts/eco_cut.py`` of
+c87f64c) takes away only the first-metal via on the lost pin, leaves the
+rest of the old path as a stub of the net, and traces the net's remaining
+pins through its remaining wires. A net whose wires lie on M1 to M3 alone is
+routed whole instead. The new gate nets, the nets routed whole and the
+branches are routed alone, on M2 and M3, with every other net held. The
+router left no violation among them. The other 19,517 nets of the tile keep
+their DEF entries byte for byte, and no cell is added, removed, moved or
+resized. The tile's pins, outline and abstract (``rse_tile.lef``) are those
+of 1.1, the abstract byte for byte.
 
 Layers and masks
 ~~~~~~~~~~~~~~~~
 
-The change adds 2,751 wire and via statements and takes away 890, all on
-M1, M2 and M3 and the vias V1 and V2 (``scripts/eco_splice.py``). The old
-wires of the five bit 0 nets that ran on M4 and M5 stay as they were. The
-change therefore costs the masks of five layers: M1, V1, M2, V2 and M3.
+The change adds 2,751 wire and via statements and takes away 890, all on M1,
+M2 and M3 and the vias V1 and V2 (``scripts/eco_splice.py`` of c87f64c). The
+old wires of the five bit 0 nets that ran on M4 and M5 stay as they were.
+The change therefore costs the masks of five layers: M1, V1, M2, V2 and M3.
 
 .. list-table::
    :header-rows: 1
@@ -836,7 +838,7 @@ change therefore costs the masks of five layers: M1, V1, M2, V2 and M3.
    * - M1, V1, M2, V2, M3
      - shapes added and taken away
    * - V3, M4 and above
-     - unchanged (frozen in ``signoff/rse_tile-eco.toml``)
+     - unchanged (frozen in ``signoff/rse_tile-eco.toml`` of c87f64c)
    * - implants, active, poly and the other base layers
      - unchanged, since no cell changes
 
@@ -855,10 +857,11 @@ run ``+test=saturate`` in which, for I and Q of every lane, a tap rounds to
 exactly -32768, one saturates from below it, and taps of -32768 + 2^k for
 k = 1 to 14 are reached. The top bench's ``extremes`` run reaches -32768
 and -32769 in every lane of every tile. Three faults of the new logic, each
-a patch of the release patch in ``eco/faults/``, must fail the patched tile
-bench. Each level's ECO sign-off configuration holds the layout to the
-changes above: no cell added, removed, moved or resized, at most 204 nets
-rerouted in the tile and none in the top.
+a patch of the release patch in ``eco/faults/`` at 1.2 and of
+``rtl/rse_tile.sv`` in ``tests/cases/saturation`` since 1.3, must fail the
+patched tile bench. Each level's ECO sign-off configuration holds the
+layout to the changes above: no cell added, removed, moved or resized, at
+most 204 nets rerouted in the tile and none in the top.
 
 RTL freeze and outline
 ----------------------

@@ -346,3 +346,100 @@ each level.
      - 0
      - 3,614.7 um2 of the top's cells, engine 53.4%, 1.1's layout
      - 13_release_1_2.rst
+   * - release 1.3: first layout at 739.8 ps (tile core sized from the
+       synthesis, 767 sites)
+     - tile
+     - GDS
+     - +23.0 / 0
+     - +11.3
+     -
+     -
+     - 17,769 cells, 2,669 um2, SLVT 5.9%
+     - 14_release_1_3.rst
+   * - the same, top (return chain from the tiles' ``tap_word[0]``, phasor
+       and scale ends)
+     - top
+     - GDS
+     - -122.6 / -5,704
+     -
+     -
+     -
+     -
+     - 14_release_1_3.rst
+   * - every tile output buffered, tile core frozen at 760 sites, pins by
+       the pin placer
+     - tile
+     - GDS
+     - +17.5 / 0
+     - +12.4
+     -
+     -
+     - 2,663 um2
+     - 14_release_1_3.rst
+   * - the same, top (input paths through hold buffers after detailed
+       routing)
+     - top
+     - routed
+     - -10.3
+     -
+     -
+     -
+     -
+     - 14_release_1_3.rst
+   * - timing round in the top's ECO stage on that top
+     - top
+     - GDS
+     - +5.3
+     - +10.4
+     -
+     - 0
+     - 86 cells new or resized, 176 nets routed again
+     - 14_release_1_3.rst
+   * - layout of release 1.3: pins from the table of 1.2's tile (the same
+       DEFs in two builds)
+     - tile
+     - GDS
+     - +30.2 / 0
+     - +11.5
+     -
+     -
+     - 2,665.4 um2, 59.0%
+     - 14_release_1_3.rst
+   * - the same, top (ECO stage: no round)
+     - top
+     - GDS
+     - +27.85 / 0
+     - +11.29
+     -
+     -
+     - 3,819.0 um2 of the top's cells, engine 53.9%
+     - 14_release_1_3.rst
+   * - make release-1.2 at 5805e90: releases 1.1 and 1.2 rebuilt in a
+       worktree of c87f64c
+     - both
+     - ECO
+     -
+     -
+     -
+     -
+     - both 1.2 ECO DEFs equal to the recorded sums
+     - 14_release_1_3.rst
+   * - release 1.3: make signoff from a clean clone at b9b5f12, tile
+     - tile
+     - sign-off
+     - +37.2 / 0
+     - +13.2
+     -
+     - 0
+     - 2,635.7 um2 (2,665.4 with taps), 59.0%, 468 spare cells, IR 0.40%
+     - 14_release_1_3.rst
+   * - the same, top (signoff: 15 passed, 0 failed)
+     - top
+     - sign-off
+     - +33.3 / 0
+     - +10.2
+     -
+     - 0
+     - 3,684.1 um2 of the top's cells (3,819.0 with taps), engine 53.9%,
+       1,235 spare cells, IR 1.53%
+     - 14_release_1_3.rst

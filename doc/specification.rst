@@ -11,8 +11,9 @@ receive gain and by one transmit gain in each of ``LANES`` lanes, and sum the
 rays of each cluster into one tap per link. The taps go to a ping-pong tap
 buffer that the convolver reads.
 
-Everything runs on one clock ``clk``, 1.2288 GHz (813.8 ps) in mode ``func``
-and 100 MHz in scan shift (mode ``shift``). The kit is ASAP7. Ports, registers,
+Everything runs on one clock ``clk`` in mode ``func``, 1.2288 GHz (813.8 ps) in
+releases 1.0 to 1.2 and 1.35168 GHz (739.8 ps) in release 1.3 (see `Release
+1.3: the 1.35168 GHz grade`_), and at 100 MHz in scan shift (mode ``shift``). The kit is ASAP7. Ports, registers,
 the configuration packet and the cycle-exact behaviour at the ports are given
 in the interface note (``doc/interface.rst``); this note gives the function and
 the structure behind them.
@@ -863,12 +864,41 @@ patched tile bench. Each level's ECO sign-off configuration holds the
 layout to the changes above: no cell added, removed, moved or resized, at
 most 204 nets rerouted in the tile and none in the top.
 
+Release 1.3: the 1.35168 GHz grade
+----------------------------------
+
+Release 1.3 is release 1.2's engine, with the same function cycle for cycle
+(the symmetric tap range included), closed in ``func`` at 1.35168 GHz, a
+period of 739.8 ps: ten cycles a sample give 135.168 MSPS. Its RTL, model
+and benches are release 1.2's, with ``eco/release_1_2.patch`` folded into
+``rtl/``, ``model/`` and ``tb/``, so every latency at the ports of both
+levels is 1.2's: 33 cycles from a cluster's last ray read to its last tap
+write, and a 512-ray pass in 550 cycles. Scan shift stays at 100 MHz.
+
+Every other target is the same: SS 0.63 V 100 C with 5% OCV and hold also
+at FF, uncertainty 25 ps for setup and 8 ps for hold, the top's port budgets
+in ps (configuration 400, tick 370, tap port 325), SLVT at most 25% of the
+cells, at least 90% of the flops behind clock gates, static IR within 1% in
+the tile and 2% at the top, idle power at most 15% and partial load at most
+35% of full load, and the outline, pins, floorplan and channels of release
+1.2. The IR analysis counts each SRAM at 2.75 mW, its 2.5 mW at 1.2288 GHz
+scaled with the clock.
+
+The tile's port budgets stay 162.8 ps in ``func``, now a fixed time and not
+a fifth of the period, since the top's side of these paths does not shrink
+with the clock; ``shift`` keeps 2.0 ns. The grade's configurations are
+``signoff/rse_tile-1g35.toml`` and ``signoff/bowhead_rse-1g35.toml``, and
+the grade builds in ``build/1g35``. Releases 1.1 and 1.2 are rebuilt from
+their sign-off commit (``make release-1.2``, ``README.rst``).
+
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen from commit d1b7d2f, whose README declares the freeze. A later
-change of the RTL needs a reason from a report, a review or a failing test,
-and is recorded under ``runs/``.
+The RTL is frozen from commit d1b7d2f, whose README declares the freeze;
+release 1.2's change is its patch, and release 1.3's RTL, frozen at commit
+b131b1a, is release 1.2's with that patch folded in. A later change of the
+RTL needs a reason from a report, a review or a failing test, and is
+recorded under ``runs/``.
 
 The outline follows from the frozen RTL and the utilization targets. The
 arithmetic is in the flow notes (``doc/flow.rst`` for the tile,

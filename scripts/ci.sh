@@ -72,6 +72,8 @@ step clock-stop-faults make -j4 clock-stop-faults
 # sign-off commit, at the folder and commit that release.mk names.
 release_tree=$(make -s --no-print-directory --eval='release-tree: ; @echo $(RELEASE_1_2_TREE) $(RELEASE_1_2_COMMIT)' release-tree)
 step release-1.2-tree bash scripts/release_tree.sh $release_tree
+# Release 1.3's RTL, model and benches against release 1.2's with its patch.
+step release-1.2-sources make release-1.2-sources
 
 # TILE THROUGH GLOBAL PLACEMENT
 # The grade's build folder, as the Makefile and the configurations name it.

@@ -287,11 +287,13 @@ hold buffers). Two ``BUFx4`` after each tile's gate move the tile's clock
 about 25 ps later at FF; on global routes the return words then kept 6 ps and
 the tile inputs 16 ps of hold slack without buffers.
 
-Arrival at the top's registers in the final layout of release 1.1,
+Arrival at the top's registers in the final layout of release 1.3,
 extracted, taken as the midpoint of the early and the late rising arrival
 with the derates, one corner a session (the tiles' clock pins and the
-memories are no registers here; ``make bowhead_rse-arrivals``, and ``make
-rse_tile-arrivals`` for the tile):
+memories are no registers here). The figures come from ``make
+bowhead_rse-arrivals``, and ``make rse_tile-arrivals`` for the tile, run
+with ``THREADS=2`` on the layouts of the clean sign-off run at commit
+b9b5f12 (``build/1g35/arrivals/``):
 
 .. list-table::
    :header-rows: 1
@@ -301,21 +303,24 @@ rse_tile-arrivals`` for the tile):
      - spread
      - tiles' clock pins
    * - SS
-     - 400.9 to 433.5 ps, mean 412.7 ps
-     - 32.6 ps
-     - 283.9 to 294.2 ps
+     - 390.3 to 418.0 ps, mean 395.1 ps
+     - 27.7 ps
+     - 260.3 to 278.3 ps
    * - FF
-     - 237.5 to 254.4 ps, mean 244.2 ps
-     - 16.9 ps
-     - 166.2 to 174.2 ps
+     - 228.9 to 248.2 ps, mean 234.9 ps
+     - 19.3 ps
+     - 150.6 to 166.3 ps
 
 Sign-off's ``clocks`` check holds the port registers to the mean arrival. The
-tile's flops, with the tile's own constraints (its ``clk`` driven by a
-``BUFx4``), are clocked 195.5 to 204.8 ps at SS and 109.1 to 119.5 ps at FF
-after the edge at its pin, measured the same way.
-In that layout the tree builder made 399 buffers, to which come the 7
-memory and 16 tile delay buffers. Its deepest path has 13 levels, and the balance against the
-tiles' insertion delay sets its depth.
+tile's 2,122 flops, with the tile's own constraints (its ``clk`` driven by a
+``BUFx4``), are clocked 195.8 to 203.5 ps at SS and 108.1 to 117.0 ps at FF
+after the edge at its pin, measured the same way. In the layout of
+release 1.1 the top's registers were clocked at a mean of 412.7 ps at SS
+and 244.2 ps at FF, with spreads of 32.6 ps and 16.9 ps.
+In the layout of 1.3 the tree builder made 390 buffers, to which come the 7
+memory and 16 tile delay buffers (413 in the clock stage's log). Its deepest
+path has 13 levels, and the balance against the tiles' insertion delay sets
+its depth.
 
 Port budgets
 ~~~~~~~~~~~~

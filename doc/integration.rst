@@ -8,38 +8,42 @@ and one supply pair ``VDD``/``VSS`` at 0.63 V (SS). These notes
 give what the chip needs to place, power, clock and time it from its views.
 
 Every figure below names the run that gave it. `Release 1.3`_ gives what
-changes for the chip at the 1.35168 GHz grade, with the figures of its
-sign-off run, and `Release 1.2`_ the metal-only change of 1.2. The sections
-after them describe the views as they are built, with the figures of
-release 1.1's runs. Those rest on one pair of layouts, whose final DEFs
-hash to the sums that sign-off's reports list (``896e3bf9...`` for the
-tile, ``4f5d5057...`` for the top, see ``doc/integration_pins.rst``):
+changes for the chip at the 1.35168 GHz grade, `Release 1.2`_ the
+metal-only change of 1.2 and `Release 1.1`_ the changes of 1.1. Figures of
+1.1 and 1.2 in these three sections are history and are marked with their
+release. The sections after them describe the views of release 1.3 as they
+are built, with the figures of its runs. Those rest on one pair of layouts,
+whose final DEFs hash to the sums that sign-off's reports list
+(``32ceb0d5...`` for the tile, ``6cf24cb3...`` for the top, see
+``doc/integration_pins.rst``). Every run was made in one clean clone of
+commit b9b5f12, whose build folder for the grade is ``build/1g35``:
 
-- The sign-off run: ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
-  at commit eb1314c, which built both levels from the RTL to GDS. It judged
-  each level with the sign-off command, whose verdict is PASS at the tile and
-  at the top, with every check passed or not applicable
-  (``build/signoff/LEVEL/report.json``). The same run made the project's own
-  checks on the final layouts (the final targets and the spare cells of both
-  levels, ``rse_tile-scan-sim``, ``bowhead_rse-scan-sim``, ``flat-timing``,
-  ``reset-x-check``, ``power-ratios`` and ``decap-added``) and ended with
-  "signoff: 14 passed, 0 failed". ``doc/integration_pins.rst`` is generated
-  from its final DEF of the top.
-- The release runs in the same clone, on the same layouts
-  (``signoff run --release``, ``build/signoff_release/LEVEL/``): the verdict
-  is PASS at the tile and at the top. Their figures are those of the
-  sign-off run, but for the RTL simulation's run time.
-- The hand-off run: ``make handoff`` and ``make handoff-notch-test`` in the
-  same clone at commit eb1314c, on the same layouts. The hand-off check
-  passed its 18 views and found as many cells in each spare cell list as in
-  its level's final DEF, and the project's and the written constraints
-  agreed at all 255 ports in all six runs. The notch test passed.
-
-Release 1.2 changed the tile in metal only and left the top's own layout
-as it was. Release 1.3 lays out both levels again at 739.8 ps, so the
-figures of 1.1 in the later sections describe the views of 1.1 and 1.2,
-not the new layouts of 1.3. `Release 1.3`_ gives the figures of 1.3 that
-its sign-off run measured; these notes give no other figure of 1.3.
+- The sign-off run: ``make signoff SIGNOFF_FLAGS=--record THREADS=8
+  SIGNOFF_JOBS=10``, which built both levels from the RTL to GDS. It judged
+  each level with the sign-off command, whose verdict is PASS at the tile
+  and at the top, with every check passed or not applicable
+  (``build/signoff/LEVEL-1g35/report.json``). The same run made the
+  project's own checks on the final layouts (the final targets and the
+  spare cells of both levels, ``rse_tile-scan-sim``,
+  ``bowhead_rse-scan-sim``, ``flat-timing``, ``reset-x-check``,
+  ``clock-stop-check``, ``power-ratios`` and ``decap-added``) and ended
+  with "signoff: 15 passed, 0 failed". ``doc/integration_pins.rst`` is
+  generated from its final DEF of the top.
+- The release runs on the same layouts (``signoff run --release``,
+  ``build/signoff_release/LEVEL-1g35/``): the verdict is PASS at the tile
+  and at the top. Their figures are those of the sign-off run, but for the
+  RTL simulation's run time.
+- The hand-off run: ``make handoff THREADS=4`` and then
+  ``make handoff-notch-test`` on the same layouts. The hand-off check
+  passed its 21 views, every delay table of each level's views was slower
+  from FF to TT to SS, each spare cell list held as many cells as its
+  level's final DEF, and the project's and the written constraints agreed
+  at all 255 ports in all six runs. The notch test passed.
+- The path runs on the same layouts, which only read them:
+  ``make -j2 worst-paths`` (``build/1g35/worst_paths/``),
+  ``make tile-boundary`` (``build/1g35/tile_boundary/report.txt``), and
+  ``make bowhead_rse-arrivals`` and ``make rse_tile-arrivals`` with
+  ``THREADS=2`` (``build/1g35/arrivals/``).
 
 The last section lists each figure with the file it was read from, so that
 the notes can be brought up to date when the views are written again.
@@ -69,7 +73,10 @@ so are the port budgets in ps (configuration 400 ps, tick 370 ps, tap port
 clock. Both levels are synthesized and laid out again at 739.8 ps, so every
 layer of both levels is new, and a chip that holds release 1.2 takes every
 view again. The top's 255 pins and its outline, and the tile's outline and
-pins, equal 1.2's. The figures of this section come from ``make signoff
+pins, equal 1.2's. ``scripts/pin_table.tcl``, the generator of
+``make integration-pins``, gives the same table of pins and supply straps
+from the top's final DEF of 1.3 as from that of 1.1 and 1.2, and
+``doc/integration_pins.rst`` now names the DEF of 1.3. The figures of this section come from ``make signoff
 SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=10`` in a clean clone of
 commit b9b5f12, which ended ``signoff: 15 passed, 0 failed`` with SIGNOFF
 PASS at both levels.
@@ -164,9 +171,11 @@ Figures at release 1.3
 The tile's port budgets are a fixed 162.8 ps in ``func`` in 1.3, where they
 were a fifth of the period. ``make tile-boundary`` shows that the top's
 side of the paths across the tile boundary takes up to 377.8 ps in and
-482.8 ps out, so the tile's budgets do not bound these paths; the top's
-timing covers them, with at least 44.7 ps of slack (README). This is inside
-the top and does not reach the chip's side of the ports.
+482.8 ps out, so the tile's budgets do not bound these paths. The top's
+timing covers them, with at least 44.7 ps of slack at SS on the way out
+and 117.9 ps on the way in, the tiles timed by their views
+(``build/1g35/tile_boundary/report.txt``). This is inside the top and does
+not reach the chip's side of the ports.
 
 Release 1.2
 -----------
@@ -309,12 +318,15 @@ at SS (tile +35.0 ps, top +36.4 ps), the top's hold (+10.6 ps), IR drop
 paths lost about 135 ps to the new cones and kept at least +234.0 ps at SS
 (the tap paths on the ECO layouts, ``runs/13_release_1_2.rst``).
 
-Changes against release 1.0
----------------------------
+Release 1.1
+-----------
+
+Release 1.1 changed the following against release 1.0. Its figures here are
+those of the layouts of 1.1, at 1.2288 GHz.
 
 - Both levels hold spare cells in their base layers for a change in metal
   only: 444 gates in 24 groups in each tile and 1,167 gates in 83 groups
-  in the top's own rows (see `Spare cells`_). The
+  in the top's own rows at 1.1 (see `Spare cells`_ for those of 1.3). The
   hand-off has a list of them for each level.
 - The return chain's stages for ``u_tile_5`` and ``u_tile_6`` and the
   receive gain stages of tiles 0, 1 and 7 stand in the strip north of the
@@ -325,14 +337,14 @@ Changes against release 1.0
 - The function, ports, pins, outline, modes and the tile's abstract are
   those of release 1.0.
 - The top's abstract, timing views, parasitics and hand-off constraints are
-  written again from the new layout. The port budgets count from other
-  reference registers (see `Port budgets`_), and the ``clk`` pin loads
-  4.44 fF at SS instead of 1.70 fF (see `Clock`_).
+  written again from the new layout. At 1.1 the port budgets counted from
+  other reference registers than at 1.0, and the ``clk`` pin loaded
+  4.44 fF at SS instead of 1.70 fF.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff``, with a
+``make handoff`` writes the views into ``build/1g35/handoff``, with a
 ``README.txt`` that lists them. It ends with a check that fails on a missing
 or empty view, on constraints that read another file, and on a spare cell
 list that lists no cell or not as many cells as its level's final DEF
@@ -357,6 +369,9 @@ holds.
        drivers (``constraints/bowhead_rse/views.sdc``); ``make handoff``
        fails unless every delay table of each level's views is slower from
        FF to TT to SS
+   * - ``rse_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the tile's timing views, with which the top was timed and its own
+       views were written
    * - ``bowhead_rse.v``, ``rse_tile.v``
      - the final netlists of the top and of the tile, with scan chains
    * - ``bowhead_rse_SS.spef`` and ``rse_tile_SS.spef``, likewise ``_TT``
@@ -375,8 +390,8 @@ holds.
 
 Before it copies the constraints, ``make handoff`` times the project's and
 the written constraints on the final top in both modes at SS, TT and FF. In
-all six runs both gave the same reference register and the same setup and
-hold slack at each of the 255 ports.
+all six runs of the hand-off run both gave the same reference register and
+the same setup and hold slack at each of the 255 ports.
 
 Outline and placement
 ---------------------
@@ -391,13 +406,13 @@ port pins that end on that edge.
 
 The abstract's SIZE is the whole box. It obstructs every layer that the top
 uses (the threshold implants and M1 to M9) over the L, except in a 1 um strip
-along the notch's two edges, where it gives the top's own shapes (9,130
-rectangles), so that the tap port pins can be reached from the notch. Since
-commit 934f023 a shape there that overlaps a pin on the pin's own layer, the
-pin's own wire, is left out (158 shapes), so that the chip's router finds an
-access point on every pin.
+along the notch's two edges, where it gives the top's own shapes (8,924
+rectangles in the hand-off run), so that the tap port pins can be reached
+from the notch. Since commit 934f023 a shape there that overlaps a pin on the
+pin's own layer, the pin's own wire, is left out (158 shapes), so that the
+chip's router finds an access point on every pin.
 The notch itself holds nothing of the top but the ends of its wires along
-the edge: 84 of those shapes, on M2, M3, M5, M6 and M7, reach at most 47 nm
+the edge: 67 of those shapes, on M2, M3, M5, M6 and M7, reach at most 47 nm
 into it. The GDS agrees. In the notch it holds the same wire ends and their
 vias (M2, V2, M3, M5, V5, M6, V6 and M7, at most 47 nm deep), the die-area
 rectangle (layer 235/0, the whole box) and one rectangle on layer 31/0 that
@@ -406,17 +421,18 @@ of the platform's drawn layers.
 
 A placer takes the block by its SIZE, so it keeps standard cells out of the
 notch. ``make handoff-notch-test`` places the abstract in a small chip whose
-rows run through the notch (465 of its 1,140 rows). Global placement put 104
-of its 303 cells in the notch and detailed placement moved every one out;
-``check_placement`` fails a standard cell held in the notch and passes a
-memory block held there. The convolver therefore goes into the notch as a
-block of its own, or its cells are placed by a means that does not take the
-top by its SIZE. The router sees only the obstructions, and reaches the tap
-port pins through their own layer and the one above. In the test it routed
-all three of its nets to the top's pins, ``tap_rd_en`` and ``tap_bank`` from
-buffers in the notch and ``cfg_tvalid`` from a buffer west of the top, with
-no violation. ``cut_rows`` at the top's SIZE leaves one row reaching into the
-notch, that of the two buffers placed there.
+rows run through the notch (465 of its 1,140 rows). In the hand-off run,
+global placement put 104 of its 303 cells in the notch and detailed
+placement moved every one out; ``check_placement`` fails a standard cell
+held in the notch and passes a memory block held there. The convolver
+therefore goes into the notch as a block of its own, or its cells are placed
+by a means that does not take the top by its SIZE. The router sees only the
+obstructions, and reaches the tap port pins through their own layer and the
+one above. In the test it routed all three of its nets to the top's pins,
+``tap_rd_en`` and ``tap_bank`` from buffers in the notch and ``cfg_tvalid``
+from a buffer west of the top, with no violation. ``cut_rows`` at the top's
+SIZE leaves one row reaching into the notch, that of the two buffers placed
+there.
 
 The views are drawn in R0, the orientation in which the notch is north-east,
 the configuration pins face west and the tap port faces the notch, as the
@@ -475,12 +491,12 @@ Routing layers
 --------------
 
 The top routes signals on M2 to M7 and its clock on M4 to M7; the tiles route
-up to M6. Sign-off found no signal net above M7 and no supply shape above M9.
-Of the 456,902 um of signal wire, M2 carries 59,840 um, M3 73,314 um, M4
-79,843 um, M5 68,980 um, M6 68,140 um and M7 106,784 um. M8 and M9 carry
-none. M7 carries twice as much as at release 1.0, because the groups moved
-off the spine's mouth reach the strip north of the west row on M7 over the
-tiles.
+up to M6. In the sign-off run, sign-off found no signal net above M7 and no
+supply shape above M9. Of the 454,167 um of signal wire, M2 carries
+60,594 um, M3 74,905 um, M4 79,885 um, M5 68,154 um, M6 66,173 um and M7
+104,457 um. M8 and M9 carry none. M7 carries the most, as it has since
+release 1.1, because the groups moved off the spine's mouth reach the strip
+north of the west row on M7 over the tiles.
 The abstract obstructs M1 to M9 over the L, so the chip's wires cross the
 block only on Pad, above M9.
 
@@ -528,11 +544,12 @@ In the sign-off run, sign-off computed the static IR drop of each level with
 ideal supplies on its pins, at SS and 0.63 V, from the power of its sign-off
 power run (see `Power`_): the tile with the activity of its own bench's
 full-load run, the top with that of its bench's full-load run, each tile
-instance drawing the tile's 12.166 mW and each memory its Liberty power plus
-2.5 mW. The specification's 3% per rail (18.9 mV) is shared out as 1% for the
-tile and 2% for the top, which are the limits that each level's sign-off
-holds to. The drops of the two levels add, and the chip's grid from its
-supply to the M9 pins adds to them.
+instance drawing the tile's 13.76 mW and each memory its Liberty power plus
+2.75 mW, the 2.5 mW of the specification scaled to the faster clock. The
+specification's 3% per rail (18.9 mV) is divided into 1% for the tile and
+2% for the top, which are the limits that each level's sign-off holds to.
+The drops of the two levels add, and the chip's grid from its supply to the
+M9 pins adds to them.
 
 .. list-table::
    :header-rows: 1
@@ -543,37 +560,39 @@ supply to the M9 pins adds to them.
      - both levels
      - left of 3% for the chip
    * - ``VDD``
-     - 1.222% (7.70 mV)
-     - 0.398% (2.50 mV)
-     - 1.62% (10.20 mV)
-     - 1.38% (8.70 mV)
+     - 1.528% (9.62 mV)
+     - 0.396% (2.50 mV)
+     - 1.92% (12.12 mV)
+     - 1.08% (6.78 mV)
    * - ``VSS``
-     - 1.146% (7.22 mV)
-     - 0.387% (2.44 mV)
-     - 1.53% (9.66 mV)
-     - 1.47% (9.24 mV)
+     - 1.394% (8.78 mV)
+     - 0.379% (2.38 mV)
+     - 1.77% (11.16 mV)
+     - 1.23% (7.74 mV)
 
 The sums take the worst point of each level, so they bound the engine's drop
-from above: the top's worst points are a clock buffer at (63.288, 124.47) um
-for ``VDD`` and a buffer at (75.816, 124.2) um for ``VSS``, not a tile's
-supply pin. The tile's worst points are at (15.336, 110.97) um for ``VDD``
-and at (14.985, 110.7) um for ``VSS``, in the tile's own coordinates.
-Against the levels' limits (1% and 2%) nothing of the 3% is left for the
-chip, so a share for the chip's grid, taken from the margin above, has to
-come out of the levels' limits before the layouts are built again (see
-`Open points`_). The top's figure rests on the memories' power (see
-`Figures that rest on the memories' views`_).
+from above. The top's worst point for both rails is the clock buffer
+``clkbuf_6_2__f_clk``, at (72.09, 124.47) um for ``VDD`` and
+(72.09, 124.74) um for ``VSS``, not a tile's supply pin. The tile's worst
+point for both rails is its clock buffer ``clkbuf_0__02126_``, at
+(31.482, 80.73) um for ``VDD`` and (31.482, 81.0) um for ``VSS``, in the
+tile's own coordinates. Against the levels' limits (1% and 2%) nothing of
+the 3% is left for the chip, so a share for the chip's grid, taken from the
+margin above, has to come out of the levels' limits before the layouts are
+built again (see `Open points`_). The top's figure rests on the memories'
+power (see `Figures that rest on the memories' views`_).
 
 Clock
 -----
 
 ``clk`` enters on the west edge (M4, y = 112.38 um). Its pin capacitance is
-4.44 fF in the SS view (4.53 fF TT, 4.67 fF FF). Most of it is the 3.28 fF
-of its wire, about 33 um long, to the tree's first buffer, a ``BUFx12`` at
-(15.8, 95.3) um. Behind it the top's tree, in LVT buffers on M4 to M7,
-reaches its own 4,673 registers, a clock gate for each tile beside the
-tile's ``clk`` pin, and a buffer of its own for each memory. Each tile's
-tree adds its own insertion delay behind its pin.
+1.28 fF in the SS view (1.37 fF TT, 1.51 fF FF). Most of it is the input of
+the tree's first buffer, ``clkbuf_0_clk``, a ``BUFx12`` at
+(1.188, 112.32) um beside the pin, which about 1.2 um of wire (0.12 fF)
+joins to it. Behind it the top's tree, in LVT buffers on M4 to M7, reaches
+its own 4,673 registers, a clock gate for each tile beside the tile's ``clk``
+pin, and a buffer of its own for each memory. Each tile's tree adds its own
+insertion delay behind its pin.
 
 Arrival of the rising edge after the ``clk`` pin, in the final layout with
 extracted parasitics, in ps:
@@ -586,77 +605,80 @@ extracted parasitics, in ps:
      - TT
      - FF
    * - sign-off's mean clock arrival in the top (sign-off run)
-     - 417.5
-     - 309.8
-     - 248.4
-   * - largest offset of one of the 234 port registers from that mean
-       (sign-off run, at most 40.69 ps)
-     - 9.6
-     - 7.2
-     - 8.6
+     - 398.7
+     - 296.9
+     - 238.4
+   * - largest offset of one of the 233 port registers from that mean
+       (sign-off run, at most 36.99 ps)
+     - 10.4
+     - 5.2
+     - 3.9
    * - port reference register, early / late arrival with the derates
        (hand-off SDC)
-     - 383.5 / 441.9
-     - 284.3 / 326.3
-     - 228.4 / 259.9
-   * - earliest sink, a tile's ``clk`` pin, early derate (view report)
-     - 250.7
-     - 186.9
-     - 149.8
-   * - latest sink, late derate (view report)
-     - 444.3, a register of ``u_pass_control``
-     - 329.0
-     - 262.7
+     - 367.3 / 422.9
+     - 273.7 / 313.0
+     - 219.2 / 250.5
+   * - earliest sink, a tile's ``clk`` pin, early derate (view report,
+       hand-off run)
+     - 237.1
+     - 174.9
+     - 138.5
+   * - latest sink, late derate (view report, hand-off run)
+     - 437.7, a register of ``tile_clock[2]``
+     - 325.9
+     - 260.5
    * - tile's own tree, sign-off's mean arrival at the tile's registers
-       after its ``clk`` pin
-     - 196.7
-     - 141.8
-     - 111.4
+       after its ``clk`` pin (sign-off run)
+     - 197.8
+     - 142.4
+     - 111.7
    * - timing view's clock tree path on ``clk``, min / max, rising, 0 ps
-       input slew
-     - 374.9 / 475.3
-     - 277.8 / 355.0
-     - 221.8 / 285.3
+       input slew (hand-off run)
+     - 373.3 / 472.4
+     - 273.7 / 350.2
+     - 216.8 / 280.2
 
-Sign-off's clock skew is 28.1 ps and the clock slew at the registers is at
-most 28.3 ps (TT).
+In the sign-off run, sign-off's clock skew is 30.3 ps and the clock slew at
+the registers is at most 26.0 ps (TT).
 
-In ``func`` the ports meet only the top's own registers (234 of them in
+In ``func`` the ports meet only the top's own registers (233 of them in
 sign-off's clock check), since every tile input comes from a register of the
 top and every tile output goes to one. The port budgets count from the clock
 at the port reference register (next section), so the chip's registers that
 talk to the engine, the fabric's configuration and tick registers and the
 convolver's tap port registers, must see the same edge as that register. The
 chip's tree therefore reaches the top's ``clk`` pin earlier than those
-registers by the reference register's insertion delay: 412.7 ps at SS,
-305.3 ps at TT and 244.1 ps at FF, the midpoint of its early and late
+registers by the reference register's insertion delay: 395.1 ps at SS,
+293.3 ps at TT and 234.8 ps at FF, the midpoint of its early and late
 arrival. Skew between the chip's registers and the reference register beyond
 the uncertainty (25 ps for setup, 8 ps for hold) comes out of the port
 budgets, at every corner, so the chip's delay in front of those registers
 should be built like the top's tree (LVT buffers, M4 to M7) to track it from
 SS to FF.
 
-The views' max clock tree path (475.3 ps at SS for 0 ps input slew) lies above
-the latest arrival at any sink of the top (444.3 ps, late derate). A tree
+The views' max clock tree path (472.4 ps at SS for 0 ps input slew) lies above
+the latest arrival at any sink of the top (437.7 ps, late derate). A tree
 builder that balances the pin against that max sets the chip's registers late
 against the budgets' reference; balance against the reference register's
-arrival instead. The SS view gives 527 ps from the clock pin to
-``tap_rd_valid``, the TT view 380 ps and the FF view 295 ps, at the first
-point of their tables (0 ps input slew, the pin's own 0.41 fF). These
-include the insertion delay.
+arrival instead. The views hold two arcs from the clock pin to
+``tap_rd_valid``. At the first point of their tables (0 ps input slew, the
+pin's own 0.98 fF) the later arc gives 490.9 ps in the SS view, 359.2 ps in
+the TT view and 283.4 ps in the FF view. These include the insertion delay.
 
 Port budgets
 ------------
 
 The budgets are the time that the chip's side of each path may take, as
 external delays in ``constraints/bowhead_rse/interfaces.sdc`` with the
-values of the mode files. The minimum delays are 0.
+values of the mode files. The minimum delays are 0. They are times in ps,
+the same at both grades, since the fabric and the convolver take the same
+time at either clock.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - ``func`` (813.8 ps)
+     - ``func`` (739.8 ps)
      - ``shift`` (10 ns)
    * - ``cfg_tvalid``, ``cfg_tdata``, ``cfg_tlast`` in;
        ``cfg_tready``, ``cfg_status`` out
@@ -670,7 +692,7 @@ values of the mode files. The minimum delays are 0.
      - 325 ps
      - 2,000 ps
    * - ``scan_in`` in, ``scan_out`` out
-     - 162.8 ps (unused in ``func``)
+     - 162.8 ps, a fixed time (unused in ``func``)
      - 2,000 ps
    * - ``scan_en`` in
      - held at 0
@@ -695,35 +717,38 @@ are:
      - port reference register (clock pin)
      - early / late arrival (ps)
    * - SS
-     - ``u_ray_path.u_trunk.hub_phasor[13]$_DFF_P_/CLK``
-     - 383.5 / 441.9
+     - ``u_ray_path.u_ray_fetch.write_phase[12]$_DFF_P_/CLK``
+     - 367.3 / 422.9
    * - TT
-     - ``u_ray_path.u_gain_fetch.rx_gain_lo[84]$_DFFE_PP_/CLK``
-     - 284.3 / 326.3
+     - ``u_return_chain.stage_tile_2[14]$_DFF_P_/CLK``
+     - 273.7 / 313.0
    * - FF
-     - ``u_return_chain.stage_tile_3[111]$_DFF_P_/CLK``
-     - 228.4 / 259.9
+     - ``u_return_chain.stage_tile_0[5]$_DFF_P_/CLK``
+     - 219.2 / 250.5
 
 In the sign-off run, sign-off's procedure picked other registers at each
-corner, whose clock arrivals in sign-off's own timing lie 0.7 ps (SS), 0.8 ps
-(TT) and 0.7 ps (FF) from those of the registers above (see `Open points`_).
+corner, whose clock arrivals in sign-off's own timing lie 1.9 ps (SS),
+1.1 ps (TT) and 1.4 ps (FF) from those of the registers above (see
+`Open points`_).
 
 A chip that times the top flat, from the netlists and SPEF of both levels,
 must count from the top register nearest the mean of the top's own
 registers, and not from a mean that takes in the tiles' registers, which sit
 behind the tiles' own trees. The project's flat timing in the sign-off run
-does so (mean of the 4,673 top registers 412.7 ps at SS and 244.2 ps at FF),
-and gave +29.0 ps of setup slack at SS and +10.8 ps of hold slack at FF in
-``func``, and +334.7 ps of setup slack at SS in ``shift``.
+does so (mean of the 4,673 top registers 395.1 ps at SS and 234.9 ps at FF),
+and gave +27.8 ps of setup slack at SS and +11.3 ps of hold slack at FF in
+``func``, and +321.4 ps of setup slack at SS in ``shift``.
 
 Inputs, ``clk`` included, are timed with a ``BUFx4_ASAP7_75t_R`` driving
 them and outputs with a 10 fF load. The Liberty views are written without
 the drivers, because a timing model counts the driving cell into every arc
 and the chip times its own. Uncertainty is 25 ps for setup and 8 ps for hold,
 and derates are 5% on cells and wires and 10% on the memories. With these
-constraints sign-off found, in the sign-off run, +36.4 ps of setup slack at
-SS and +10.6 ps of hold slack at FF in ``func``, and +334.6 ps of setup slack
-at SS in ``shift``.
+constraints sign-off found, in the sign-off run, +33.3 ps of setup slack at
+SS and +10.2 ps of hold slack at FF in ``func``, and +321.3 ps of setup slack
+at SS in ``shift``. The worst setup path at SS in ``func`` is a port path.
+In the worst-path run it runs from ``cfg_tdata[37]``, with 32.2 ps of slack
+after the 400 ps budget.
 
 Reset
 -----
@@ -786,7 +811,8 @@ clock gate passes the clock. After the last shift cycle ``scan_en`` falls,
 and at least one full 10 ns cycle must pass before the first capture pulse
 at the functional clock, because the fall of ``scan_en`` is timed at 10 ns.
 In functional operation ``scan_en`` must be held at 0. Inside the top
-``scan_en`` drives a buffer tree (12.2 fF at its pin in the SS view).
+``scan_en`` drives a buffer tree (11.5 fF at its pin in the SS view of
+the hand-off run).
 In scan, ``rst_n`` is an ordinary data input of the synchronizer's first
 register.
 
@@ -794,10 +820,10 @@ Power
 -----
 
 The project's power runs (``make power-ratios`` in the sign-off run) simulate
-the whole engine on the top's bench, the final netlists of both levels flat,
-and take each run's activity over its window with the extracted parasitics,
-at SS. Each tile thus switches as the top's run drives it. These are the
-figures for the chip's power budget:
+the whole engine on the top's bench at 739.8 ps, the final netlists of both
+levels flat, and take each run's activity over its window with the extracted
+parasitics, at SS. Each tile thus switches as the top's run drives it. These
+are the figures for the chip's power budget:
 
 .. list-table::
    :header-rows: 1
@@ -808,41 +834,42 @@ figures for the chip's power budget:
      - sum
    * - full load (bench ``workload``, 512 rays in 32 clusters, every tile
        and lane)
-     - 98.36 mW
-     - 24.76 mW
-     - 123.1 mW
+     - 111.41 mW
+     - 27.05 mW
+     - 138.5 mW
    * - idle (tables loaded, no pass)
-     - 3.01 mW, 3.1% of full load
-     - 24.04 mW
-     - 27.1 mW
+     - 3.72 mW, 3.3% of full load
+     - 26.36 mW
+     - 30.1 mW
    * - partial load (two lanes in four tiles, 240 rays)
-     - 23.55 mW, 23.9% of full load
-     - 24.40 mW
-     - 47.9 mW
+     - 26.77 mW, 24.0% of full load
+     - 26.70 mW
+     - 53.5 mW
 
-Sign-off's own power figures, in the sign-off run, are 12.166 mW for the tile
-and 149.51 mW for the top, both at SS. The top's figure is not a simulation of
+Sign-off's own power figures, in the sign-off run, are 13.76 mW for the tile
+and 167.8 mW for the top, both at SS. The top's figure is not a simulation of
 the engine as a whole but a sum of parts, each taken from its own source:
 
 - The tile is signed off on its own bench, whose full-load run drives every
   lane with a ray at every edge, in passes of 512 rays in 32 clusters that
   follow each other without a gap. Over that run's window the tile draws
-  12.166 mW.
+  13.76 mW.
 - The top's figure counts each of the eight tile instances at those
-  12.166 mW (97.33 mW in all), as if every tile ran that load at once, each
-  memory at its Liberty power (3.44 to 3.56 mW) plus the specification's
-  2.5 mW (5.94 to 6.06 mW a memory, 41.98 mW in all), and the top's own
-  standard cells at the 10.20 mW of the top bench's full-load run.
+  13.76 mW (110.10 mW in all), as if every tile ran that load at once, each
+  memory at its Liberty power (3.77 to 3.88 mW) plus 2.75 mW, the
+  specification's 2.5 mW scaled to the faster clock (6.52 to 6.63 mW a
+  memory, 46.03 mW in all), and the top's own standard cells at the
+  11.67 mW of the top bench's full-load run.
 
 This sum is the power that sign-off reports for the top and that its IR drop
 runs draw. It lies above the engine's own draw, which the flat full-load run
-gives as 123.1 mW for the same workload: 98.36 mW for the standard cells of
+gives as 138.5 mW for the same workload: 111.41 mW for the standard cells of
 the top and the eight tiles together, where each tile switches only as the
-top's pass drives it, and 24.76 mW for the memories at their Liberty power
-with the run's activity, without the specification's 2.5 mW a memory.
+top's pass drives it, and 27.05 mW for the memories at their Liberty power
+with the run's activity, without the 2.75 mW a memory.
 For the chip's supply plan take the flat figures above; whether to add the
-2.5 mW a memory (17.5 mW for the seven) depends on the memories that the chip
-supplies (see `Figures that rest on the memories' views`_).
+2.75 mW a memory (19.25 mW for the seven) depends on the memories that the
+chip supplies (see `Figures that rest on the memories' views`_).
 
 Both levels hold decap cells, placed in the gaps of the rows before detailed
 routing, with a larger share of the free row space where a region's power
@@ -862,23 +889,23 @@ final layout:
      - capacitance at SS, 0.63 V, 100 C
      - leakage at SS
    * - ``rse_tile``, each
-     - 3,209
-     - 343.0
-     - 4.73 pF
-     - 4.12 pF
-     - 0.018 uW
+     - 3,322
+     - 374.3
+     - 5.25 pF
+     - 4.57 pF
+     - 0.021 uW
    * - ``bowhead_rse``, its own rows
-     - 5,758
-     - 919.7
-     - 14.03 pF
-     - 12.20 pF
-     - 0.055 uW
+     - 5,488
+     - 864.2
+     - 13.15 pF
+     - 11.43 pF
+     - 0.052 uW
    * - the engine, top and eight tiles
-     - 31,430
-     - 3,663.7
-     - 51.9 pF
-     - 45.2 pF
-     - 0.20 uW
+     - 32,064
+     - 3,858.6
+     - 55.2 pF
+     - 48.0 pF
+     - 0.22 uW
 
 This is the decap cells' own capacitance between ``VDD`` and ``VSS``. That of
 the logic cells, the memories and the grid comes on top of it and was not
@@ -900,10 +927,14 @@ The groups stand near the logic that a late change is most likely to touch.
 In the tile that is each lane's tap rounding and the tap word registers, and
 at the top the configuration registers, the status logic and the tap
 writer. The other groups are spread so that every point of the core lies
-within about 15 um of one. None stands at the spine's mouth. A change in the
-tile is one change to all eight tiles, since they share one layout. The
-hand-off lists give every cell's place, with the tile's cells in the tile's
-own coordinates.
+within 15 um of one (14.85 um in the tile and 14.93 um in the top at
+worst, in the sign-off run's spare check). None stands at the spine's
+mouth. A change in the tile is one change to all eight tiles, since they
+share one layout. The hand-off lists give every cell's place, with the
+tile's cells in the tile's own coordinates.
+
+In the layouts of release 1.3 the sign-off run's spare check counted these
+cells, every one of them free:
 
 .. list-table::
    :header-rows: 1
@@ -915,31 +946,35 @@ own coordinates.
    * - ``nand2``, ``nand4``
      - ``NAND2x1_ASAP7_75t_L``, ``NAND4xp75_ASAP7_75t_L``
      - 48, 36
-     - 166, 83
+     - 164, 82
    * - ``nor2``, ``nor4``
      - ``NOR2x1_ASAP7_75t_L``, ``NOR4xp75_ASAP7_75t_L``
      - 96, 60
-     - 161, 83
+     - 159, 82
    * - ``inv``, ``buf``
      - ``INVx1_ASAP7_75t_L``, ``BUFx2_ASAP7_75t_L``
      - 48, 24
-     - 166, 83
+     - 164, 82
    * - ``aoi21``, ``oai21``
      - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
      - 24, 36
-     - 88, 88
+     - 87, 87
    * - ``aoi22``, ``oai22``
      - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
      - 24, 24
-     - 83, 83
+     - 82, 82
    * - ``xor2``
      - ``XOR2x1_ASAP7_75t_L``
      - 24
-     - 83
+     - 82
+   * - gates in all
+     -
+     - 444
+     - 1,153
    * - tie, one a group
      - ``TIELOx1_ASAP7_75t_L``
      - 24
-     - 83
+     - 82
 
 A gate is named ``spare_gNN_KIND_I``, with NN the two-digit group and I the
 index of that kind in the group from 0. The group's tie cell is
@@ -967,11 +1002,12 @@ A metal-only change takes spare cells as follows:
 - Write the level's views again. In the tile the abstract must not change,
   so the top needs only the new tile views and GDS.
 
-Release 1.2 made its change in this way (see `How the change was made`_).
-It connected 64 gates of each tile, all from the twelve groups beside the
-lanes' rounding and the tap word registers: 24 ``nand4``, 8 ``nor4``,
-8 ``nand2``, 8 ``oai21`` and 16 ``inv``. The other 380 gates of the tile and
-every spare cell of the top are still free.
+Release 1.2 made its change in this way on the layouts of 1.1 (see
+`How the change was made`_). It connected 64 gates of each tile, all from
+the twelve groups beside the lanes' rounding and the tap word registers:
+24 ``nand4``, 8 ``nor4``, 8 ``nand2``, 8 ``oai21`` and 16 ``inv``. That
+change is in the RTL of 1.3, whose layouts lay the whole pool again, so no
+spare cell of 1.3 is used.
 
 Figures that rest on the memories' views
 ----------------------------------------
@@ -981,11 +1017,13 @@ abstract only. Every figure that rests on them is an estimate:
 
 - setup and hold of paths into and out of the memories, at every corner,
   with 10% derates on the memories' own delays (part of the top's slack
-  figures above);
-- the memories' power in the power runs (24.04 to 24.76 mW) and in
-  sign-off's 149.51 mW (41.98 mW of it);
-- the top's IR drop (1.222% and 1.146%), which draws 2.5 mW from each memory
-  beyond its Liberty power, and so the share left for the chip;
+  figures above; in the worst-path run the worst paths out of and into a
+  memory have 244.1 ps and 110.4 ps of setup slack at SS, and 172.7 ps and
+  15.4 ps of hold slack at FF);
+- the memories' power in the power runs (26.36 to 27.05 mW) and in
+  sign-off's 167.8 mW (46.03 mW of it);
+- the top's IR drop (1.528% and 1.394%), which draws 2.75 mW from each
+  memory beyond its Liberty power, and so the share left for the chip;
 - the memories' insides in the GDS, DRC and LVS, where they are empty cells
   and taken as black boxes at their LEF pins.
 
@@ -994,18 +1032,18 @@ Open points
 
 - The memories' views are typical only (previous section).
 - The IR drop share of the chip's grid. The specification's 3% per rail is
-  shared out as 1% for the tile and 2% for the top, which leaves nothing for
+  divided into 1% for the tile and 2% for the top, which leaves nothing for
   the chip's grid from its supply to the top's M9 pins. The two levels use
-  1.62% (``VDD``) and 1.53% (``VSS``) of it in the sign-off run (see
+  1.92% (``VDD``) and 1.77% (``VSS``) of it in the sign-off run (see
   `Power grid and IR drop`_); the chip's share is to be agreed and taken out
   of the levels' limits.
 - The port reference registers of the hand-off SDC are resolved by the
   project's timer, which may pick other registers than sign-off's procedure
   does. In the sign-off run sign-off picked
-  ``u_return_chain.stage_tile_7[110]$_DFF_P_/CLK`` at SS,
-  ``u_ray_path.u_phasor.g_stage[4].stage_amplitude[11]$_DFF_P_/CLK`` at TT
-  and ``u_return_chain.stage_tile_0[96]$_DFF_P_/CLK`` at FF, whose clock
-  arrivals in sign-off's timing lie 0.7, 0.8 and 0.7 ps from those of the
+  ``u_ray_path.u_trunk.g_tile[7].arm_rx_gain[6]$_DFF_P_/CLK`` at SS,
+  ``u_return_chain.stage_tile_1[21]$_DFF_P_/CLK`` at TT and
+  ``u_return_chain.stage_tile_7[53]$_DFF_P_/CLK`` at FF, whose clock
+  arrivals in sign-off's timing lie 1.9, 1.1 and 1.4 ps from those of the
   hand-off SDC's registers (see `Port budgets`_). A chip timed with the
   hand-off SDC therefore counts the port budgets from a clock edge that
   differs from sign-off's by about that much.
@@ -1014,12 +1052,13 @@ Sources of the figures
 ----------------------
 
 Paths are from the repository's root. ``build/`` is the build folder of the
-clean clone in which the sign-off run, the release runs and the hand-off run
-named at the top were made. The run column names which of them wrote the
-file, and "repository" marks a file of the repository (the flow, constraints
-and configurations as at commit eb1314c).
-``report.json`` is sign-off's report of a level,
-``build/signoff/LEVEL/report.json``.
+clean clone of commit b9b5f12 in which the runs named at the top were made,
+and ``build/1g35`` its folder for the grade of release 1.3. The run column
+names which of them wrote the file: sign-off, release, hand-off (with the
+notch test), worst paths, tile boundary or arrivals. "Repository" marks a
+file of the repository (the flow, constraints and configurations as at
+commit b9b5f12). ``report.json`` is sign-off's report of a level,
+``build/signoff/LEVEL-1g35/report.json``.
 
 .. list-table::
    :header-rows: 1
@@ -1029,74 +1068,77 @@ and configurations as at commit eb1314c).
      - run
      - where
      - file
-   * - eight tiles, seven memories, 1.2288 GHz and 100 MHz, reset and scan
-       structure, clock gates open in shift
+   * - eight tiles, seven memories, 1.35168 GHz, 1.2288 GHz and 100 MHz,
+       reset and scan structure, clock gates open in shift
      - repository
      - levels, memories, clocking, reset and scan sections
      - ``doc/specification.rst``
-   * - commit eb1314c, clean clone; own checks on the final layouts,
-       "signoff: 14 passed, 0 failed"
+   * - commit b9b5f12, clean clone; own checks on the final layouts,
+       "signoff: 15 passed, 0 failed"
      - sign-off
      - the run's log
-     - output of ``make signoff SIGNOFF_FLAGS=--record``
+     - output of ``make signoff SIGNOFF_FLAGS=--record THREADS=8
+       SIGNOFF_JOBS=10``
    * - verdicts PASS at both levels, every check passed or not applicable;
        the top's ``levels`` check takes the tile's PASS
      - sign-off
      - ``verdict``, ``checks``, ``levels``
-     - ``build/signoff/rse_tile/report.json``,
-       ``build/signoff/bowhead_rse/report.json``
-   * - release verdicts PASS at both levels, the same figures
+     - ``build/signoff/rse_tile-1g35/report.json``,
+       ``build/signoff/bowhead_rse-1g35/report.json``
+   * - release verdicts PASS at both levels, the same figures but for the
+       RTL simulation's run time
      - release
      - ``verdict``, ``release``, ``levels``, ``figures``
-     - ``build/signoff_release/rse_tile/report.json``,
-       ``build/signoff_release/bowhead_rse/report.json``
-   * - sha256 of the final DEFs, 896e3bf9... and 4f5d5057...
+     - ``build/signoff_release/rse_tile-1g35/report.json``,
+       ``build/signoff_release/bowhead_rse-1g35/report.json``
+   * - sha256 of the final DEFs, 32ceb0d5... and 6cf24cb3...
      - sign-off
      - ``inputs``
-     - ``build/signoff/rse_tile/report.json``,
-       ``build/signoff/bowhead_rse/report.json``
-   * - commit eb1314c; view files, README, 18 views, spare cell lists as
-       long as the DEFs' pools, 255 ports agree in six runs
+     - ``build/signoff/rse_tile-1g35/report.json``,
+       ``build/signoff/bowhead_rse-1g35/report.json``
+   * - view files, README, 21 views, every delay table slower from FF to TT
+       to SS, spare cell lists as long as the DEFs' pools, 255 ports agree
+       in six runs
      - hand-off
-     - hand-off check and comparison
-     - ``build/handoff/README.txt``, output of ``make handoff``
+     - hand-off check, corner check and comparison
+     - ``build/1g35/handoff/README.txt``, output of ``make handoff``
    * - a level's three SPEF files are the same
      - hand-off
      - file comparison
-     - ``build/handoff/*.spef``
+     - ``build/1g35/handoff/*.spef``
    * - box, 328.752 x 250.8 um
      - sign-off
      - DIEAREA
-     - ``build/bowhead_rse/5_final.def``
+     - ``build/1g35/bowhead_rse/5_final.def``
    * - notch corner (197.262, 125.4) um; routing blockage from 125.5 um
      - sign-off
      - BLOCKAGES
-     - ``build/bowhead_rse/5_final.def``
+     - ``build/1g35/bowhead_rse/5_final.def``
    * - notch 131.49 x 125.4 um, 40% x 50%
      - repository
      - outline table
      - ``doc/flow_top.rst``
    * - abstract: SIZE, implants and M1 to M9 blocked over the L, 1 um strip
-       with 9,130 shapes, 158 on pins left out; 84 shapes up to 47 nm into
+       with 8,924 shapes, 158 on pins left out; 67 shapes up to 47 nm into
        the notch on M2, M3, M5 to M7
      - hand-off
      - SIZE and OBS, the OBS rectangles that overlap the notch; the
        script's last line
-     - ``build/handoff/bowhead_rse.lef``,
-       ``build/bowhead_rse/views/bowhead_rse_lef.log``,
+     - ``build/1g35/handoff/bowhead_rse.lef``,
+       ``build/1g35/bowhead_rse/views/bowhead_rse_lef.log``,
        ``flow/bowhead_rse/abstract.tcl``
    * - GDS in the notch: wire ends and vias up to 47 nm deep, 235/0 and
        31/0 over the whole notch
      - hand-off
      - layer query of the GDS over the notch (KLayout, every shape that
        overlaps the notch, through the hierarchy)
-     - ``build/handoff/bowhead_rse.gds``
+     - ``build/1g35/handoff/bowhead_rse.gds``
    * - rows in the notch (465 of 1,140), 104 of 303 cells after global
        placement, none after detailed placement, ``check_placement``, 3 of
        3 nets routed with no violation, one row after ``cut_rows``
      - hand-off
      - notch test
-     - ``build/checks/handoff_notch/notch.log``, output of
+     - ``build/1g35/checks/handoff_notch/notch.log``, output of
        ``make handoff-notch-test``
    * - pins' own wires left out of the abstract; before, no access point
        for ``tap_bank`` (DRT-0073)
@@ -1107,7 +1149,7 @@ and configurations as at commit eb1314c).
        0.27 um
      - sign-off
      - TRACKS, ROW
-     - ``build/bowhead_rse/5_final.def``
+     - ``build/1g35/bowhead_rse/5_final.def``
    * - origin on 1.728 um and 8.64 um, notch test at (17.28, 17.28) um
      - repository
      - floorplan of the test
@@ -1127,7 +1169,7 @@ and configurations as at commit eb1314c).
    * - 144 via arrays between M8 and M9 per net
      - sign-off
      - SPECIALNETS
-     - ``build/bowhead_rse/5_final.def``
+     - ``build/1g35/bowhead_rse/5_final.def``
    * - strap offset 6.0 um, spacing 1.0 um, V8 cut pitch 0.114 um
      - repository
      - ``add_pdn_stripe``, ``add_pdn_connect``
@@ -1139,103 +1181,123 @@ and configurations as at commit eb1314c).
    * - no net above M7 or supply above M9
      - sign-off
      - ``routing`` check
-     - ``build/signoff/bowhead_rse/report.json``
-   * - wire lengths by layer, 456,902 um in all
+     - ``build/signoff/bowhead_rse-1g35/report.json``
+   * - wire lengths by layer, 454,167 um in all
      - sign-off
      - ``wire_length_*``
-     - ``build/signoff/bowhead_rse/report.json``
-   * - IR drop of the top, 1.2216% (7.70 mV) and 1.1456% (7.22 mV), worst
-       points (63.288, 124.47) and (75.816, 124.2) um; limit 2%
+     - ``build/signoff/bowhead_rse-1g35/report.json``
+   * - IR drop of the top, 1.5276% (9.62 mV) and 1.3937% (8.78 mV), worst
+       points at ``clkbuf_6_2__f_clk``, (72.09, 124.47) and
+       (72.09, 124.74) um; limit 2%
      - sign-off
      - ``ir`` check
-     - ``build/signoff/bowhead_rse/report.json``
-   * - IR drop of the tile, 0.3976% (2.50 mV) and 0.3871% (2.44 mV), worst
-       points (15.336, 110.97) and (14.985, 110.7) um; limit 1%
+     - ``build/signoff/bowhead_rse-1g35/report.json``
+   * - IR drop of the tile, 0.3963% (2.50 mV) and 0.3786% (2.38 mV), worst
+       points at ``clkbuf_0__02126_``, (31.482, 80.73) and (31.482, 81.0)
+       um; limit 1%
      - sign-off
      - ``ir`` check
-     - ``build/signoff/rse_tile/report.json``
+     - ``build/signoff/rse_tile-1g35/report.json``
    * - 3% per rail, 1% and 2% by level
      - repository
      - ``ir_drop_pct``; targets table
-     - ``signoff/*.limits.toml``, ``README.rst``
+     - ``signoff/*-1g35.limits.toml``, ``README.rst``
    * - supply 0.63 V, so 3% is 18.9 mV
      - sign-off
      - IR report
-     - ``build/signoff/bowhead_rse/ir/VDD.log``
-   * - power drawn in the top's IR run: each tile 12.166 mW, each memory
-       5.94 to 6.06 mW
+     - ``build/signoff/bowhead_rse-1g35/ir/VDD.log``
+   * - power drawn in the top's IR run: each tile 13.76 mW, each memory
+       6.52 to 6.63 mW
      - sign-off
      - power list
-     - ``build/signoff/bowhead_rse/ir/VDD.tcl``
-   * - memory Liberty power, 3.44 to 3.56 mW
+     - ``build/signoff/bowhead_rse-1g35/ir/VDD.tcl``
+   * - memory Liberty power, 3.77 to 3.88 mW; the top's own cells
+       11.67 mW
      - sign-off
      - instance table
-     - ``build/signoff/bowhead_rse/power/instances.tsv``
-   * - 2.5 mW a memory beyond its Liberty power
+     - ``build/signoff/bowhead_rse-1g35/power/instances.tsv``
+   * - 2.75 mW a memory beyond its Liberty power
      - repository
      - ``macro_mw``
-     - ``signoff/bowhead_rse.limits.toml``
+     - ``signoff/bowhead_rse-1g35.limits.toml``
    * - 4,673 registers
      - sign-off
      - ``registers``
-     - ``build/signoff/bowhead_rse/report.json``
+     - ``build/signoff/bowhead_rse-1g35/report.json``
    * - LVT tree buffers, a gate beside each tile pin, a buffer for each
        memory
      - repository
      - clock tree section
      - ``doc/flow_top.rst``, ``flow/bowhead_rse/clock.tcl``
-   * - sign-off's mean clock arrival 417.5 / 309.8 / 248.4 ps, skew 28.1 ps,
-       port register offset 9.6 / 7.2 / 8.6 ps (limit 40.69 ps), 234 port
-       registers, slew 28.3 ps
+   * - sign-off's mean clock arrival 398.7 / 296.9 / 238.4 ps, skew 30.3 ps,
+       port register offset 10.4 / 5.2 / 3.9 ps (limit 36.99 ps), 233 port
+       registers, slew 26.0 ps
      - sign-off
      - ``clocks`` check
-     - ``build/signoff/bowhead_rse/report.json``
-   * - tile's mean arrival 196.7 / 141.8 / 111.4 ps
+     - ``build/signoff/bowhead_rse-1g35/report.json``
+   * - tile's mean arrival 197.8 / 142.4 / 111.7 ps
      - sign-off
      - ``clock_arrival_clk_func_*``
-     - ``build/signoff/rse_tile/report.json``
-   * - earliest and latest sink, SS, TT, FF (250.7 / 444.3, 186.9 / 329.0,
-       149.8 / 262.7 ps)
+     - ``build/signoff/rse_tile-1g35/report.json``
+   * - earliest and latest sink, SS, TT, FF (237.1 / 437.7, 174.9 / 325.9,
+       138.5 / 260.5 ps)
      - hand-off
      - latency report
-     - ``build/bowhead_rse/reports/view_5_final_SS.txt``, ``_TT.txt``,
+     - ``build/1g35/bowhead_rse/reports/view_5_final_SS.txt``, ``_TT.txt``,
        ``_FF.txt``
-   * - clock tree path min / max; ``clk`` 4.44 / 4.53 / 4.67 fF;
-       ``scan_en`` 12.2 fF; clock to ``tap_rd_valid`` 527 / 380 / 295 ps
+   * - clock tree path min / max; ``clk`` 1.28 / 1.37 / 1.51 fF;
+       ``scan_en`` 11.5 fF; clock to ``tap_rd_valid`` 490.9 / 359.2 /
+       283.4 ps, pin 0.98 fF
      - hand-off
      - timing views
-     - ``build/handoff/bowhead_rse_SS.lib``, ``_TT.lib``, ``_FF.lib``
-   * - ``clk``'s wire, about 33 um and 3.28 fF, to the tree's first
-       buffer, a ``BUFx12`` at (15.8, 95.3) um
+     - ``build/1g35/handoff/bowhead_rse_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - ``clk``'s wire, about 1.2 um and 0.12 fF, to the tree's first
+       buffer, a ``BUFx12`` at (1.188, 112.32) um
      - sign-off
      - net ``clk``, ``clkbuf_0_clk``; the net's total capacitance
-     - ``build/bowhead_rse/5_final.def``, ``5_final.spef``
+     - ``build/1g35/bowhead_rse/5_final.def``, ``5_final.spef``
    * - port reference registers and their early and late arrival, SS, TT,
-       FF; midpoints 412.7 / 305.3 / 244.1 ps
+       FF; midpoints 395.1 / 293.3 / 234.8 ps
      - hand-off
-     - port reference section
-     - ``build/handoff/bowhead_rse_func.sdc``, ``bowhead_rse_shift.sdc``,
-       ``README.txt``
-   * - sign-off's reference registers; arrivals 0.7 / 0.8 / 0.7 ps from
+     - port reference section; the project's timing of each corner
+     - ``build/1g35/handoff/bowhead_rse_func.sdc``,
+       ``bowhead_rse_shift.sdc``, ``README.txt``;
+       ``build/1g35/handoff_work/project_func_SS.txt``, ``_TT.txt``,
+       ``_FF.txt``
+   * - sign-off's reference registers; arrivals 1.9 / 1.1 / 1.4 ps from
        those of the hand-off SDC's registers
      - sign-off
      - ``-reference_pin`` of the port delays; ``sink`` arrivals
-     - ``build/signoff/bowhead_rse/timing/func/SS/sta.tsv``, ``TT``, ``FF``
+     - ``build/signoff/bowhead_rse-1g35/timing/func/SS/sta.tsv``, ``TT``,
+       ``FF``
    * - port budgets, minimum delays, drivers, loads, ``rst_n`` bound,
-       uncertainty 25 / 8 ps, derates 5% and 10%, periods 813.8 ps and 10 ns
+       uncertainty 25 / 8 ps, derates 5% and 10%, periods 739.8 ps and 10 ns
      - repository
      - constraints
      - ``constraints/bowhead_rse/func.sdc``, ``shift.sdc``,
        ``interfaces.sdc``, ``views.sdc``
-   * - setup +36.4 ps (SS), hold +10.6 ps (FF), shift setup +334.6 ps
+   * - setup +33.3 ps (SS), hold +10.2 ps (FF), shift setup +321.3 ps
      - sign-off
      - ``setup_slack_*``, ``hold_slack_*``
-     - ``build/signoff/bowhead_rse/report.json``
-   * - flat timing, setup +29.0 ps, hold +10.8 ps (``func``), shift setup
-       +334.7 ps, mean of the 4,673 top registers 412.7 / 244.2 ps
+     - ``build/signoff/bowhead_rse-1g35/report.json``
+   * - worst setup path at SS from ``cfg_tdata[37]``, +32.2 ps; paths out of
+       and into the memories, setup +244.1 / +110.4 ps (SS), hold
+       +172.7 / +15.4 ps (FF)
+     - worst paths
+     - summary of each run
+     - ``build/1g35/worst_paths/bowhead_rse/func_SS.out``, ``func_FF.out``
+   * - flat timing, setup +27.8 ps, hold +11.3 ps (``func``), shift setup
+       +321.4 ps, mean of the 4,673 top registers 395.1 / 234.9 ps
      - sign-off
      - flat timing output
-     - ``build/flat_timing/func_SS.out``, ``func_FF.out``, ``shift_SS.out``
+     - ``build/1g35/flat_timing/func_SS.out``, ``func_FF.out``,
+       ``shift_SS.out``
+   * - the top's share of the tile boundary paths, 377.8 ps in and
+       482.8 ps out; slack 117.9 ps in and 44.7 ps out with the tiles'
+       views
+     - tile boundary
+     - report
+     - ``build/1g35/tile_boundary/report.txt``
    * - reset edges, eight cycles, fifth edge, ray tables not loaded
      - repository
      - reset section
@@ -1243,7 +1305,7 @@ and configurations as at commit eb1314c).
    * - control outputs known from the fifth edge
      - sign-off
      - reset check
-     - ``build/reset_x_check/reset_x_check.log``
+     - ``build/1g35/reset_x_check/reset_x_check.log``
    * - synchronizer and reset tree, no asynchronous reset
      - repository
      - reset section
@@ -1251,35 +1313,35 @@ and configurations as at commit eb1314c).
    * - 16 chains, 292 / 293 top flops, tile chains by top chain
      - sign-off
      - chain report
-     - ``build/bowhead_rse/reports/scan_chains.txt``
+     - ``build/1g35/bowhead_rse/reports/scan_chains.txt``
    * - tile chains 530 / 531 flops
      - sign-off
      - chain report
-     - ``build/rse_tile/reports/scan_chains.txt``
+     - ``build/1g35/rse_tile/reports/scan_chains.txt``
    * - chain lengths 1,353 / 1,354, inversion, all chains passed
      - sign-off
      - scan shift simulation
-     - output of ``make bowhead_rse-scan-sim``, ``build/scan/bowhead_rse/``
+     - output of ``make bowhead_rse-scan-sim``, ``build/1g35/scan/bowhead_rse/``
    * - ``scan_en`` timing at 10 ns, gates open in shift
      - repository
      - scan section
      - ``doc/specification.rst``
-   * - flat power, standard cells 98.36 / 3.01 / 23.55 mW, memories
-       24.76 / 24.04 / 24.40 mW, ratios 3.1% and 23.9%
+   * - flat power, standard cells 111.41 / 3.72 / 26.77 mW, memories
+       27.05 / 26.36 / 26.70 mW, ratios 3.3% and 24.0%
      - sign-off
      - power runs
-     - ``build/power_ratios/workload.power``, ``idle.power``,
+     - ``build/1g35/power_ratios/workload.power``, ``idle.power``,
        ``partial.power``, output of ``make power-ratios``
    * - contents of the full-load, idle and partial runs of the top's bench
      - repository
      - ``test_workload``, ``test_idle``, ``test_partial``
      - ``tb/rse_bench_pkg.sv``
-   * - sign-off power, top 149.51 mW, tile 12.166 mW; top's own cells
-       10.20 mW (sequential, combinational and clock)
+   * - sign-off power, top 167.8 mW, tile 13.76 mW; top's own cells
+       11.67 mW (sequential, combinational and clock)
      - sign-off
      - ``power`` check, ``power_mw``, ``*_power_mw``
-     - ``build/signoff/bowhead_rse/report.json``,
-       ``build/signoff/rse_tile/report.json``
+     - ``build/signoff/bowhead_rse-1g35/report.json``,
+       ``build/signoff/rse_tile-1g35/report.json``
    * - the tile bench's full-load run: every lane, a ray at every edge,
        passes of 512 rays in 32 clusters without a gap
      - repository
@@ -1288,17 +1350,23 @@ and configurations as at commit eb1314c).
    * - decap cells, area, capacitance and leakage by level
      - sign-off
      - output of ``make decap-added``
-     - ``build/rse_tile/5_final.def``, ``build/bowhead_rse/5_final.def``,
-       ``runs/decap_cells.csv``
+     - ``build/1g35/rse_tile/5_final.def``,
+       ``build/1g35/bowhead_rse/5_final.def``, ``runs/decap_cells.csv``
    * - decap placement by power density; measurement method
      - repository
      - decap script; run record
      - ``flow/common/decap.tcl``, ``runs/09_decap_cells.rst``
-   * - spare cells by kind and level, groups and places
+   * - spare cells by kind and level, groups, all free, coverage 14.85 and
+       14.93 um
+     - sign-off
+     - spare check of each level
+     - output of ``make rse_tile-spares`` and ``make bowhead_rse-spares``
+       in the sign-off run
+   * - spare cell places and groups in the hand-off lists
      - hand-off
-     - the lists' second line and rows
-     - ``build/handoff/rse_tile_spare_cells.txt``,
-       ``build/handoff/bowhead_rse_spare_cells.txt``
+     - the lists' rows
+     - ``build/1g35/handoff/rse_tile_spare_cells.txt``,
+       ``build/1g35/handoff/bowhead_rse_spare_cells.txt``
    * - spare cell names, cells, tie net, no register in the pool
      - repository
      - spare cell section

@@ -28,6 +28,14 @@ What it is built from
   and ended ``signoff: 15 passed, 0 failed`` in 44 minutes, with SIGNOFF
   PASS at both levels. Its final DEFs equal byte for byte those of the two
   earlier builds of the same layout (``runs/14_release_1_3.rst``).
+- Release runs: ``signoff run signoff/rse_tile-1g35.toml --release`` and
+  ``signoff run signoff/bowhead_rse-1g35.toml --release`` in the same
+  clone, on those layouts: SIGNOFF PASS at both levels (29 and 30 checks).
+- Hand-off views: ``make handoff`` in the same clone, on the same layouts,
+  at b9b5f12 and again at 0dc3903 (a comment of the standalone constraints
+  changed): 21 views, the views' corner check, the spare lists and the
+  standalone constraints passed their checks; then ``make
+  handoff-notch-test`` passed.
 
 Each level's final DEF of release 1.3 is its ``5_final.def`` in
 ``build/1g35``.

@@ -15,13 +15,6 @@ synthesis_command = $(GATESYN) tools/synth.tcl
 # line, $(4) the netlist and $(5) the source.
 spare_trial_synthesis_command = $(GATESYN) --top $(1) $(foreach lib,$(2),--lib $(lib)) $$(sed 's/^/--dont-use /' $(3)) -o $(4) $(5)
 
-# ELABORATION
-# The RTL as one unoptimized word-level netlist, in Verilog and in JSON,
-# for comparing two versions of the RTL endpoint by endpoint. $(1) is the
-# top, $(2) the Liberty file of the kit's cells that the RTL instances, $(3)
-# the JSON, $(4) the Verilog and $(5) the sources.
-elaboration_command = $(GATESYN) ref --top $(1) --lib $(2) --json $(3) -o $(4) $(5)
-
 # LAYOUT
 # $(1) is an OpenROAD Tcl script, $(2) its log.
 layout_command = $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)

@@ -149,26 +149,35 @@ module rse_tile
     .gated_clk(output_clk)
   );
 
+  // SYMMETRIC SATURATION
+  // A field of 16'h8000 (-32768) is stored as 16'h8001 (-32767), so that
+  // every tap negates within 16 bits. The logic stands before the tap word
+  // register, whose outputs drive the tap_word ports through their buffers
+  // alone. A disabled lane's field is 0, which saturates to itself.
+  logic [32*LANES-1:0] lane_fields;
+  logic [32*LANES-1:0] saturated_fields;
+  logic [2*LANES-1:0]  field_most_negative;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane_field
+    assign lane_fields[32*k +: 32] = lane_en[k] ? lane_tap[k] : 32'h0;
+  end
+
+  for (genvar f = 0; f < 2*LANES; f++) begin : g_field
+    assign field_most_negative[f] = lane_fields[16*f+15] & ~(|lane_fields[16*f+1 +: 14]);
+    assign saturated_fields[16*f] = lane_fields[16*f] | field_most_negative[f];
+    assign saturated_fields[16*f+1 +: 15] = lane_fields[16*f+1 +: 15];
+  end
+
   // TAP WORD (EDGE C+7)
   logic [32*LANES-1:0] tap_fields;
 
   for (genvar k = 0; k < LANES; k++) begin : g_tap
     always_ff @(posedge output_clk) begin
-      tap_fields[32*k +: 32] <= lane_en[k] ? lane_tap[k] : 32'h0;
+      tap_fields[32*k +: 32] <= saturated_fields[32*k +: 32];
     end
   end
 
-  // SYMMETRIC SATURATION (RELEASE 1.2)
-  // A field of the tap word register that reads 16'h8000 (-32768) leaves the
-  // tile as 16'h8001 (-32767), so that every tap negates within 16 bits. The
-  // logic stands after the register, on the path to the tap_word port.
-  logic [2*LANES-1:0] field_most_negative;
-
-  for (genvar f = 0; f < 2*LANES; f++) begin : g_field
-    assign field_most_negative[f] = tap_fields[16*f+15] & ~(|tap_fields[16*f+1 +: 14]);
-    assign tap_word[16*f] = tap_fields[16*f] | field_most_negative[f];
-    assign tap_word[16*f+1 +: 15] = tap_fields[16*f+1 +: 15];
-  end
+  assign tap_word = tap_fields;
 
   always_ff @(posedge clk) begin
     if (rst) begin

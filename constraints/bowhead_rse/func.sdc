@@ -1,5 +1,10 @@
 # CLOCK
-create_clock -name clk -period 739.8 [get_ports clk]
+# The layout is built at the 1.35168 GHz grade; the mode file of the
+# 1.2288 GHz grade (func_1g23.sdc) sets clock_period to 813.8 first.
+if {![info exists clock_period]} {
+  set clock_period 739.8
+}
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

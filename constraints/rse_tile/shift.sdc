@@ -10,8 +10,20 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # PORT BUDGETS
-# A fifth of the 10 ns shift clock.
-set port_budget 2000
+# A fifth of the 10 ns shift clock for every group.
+array set port_budget {
+  ray_control 2000
+  ray_phasor 2000
+  ray_rx_gain 2000
+  ray_tx_gain 2000
+  lane_en 2000
+  rst 2000
+  tap_word 2000
+  tap_valid 2000
+  scan_en 2000
+  scan_in 2000
+  scan_out 2000
+}
 
 source [file join [file dirname [info script]] interfaces.sdc]
 

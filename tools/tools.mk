@@ -59,6 +59,73 @@ define equivalence_recipe
 	cd $$(realpath $(5)) && $(EQCHECK) --config job.yaml
 endef
 
+# RTL AGAINST RTL
+# Two versions of one level's RTL. Synthesis reads each as far as its
+# bit-level gates, before they are optimised (rtl_gates.tcl), and the checker
+# runs as for a netlist, in the real folder with its inputs one folder below.
+# $(1) is the top, $(2) the golden version's sources, $(3) the candidate's,
+# $(4) the folder and $(5) the Liberty files. The job passes when the
+# checker's exit status is $(6), 0 (equivalent) unless given, so that a
+# damaged candidate can be required to end as 1 (not equivalent).
+#
+# Register by register: each register paired with its namesake, with every
+# pin equal, and every output equal, from any state. A register that no
+# output reads is dropped by both reads and is not compared.
+define rtl_register_equivalence_recipe
+	rm -rf $(4) && mkdir -p $(4)/inputs
+	env THREADS=$(THREADS) RTL_LIBERTY="$(5)" RTL_TOP=$(1) RTL_SOURCES="$(2)" RTL_GATES=$(4)/inputs/golden.gates.v \
+	  $(GATESYN) tools/rtl_gates.tcl > $(4)/golden.log 2>&1 || { tail -5 $(4)/golden.log; exit 1; }
+	env THREADS=$(THREADS) RTL_LIBERTY="$(5)" RTL_TOP=$(1) RTL_SOURCES="$(3)" RTL_GATES=$(4)/inputs/candidate.gates.v \
+	  $(GATESYN) tools/rtl_gates.tcl > $(4)/candidate.log 2>&1 || { tail -5 $(4)/candidate.log; exit 1; }
+	printf '%s\n' \
+	  "input_paths: ['inputs/golden.gates.v', 'inputs/candidate.gates.v']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(5),'$(lib)'))]" \
+	  "registers: paired" \
+	  "fine_cells: both" \
+	  "coarse_cells: false" \
+	  "golden_x: free" \
+	  "clock: ['clk']" \
+	  "budget_wall_s: 1800" \
+	  "threads: $(THREADS)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(4)/job.yaml
+	cd $$(realpath $(4)) && { $(EQCHECK) --config job.yaml; status=$$?; echo "exit status $$status, $(or $(6),0) required"; test $$status -eq $(or $(6),0); }
+endef
+
+# From reset: registers free, both versions held in reset for two ticks of
+# clk by input $(7) at level $(8), then every output equal at every tick. The
+# golden version is read as the word-level reference, with nothing
+# optimised. $(6) is the required exit status, as above.
+define rtl_reset_equivalence_recipe
+	rm -rf $(4) && mkdir -p $(4)/inputs
+	$(GATESYN) ref --top $(1) $(foreach lib,$(5),--lib $(lib)) --findings $(4)/inputs/findings.txt -o $(4)/inputs/reference.v $(2) \
+	  > $(4)/golden.log 2>&1 || { tail -5 $(4)/golden.log; exit 1; }
+	env THREADS=$(THREADS) RTL_LIBERTY="$(5)" RTL_TOP=$(1) RTL_SOURCES="$(3)" RTL_GATES=$(4)/inputs/candidate.gates.v \
+	  $(GATESYN) tools/rtl_gates.tcl > $(4)/candidate.log 2>&1 || { tail -5 $(4)/candidate.log; exit 1; }
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+	  "  - ['inputs/candidate.gates.v', 'inputs/reference.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(5),'$(lib)'))]" \
+	  "registers: free" \
+	  "mode: reset" \
+	  "reset: {$(7): $(8)}" \
+	  "reset_cycles: 2" \
+	  "fine_cells: both" \
+	  "coarse_cells: true" \
+	  "golden_x: free" \
+	  "clock: ['clk']" \
+	  "budget_wall_s: 1800" \
+	  "threads: $(THREADS)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(4)/job.yaml
+	cd $$(realpath $(4)) && { $(EQCHECK) --config job.yaml; status=$$?; echo "exit status $$status, $(or $(6),0) required"; test $$status -eq $(or $(6),0); }
+endef
+
 # SCAN SHIFT SIMULATION
 # The driver appends "-f FILES --top NAME"; cell timing is left out.
 scan_simulation_command = $(POPPY) sim -nospecify --threads $(THREADS) --seed $(SEED)

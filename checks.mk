@@ -162,3 +162,45 @@ bowhead_rse-mouth: $(BUILD)/bowhead_rse/4_route.odb
 	    > $(BUILD)/arrivals/$*_$$corner.out 2>&1 || { tail -3 $(BUILD)/arrivals/$*_$$corner.out; exit 1; }; \
 	  grep '^arrivals' $(BUILD)/arrivals/$*_$$corner.out; \
 	done
+
+# RTL EQUIVALENCE WITH RELEASE 1.3
+# The tile's RTL against that of the release 1.3 sign-off commit. The tap
+# word register now stores each field saturated, so bit 0 of its eight
+# fields (tap_fields[0], [16] .. [112]) holds another value than in 1.3 by
+# design. The register job runs on tests/equivalence/rse_tile_compared.sv,
+# which leaves those eight bits off the ports: every other register and
+# output is compared, and the eight registers, which nothing else reads, are
+# dropped. The job from reset compares every output of the whole tile, the
+# eight bits included, at every tick after a reset.
+RELEASE_1_3_COMMIT = b9b5f122425341ddcab89164aff5f8b2f077b985
+EQ_TILE_RTL_DIR ?= build/eq_tile_rtl
+TILE_COMPARED = tests/equivalence/rse_tile_compared.sv
+RELEASE_1_3_TILE_SOURCES = $(addprefix $(EQ_TILE_RTL_DIR)/release_1_3/,$(rse_tile_SOURCES))
+
+define release_1_3_tile_sources
+	rm -rf $(EQ_TILE_RTL_DIR)/release_1_3 && mkdir -p $(EQ_TILE_RTL_DIR)/release_1_3
+	git archive $(RELEASE_1_3_COMMIT) $(rse_tile_SOURCES) | tar -x -C $(EQ_TILE_RTL_DIR)/release_1_3
+endef
+
+rse_tile-rtl-equivalence:
+	$(release_1_3_tile_sources)
+	$(call rtl_register_equivalence_recipe,rse_tile_compared,$(RELEASE_1_3_TILE_SOURCES) $(TILE_COMPARED),$(rse_tile_SOURCES) $(TILE_COMPARED),$(EQ_TILE_RTL_DIR)/registers,$(LIBERTY_SS))
+	$(call rtl_reset_equivalence_recipe,rse_tile,$(RELEASE_1_3_TILE_SOURCES),$(rse_tile_SOURCES),$(EQ_TILE_RTL_DIR)/reset,$(LIBERTY_SS),,rst,1)
+
+# Each case patches a copy of the tile's RTL and must end as not equivalent:
+# bit 0 stored without the saturation in the job from reset, since the
+# register job leaves that bit out, and bit 1 set by the saturation in the
+# register job.
+define tile_rtl_case
+	rm -rf $(EQ_TILE_RTL_DIR)/cases/$(1) && mkdir -p $(EQ_TILE_RTL_DIR)/cases/$(1)/rtl
+	cp $(rse_tile_SOURCES) $(EQ_TILE_RTL_DIR)/cases/$(1)/rtl
+	patch -d $(EQ_TILE_RTL_DIR)/cases/$(1) -p1 -s --no-backup-if-mismatch < $(2)
+endef
+
+rse_tile-rtl-equivalence-cases:
+	$(release_1_3_tile_sources)
+	$(call tile_rtl_case,saturation_bit0_or_removed,tests/cases/saturation/saturation_bit0_or_removed.patch)
+	$(call rtl_reset_equivalence_recipe,rse_tile,$(RELEASE_1_3_TILE_SOURCES),$(addprefix $(EQ_TILE_RTL_DIR)/cases/saturation_bit0_or_removed/,$(rse_tile_SOURCES)),$(EQ_TILE_RTL_DIR)/cases/saturation_bit0_or_removed/reset,$(LIBERTY_SS),1,rst,1)
+	$(call tile_rtl_case,saturation_on_bit1,tests/cases/equivalence/saturation_on_bit1.patch)
+	$(call rtl_register_equivalence_recipe,rse_tile_compared,$(RELEASE_1_3_TILE_SOURCES) $(TILE_COMPARED),$(addprefix $(EQ_TILE_RTL_DIR)/cases/saturation_on_bit1/,$(rse_tile_SOURCES)) $(TILE_COMPARED),$(EQ_TILE_RTL_DIR)/cases/saturation_on_bit1/registers,$(LIBERTY_SS),1)
+.PHONY: rse_tile-rtl-equivalence rse_tile-rtl-equivalence-cases

@@ -203,3 +203,4 @@ include checks.mk
 include signoff.mk
 include release.mk
 include boundary.mk
+include boundary_paths.mk

@@ -1,0 +1,15 @@
+# RELEASE 1.4: THE TILE AT 1.2288 GHZ
+# The layout that signoff/rse_tile-1g35.toml signs off at 1.35168 GHz,
+# judged at the specification's own clock, 813.8 ps in func, with the
+# mission grade's limits. What both share is in
+# signoff/rse_tile.shared.toml.
+include = ["signoff/rse_tile.limits.toml", "signoff/rse_tile.shared.toml"]
+design = "designs/rse_tile.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rse_tile/func_1g23.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rse_tile/shift.sdc"]

@@ -1,13 +1,25 @@
 # SIGN-OFF CONFIGURATIONS
-# Each level's configuration of the 1.35168 GHz grade, whose layouts are
-# built in BUILD.
+# The layout is built once in BUILD, at the 1.35168 GHz grade, and signed
+# off at two grades: 1g35 (739.8 ps, signoff/LEVEL-1g35.toml) and 1g23, the
+# specification's own 1.2288 GHz (813.8 ps, signoff/LEVEL.toml). The worst
+# paths read each level's configuration of the grade that the layout is
+# built for.
+SIGNOFF_GRADES = 1g35 1g23
+SIGNOFF_CONFIGS_rse_tile = rse_tile-1g35 rse_tile
+SIGNOFF_CONFIGS_bowhead_rse = bowhead_rse-1g35 bowhead_rse
 SIGNOFF_NAME_rse_tile = rse_tile-1g35
 SIGNOFF_NAME_bowhead_rse = bowhead_rse-1g35
 
-# The grade's functional clock period, which the bench runs of the clock
-# stop check and the power ratios are given, as sign-off gives it to its
-# own bench runs, so that the power runs toggle at the grade's clock.
-BENCH_PERIOD_NS = 0.7398
+# Each grade's functional clock period in ns, which its power runs are
+# given as sign-off gives it to its own bench runs, so that they toggle at
+# the grade's clock, and the top's functional mode file of the grade.
+GRADE_PERIOD_NS_1g35 = 0.7398
+GRADE_PERIOD_NS_1g23 = 0.8138
+GRADE_FUNC_1g35 = func
+GRADE_FUNC_1g23 = func_1g23
+
+# The clock stop check runs once, at the grade that the layout is built for.
+BENCH_PERIOD_NS = $(GRADE_PERIOD_NS_1g35)
 
 # OWN SIGN-OFF CHECKS
 # Flat timing of the top with its eight tiles, the four-state reset check
@@ -17,8 +29,15 @@ BENCH_PERIOD_NS = 0.7398
 # FLAT TIMING
 # Setup at SS and hold at FF in both modes, each in a session of its own on
 # the final netlists and parasitics of both levels, with the top's mode
-# files from FLAT_CONSTRAINTS.
-FLAT_TIMING_RUNS = func_SS func_FF shift_SS shift_FF
+# files from FLAT_CONSTRAINTS. A session is named MODE_CORNER after its
+# mode file, and writes to FLAT_TIMING_DIR/GRADE: func_1g23 is the
+# 1.2288 GHz grade's, func and shift the 1.35168 GHz grade's. The shift
+# sessions run once, with the 1.35168 GHz grade: shift.sdc and the files
+# that it sources set their own 10 ns clock and read no grade's period, and
+# both grades judge the same layout, so a second run would time the same
+# paths against the same constraints.
+FLAT_TIMING_RUNS_1g35 = func_SS func_FF shift_SS shift_FF
+FLAT_TIMING_RUNS_1g23 = func_1g23_SS func_1g23_FF
 FLAT_TIMING_DIR = $(BUILD)/flat_timing
 FLAT_CONSTRAINTS = constraints/bowhead_rse
 # The folders and stage of each level's netlist and parasitics.
@@ -27,20 +46,27 @@ FLAT_TOP_STAGE = 5_final
 FLAT_TILE = $(BUILD)/rse_tile
 FLAT_TILE_STAGE = 5_final
 
-flat-timing: $(addprefix flat-timing-,$(FLAT_TIMING_RUNS))
+flat-timing: $(addprefix flat-timing-,$(SIGNOFF_GRADES))
 
-# One thread a session; make -j4 runs the four side by side.
+flat-timing-1g35: $(addprefix flat-timing-,$(FLAT_TIMING_RUNS_1g35))
+flat-timing-1g23: $(addprefix flat-timing-,$(FLAT_TIMING_RUNS_1g23))
+.PHONY: $(addprefix flat-timing-,$(SIGNOFF_GRADES))
+
+# One thread a session; make -j4 runs four side by side.
 flat-timing-%: THREADS = 1
+flat-timing-%: flat_corner = $(lastword $(subst _, ,$*))
+flat-timing-%: flat_mode = $(patsubst %_$(flat_corner),%,$*)
+flat-timing-%: flat_dir = $(FLAT_TIMING_DIR)/$(or $(word 2,$(subst _, ,$(flat_mode))),1g35)
 
 flat-timing-%:
-	mkdir -p $(FLAT_TIMING_DIR)
-	env PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	  FLAT_REPORTS=$(FLAT_TIMING_DIR) FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) \
+	mkdir -p $(flat_dir)
+	env PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) \
+	  FLAT_REPORTS=$(flat_dir) FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) \
 	  TOP_NETLIST=$(FLAT_TOP)/$(FLAT_TOP_STAGE).v TOP_SPEF=$(FLAT_TOP)/$(FLAT_TOP_STAGE).spef \
 	  TILE_NETLIST=$(FLAT_TILE)/$(FLAT_TILE_STAGE).v TILE_SPEF=$(FLAT_TILE)/$(FLAT_TILE_STAGE).spef \
-	  $(call layout_command,scripts/flat_timing.tcl,$(FLAT_TIMING_DIR)/$*.log) \
-	  > $(FLAT_TIMING_DIR)/$*.out 2>&1; status=$$?; \
-	  grep -A7 '^flat timing' $(FLAT_TIMING_DIR)/$*.out || tail -3 $(FLAT_TIMING_DIR)/$*.out; exit $$status
+	  $(call layout_command,scripts/flat_timing.tcl,$(flat_dir)/$*.log) \
+	  > $(flat_dir)/$*.out 2>&1; status=$$?; \
+	  grep -A7 '^flat timing' $(flat_dir)/$*.out || tail -3 $(flat_dir)/$*.out; exit $$status
 
 # WORST PATHS
 # The three worst setup paths at SS and hold paths at FF of each level's
@@ -197,7 +223,9 @@ clock-stop-fault-%:
 # POWER RATIOS
 # Each bench run goes first on the RTL, which gives its power window, then on
 # the final netlists of both levels, writing the activity over that window,
-# and the power of that activity is reported at SS.
+# and the power of that activity is reported at SS with the top's functional
+# constraints of the grade. Each grade runs its benches at its own period,
+# in a folder of its own (POWER_DIR/GRADE/RUN.power).
 POWER_DIR = $(BUILD)/power_ratios
 POWER_TOP_NETLIST ?= $(BUILD)/bowhead_rse/5_final.v
 POWER_TILE_NETLIST ?= $(BUILD)/rse_tile/5_final.v
@@ -211,35 +239,59 @@ power_seed_workload = 1
 power_seed_idle = 2
 power_seed_partial = 3
 
-power-ratios: $(foreach run,workload idle partial,$(POWER_DIR)/$(run).power)
-	bash scripts/power_ratios.sh ratios $(POWER_DIR)
+power-ratios: $(addprefix power-ratios-,$(SIGNOFF_GRADES))
+
+power-ratios-%: $(foreach run,workload idle partial,$(POWER_DIR)/%/$(run).power)
+	bash scripts/power_ratios.sh ratios $(POWER_DIR)/$*
+
+# Made through the pattern above, so kept by name.
+.PRECIOUS: $(POWER_DIR)/%.power
 
 $(POWER_MODELS)/physical.v:
 	bash scripts/power_ratios.sh models $(POWER_MODELS) $(PLATFORM_DIR)
 
+# The stem is GRADE/RUN.
+$(POWER_DIR)/%.power: power_grade = $(*D)
+$(POWER_DIR)/%.power: power_run = $(*F)
+$(POWER_DIR)/%.power: power_period = $(GRADE_PERIOD_NS_$(power_grade))
+
 $(POWER_DIR)/%.power: $(POWER_MODELS)/physical.v FORCE
-	$(call simulation_command,bowhead_rse_tb,$(RTL_SOURCES) $(wildcard sim/*.sv) $(POWER_BENCH) +test=$* +seed=$(power_seed_$*) +period_ns=$(BENCH_PERIOD_NS),1) \
+	@[ -n "$(power_period)" ] && [ -n "$(power_seed_$(power_run))" ] || { echo "power ratios: $@ names no grade and run FAIL"; exit 1; }
+	mkdir -p $(POWER_DIR)/$(power_grade)
+	$(call simulation_command,bowhead_rse_tb,$(RTL_SOURCES) $(wildcard sim/*.sv) $(POWER_BENCH) +test=$(power_run) +seed=$(power_seed_$(power_run)) +period_ns=$(power_period),1) \
 	  > $(POWER_DIR)/$*_rtl.log 2>&1 || { tail -3 $(POWER_DIR)/$*_rtl.log; exit 1; }
 	from=$$(sed -n 's/^FIGURE power_from_ns //p' $(POWER_DIR)/$*_rtl.log); \
 	  to=$$(sed -n 's/^FIGURE power_to_ns //p' $(POWER_DIR)/$*_rtl.log); \
 	  [ -n "$$from" ] && [ -n "$$to" ] || { echo "power ratios: $* gives no power window FAIL"; exit 1; }; \
-	  $(call activity_simulation_command,bowhead_rse_tb,$(POWER_GATE_SOURCES) +test=$* +seed=$(power_seed_$*) +period_ns=$(BENCH_PERIOD_NS),1,$(POWER_DIR)/$*.saif,bowhead_rse_tb.dut,$${from}000,$$((to + 1))000) \
+	  $(call activity_simulation_command,bowhead_rse_tb,$(POWER_GATE_SOURCES) +test=$(power_run) +seed=$(power_seed_$(power_run)) +period_ns=$(power_period),1,$(POWER_DIR)/$*.saif,bowhead_rse_tb.dut,$${from}000,$$((to + 1))000) \
 	  > $(POWER_DIR)/$*_gates.log 2>&1 || { tail -3 $(POWER_DIR)/$*_gates.log; exit 1; }
-	env PLATFORM_DIR=$(PLATFORM_DIR) POWER_RUN=$* POWER_ACTIVITY=$(POWER_DIR)/$*.saif POWER_RESULT=$@ \
+	env PLATFORM_DIR=$(PLATFORM_DIR) POWER_RUN=$(power_run) POWER_ACTIVITY=$(POWER_DIR)/$*.saif POWER_RESULT=$@ \
+	  POWER_SDC=constraints/bowhead_rse/$(GRADE_FUNC_$(power_grade)).sdc \
 	  TOP_NETLIST=$(POWER_TOP_NETLIST) TILE_NETLIST=$(POWER_TILE_NETLIST) TOP_SPEF=$(POWER_TOP_SPEF) TILE_SPEF=$(POWER_TILE_SPEF) \
 	  $(call layout_command,scripts/power_ratios.tcl,$(POWER_DIR)/$*_power.log) > $(POWER_DIR)/$*_power.out 2>&1; \
 	  status=$$?; grep '^power' $(POWER_DIR)/$*_power.out || tail -3 $(POWER_DIR)/$*_power.out; exit $$status
 
 # SIGN-OFF OF EVERY LEVEL
-# Release 1.3, the 1.35168 GHz grade (make signoff): each level's layout is
-# built from the checkout in BUILD, judged by the sign-off command through
-# the grade's configuration, the tile first since the top's levels check
-# reads the tile's run, and the project's own checks run on the final
-# layouts. Every step runs even after a failure, and the last line counts
-# them. Releases 1.1 and 1.2 are rebuilt by make release-1.2 (release.mk).
-SIGNOFF_STEPS = rse_tile-layout $(SIGNOFF_NAME_rse_tile)-signoff bowhead_rse-layout $(SIGNOFF_NAME_bowhead_rse)-signoff \
+# Release 1.4 (make signoff): each level's layout is built once from the
+# checkout in BUILD, at the 1.35168 GHz grade, and judged by the sign-off
+# command through its configuration of each grade, the tile's two before
+# the top's, since the top's levels check reads the tile's run of the same
+# grade. The project's own checks then run on the final layouts. Those
+# whose figures depend on the clock run at each grade, into folders of
+# their own: flat timing in func (shift once, see FLAT TIMING), the power
+# ratios and the tile boundary check (boundary.mk). The others run once,
+# since none of them reads a clock period: the layout targets (utilization,
+# channels, pins, layers, SLVT and clock-gated shares) and the spare cells
+# count cells and shapes of the one layout, the scan shift simulation runs
+# the netlists without timing, the reset and clock stop checks step the RTL
+# cycle by cycle, and the decap figures add up cells. Every step runs even
+# after a failure, and the last line counts them. Releases 1.1 and 1.2 are
+# rebuilt by make release-1.2 (release.mk).
+SIGNOFF_STEPS = rse_tile-layout $(addsuffix -signoff,$(SIGNOFF_CONFIGS_rse_tile)) \
+  bowhead_rse-layout $(addsuffix -signoff,$(SIGNOFF_CONFIGS_bowhead_rse)) \
   rse_tile-final-targets bowhead_rse-final-targets rse_tile-spares bowhead_rse-spares rse_tile-scan-sim bowhead_rse-scan-sim \
-  flat-timing reset-x-check clock-stop-check power-ratios decap-added
+  $(foreach grade,$(SIGNOFF_GRADES),flat-timing-$(grade) power-ratios-$(grade) tile-boundary-$(grade)) \
+  reset-x-check clock-stop-check decap-added
 
 signoff:
 	@passed=0; failed=0; \
@@ -247,7 +299,8 @@ signoff:
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	echo "signoff: $$passed passed, $$failed failed of $(words $(SIGNOFF_STEPS)) steps"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(SIGNOFF_STEPS)) ]
 
 rse_tile-layout: rse_tile-gds rse_tile-views rse_tile-timing
 bowhead_rse-layout: bowhead_rse-gds

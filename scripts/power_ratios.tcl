@@ -14,6 +14,10 @@ foreach name {top_netlist top_spef tile_netlist tile_spef} {
     set $name $::env([string toupper $name])
   }
 }
+set sdc constraints/bowhead_rse/func.sdc
+if {[info exists ::env(POWER_SDC)]} {
+  set sdc $::env(POWER_SDC)
+}
 set tiles {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}
 set min_annotated_pct 95.0
 file delete $result
@@ -24,7 +28,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach file [list $top_netlist $top_spef $tile_netlist $tile_spef $activity] {
+foreach file [list $top_netlist $top_spef $tile_netlist $tile_spef $sdc $activity] {
   if {![file exists $file] || ![file size $file]} {
     fail "missing or empty $file"
   }
@@ -56,10 +60,11 @@ foreach tile $tiles {
   }
 }
 
-# Loads, drivers and the clock are the functional SDC's, read before the
-# parasitics so that the port loads are timed with them.
+# Loads, drivers and the clock are those of the grade's functional SDC
+# (POWER_SDC), read before the parasitics so that the port loads are timed
+# with them.
 set ::clock_tree_built 1
-read_sdc constraints/bowhead_rse/func.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $top_spef
 foreach tile $tiles {

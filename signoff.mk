@@ -333,14 +333,18 @@ SIGNOFF_FLAGS ?=
 # The views that chip integration takes, all from the final stage of both
 # levels: the top's GDS, its abstract and Liberty per corner, the tile's
 # Liberty per corner, the netlists, SPEF and spare cell lists of both levels
-# and the constraints of both modes, each standing alone. The last steps
-# fail on a missing or empty view, on a Liberty view without its own
-# corner's delays and on a spare cell list that does not match its level's
-# final DEF.
+# and the constraints of each mode, each standing alone: func of each grade
+# (func at 739.8 ps, func_1g23 at 813.8 ps) and shift. The last steps fail
+# on a missing or empty view, on a Liberty view without its own corner's
+# delays, on a clock period that is not its grade's, and on a spare cell
+# list that does not match its level's final DEF.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_MODES = func shift
+HANDOFF_MODES = func func_1g23 shift
+# Each mode's clock period, from the specification's limits of its grade.
+HANDOFF_PERIODS = func=signoff/bowhead_rse-1g35.limits.toml func_1g23=signoff/bowhead_rse.limits.toml \
+  shift=signoff/bowhead_rse.limits.toml
 HANDOFF_LEVELS = bowhead_rse rse_tile
 HANDOFF_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_FILES = bowhead_rse.gds bowhead_rse.lef $(foreach corner,$(HANDOFF_CORNERS),bowhead_rse_$(corner).lib rse_tile_$(corner).lib) \
@@ -359,6 +363,7 @@ handoff: bowhead_rse-gds bowhead_rse-views rse_tile-views handoff-sdc-check
 	$(foreach level,$(HANDOFF_LEVELS),tclsh scripts/spare_cells.tcl $(level) $(BUILD)/$(level)/5_final.def $(HANDOFF_DIR)/$(level)_spare_cells.txt &&) true
 	bash scripts/handoff.sh readme $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/bowhead_rse/views/bowhead_rse_lef.log
 	bash scripts/handoff.sh check $(HANDOFF_DIR) $(HANDOFF_FILES)
+	bash scripts/handoff.sh periods $(HANDOFF_DIR) $(HANDOFF_PERIODS)
 	$(foreach level,$(HANDOFF_LEVELS),$(call view_corners,$(level),$(HANDOFF_DIR)) &&) true
 	bash scripts/handoff.sh spares $(HANDOFF_DIR) $(foreach level,$(HANDOFF_LEVELS),$(level)=$(BUILD)/$(level)/5_final.def)
 
@@ -374,17 +379,24 @@ $(HANDOFF_WORK)/%_SS.spef: $(BUILD)/%/5_final.odb flow/common/parasitics.tcl
 # The project's constraints are timed on the final top at each mode and
 # corner, which resolves the port reference; the generator writes each mode
 # with the references in it; the written files are timed again and must give
-# the same reference and port slacks.
+# the same reference and port slacks. A run is named MODE_CORNER, and a
+# mode may hold an underscore (func_1g23).
 $(HANDOFF_WORK)/project_%.txt $(HANDOFF_WORK)/handoff_%.txt: THREADS = 1
+handoff_corner = $(lastword $(subst _, ,$(1)))
+handoff_mode = $(patsubst %_$(call handoff_corner,$(1)),%,$(1))
 
-$(HANDOFF_WORK)/project_%.txt: $(HANDOFF_WORK)/bowhead_rse_SS.spef $(bowhead_rse_SDC_FILES) scripts/handoff_timing.tcl
-	$(call handoff_timing,constraints/bowhead_rse/$(word 1,$(subst _, ,$*)).sdc,$(word 2,$(subst _, ,$*)),project_$*)
+$(HANDOFF_WORK)/project_%.txt: $(HANDOFF_WORK)/bowhead_rse_SS.spef $(bowhead_rse_SDC_FILES) constraints/bowhead_rse/func_1g23.sdc \
+  scripts/handoff_timing.tcl
+	$(call handoff_timing,constraints/bowhead_rse/$(call handoff_mode,$*).sdc,$(call handoff_corner,$*),project_$*)
 
 $(HANDOFF_WORK)/bowhead_rse_%.sdc: scripts/handoff_sdc.tcl $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/project_%_$(corner).txt)
 	tclsh scripts/handoff_sdc.tcl constraints/bowhead_rse/$*.sdc $(HANDOFF_WORK) $@
 
+# The runs of each mode are listed, so that the runs of func never take
+# those of func_1g23 for their own.
 define handoff_run
-$(HANDOFF_WORK)/handoff_$(1)_%.txt: $(HANDOFF_WORK)/bowhead_rse_$(1).sdc scripts/handoff_timing.tcl
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/handoff_$(1)_$(corner).txt): $(HANDOFF_WORK)/handoff_$(1)_%.txt: \
+  $(HANDOFF_WORK)/bowhead_rse_$(1).sdc scripts/handoff_timing.tcl
 	$$(call handoff_timing,$(HANDOFF_WORK)/bowhead_rse_$(1).sdc,$$*,handoff_$(1)_$$*)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_run,$(mode))))
@@ -401,7 +413,8 @@ handoff-sdc-check: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_WORK)/project_$(run).
 	bash scripts/handoff.sh compare $(HANDOFF_WORK) $(HANDOFF_RUNS)
 
 # The checks above on bad inputs: an empty view, a missing one, constraints
-# that read another file and a port budget changed by 1 ps.
+# that read another file, a port budget changed by 1 ps and the 1.2288 GHz
+# grade's constraints at the other grade's period.
 handoff-bad-inputs:
 	env BUILD=$(BUILD) sh tests/cases/handoff_bad_views.sh
 .PHONY: handoff handoff-sdc-check handoff-bad-inputs

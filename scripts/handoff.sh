@@ -2,6 +2,7 @@
 # "compare WORK RUN..." holds the hand-off constraints to the project's;
 # "readme FOLDER WORK ABSTRACT_LOG" writes the hand-off's README.txt;
 # "check FOLDER FILE..." fails on a missing or empty view;
+# "periods FOLDER MODE=LIMITS..." holds each mode's clock to its grade's limits;
 # "spares FOLDER LEVEL=DEF..." holds each level's spare cell list to its DEF.
 set -u
 
@@ -52,12 +53,13 @@ readme() {
     echo "Files"
     echo "  bowhead_rse.gds         layout of the top with the eight rse_tile layouts merged"
     echo "  bowhead_rse.lef         abstract of the top ($size um, L-shaped outline)"
-    echo "  bowhead_rse_SS.lib      timing view at SS (TT, FF alike), functional mode, without input drivers"
+    echo "  bowhead_rse_SS.lib      timing view at SS (TT, FF alike), functional mode at 739.8 ps, without input drivers"
     echo "  bowhead_rse.v           final netlist of the top, scan chains stitched; rse_tile is a module of rse_tile.v"
     echo "  rse_tile.v              final netlist of the tile, scan chains stitched"
     echo "  LEVEL_CORNER.spef       parasitics of each level at sign-off's extraction corners SS, TT and FF"
-    echo "  bowhead_rse_func.sdc    functional constraints, standing alone"
-    echo "  bowhead_rse_shift.sdc   scan shift constraints, standing alone"
+    echo "  bowhead_rse_func.sdc    functional constraints of the 1.35168 GHz grade (739.8 ps), standing alone"
+    echo "  bowhead_rse_func_1g23.sdc  functional constraints of the 1.2288 GHz grade (813.8 ps), standing alone"
+    echo "  bowhead_rse_shift.sdc   scan shift constraints (10 ns, both grades), standing alone"
     echo "  LEVEL_spare_cells.txt   spare cells of each level: kind, instance, cell, place, orientation, group"
     echo
     echo "Memories"
@@ -86,6 +88,12 @@ readme() {
     echo "Parasitics"
     echo "  The platform's extraction rules hold one model, which every corner takes, so the"
     echo "  three files of a level hold the same parasitics."
+    echo
+    echo "Speed grades"
+    echo "  One layout serves both grades. It is built at 1.35168 GHz (739.8 ps), and"
+    echo "  sign-off judges it at that clock and at 1.2288 GHz (813.8 ps). Each functional"
+    echo "  file sets its grade's clock period; port budgets, derates and loads are the"
+    echo "  same in both."
     echo
     echo "Port reference"
     echo "  Port budgets count from the clock at one register of the top. The SDC names it"
@@ -127,6 +135,43 @@ check() {
     echo "handoff check: $failed of $# views missing, empty or not standing alone FAIL"
     return 1
   fi
+}
+
+# CLOCK PERIODS
+# Each mode's standalone constraints must create exactly one clock, at the
+# period that the grade's limits give for the mode (func_1g23 is a func
+# mode), within 0.05 ps.
+periods() {
+  local folder=$1
+  shift
+  local failed=0
+  for pair in "$@"; do
+    local mode=${pair%%=*}
+    local limits=${pair#*=}
+    local sdc=$folder/bowhead_rse_$mode.sdc
+    local expected found
+    expected=$(python3 -c '
+import sys, tomllib
+with open(sys.argv[1], "rb") as handle:
+    clocks = tomllib.load(handle).get("timing", {}).get("clock", [])
+periods = [clock["period_ns"] for clock in clocks if sys.argv[2] in clock.get("modes", [sys.argv[2]]) and "period_ns" in clock]
+print(f"{1000 * periods[0]:.1f}" if len(periods) == 1 else "")
+' "$limits" "${mode%%_*}" 2>/dev/null)
+    found=$(sed -n 's/^create_clock .*-period \([0-9.]*\) .*$/\1/p' "$sdc" 2>/dev/null)
+    if [ -z "$expected" ]; then
+      echo "handoff period $mode: no single period for ${mode%%_*} in $limits FAIL"
+      failed=1
+    elif [ "$(echo "$found" | grep -c .)" -ne 1 ]; then
+      echo "handoff period $mode: $(echo "$found" | grep -c .) clocks in $(basename "$sdc"), not one FAIL"
+      failed=1
+    elif awk -v found="$found" -v expected="$expected" 'BEGIN { exit !(found - expected > 0.05 || expected - found > 0.05) }'; then
+      echo "handoff period $mode: $found ps, the grade's limits give $expected ps FAIL"
+      failed=1
+    else
+      echo "handoff period $mode: $found ps, as $(basename "$limits") gives PASS"
+    fi
+  done
+  [ $failed -eq 0 ]
 }
 
 # SPARE CELLS
@@ -171,6 +216,7 @@ case ${1:-} in
   compare) shift; compare "$@" ;;
   readme) shift; readme "$@" ;;
   check) shift; check "$@" ;;
+  periods) shift; periods "$@" ;;
   spares) shift; spares "$@" ;;
-  *) echo "usage: $0 compare WORK RUN... | readme FOLDER WORK ABSTRACT_LOG | check FOLDER FILE... | spares FOLDER LEVEL=DEF..."; exit 2 ;;
+  *) echo "usage: $0 compare WORK RUN... | readme FOLDER WORK ABSTRACT_LOG | check FOLDER FILE... | periods FOLDER MODE=LIMITS... | spares FOLDER LEVEL=DEF..."; exit 2 ;;
 esac

@@ -10,6 +10,7 @@ out=$build/checks/handoff_bad
 rm -rf $out && mkdir -p $out
 files=$(make --no-print-directory -s --eval='handoff-files: ; @echo $(HANDOFF_FILES)' handoff-files)
 runs=$(make --no-print-directory -s --eval='handoff-runs: ; @echo $(HANDOFF_RUNS)' handoff-runs)
+periods=$(make --no-print-directory -s --eval='handoff-periods: ; @echo $(HANDOFF_PERIODS)' handoff-periods)
 cases=0
 caught=0
 
@@ -46,6 +47,12 @@ expect_failure missing_view bash scripts/handoff.sh check $out/missing_view $fil
 copy $build/handoff $out/sourcing_sdc
 sed -i '1i source /opt/signoff/sdc.tcl' $out/sourcing_sdc/bowhead_rse_func.sdc
 expect_failure sourcing_sdc bash scripts/handoff.sh check $out/sourcing_sdc $files
+
+# THE 1.2288 GHZ GRADE AT THE OTHER GRADE'S PERIOD
+copy $build/handoff $out/grade_period
+sed -i 's/^\(create_clock .*-period\) 813.8 /\1 739.8 /' $out/grade_period/bowhead_rse_func_1g23.sdc
+grep -q '^create_clock .*-period 739.8 ' $out/grade_period/bowhead_rse_func_1g23.sdc || echo "handoff bad input grade_period: clock not found"
+expect_failure grade_period bash scripts/handoff.sh periods $out/grade_period $periods
 
 # A PORT SLACK THAT DIFFERS
 # The hand-off constraints' tick budget at SS is 1 ps longer than the

@@ -29,6 +29,7 @@ step() {
 }
 
 mkdir -p build/ci
+rm -f build/ci/*.status
 
 # Sign-off runs whose benches run go through scripts/bench_run.sh, which
 # makes a run once more when its only fault is a bench refused as it starts
@@ -52,11 +53,26 @@ bench_show() {
 # Sign-off's function checks of both levels, each through its configuration
 # of the 1.35168 GHz grade, run beside the flow, each on five cores, and are
 # collected at the end. The tile's run adds its fault cases, the mutants of
-# the symmetric saturation.
+# the symmetric saturation. The configurations of the 1.2288 GHz grade run
+# lock, design and bench after them, on the same cores: coverage, mutants
+# and fault cases run once, since both grades hold the same RTL, benches and
+# fault patches, and their benches differ only in the clock period they are
+# given.
 function_checks="lock,design,bench,coverage,mutants"
-bench_run bowhead_rse_function signoff/bowhead_rse-1g35.toml --only "$function_checks" -j 5 &
+grade_checks="lock,design,bench"
+{
+  bench_run bowhead_rse_function signoff/bowhead_rse-1g35.toml --only "$function_checks" -j 5
+  echo $? > build/ci/bowhead_rse_function.status
+  bench_run bowhead_rse_1g23_function signoff/bowhead_rse.toml --only "$grade_checks" -j 5
+  echo $? > build/ci/bowhead_rse_1g23_function.status
+} &
 top_function=$!
-bench_run rse_tile_function signoff/rse_tile-1g35.toml --only "$function_checks,faults" -j 5 &
+{
+  bench_run rse_tile_function signoff/rse_tile-1g35.toml --only "$function_checks,faults" -j 5
+  echo $? > build/ci/rse_tile_function.status
+  bench_run rse_tile_1g23_function signoff/rse_tile.toml --only "$grade_checks" -j 5
+  echo $? > build/ci/rse_tile_1g23_function.status
+} &
 tile_function=$!
 
 # The rerun rule's own cases: only a report whose every unmet item is a
@@ -76,12 +92,15 @@ step release-1.2-tree bash scripts/release_tree.sh $release_tree
 step release-1.2-sources make release-1.2-sources
 
 # TILE THROUGH GLOBAL PLACEMENT
-# The grade's build folder, as the Makefile and the configurations name it.
+# The build folder of the layout, as the Makefile and the configurations of
+# both grades name it. The early checks of both grades read the same placed
+# tile and synthesized top, each grade with its own functional constraints.
 build=build/1g35
 step tile-place make rse_tile-place THREADS=4
 step tile-equivalence make rse_tile-equivalence-place THREADS=4
 step tile-targets make rse_tile-targets
 step tile-early signoff run signoff/rse_tile-1g35.toml --early $build/rse_tile/2_place.def -j 4 --out build/ci/rse_tile_early
+step tile-1g23-early signoff run signoff/rse_tile.toml --early $build/rse_tile/2_place.def -j 4 --out build/ci/rse_tile_1g23_early
 
 # TOP CONSTRAINTS ON ITS SYNTHESIZED NETLIST
 # The top's synthesis and its sign-off read the tile's abstract and its
@@ -91,15 +110,24 @@ step tile-views make rse_tile-views THREADS=4
 step view-corner-cases make check-view-corners
 step top-synthesis make bowhead_rse-synthesis THREADS=4
 step top-early signoff run signoff/bowhead_rse-1g35.toml --early $build/bowhead_rse/synth/netlist.v -j 4 --out build/ci/bowhead_rse_early
+step top-1g23-early signoff run signoff/bowhead_rse.toml --early $build/bowhead_rse/synth/netlist.v -j 4 --out build/ci/bowhead_rse_1g23_early
+
+# A run whose status file is missing did not finish, and fails.
+collect() {
+  local name=$1
+  local run=$2
+  local status
+  status=$(cat build/ci/$run.status 2>/dev/null || echo 1)
+  bench_show $run
+  record "$name" "$status"
+}
 
 wait "$top_function"
-status=$?
-bench_show bowhead_rse_function
-record top-function "$status"
+collect top-function bowhead_rse_function
+collect top-1g23-function bowhead_rse_1g23_function
 wait "$tile_function"
-status=$?
-bench_show rse_tile_function
-record tile-function "$status"
+collect tile-function rse_tile_function
+collect tile-1g23-function rse_tile_1g23_function
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

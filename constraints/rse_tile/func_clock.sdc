@@ -15,24 +15,49 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # PORT BUDGETS
-# Fixed times in func, the same at both grades, in ps from the mean clock
-# arrival at the tile's registers, one for each group of ports whose share
-# of the top differs (doc/flow.rst gives the measured shares).
+# Fixed times, the same at both grades, in ps from the mean clock arrival at
+# the tile's registers, one for each group of ports whose share of the top
+# differs: the top's worst share on the routed layouts plus a margin, below
+# the period less the uncertainty, the tile's need and a margin
+# (doc/flow.rst). Scan ports are timed in shift; in func they keep release
+# 1.3's budget.
 array set port_budget {
-  ray_control 162.8
-  ray_phasor 162.8
-  ray_rx_gain 162.8
-  ray_tx_gain 162.8
-  lane_en 162.8
-  rst 162.8
-  tap_word 162.8
-  tap_valid 162.8
+  ray_control 420
+  ray_phasor 460
+  ray_rx_gain 440
+  ray_tx_gain 465
+  lane_en 230
+  rst 250
+  tap_word 400
+  tap_valid 520
   scan_en 162.8
   scan_in 162.8
   scan_out 162.8
 }
 
-# MODE
-# Scan shift is timed in its own mode at 10 ns, so functional timing holds
-# scan_en low and every scan flop passes its functional data.
-set_case_analysis 0 [get_ports scan_en]
+# MINIMUM DELAYS
+# An input may change up to 30 ps before the mean clock arrival at the
+# tile's registers, since the top's earliest change reached a few ps before
+# it; an output holds until that arrival.
+array set port_min {
+  ray_control -30
+  ray_phasor -30
+  ray_rx_gain -30
+  ray_tx_gain -30
+  lane_en -30
+  rst -30
+  tap_word 0
+  tap_valid 0
+  scan_en -30
+  scan_in -30
+  scan_out 0
+}
+
+# The layout reads these constraints through constraints/rse_tile/func_layout.sdc,
+# which sets port_margin: every budget then grows by it, so that the tile
+# keeps that margin below each budget.
+if {[info exists port_margin]} {
+  foreach group [array names port_budget] {
+    set port_budget($group) [expr {$port_budget($group) + $port_margin}]
+  }
+}

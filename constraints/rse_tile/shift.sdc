@@ -10,7 +10,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # PORT BUDGETS
-# A fifth of the 10 ns shift clock for every group.
+# A fifth of the 10 ns shift clock for every group but scan_en, which
+# reaches the tiles through the top's tree after the top's own 2.0 ns input
+# budget: 2.0 ns plus the measured tree and a margin (doc/flow.rst).
 array set port_budget {
   ray_control 2000
   ray_phasor 2000
@@ -20,9 +22,25 @@ array set port_budget {
   rst 2000
   tap_word 2000
   tap_valid 2000
-  scan_en 2000
+  scan_en 2950
   scan_in 2000
   scan_out 2000
+}
+
+# MINIMUM DELAYS
+# As in func.
+array set port_min {
+  ray_control -30
+  ray_phasor -30
+  ray_rx_gain -30
+  ray_tx_gain -30
+  lane_en -30
+  rst -30
+  tap_word 0
+  tap_valid 0
+  scan_en -30
+  scan_in -30
+  scan_out 0
 }
 
 source [file join [file dirname [info script]] interfaces.sdc]

@@ -39,3 +39,52 @@ release-1.2-sources:
 	diff -r $(RELEASE_1_2_DIR)/sources/rtl rtl && diff -r $(RELEASE_1_2_DIR)/sources/model model && diff -r $(RELEASE_1_2_DIR)/sources/tb tb
 	@echo "release 1.2 sources: rtl, model and tb equal c87f64c's with eco/release_1_2.patch applied PASS"
 .PHONY: release-1.2-sources
+
+# RELEASE 1.2'S TILE BOUNDARY
+# The tile boundary check of the 1.2288 GHz grade (boundary.mk) on release
+# 1.2's ECO layouts, with the constraints of its sign-off commit from the
+# worktree: tile budgets of a fifth of 813.8 ps in func and 2.0 ns in shift,
+# the top's func at 813.8 ps. make release-1.2 builds these layouts; this
+# target only reads them, never rebuilds them, and stops first unless both
+# final DEFs hash to the release notes' sums for 1.2. Release 1.2's budgets
+# are not bounded by its top, so the check ends FAIL. Its last line tells a
+# FAIL of the budgets (every session measured, the groups judged) from a
+# check that could not run (a session without figures, or no verdicts).
+RELEASE_1_2_LAYOUTS = $(RELEASE_1_2_DIR)/build/eco
+RELEASE_1_2_CONSTRAINTS = $(RELEASE_1_2_TREE)/constraints
+RELEASE_1_2_BOUNDARY_DIR = $(RELEASE_1_2_DIR)/tile_boundary
+RELEASE_1_2_BOUNDARY_FILES = \
+  TOP_ODB=$(RELEASE_1_2_LAYOUTS)/bowhead_rse/6_eco.odb \
+  TOP_SPEF=$(RELEASE_1_2_LAYOUTS)/bowhead_rse/6_eco.spef \
+  TOP_NETLIST=$(RELEASE_1_2_LAYOUTS)/bowhead_rse/6_eco.v \
+  TILE_LIB_SS=$(RELEASE_1_2_LAYOUTS)/rse_tile/views/rse_tile_SS.lib \
+  TILE_LIB_FF=$(RELEASE_1_2_LAYOUTS)/rse_tile/views/rse_tile_FF.lib \
+  TILE_NETLIST=$(RELEASE_1_2_LAYOUTS)/rse_tile/6_eco.v \
+  TILE_SPEF=$(RELEASE_1_2_LAYOUTS)/rse_tile/6_eco.spef \
+  TILE_SDC_FUNC=$(RELEASE_1_2_CONSTRAINTS)/rse_tile/func.sdc \
+  TOP_SDC_FUNC=$(RELEASE_1_2_CONSTRAINTS)/bowhead_rse/func.sdc \
+  TILE_SDC_SHIFT=$(RELEASE_1_2_CONSTRAINTS)/rse_tile/shift.sdc \
+  TOP_SDC_SHIFT=$(RELEASE_1_2_CONSTRAINTS)/bowhead_rse/shift.sdc
+
+release-1.2-boundary:
+	bash scripts/release_tree.sh $(RELEASE_1_2_TREE) $(RELEASE_1_2_COMMIT)
+	@for input in $(RELEASE_1_2_BOUNDARY_FILES); do \
+	  test -s $${input#*=} || { echo "release 1.2 boundary: $${input#*=} missing or empty, make release-1.2 builds it FAIL"; exit 1; }; \
+	done
+	$(foreach level,rse_tile bowhead_rse,python3 scripts/check_base.py $(level) $(RELEASE_1_2_LAYOUTS)/$(level)/6_eco.def doc/release_notes.rst 1.2 &&) true
+	rm -rf $(RELEASE_1_2_BOUNDARY_DIR)/1g23
+	@$(MAKE) --no-print-directory tile-boundary-1g23 THREADS=2 BOUNDARY_DIR=$(RELEASE_1_2_BOUNDARY_DIR) $(RELEASE_1_2_BOUNDARY_FILES); \
+	  status=$$?; results=$(RELEASE_1_2_BOUNDARY_DIR)/1g23; missing=0; \
+	  for session in $(TILE_BOUNDARY_SESSIONS); do \
+	    if [ "$$(cat $$results/$$session.status 2>/dev/null)" != 0 ] || [ ! -s $$results/$$session.result ]; then missing=$$((missing + 1)); fi; \
+	  done; \
+	  verdicts=$$(grep -cE '^tile boundary 1g23 (func|shift) [a-z_]+: ' $$results/report.txt 2>/dev/null); \
+	  failed=$$(grep -cE '^tile boundary 1g23 (func|shift) [a-z_]+: .* FAIL$$' $$results/report.txt 2>/dev/null); \
+	  if [ $$missing -gt 0 ] || [ "$${verdicts:-0}" -eq 0 ] || { [ $$status -ne 0 ] && [ "$${failed:-0}" -eq 0 ]; }; then \
+	    echo "release 1.2 boundary: $$missing of $(words $(TILE_BOUNDARY_SESSIONS)) sessions without figures, $${verdicts:-0} group verdicts, status $$status; the check did not run in full FAIL"; exit 1; \
+	  elif [ $$failed -gt 0 ]; then \
+	    echo "release 1.2 boundary: all $(words $(TILE_BOUNDARY_SESSIONS)) sessions measured, $$failed of $$verdicts groups FAIL on release 1.2's budgets ($$results/report.txt) FAIL"; exit 1; \
+	  else \
+	    echo "release 1.2 boundary: all $(words $(TILE_BOUNDARY_SESSIONS)) sessions measured, $$verdicts of $$verdicts groups PASS"; \
+	  fi
+.PHONY: release-1.2-boundary

@@ -28,16 +28,23 @@ tile-pin-places: release-1.2
 	python3 scripts/pin_places.py $(RELEASE_1_2_DIR)/build/eco/rse_tile/6_eco.def flow/rse_tile/pins.txt
 .PHONY: tile-pin-places
 
-# RELEASE 1.3'S SOURCES AGAINST RELEASE 1.2'S
-# Release 1.3 changes no RTL: its rtl/, model/ and tb/ must equal the sign-off
-# commit's with eco/release_1_2.patch applied, file for file, and the check
-# fails on any difference, a file added or a file missing.
+# SOURCES AGAINST RELEASE 1.2'S
+# Release 1.3 changed no RTL: its rtl/, model/ and tb/ equal the sign-off
+# commit's with eco/release_1_2.patch applied. Release 1.4 changes only the
+# RTL files that RELEASE_1_4_RTL names, for reasons of the boundary record
+# (runs/15_boundary_1_3.rst). The check fails on any other difference, a
+# file added or a file missing, and on a file of that list that no longer
+# differs, so that the list stays exact.
+RELEASE_1_4_RTL = rse_tile.sv
+
 release-1.2-sources:
 	rm -rf $(RELEASE_1_2_DIR)/sources && mkdir -p $(RELEASE_1_2_DIR)/sources
 	git archive $(RELEASE_1_2_COMMIT) rtl model tb | tar -x -C $(RELEASE_1_2_DIR)/sources
 	patch -d $(RELEASE_1_2_DIR)/sources -p1 -s --no-backup-if-mismatch < eco/release_1_2.patch
-	diff -r $(RELEASE_1_2_DIR)/sources/rtl rtl && diff -r $(RELEASE_1_2_DIR)/sources/model model && diff -r $(RELEASE_1_2_DIR)/sources/tb tb
-	@echo "release 1.2 sources: rtl, model and tb equal c87f64c's with eco/release_1_2.patch applied PASS"
+	diff -r $(RELEASE_1_2_DIR)/sources/model model && diff -r $(RELEASE_1_2_DIR)/sources/tb tb
+	diff -r $(addprefix -x ,$(RELEASE_1_4_RTL)) $(RELEASE_1_2_DIR)/sources/rtl rtl
+	$(foreach file,$(RELEASE_1_4_RTL),! cmp -s $(RELEASE_1_2_DIR)/sources/rtl/$(file) rtl/$(file) &&) true
+	@echo "release 1.2 sources: model and tb equal c87f64c's with eco/release_1_2.patch applied, and rtl but for $(RELEASE_1_4_RTL) PASS"
 .PHONY: release-1.2-sources
 
 # RELEASE 1.2'S TILE BOUNDARY

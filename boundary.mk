@@ -94,7 +94,7 @@ $(eval $(call tile_boundary_case,tight_budget,TILE_SDC_FUNC=$(TILE_BOUNDARY_CASE
 $(eval $(call tile_boundary_case,empty_spef,TILE_SPEF=$(TILE_BOUNDARY_CASES)/empty.spef,missing or empty))
 $(eval $(call tile_boundary_case,boundary_cut,TOP_SDC_FUNC=$(TILE_BOUNDARY_CASES)/boundary_cut.sdc,no timed path))
 $(eval $(call tile_boundary_case,setup_uncertainty,TOP_SDC_FUNC=$(TILE_BOUNDARY_CASES)/setup_uncertainty.sdc,negative slack))
-$(eval $(call tile_boundary_case,own_group_budget,TILE_SDC_FUNC=$(TILE_BOUNDARY_CASES)/own_group_budget.sdc,func ray_phasor: .*budget 240.0 ps.*under 20 ps,ray_control lane_en rst))
+$(eval $(call tile_boundary_case,own_group_budget,TILE_SDC_FUNC=$(TILE_BOUNDARY_CASES)/own_group_budget.sdc,func ray_phasor: .*budget 210.0 ps.*under 20 ps,ray_control lane_en rst))
 $(eval $(call tile_boundary_case,hold_min_delay,TILE_SDC_FUNC=$(TILE_BOUNDARY_CASES)/hold_min_delay.sdc,func rst: .*before the minimum input delay of 50.0 ps))
 
 tile-boundary-cases: $(addprefix tile-boundary-case-,$(TILE_BOUNDARY_CASE_NAMES))

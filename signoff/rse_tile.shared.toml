@@ -40,12 +40,12 @@ load_ff = 15
 [[timing.port]]
 name = ["ray_valid_next", "ray_valid", "ray_first", "ray_last"]
 modes = ["func"]
-input_ns = [-0.03, 0.42]
+input_ns = [-0.03, 0.4]
 
 [[timing.port]]
 name = ["ray_phasor*"]
 modes = ["func"]
-input_ns = [-0.03, 0.46]
+input_ns = [-0.03, 0.45]
 
 [[timing.port]]
 name = ["ray_rx_gain*"]
@@ -55,12 +55,12 @@ input_ns = [-0.03, 0.44]
 [[timing.port]]
 name = ["ray_tx_gain*"]
 modes = ["func"]
-input_ns = [-0.03, 0.465]
+input_ns = [-0.03, 0.455]
 
 [[timing.port]]
 name = ["lane_en*"]
 modes = ["func"]
-input_ns = [-0.03, 0.23]
+input_ns = [-0.03, 0.21]
 
 [[timing.port]]
 name = ["rst"]
@@ -70,12 +70,12 @@ input_ns = [-0.03, 0.25]
 [[timing.port]]
 name = ["tap_word*"]
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.43]
 
 [[timing.port]]
 name = ["tap_valid"]
 modes = ["func"]
-output_ns = [0.0, 0.52]
+output_ns = [0.0, 0.53]
 
 [[timing.port]]
 name = ["scan_en"]
@@ -95,7 +95,7 @@ output_ns = [0.0, 0.1628]
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [-0.03, 2.95]
+input_ns = [-0.03, 3.7]
 
 [[timing.port]]
 name = ["scan_in*"]

@@ -22,14 +22,14 @@ set_timing_derate -late 1.05 -net_delay
 # (doc/flow.rst). Scan ports are timed in shift; in func they keep release
 # 1.3's budget.
 array set port_budget {
-  ray_control 420
-  ray_phasor 460
+  ray_control 400
+  ray_phasor 450
   ray_rx_gain 440
-  ray_tx_gain 465
-  lane_en 230
+  ray_tx_gain 455
+  lane_en 210
   rst 250
-  tap_word 400
-  tap_valid 520
+  tap_word 430
+  tap_valid 530
   scan_en 162.8
   scan_in 162.8
   scan_out 162.8

@@ -12,7 +12,8 @@ set_timing_derate -late 1.05 -net_delay
 # PORT BUDGETS
 # A fifth of the 10 ns shift clock for every group but scan_en, which
 # reaches the tiles through the top's tree after the top's own 2.0 ns input
-# budget: 2.0 ns plus the measured tree and a margin (doc/flow.rst).
+# budget: 2.0 ns plus the measured tree, up to 1.6 ns on the layouts of
+# release 1.4, and a margin (doc/flow.rst).
 array set port_budget {
   ray_control 2000
   ray_phasor 2000
@@ -22,7 +23,7 @@ array set port_budget {
   rst 2000
   tap_word 2000
   tap_valid 2000
-  scan_en 2950
+  scan_en 3700
   scan_in 2000
   scan_out 2000
 }

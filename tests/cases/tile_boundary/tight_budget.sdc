@@ -8,3 +8,4 @@ foreach group [array names port_budget] {
 }
 source constraints/rse_tile/interfaces.sdc
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_case_analysis 0 [get_ports scan_en]

@@ -30,14 +30,13 @@ BENCH_PERIOD_NS = $(GRADE_PERIOD_NS_1g35)
 # Setup at SS and hold at FF in both modes, each in a session of its own on
 # the final netlists and parasitics of both levels, with the top's mode
 # files from FLAT_CONSTRAINTS. A session is named MODE_CORNER after its
-# mode file, and writes to FLAT_TIMING_DIR/GRADE: func_1g23 is the
-# 1.2288 GHz grade's, func and shift the 1.35168 GHz grade's. The shift
-# sessions run once, with the 1.35168 GHz grade: shift.sdc and the files
-# that it sources set their own 10 ns clock and read no grade's period, and
-# both grades judge the same layout, so a second run would time the same
-# paths against the same constraints.
+# mode file, and writes to FLAT_TIMING_DIR/GRADE: func_1g23 and shift_1g23
+# are the 1.2288 GHz grade's, func and shift the 1.35168 GHz grade's. Scan
+# shift runs at 100 MHz at both grades (shift_1g23.sdc reads shift.sdc), so
+# the two grades' shift sessions time the same paths against the same
+# clock; each grade still runs both modes, so that its record is whole.
 FLAT_TIMING_RUNS_1g35 = func_SS func_FF shift_SS shift_FF
-FLAT_TIMING_RUNS_1g23 = func_1g23_SS func_1g23_FF
+FLAT_TIMING_RUNS_1g23 = func_1g23_SS func_1g23_FF shift_1g23_SS shift_1g23_FF
 FLAT_TIMING_DIR = $(BUILD)/flat_timing
 FLAT_CONSTRAINTS = constraints/bowhead_rse
 # The folders and stage of each level's netlist and parasitics.

@@ -1,0 +1,333 @@
+Release 1.4: tile budgets bounded by the top
+============================================
+
+Release 1.3 was signed off at 739.8 ps, but its boundary check failed: the
+top's side of the paths across a tile's edge took up to 377.8 ps in and
+482.8 ps out against the tile's 162.8 ps budgets (``runs/14_release_1_3.rst``).
+Release 1.4 keeps the engine and its function and sets the tile's budgets
+by port group from the top's measured shares, so that both levels' own
+sign-offs bound these paths; the one layout is then signed off at both
+grades. ``runs/15_boundary_1_3.rst`` splits 1.3's shares into where they
+go; this record follows the steps that came after it.
+
+Every layout below was built by the project's make (``make
+rse_tile-final rse_tile-views`` and ``make bowhead_rse-final``), the
+runs after the first in build folders of their own (``BUILD=build/exp_*``).
+Timing in the summaries is the flow's own at SS (setup) and FF (hold) on
+the final stage; the tile's flow times its layout constraints (below), so
+its figures there carry the layout margin on the port paths. The boundary
+figures come from ``make tile-boundary-1g35`` (``boundary.mk``,
+``scripts/tile_boundary.tcl``) on each layout, as described in the
+specification's section on the tile boundary; shares exclude the
+uncertainty on both sides. Areas are from ``make LEVEL-final-targets``.
+The top is deterministic in the thread count: two builds of the same
+inputs at six and eight threads gave the same final DEF byte for byte.
+
+Step 2: the saturation before the tap word register
+---------------------------------------------------
+
+Commit a4b5f9f moves the symmetric saturation between the lane enables'
+field select and ``tap_fields``, so every ``tap_word`` port is a register
+output behind its own buffer. The three saturation fault cases were
+rewritten against the new place in the same commit; sign-off's ``bench``
+and ``faults`` checks of ``rse_tile-1g35`` then gave 13 of 13 bench items
+and 3 of 3 faults (each patch fails the tile's bench).
+
+Proof of the move (HB-2): ``make rse_tile-rtl-equivalence`` compares
+release 1.3's tile RTL (b9b5f12) with the new one in two jobs. The register
+job pairs every register (2,120 stores each side) and compares every output
+but the eight ``tap_word`` bits 0, 16, ... 112, whose registers now hold
+the saturated bit and are left out by a wrapper that does not read them
+(``tests/equivalence/rse_tile_compared.sv``): EQUIVALENT. The reset job
+leaves registers free and compares all 133 outputs at every edge after a
+two-edge reset, the eight saturated bits included: EQUIVALENT. Nothing was
+compared before the first reset. ``make rse_tile-rtl-equivalence-cases``
+sees each job fail on a bad candidate (the bit-0 saturation patch in the
+reset job, saturation also on bit 1 in the register job). The mutant run
+(``signoff run signoff/rse_tile-1g35.toml --only mutants``) caught 29 of 30
+and 16 of 20 control mutants, as at 1.3; the survivors are the same clock
+gate and reset terms, and the two mutants drawn in the saturation logic
+were both caught by ``test=saturate``. The top's bench through
+``bowhead_rse-1g35`` passed 15 of 15 items.
+
+The tile's view, from ``scripts/view_arcs.py`` (the largest clock arc at
+the first table point):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile view
+     - ``tap_word[0]``
+     - ``tap_word`` slowest
+     - ``tap_valid``
+   * - release 1.3
+     - 440.1 ps
+     - 528.1 ps (``[48]``)
+     - 334.9 ps
+   * - saturation moved, budgets of 1.3
+     - 326.5 ps
+     - 470.1 ps (``[39]``)
+     - 337.0 ps
+   * - final (second budgets)
+     - 297.0 ps
+     - 333.0 ps (``[113]``)
+     - 278.1 ps
+
+With the budgets of 1.3 the tile left some tap word registers far from
+their pins (470 ps); once the output budget was set the layout put them
+beside the pins. Laid at 162.8 ps the moved saturation gave a tile of
+2,665.9 um2 (59.0%, setup +22.8 ps, hold +13.0 ps) and a top of +21.2 ps,
++9.4 ps, engine 53.8%; the old form of the boundary check read shares of
+up to 428.5 ps in (``ray_tx_gain`` of ``u_tile_1``) and 432.6 ps out
+(``tap_valid`` of ``u_tile_6``, uncertainty included).
+
+The layout margin
+-----------------
+
+Synthesis and layout read ``constraints/rse_tile/func_layout.sdc``, the
+functional constraints with every budget 20 ps larger, so that the tile
+keeps the check's 20 ps between its need and each budget. A tile laid so at
+the first trial budgets kept at least 41.4 ps at every group with
+2,653.4 um2 (58.7%). Its first run read the layout constraints from a path
+that synthesis may not read and was built for area with no clock; the file
+moved to ``constraints/rse_tile``.
+
+The scan_en case analysis moved from ``func_clock.sdc`` to ``func.sdc``:
+the timing views are written from ``func_clock.sdc`` and
+``interfaces.sdc``, and with ``scan_en`` held at 0 the view had no check at
+that pin, so the top's shift mode left the path into the tiles untimed.
+
+Step 3: top fixes at the cause
+------------------------------
+
+``runs/15_boundary_1_3.rst`` named three causes: the return select's
+256-load fan-out after ``tap_valid``; the west arm's last trunk stage, one
+register a bit for six tiles on both sides of the spine; and the receive
+gains of tiles 0, 1 and 7, whose last stage stood in the north strip 120 to
+134 um from their pins.
+
+- ``tap_valid`` from a top register: not taken. The pulse could be rebuilt
+  from the trunk's ``ray_last``, but a disabled tile's return stage would
+  then load its stale word instead of passing its neighbour's, so the
+  top's registers would no longer follow 1.3 cycle for cycle. With the
+  saturation moved the group has a budget window (below).
+- The west arm's last stage duplicated (RTL: a second set behind the same
+  arm gate, fed by the middle stage, driving tiles 0, 1, 6 and 7; placed by
+  rule east of the spine's mouth). In the spine's north half (run
+  ``exp_t1``): ``ray_phasor`` fell from 417.0 to 323.6 ps and
+  ``ray_tx_gain`` from 428.5 to 377.0 ps (flat), but the copy stood where
+  the return chain's hop from stage 6 to stage 0 comes down into the spine,
+  and that hop missed by 12.1 ps after the ECO rounds. In the south half,
+  together with the receive gains' last stage beside their pins (runs
+  ``exp_t2`` and ``exp_t3``, equal DEFs): in-shares fell further
+  (``ray_phasor`` 307.6, ``ray_rx_gain`` 196.5, ``ray_tx_gain`` 363.3 ps),
+  but the out-shares rose (``tap_word`` 396.2, ``tap_valid`` 501.7 ps with
+  views), the top kept all 1,365 buffers of its first scan enable tree
+  where the other layouts lost about 1,100 of them in the tree stage's
+  repair (so ``scan_en`` took 3,600 ps), and it ended at +6.1 ps with
+  9,340 buffers and the engine at 54.7%. Not kept.
+- The receive gains' last stage beside their pins alone, with the final
+  budgets (run ``exp_f2r``): ``ray_rx_gain`` fell from 339.1 to 177.8 ps,
+  but ``ray_control`` rose from 349.7 to 380.8 ps and failed its share
+  margin (19.2 ps). Not kept.
+
+The top's RTL and floorplan therefore stay release 1.3's. Every in-share
+that a fix cut lies inside its group's budget without it.
+
+Step 4: budgets, and how far the shares move
+--------------------------------------------
+
+The shares moved by far more from one layout of the top to the next than
+the 28.6 ps of HB-4. A tile laid at the first trial budgets (run
+``exp_b1``) gave a top whose return-chain registers were clocked about
+40 ps after the rest at FF: hold at FF read -68.0 ps on the global routes,
+repair added about 3,500 buffers, the top ended at +8.5 ps with 9,121
+buffers, and its out-shares rose to 491.8 ps (``tap_word``) and 576.7 ps
+(``tap_valid``). Budgets were therefore set with room on the share side
+where the tile's need allowed it.
+
+First setting, commit 70b7c88, from the routed layouts of step 2: each
+group's worst share plus about 35 ps. Both levels laid again at it (tile
+2,694 um2 by the flow's count, setup -7.4 ps and hold -0.7 ps on its
+layout constraints; top +27.8 ps, +8.9 ps) failed the check on four groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - budget
+     - share
+     - need
+     - share margin
+     - need margin
+   * - ``ray_tx_gain``
+     - 465
+     - 410.8
+     - 230.5
+     - 54.2
+     - 19.3
+   * - ``lane_en``
+     - 230
+     - 169.9
+     - 471.9
+     - 60.1
+     - 12.9
+   * - ``tap_word``
+     - 400
+     - 379.9
+     - 241.9
+     - 20.1
+     - 72.9
+   * - ``scan_en`` (shift)
+     - 2,950
+     - 3,359.4
+     - 918.0
+     - -409.4
+     - 6,107.0
+
+The tile had missed its layout margin on ``lane_en`` (whose path now
+passes the saturation) and ``ray_tx_gain``, and the top's scan enable tree
+took 1,402 ps to ``u_tile_1`` against about 850 ps on 1.3's layout.
+
+Second setting, commit 2c09f8d, counted as a second attempt: ``ray_control``
+400, ``ray_phasor`` 450, ``ray_rx_gain`` 440, ``ray_tx_gain`` 455,
+``lane_en`` 210, ``rst`` 250, ``tap_word`` 430, ``tap_valid`` 530 ps in
+``func``; ``scan_en`` 3,700 ps in ``shift`` (2.0 ns, the trees of up to
+1.6 ns seen on these layouts and a margin); every other shift group 2.0 ns.
+Every input's minimum delay is -30 ps, since the top's earliest change
+reached up to 19.1 ps before the tile's mean clock arrival; outputs keep 0.
+
+Both levels laid at the second setting: tile 2,706.5 um2 (59.9%, SLVT 7.9%,
+setup +3.7 ps and hold +0.4 ps on its layout constraints), top +30.4 ps and
++9.3 ps with 8,897 buffers, engine 54.6%, router violations 0. ``make
+tile-boundary-1g35`` and ``-1g23`` on it passed every group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - budget
+     - worst share (tile, pin)
+     - need
+     - share margin
+     - need margin (739.8 / 813.8)
+     - hold margin
+   * - ``ray_control``
+     - 400
+     - 349.7 (``u_tile_4`` ``ray_last``, flat)
+     - 283.9
+     - 50.3
+     - 30.9 / 104.9
+     - 44.6
+   * - ``ray_phasor``
+     - 450
+     - 374.9 (``u_tile_1`` ``[8]``, flat)
+     - 236.2
+     - 75.1
+     - 28.6 / 102.6
+     - 35.2
+   * - ``ray_rx_gain``
+     - 440
+     - 339.1 (``u_tile_0`` ``[3]``, flat)
+     - 246.2
+     - 100.9
+     - 28.6 / 102.6
+     - 27.8
+   * - ``ray_tx_gain``
+     - 455
+     - 395.4 (``u_tile_1`` ``[19]``, flat)
+     - 237.0
+     - 59.6
+     - 22.8 / 96.8
+     - 43.4
+   * - ``lane_en``
+     - 210
+     - 162.7 (``u_tile_3`` ``[1]``, flat)
+     - 467.8
+     - 47.3
+     - 37.0 / 111.0
+     - 29.6
+   * - ``rst``
+     - 250
+     - 198.3 (``u_tile_1``, flat)
+     - 407.4
+     - 51.7
+     - 57.4 / 131.4
+     - 37.7
+   * - ``tap_word``
+     - 430
+     - 373.8 (``u_tile_5`` ``[120]``, views)
+     - 209.8
+     - 56.2
+     - 75.0 / 149.0
+     - 12.2
+   * - ``tap_valid``
+     - 530
+     - 509.6 (``u_tile_0``, views)
+     - 147.0
+     - 20.4
+     - 37.8 / 111.8
+     - 31.2
+   * - ``scan_en`` (shift)
+     - 3,700
+     - 3,135.0 (``u_tile_7``, flat)
+     - 601.9
+     - 565.0
+     - 6,673.1
+     - 285.8
+   * - ``scan_in`` (shift)
+     - 2,000
+     - 287.6 (``u_tile_0`` ``[1]``, flat)
+     - 267.6
+     - 1,712.4
+     - 7,707.4
+     - 42.6
+   * - ``scan_out`` (shift)
+     - 2,000
+     - 343.5 (``u_tile_3`` ``[1]``, views)
+     - 306.3
+     - 1,656.5
+     - 7,668.7
+     - 20.7
+
+Shares and hold figures are the same at both grades; the need margins grow
+by the 74 ps between the periods. ``tap_valid`` is the tightest group: its
+share is the return select's fan-out after the pin, which the top keeps.
+The check's cases (``make tile-boundary-cases``) all fail as they must on
+this layout, ``own_group_budget`` among them (``ray_phasor`` given
+``lane_en``'s 210 ps fails while ``ray_control``, ``lane_en`` and ``rst``
+pass).
+
+Area after each step
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - tile
+     - engine over the L
+   * - release 1.3
+     - 2,665.4 um2, 59.0%
+     - 53.9%
+   * - saturation moved, 1.3's budgets
+     - 2,665.9 um2, 59.0%
+     - 53.8%
+   * - first trial budgets (``exp_b1``)
+     - 2,653.4 um2, 58.7%
+     - 53.9%
+   * - trunk copy, north half (``exp_t1``)
+     - 2,653.4 um2, 58.7%
+     - 53.9%
+   * - trunk copy and receive gains (``exp_t3``)
+     - 2,693.7 um2, 59.6%
+     - 54.7%
+   * - second budgets (final)
+     - 2,706.5 um2, 59.9%
+     - 54.6%
+
+The plan's limits are 55% for the engine and about 60.3% for the tile.
+The tile's 41 um2 over 1.3 come from its tighter port paths (SLVT 7.9%
+against 6.2%). The top's own cells, taps included, grew from 3,768.7 um2
+with the saturation moved at 1.3's budgets to 3,990.1 um2 at the final
+budgets, in repair and hold buffers (6,532 to 8,897 buffers).

@@ -9,7 +9,12 @@ metal-only change in 1.2, was read the same way against the requirements,
 the released specification and the run records (PR-1 to PR-5). The plan
 for release 1.3, the same engine closed at 1.35168 GHz, was read against
 the requirements, the grade's locked limits, the released specification,
-the flow notes and the worst-path record (SG-1 to SG-4). Each finding
+the flow notes and the worst-path record (SG-1 to SG-4). The plan for
+release 1.4, the tile's port budgets bounded by the top and one layout
+signed off at both grades, was read against the requirements, the locked
+limits, the flow notes' port budgets, the 1.3 run record, the integration
+notes' clock arrivals, the tile's RTL and fault cases, the boundary script
+and the make files, with no flow run (HB-1 to HB-5). Each finding
 below has the failing case, its severity, the fix now in the specification
 or the plan, and the test or run that covers it. A finding whose run belongs
 to a later release stays open until that run is made. Test names are runs of the top testbench
@@ -263,8 +268,10 @@ to a later release stays open until that run is made. Test names are runs of the
        signed off against a budget that the top cannot meet, and only flat
        timing would show it.
      - medium
-     - The tile's ``func`` budgets stay at 162.8 ps as a fixed time in its
-       constraints and its sign-off configuration.
+     - At 1.3 the tile's ``func`` budgets stay at 162.8 ps as a fixed time
+       in its constraints and its sign-off configuration. Since 1.4 each
+       port group has its own budget, set from the top's measured share
+       on routed layouts (HB-4, HB-5).
      - run: ``make tile-boundary`` on the layouts of 1.3, which ends FAIL.
        Every slack is positive (at least 116.7 ps into the tiles and
        44.7 ps out of them), but the top's share of the period is up to
@@ -273,7 +280,14 @@ to a later release stays open until that run is made. Test names are runs of the
        only because the tile's side takes far less than the rest of the
        period. In the 1.3 sign-off run flat timing passes (``func`` setup
        +27.8 ps at SS, hold +11.3 ps at FF), and so does the top's
-       sign-off with the tiles' views (setup +33.3 ps). Open (README)
+       sign-off with the tiles' views (setup +33.3 ps). Open at 1.3.
+       Closed at 1.4: on the layouts laid at the second budget setting
+       ``make tile-boundary-1g35`` and ``-1g23`` pass every group, with
+       at least 20.4 ps between each share and its budget and 22.8 ps
+       between each budget and the tile's need
+       (``runs/17_release_1_4.rst``). The check is now a step of ``make
+       signoff`` at both grades, whose result on the final layouts is in
+       the README
    * - SG-3
      - Carry-save between the phasor's two micro-rotations loses a carry:
        the second adds the first one's result shifted with rounding toward
@@ -285,10 +299,12 @@ to a later release stays open until that run is made. Test names are runs of the
        carry-save is not used there.
      - No phasor change was made: the plan's third step was not taken,
        since the phasor's stages met after the first step (+27.9 ps on the
-       layout of 1.3, ``runs/14_release_1_3.rst``). The RTL is release
-       1.2's (``make release-1.2-sources``), so no RTL-to-RTL equivalence
-       run was needed. In the 1.3 sign-off run the locked benches passed
-       unchanged in sign-off's bench check at both levels (10 runs of the
+       layout of 1.3, ``runs/14_release_1_3.rst``). At 1.3 the RTL was
+       release 1.2's (``make release-1.2-sources``), so no RTL-to-RTL
+       equivalence run was needed; release 1.4 changes the tile's
+       ``rse_tile.sv`` only (HB-2), not the phasor. In the 1.3 sign-off
+       run the locked benches passed unchanged in sign-off's bench check
+       at both levels (10 runs of the
        tile's bench, 12 of the top's, each at ``+period_ns=0.7398``), and
        its lock check found none of the 10 locked files changed
    * - SG-4
@@ -306,6 +322,117 @@ to a later release stays open until that run is made. Test names are runs of the
        hash checks, made 1.2's ECO, and found both ECO DEFs equal to the
        recorded sums (tile ``5005b988...``, top ``4f5d5057...``) in
        8 minutes 11 s (``runs/14_release_1_3.rst``)
+   * - HB-1
+     - Moving the saturation before the tap word register removes the two
+       lines of ``rtl/rse_tile.sv`` that the tile's three saturation fault
+       patches edit. No patch applies, sign-off fails a check that cannot
+       run, and neither tile configuration can pass.
+     - high
+     - The three patches in ``tests/cases/saturation`` are rewritten
+       against the new place in the commit that moves the logic: bit 0
+       without the OR, bit 9 left out of the zero test of bits 14 to 1,
+       and the bit 15 term removed. Both tile configurations take them
+       from ``signoff/rse_tile.shared.toml``.
+     - run: sign-off's ``faults`` check of ``rse_tile-1g35`` in
+       ``runs/17_release_1_4.rst``: 3 of 3 patches fail the tile's bench,
+       and the unchanged bench passes the moved logic (13 of 13 items).
+       The ``faults`` check of the 1.2288 GHz configuration (``signoff/rse_tile.toml``)
+       was not run on its own; it runs in ``make signoff`` on the final
+       layouts, whose result is in the README
+   * - HB-2
+     - The move stores bit 0 of each field saturated (``16'h8000`` is held
+       as ``16'h8001``), so a register-by-register equivalence run against
+       release 1.3 fails on the eight bit 0 registers although the change
+       is correct.
+     - medium
+     - The move counts as logic moved across a register. ``make
+       rse_tile-rtl-equivalence`` compares the tile's RTL with that of
+       release 1.3 (b9b5f12) in two jobs: register by register with the
+       eight bits left off the ports
+       (``tests/equivalence/rse_tile_compared.sv``), so that their
+       registers stay unpaired; and from a two-tick reset with registers
+       free, every output included. The locked benches, the rewritten
+       fault cases and the mutant run complete the proof.
+     - run: ``make rse_tile-rtl-equivalence``, both jobs EQUIVALENT (2,120
+       stores paired and 125 outputs compared; all 133 outputs from
+       reset), and ``make rse_tile-rtl-equivalence-cases``, in which the
+       reset job fails a copy without the OR on bit 0 and the register
+       job a copy that also sets bit 1
+       (``tools/logs/tile_rtl_equivalence.txt``). The locked benches passed (tile 13 of
+       13 items, top 15 of 15) and the mutant run caught 29 of 30 and 16
+       of 20 control mutants, as at 1.3, both saturation mutants among
+       them (``runs/17_release_1_4.rst``). Nothing is compared before the
+       first reset
+   * - HB-3
+     - The boundary check skipped the scan ports, so in ``shift`` it judged
+       no scan path. With them in, ``scan_en`` fails: the top gives its
+       pin 2.0 ns and then a tree to about 4,700 registers and eight
+       tiles, so the top's share passes the tile's 2.0 ns budget by about
+       the tree's delay.
+     - medium
+     - In ``shift`` the check times ``scan_en``, ``scan_in*`` and
+       ``scan_out*``, tile-to-tile chains included, setup at SS and hold
+       at FF. ``scan_en``'s budget in ``shift`` is 3,700 ps: the top's
+       2.0 ns, its measured tree of up to 1.6 ns and a margin. The case
+       analysis of ``scan_en`` moved from ``func_clock.sdc`` to
+       ``func.sdc``, so that the tile's timing views keep their checks at
+       ``scan_en`` and the top's ``shift`` mode times the path into the
+       tiles.
+     - run: ``make tile-boundary-1g35`` and ``-1g23`` in ``shift`` on the
+       layouts laid at the second budget setting: ``scan_en`` share
+       3,135.0 ps (``u_tile_7``, flat), 565.0 ps under its budget, hold
+       margin 285.8 ps; ``scan_in`` and ``scan_out`` at most 343.5 ps
+       against 2.0 ns. On the layouts of the first setting ``scan_en``
+       failed, 3,359.4 ps against 2,950 ps (``runs/17_release_1_4.rst``).
+       The check's bad-input cases (``make tile-boundary-cases``) run in
+       ``func`` only, so no case is seen to fail in ``shift``
+   * - HB-4
+     - Budgets judged at placement are overrun by routing (the top's
+       setup moved 28.6 ps from the tree to detailed routing at 1.3), and
+       each budget move synthesizes and lays out both levels again, so
+       every share moves again.
+     - medium
+     - Budgets from routed layouts, with at least 20 ps between each
+       share and its budget and between each budget and the tile's need,
+       set once. The tile is laid out with every budget 20 ps larger
+       (``constraints/rse_tile/func_layout.sdc``), so that it keeps that
+       margin. A later move counts as a new attempt under the
+       three-attempt rule.
+     - run: ``runs/17_release_1_4.rst``. The first setting (commit
+       70b7c88), from the routed layouts of the moved saturation, failed
+       four groups once both levels were laid at it: the tile's need
+       margin at ``lane_en`` (12.9 ps) and ``ray_tx_gain`` (19.3 ps),
+       the share margin at ``tap_word`` (20.1 ps) and ``scan_en``
+       (-409.4 ps). The second setting (commit 2c09f8d), counted as the
+       second attempt, passes every group at both grades on the layouts
+       laid at it (least share margin 20.4 ps at ``tap_valid``, least
+       need margin 22.8 ps at ``ray_tx_gain``). The check on the layouts
+       of the sign-off run is a step of ``make signoff``; its result is in
+       the README
+   * - HB-5
+     - On 1.3's figures one output budget has no solution: ``tap_valid``
+       needs at least 482.8 ps plus the margin, and ``tap_word[0]``,
+       through the saturation after its register, allows at most
+       714.8 - 245.9 ps less the margin.
+     - high
+     - Budgets by port group, split where the shares differ:
+       ``tap_valid`` apart from ``tap_word*``, the ray inputs by field
+       (flags, phasor, receive gain, transmit gain), ``lane_en*`` and
+       ``rst``. Each pin is judged against its own group's budget. The
+       saturation moved before the tap word register first, so that every
+       ``tap_word`` port is a register output behind its own buffer.
+     - run: ``runs/15_boundary_1_3.rst`` (no budget for ``tap_word`` or
+       ``tap_valid`` on 1.3's layouts) and ``runs/17_release_1_4.rst``:
+       the view's arc to ``tap_word[0]`` fell from 440.1 ps at 1.3 to
+       326.5 ps with the saturation moved and 297.0 ps on the final
+       layout (slowest ``tap_word`` 528.1, 470.1 and 333.0 ps), and
+       ``tap_word`` (430 ps) and ``tap_valid`` (530 ps) pass at both
+       grades. The case ``own_group_budget`` of ``make
+       tile-boundary-cases`` fails ``ray_phasor`` given ``lane_en``'s
+       budget while three other groups pass. The top's fix at the cause
+       of ``tap_valid``'s share, the return select fed from a register of
+       the top, was not taken, since a disabled tile's return stage would
+       no longer follow 1.3 cycle for cycle
 
 Not taken: measuring the top's utilization with the tiles as solid blocks,
 which would need an L of about 127,000 um2 with a third of it empty.

@@ -13,7 +13,9 @@ buffer that the convolver reads.
 
 Everything runs on one clock ``clk`` in mode ``func``, 1.2288 GHz (813.8 ps) in
 releases 1.0 to 1.2 and 1.35168 GHz (739.8 ps) in release 1.3 (see `Release
-1.3: the 1.35168 GHz grade`_), and at 100 MHz in scan shift (mode ``shift``). The kit is ASAP7. Ports, registers,
+1.3: the 1.35168 GHz grade`_). Release 1.4 is one layout judged at both
+clocks (see `Release 1.4: tile budgets bounded by the top`_). Scan shift
+runs at 100 MHz (mode ``shift``). The kit is ASAP7. Ports, registers,
 the configuration packet and the cycle-exact behaviour at the ports are given
 in the interface note (``doc/interface.rst``); this note gives the function and
 the structure behind them.
@@ -322,12 +324,14 @@ Every tap therefore negates within 16 bits, and ``16'h8000`` never leaves a
 tile. A disabled lane's field of the tap word is zero.
 
 The range is that of release 1.2. Releases 1.0 and 1.1 saturate to -32768
-at the low end. Release 1.2 keeps their rounding, which loads -32768 into
-the tap word register, and changes the field on its way to the port: bit 0
-of each 16-bit field leaves the tile as bit 0 OR (bit 15 AND NOT any of bits
-14 to 1), so a register field of ``16'h8000`` leaves as ``16'h8001`` and
-every other value passes unchanged (see `Release 1.2: the metal-only
-change`_).
+at the low end. Releases 1.2 and 1.3 keep their rounding, which loads -32768
+into the tap word register, and change the field on its way to the port:
+bit 0 of each 16-bit field leaves the tile as bit 0 OR (bit 15 AND NOT any
+of bits 14 to 1), so a register field of ``16'h8000`` leaves as
+``16'h8001`` and every other value passes unchanged (see `Release 1.2: the
+metal-only change`_). Since release 1.4 the same logic stands before the
+tap word register, which holds the saturated field, and the port shows the
+same word at the same edge (see `Saturation in the tap word register`_).
 
 Cluster rule
 ~~~~~~~~~~~~
@@ -416,9 +420,10 @@ A tile registers its inputs, forms the receive product in two stages, copies
 it with each lane's own transmit gain (already recoded into radix-4 Booth
 digits) into that lane's operand registers, forms
 the lane product in two stages, accumulates in a one-cycle loop and rounds at
-the cluster end. The tap word and ``tap_valid`` are registered outputs. From
-release 1.2, bit 0 of each tap field passes the saturation logic after its
-register on the way to the port.
+the cluster end. The tap word and ``tap_valid`` are registered outputs, each
+port behind a buffer of its own. In releases 1.2 and 1.3 bit 0 of each tap
+field passed the saturation logic after its register on the way to the
+port; since release 1.4 the saturation stands before the register.
 
 Clocking and clock gates
 ------------------------
@@ -884,12 +889,197 @@ the tile and 2% at the top, idle power at most 15% and partial load at most
 1.2. The IR analysis counts each SRAM at 2.75 mW, its 2.5 mW at 1.2288 GHz
 scaled with the clock.
 
-The tile's port budgets stay 162.8 ps in ``func``, now a fixed time and not
-a fifth of the period, since the top's side of these paths does not shrink
-with the clock; ``shift`` keeps 2.0 ns. The grade's configurations are
-``signoff/rse_tile-1g35.toml`` and ``signoff/bowhead_rse-1g35.toml``, and
-the grade builds in ``build/1g35``. Releases 1.1 and 1.2 are rebuilt from
+At 1.3 the tile's port budgets stay 162.8 ps in ``func``, now a fixed time
+and not a fifth of the period, since the top's side of these paths does not
+shrink with the clock; ``shift`` keeps 2.0 ns. Release 1.4 replaces them by
+a budget for each port group (see `Tile port budgets`_). The grade's
+configurations are ``signoff/rse_tile-1g35.toml`` and
+``signoff/bowhead_rse-1g35.toml``, and the grade builds in ``build/1g35``. Releases 1.1 and 1.2 are rebuilt from
 their sign-off commit (``make release-1.2``, ``README.rst``).
+
+Release 1.4: tile budgets bounded by the top
+--------------------------------------------
+
+Release 1.4 is release 1.3's engine, with the same function cycle for
+cycle. The model, the benches, the ports and every latency at the ports of
+both levels are those of 1.3, and so are the top's RTL, the outline, the
+pins and the floorplan. The tile's RTL changes in one place, where the
+saturation sits. What changes is where the tile's port budgets come from:
+each group of tile ports has its own budget, set from the top's side of its
+paths as measured on routed layouts, and a boundary check holds both levels
+to it. One layout, built at 739.8 ps, is judged by sign-off at both grades;
+the README gives its status.
+
+Saturation in the tap word register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The symmetric saturation of `Tap rounding (tile)`_ now stands before the tap
+word register, between the lane enables' field select and ``tap_fields``.
+The register holds every field saturated, so a field of ``16'h8000`` is held
+as ``16'h8001``, and it drives the ``tap_word`` ports through their output
+buffers alone. The ``tap_word`` port shows the same word at the same edge as
+in 1.3 (edge 23 of the ray pipeline, c+7 in the tile). A disabled lane's
+field is zero, which saturates to itself, and the register has no reset
+value. ``tap_valid`` was a register output already.
+
+The move was made because the logic after the register left no budget for
+the ``tap_word`` group on 1.3's layouts (``runs/15_boundary_1_3.rst``). On
+the tile's timing view the arc from ``clk`` to ``tap_word[0]`` falls from
+440.1 ps at 1.3 to 297.0 ps on the layout of 1.4
+(``runs/17_release_1_4.rst``).
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+A budget is the time that the top's side of a path across the tile's edge
+may take, counted from the mean clock arrival at the tile's registers: the
+maximum input or output delay of the tile's constraints. The minimum delay
+bounds the top's earliest change at an input (it may come up to 30 ps
+before that arrival) and the top's hold requirement at an output. Ports
+whose shares differ have groups of their own. The budgets are fixed times,
+the same at both grades, in ``constraints/rse_tile/func_clock.sdc``
+(``func``) and ``shift.sdc`` (``shift``), and in the ``[[timing.port]]``
+tables of both tile configurations (``signoff/rse_tile.shared.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - ``func`` max / min (ps)
+     - ``shift`` max / min (ps)
+   * - ``ray_control``
+     - ``ray_valid_next``, ``ray_valid``, ``ray_first``, ``ray_last`` in
+     - 400 / -30
+     - 2,000 / -30
+   * - ``ray_phasor``
+     - ``ray_phasor[31:0]`` in
+     - 450 / -30
+     - 2,000 / -30
+   * - ``ray_rx_gain``
+     - ``ray_rx_gain[23:0]`` in
+     - 440 / -30
+     - 2,000 / -30
+   * - ``ray_tx_gain``
+     - ``ray_tx_gain[95:0]`` in
+     - 455 / -30
+     - 2,000 / -30
+   * - ``lane_en``
+     - ``lane_en[3:0]`` in
+     - 210 / -30
+     - 2,000 / -30
+   * - ``rst``
+     - ``rst`` in
+     - 250 / -30
+     - 2,000 / -30
+   * - ``tap_word``
+     - ``tap_word[127:0]`` out
+     - 430 / 0
+     - 2,000 / 0
+   * - ``tap_valid``
+     - ``tap_valid`` out
+     - 530 / 0
+     - 2,000 / 0
+   * - ``scan_en``
+     - ``scan_en`` in
+     - held at 0
+     - 3,700 / -30
+   * - ``scan_in``
+     - ``scan_in[3:0]`` in
+     - 162.8 / -30, unused
+     - 2,000 / -30
+   * - ``scan_out``
+     - ``scan_out[3:0]`` out
+     - 162.8 / 0, unused
+     - 2,000 / 0
+
+``scan_en`` reaches the tiles through the top's buffer tree after the top's
+own 2.0 ns input budget, so its budget in ``shift`` is 2.0 ns, the tree of up
+to 1.6 ns measured on the layouts of 1.4 and a margin. In ``func`` the scan
+ports keep release 1.3's 162.8 ps, and ``scan_en`` is held at 0 by case
+analysis in ``func.sdc``. The timing views are written without that case
+analysis, so that they keep their checks at ``scan_en`` for the top's
+``shift`` mode. The derivation of each budget is in the flow notes
+(``doc/flow.rst``).
+
+Synthesis and layout of the tile read ``func_layout.sdc``, which adds 20 ps
+to every budget, so that the tile keeps at least 20 ps between its own
+side of each port path and the budget that sign-off reads from
+``func.sdc``.
+
+The boundary check
+~~~~~~~~~~~~~~~~~~
+
+``make tile-boundary`` (``boundary.mk``, ``scripts/tile_boundary.tcl``)
+times the top's paths into and out of every tile and judges each pin
+against its own group's budget. Setup is timed at SS and hold at FF, the
+functional ports in ``func`` and ``scan_en``, ``scan_in*`` and
+``scan_out*`` in ``shift``, chains from tile to tile included. The top is
+timed with the tiles as timing views and flat with their final netlists and
+parasitics. In the definitions below, t_clk is the mean clock arrival at the
+tile's registers, T the period and u the setup uncertainty:
+
+- share at an input: the latest arrival at the tile's pin less t_clk
+- share at an output: (T - u) + t_clk less the earliest required time at
+  the pin
+- need: (T - u) less the budget less the worst slack at the pin in the
+  tile alone, on its final netlist and parasitics with its own
+  constraints
+- E at an input: the earliest arrival at the pin less t_clk
+- H at an output: the latest hold requirement at the pin less the hold
+  uncertainty and t_clk
+
+A pin passes setup when its share margin (budget less share) and its need
+margin ((T - u) less need less budget) are each at least 20 ps and the
+top's slack is not negative. It passes hold when E is at least the tile's
+minimum input delay, or H at most minus its minimum output delay, and the
+top's hold slack is not negative. The share of ``scan_en`` is the top's
+own input budget plus its tree. A pin without a timed path fails, and an
+output that the top leaves unloaded is listed and not judged (``tap_valid``
+of ``u_tile_3`` and ``u_tile_4``, which head the return chains). The check
+runs at both grades (``make tile-boundary-1g35`` and
+``tile-boundary-1g23``) and is a step of ``make signoff`` at each. Shares
+and hold figures do not depend on the period, while the need margins grow
+by 74 ps at 813.8 ps.
+
+Two grades on one layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels are built once, at 739.8 ps, in ``build/1g35``. Sign-off then
+judges that one layout at two grades, each with its own locked limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` in ``func``
+     - configurations
+     - constraints of ``func``
+     - SRAM power in the IR analysis
+   * - 1.35168 GHz
+     - 739.8 ps
+     - ``signoff/rse_tile-1g35.toml``, ``signoff/bowhead_rse-1g35.toml``
+     - ``func.sdc`` of each level
+     - 2.75 mW
+   * - 1.2288 GHz
+     - 813.8 ps
+     - ``signoff/rse_tile.toml``, ``signoff/bowhead_rse.toml``
+     - ``func_1g23.sdc`` of each level
+     - 2.5 mW
+
+The 1.2288 GHz configurations take the mission grade's limits
+(``signoff/LEVEL.limits.toml``) and the descriptions ``designs/LEVEL.json``,
+which give every bench run ``+period_ns=0.8138``. ``func_1g23.sdc`` sets
+the period to 813.8 ps and reads the level's ``func.sdc``, so every other
+constraint, port budgets included, is that of the faster grade. Scan shift
+runs at 100 MHz at both grades from ``shift.sdc``; the top's
+``shift_1g23.sdc`` reads ``shift.sdc`` and names the mode for the grade's
+flat timing. What both grades share is written once in
+``signoff/LEVEL.shared.toml``. A layout that meets 739.8 ps meets 813.8 ps
+with 74 ps more on every setup path, and hold does not depend on the
+period. The checks whose figures depend on the clock (flat timing, the
+power ratios and the boundary check) run at each grade; the others run once
+on the one layout.
 
 RTL freeze and outline
 ----------------------
@@ -898,7 +1088,10 @@ The RTL is frozen from commit d1b7d2f, whose README declares the freeze;
 release 1.2's change is its patch, and release 1.3's RTL, frozen at commit
 b131b1a, is release 1.2's with that patch folded in. A later change of the
 RTL needs a reason from a report, a review or a failing test, and is
-recorded under ``runs/``.
+recorded under ``runs/``. Release 1.4 changes ``rtl/rse_tile.sv`` alone,
+moving the saturation before the tap word register for the reason of
+``runs/15_boundary_1_3.rst``; ``runs/17_release_1_4.rst`` records the
+change and its proof.
 
 The outline follows from the frozen RTL and the utilization targets. The
 arithmetic is in the flow notes (``doc/flow.rst`` for the tile,

@@ -4,7 +4,7 @@ Implementation flow
 Each level (``rse_tile``, ``bowhead_rse``) is built by make in stages, each
 reading the database of the stage before and writing its own, so a stage can
 be run again alone. Every stage writes under ``BUILD``, by default
-``build/1g35``, the folder of release 1.3's 1.35168 GHz grade. The tools
+``build/1g35``, since the layout is built at the 1.35168 GHz grade. The tools
 behind each stage are listed in ``tools/README.rst``.
 
 .. list-table::
@@ -60,10 +60,10 @@ below. ``make sim`` and ``make model-check`` run the top testbench and
 the reference model's test in the simulator, with ``SEED`` (default 1).
 
 Sign-off judges each level with its own bench, named in
-``designs/LEVEL-1g35.json``, which gives every bench run
-``+period_ns=0.7398`` so that the benches and their power runs clock at the
-grade's period: the top with ``tb/bowhead_rse_tb.sv`` and the tile with
-``tb/rse_tile_tb.sv``. The top never makes gaps inside clusters, resets in
+``designs/LEVEL-1g35.json`` and ``designs/LEVEL.json``, which give every
+bench run ``+period_ns=0.7398`` and ``+period_ns=0.8138`` so that the
+benches and their power runs clock at the grade's period: the top with
+``tb/bowhead_rse_tb.sv`` and the tile with ``tb/rse_tile_tb.sv``. The top never makes gaps inside clusters, resets in
 mid-cluster or lane changes within a pass, so from the top's bench alone these
 stages of the tile cannot be seen. The tile's bench drives its ports with all
 of them and checks every tap word against the reference model. The top's bench
@@ -78,11 +78,17 @@ tables of 256 entries, drawn as the top's bench draws them. The passes follow
 each other without a gap, so the first cluster of each later pass joins the
 cluster after it and two loads stay at least eight edges apart. The power
 window runs from the first ray to the last tap word (``[power]`` in
-``signoff/rse_tile-1g35.toml``).
+``signoff/rse_tile.shared.toml``).
 
-``make signoff`` judges the layouts of release 1.3 in ``build/1g35``
-through ``signoff/rse_tile-1g35.toml`` and ``signoff/bowhead_rse-1g35.toml``,
-each of which includes the grade's locked limits. Releases 1.1 and 1.2 are
+``make signoff`` builds the layouts once in ``build/1g35`` and judges them
+at both grades through four configurations: ``signoff/rse_tile-1g35.toml``
+and ``signoff/bowhead_rse-1g35.toml`` at 739.8 ps, ``signoff/rse_tile.toml``
+and ``signoff/bowhead_rse.toml`` at 813.8 ps, each with its grade's locked
+limits, the tile's before the top's. Flat timing, the power ratios and
+the tile boundary check run at each grade into a folder of their own
+(``flat_timing/GRADE``, ``power_ratios/GRADE`` and
+``tile_boundary/GRADE`` under ``build/1g35``), and the other own checks
+once (``signoff.mk``). Releases 1.1 and 1.2 are
 rebuilt by ``make release-1.2`` from a worktree of their sign-off commit
 c87f64c, with that commit's own flow and make files (README, section
 "Release").
@@ -197,72 +203,255 @@ layout ``tap_word[15]``'s net also fed the saturation of bit 0, and the
 view gave the arc to ``tap_word[0]`` 760 ps at its smallest load where the
 tile's own timing gave 484 ps, so the top's return chain missed by 140 ps
 after its clock tree. With the buffers the view's arc is 443.7 ps
-(``runs/14_release_1_3.rst``).
+(``runs/14_release_1_3.rst``). Since release 1.4 the saturation stands
+before the tap word register, so that buffer is all that follows the
+register (see `Port budgets`_).
 
 Port budgets
 ~~~~~~~~~~~~
 
 Every tile input is driven by a register of the top's trunk on the spine, and
 every tile output is captured by a register of a return chain on the spine.
-The budgets are the time that the top's side of these paths takes, counted
-from the mean clock arrival at the tile's registers. Each mode file sets
-them (``port_budget``): 162.8 ps in ``func`` and 2.0 ns, a fifth of the
-10 ns clock, in ``shift``.
+A budget is the time that the top's side of such a path may take, counted
+from the mean clock arrival at the tile's registers. Since release 1.4 each
+group of ports whose share of the top differs has a budget of its own
+(``port_budget`` in ``func_clock.sdc`` and ``shift.sdc``), a fixed time that
+is the same at both grades. The specification lists them (section "Release
+1.4"). At every pin of its group a budget B must lie between the top's share
+S and the tile's need N:
+
+::
+
+   S + 20 ps  <=  B  <=  (T - u) - N - 20 ps
+
+T - u is 714.8 ps at 739.8 ps. ``make tile-boundary`` measures S and N on
+routed layouts, with the tiles as timing views and flat (specification,
+section "The boundary check"). The 20 ps on each side is there so that
+routing and repair alone cannot push a share or a need past the budget.
+
+Up to release 1.3 every functional port had one budget, taken from an
+estimate of the top's side of about 160 ps each way (trunk clock-to-output,
+wire and skew in; wire, return select, setup and skew out). It was a fifth
+of 813.8 ps, 162.8 ps, up to release 1.2 and stayed 162.8 ps as a fixed time
+at 1.3. The top as built takes far more. On the layouts of 1.3
+(``runs/15_boundary_1_3.rst``, flat; views only where worse) the worst pin
+of each group gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - top's side of the path
-     - input
-     - output
-   * - trunk register clock to output, derated
-     - 80 ps
-     -
-   * - wire along the arm to the farthest pin (40 um of tile edge and 12 um
-       of spine, one buffer)
-     - 50 ps
-     - 50 ps
-   * - return chain select and register setup
-     -
-     - 80 ps
-   * - clock skew between the top's register and the tile's
-     - 30 ps
-     - 30 ps
-   * - total
-     - 160 ps
-     - 160 ps
-   * - budget in ``func``
-     - 162.8 ps
-     - 162.8 ps
+   * - group
+     - worst share (ps)
+     - tile's need there (ps)
+     - one budget would fit (ps)
+   * - ``ray_control``
+     - 357.6 (``u_tile_1`` ``ray_first``)
+     - 197.9
+     - 377.6 to 447.6
+   * - ``ray_phasor``
+     - 376.5 (``u_tile_0`` ``[14]``)
+     - 200.9
+     - 396.5 to 466.4
+   * - ``ray_rx_gain``
+     - 358.9 (``u_tile_7`` ``[9]``)
+     - 219.1
+     - 378.9 to 453.2
+   * - ``ray_tx_gain``
+     - 377.8 (``u_tile_1`` ``[64]``)
+     - 205.4
+     - 397.8 to 444.9
+   * - ``lane_en``
+     - 183.7 (``u_tile_3`` ``[2]``)
+     - 414.2
+     - 203.7 to 289.9
+   * - ``rst``
+     - 197.5 (``u_tile_4``)
+     - 417.3
+     - 217.5 to 289.0
+   * - ``tap_word``
+     - 363.0 (``u_tile_6`` ``[76]``, views)
+     - 175.8
+     - none
+   * - ``tap_valid``
+     - 482.8 (``u_tile_6``, views)
+     - 184.9
+     - none
+   * - ``scan_en`` (``shift``)
+     - 2,827.6 (``u_tile_3``)
+     - 591.3
+     - 2,847.6 to 9,352.0
+   * - ``scan_in`` (``shift``)
+     - 301.7 (``u_tile_0`` ``[2]``)
+     - 216.2
+     - from 321.7
+   * - ``scan_out`` (``shift``)
+     - 412.7 (``u_tile_3`` ``[3]``, views)
+     - 196.7
+     - from 432.7
 
-Up to release 1.2 the budget was a fifth of the 813.8 ps period. The top's
-side of these paths does not shrink with the period, and a fifth of
-739.8 ps (148 ps) would leave it 12 ps short on each side, so since release
-1.3 the budget is 162.8 ps as a fixed time. The tile keeps the period less
-the budget and the uncertainty, 552 ps at 739.8 ps, for the path from its
-pin to its first register, or from its output register to its pin, which
-needs under 150 ps because the tile registers every input and output.
-The minimum delays are 0, so hold at the tile's input registers is checked
-with no help from the top. Inputs are driven by ``BUFx4`` and outputs carry
-15 fF (75 um of wire and a buffer's input). In ``func`` ``scan_en`` is held
-at 0; in ``shift`` it is free with the budget of ``shift``.
+Every slack was positive, and the paths closed only because the tile's side
+took far less than the 552 ps that 162.8 ps left it, so the tile's budgets
+bounded nothing. ``tap_word`` had no budget, since bit 0 of a field
+(``tap_word[48]``) needed 385 to 415 ps in every tile through the saturation
+after its register, and neither had ``tap_valid``, whose share holds the
+return select's fan-out after the pin.
 
-The estimate above does not hold for the top as built. ``make
-tile-boundary`` times the top's paths into and out of every tile and counts
-the top's share of the period from the mean clock arrival at the tile's
-registers. On the layouts of 1.3 in ``build/1g35`` (final DEFs
-``32ceb0d5...`` for the tile and ``6cf24cb3...`` for the top) the share
-reached 377.8 ps into the tiles (flat, ``ray_tx_gain`` of ``u_tile_1``) and
-482.8 ps out of them (with timing views, ``tap_valid`` of ``u_tile_6``),
-while every slack was positive (at least 116.7 ps in and 44.7 ps out). The
-paths close because the tile's side takes far less than the time left to
-it. The tile's budgets therefore do not bound these paths, and only the
-top's timing covers them. The check ends FAIL, and this is open (README).
+Release 1.4 took the saturation off the output paths (below), split the
+groups and set the budgets from routed layouts (``runs/17_release_1_4.rst``).
+The first setting, each group's worst share on the layouts of the moved
+saturation plus about 35 ps, failed four groups once both levels were laid
+at it: the tile's need margin at ``lane_en`` (12.9 ps) and ``ray_tx_gain``
+(19.3 ps), the share margin at ``tap_word`` (20.1 ps), and ``scan_en``,
+whose tree had grown to 1,402 ps (share 3,359.4 ps against 2,950 ps). The
+top's shares also moved from one layout to the next by far more than the
+28.6 ps seen between the tree and routing at 1.3 (``tap_valid`` reached
+576.7 ps on one trial layout). The second setting, counted as the second
+attempt, keeps room on the share side where the tile's need allows it. On
+the layouts laid at it, both grades:
 
-The drivers are set in ``func.sdc`` and ``shift.sdc`` only. ``views.sdc``
-holds the functional clock, derates, case analysis, loads and budgets without
-them, because a timing model counts the driving cell into every arc and the
-top then times its own buffer in front of the pin again.
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - budget
+     - worst share
+     - need
+     - share margin
+     - need margin, 739.8 / 813.8 ps
+     - hold margin
+   * - ``ray_control``
+     - 400
+     - 349.7
+     - 283.9
+     - 50.3
+     - 30.9 / 104.9
+     - 44.6
+   * - ``ray_phasor``
+     - 450
+     - 374.9
+     - 236.2
+     - 75.1
+     - 28.6 / 102.6
+     - 35.2
+   * - ``ray_rx_gain``
+     - 440
+     - 339.1
+     - 246.2
+     - 100.9
+     - 28.6 / 102.6
+     - 27.8
+   * - ``ray_tx_gain``
+     - 455
+     - 395.4
+     - 237.0
+     - 59.6
+     - 22.8 / 96.8
+     - 43.4
+   * - ``lane_en``
+     - 210
+     - 162.7
+     - 467.8
+     - 47.3
+     - 37.0 / 111.0
+     - 29.6
+   * - ``rst``
+     - 250
+     - 198.3
+     - 407.4
+     - 51.7
+     - 57.4 / 131.4
+     - 37.7
+   * - ``tap_word``
+     - 430
+     - 373.8
+     - 209.8
+     - 56.2
+     - 75.0 / 149.0
+     - 12.2
+   * - ``tap_valid``
+     - 530
+     - 509.6
+     - 147.0
+     - 20.4
+     - 37.8 / 111.8
+     - 31.2
+   * - ``scan_en`` (``shift``)
+     - 3,700
+     - 3,135.0
+     - 601.9
+     - 565.0
+     - 6,673.1
+     - 285.8
+   * - ``scan_in`` (``shift``)
+     - 2,000
+     - 287.6
+     - 267.6
+     - 1,712.4
+     - 7,707.4
+     - 42.6
+   * - ``scan_out`` (``shift``)
+     - 2,000
+     - 343.5
+     - 306.3
+     - 1,656.5
+     - 7,668.7
+     - 20.7
+
+Times are in ps. ``tap_valid`` is the tightest group, since the top keeps
+the return select's fan-out after its pin. The shares and hold figures of
+the layouts of the sign-off run are in its boundary reports
+(``build/1g35/tile_boundary/GRADE/report.txt``), not here.
+
+The minimum input delay is -30 ps, since the top's earliest change reached
+up to 19.1 ps before the tile's mean clock arrival; outputs keep 0. Inputs
+are driven by ``BUFx4`` and outputs carry 15 fF (75 um of wire and a
+buffer's input).
+
+Synthesis and every layout stage read ``func_layout.sdc``, which sets
+``port_margin`` to 20 and reads ``func.sdc``, so every budget is 20 ps
+larger there. The tile is thus built to keep 20 ps between its need and the
+budget that sign-off reads, which is the boundary check's need margin. The
+flow's own timing of the tile (the stage reports and ``make
+rse_tile-timing``) uses the same file, so its port paths carry that margin.
+
+Since release 1.4 every tile output is a register output behind a buffer of
+its own: the saturation stands before the tap word register. The largest
+clock arc of the tile's view at its first table point
+(``scripts/view_arcs.py``, ``runs/17_release_1_4.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile view
+     - ``tap_word[0]``
+     - slowest ``tap_word``
+     - ``tap_valid``
+   * - release 1.3
+     - 440.1 ps
+     - 528.1 ps
+     - 334.9 ps
+   * - saturation moved, 1.3's budgets
+     - 326.5 ps
+     - 470.1 ps
+     - 337.0 ps
+   * - release 1.4, second budgets
+     - 297.0 ps
+     - 333.0 ps
+     - 278.1 ps
+
+In ``func`` ``scan_en`` is held at 0 by case analysis in ``func.sdc``. Up to
+release 1.3 that case analysis stood in ``func_clock.sdc``, which the timing
+views read, so the views had no check at ``scan_en`` and the top's ``shift``
+mode left the path into the tiles untimed. ``views.sdc`` reads
+``func_clock.sdc`` and ``interfaces.sdc`` only, so the views now keep
+``scan_en``'s checks. In ``shift`` the budget of ``scan_en`` is 3,700 ps:
+the top's own 2.0 ns input budget, its tree, up to 1.6 ns on the layouts of
+release 1.4, and a margin. The other groups keep 2.0 ns, a fifth of the
+10 ns shift clock.
+
+The drivers are set in ``func.sdc`` and ``shift.sdc`` only, since a timing
+model counts the driving cell into every arc and the top then times its own
+buffer in front of the pin again.
 
 Clock tree
 ~~~~~~~~~~
@@ -394,6 +583,12 @@ lanes' operand register to ``product_rows`` (+30.2 ps), ``product_rows``
 to ``lane_product`` (+33.0 ps), the receive gain rows (+31.7 ps) and the
 one-cycle accumulate loop (+37.0 ps). Release 1.1's results are in
 ``runs/12_release_1_1.rst``.
+
+The layout of release 1.4, laid at the second budget setting, gave by the
+flow's own figures 2,706.5 um2 of cells (59.9%), SLVT 7.9% of the cells,
+setup +3.7 ps at SS and hold +0.4 ps at FF on its layout constraints, which
+carry the 20 ps margin on the port paths (``runs/17_release_1_4.rst``). Its
+sign-off figures are in the README.
 
 ECO of release 1.2
 ~~~~~~~~~~~~~~~~~~

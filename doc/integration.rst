@@ -2,16 +2,17 @@ Bowhead-RSE integration notes
 =============================
 
 ``bowhead_rse`` is a hard block with eight ``rse_tile`` blocks and seven
-256x128 memories inside, one clock ``clk`` (1.35168 GHz in ``func`` at
-release 1.3, 1.2288 GHz in releases 1.0 to 1.2, and 100 MHz in ``shift``)
+256x128 memories inside, one clock ``clk`` (in ``func`` either grade at
+release 1.4, 1.35168 GHz at release 1.3 and 1.2288 GHz in releases 1.0 to
+1.2; 100 MHz in ``shift``)
 and one supply pair ``VDD``/``VSS`` at 0.63 V (SS). These notes
 give what the chip needs to place, power, clock and time it from its views.
 
-Every figure below names the run that gave it. `Release 1.3`_ gives what
-changes for the chip at the 1.35168 GHz grade, `Release 1.2`_ the
-metal-only change of 1.2 and `Release 1.1`_ the changes of 1.1. Figures of
-1.1 and 1.2 in these three sections are history and are marked with their
-release. The sections after them describe the views of release 1.3 as they
+Every figure below names the run that gave it. `Release 1.4`_ gives what
+changes for the chip with one layout at both grades, `Release 1.3`_ what
+changes at the 1.35168 GHz grade, `Release 1.2`_ the metal-only change of
+1.2 and `Release 1.1`_ the changes of 1.1. Figures of 1.1 and 1.2 in these
+sections are history and are marked with their release. The sections after them describe the views of release 1.3 as they
 are built, with the figures of its runs. Those rest on one pair of layouts,
 whose final DEFs hash to the sums that sign-off's reports list
 (``32ceb0d5...`` for the tile, ``6cf24cb3...`` for the top, see
@@ -41,12 +42,121 @@ commit b9b5f12, whose build folder for the grade is ``build/1g35``:
   at all 255 ports in all six runs. The notch test passed.
 - The path runs on the same layouts, which only read them:
   ``make -j2 worst-paths`` (``build/1g35/worst_paths/``),
-  ``make tile-boundary`` (``build/1g35/tile_boundary/report.txt``), and
+  ``make tile-boundary`` (``build/1g35/tile_boundary/report.txt`` at that
+  commit; since 1.4 a report per grade in
+  ``build/1g35/tile_boundary/GRADE/``), and
   ``make bowhead_rse-arrivals`` and ``make rse_tile-arrivals`` with
   ``THREADS=2`` (``build/1g35/arrivals/``).
 
 The last section lists each figure with the file it was read from, so that
 the notes can be brought up to date when the views are written again.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's engine, cycle for cycle, and one layout of it
+serves both speed grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``clk`` in ``func``
+     - ``clk`` in ``shift``
+   * - 1.4
+     - 1.35168 GHz (739.8 ps) or 1.2288 GHz (813.8 ps), one layout
+     - 100 MHz
+
+The layout is built at 739.8 ps and judged by sign-off at 739.8 ps and at
+813.8 ps, each grade with its own locked limits. A chip takes the same GDS,
+abstract, netlists, parasitics and timing views at either clock; only the
+functional constraints differ. The function, the ports, the top's pins and
+outline, the modes, the supply and the top's port budgets (configuration
+400 ps, tick 370 ps, tap port 325 ps, the same in ps at both grades) are
+those of 1.3. Both levels are laid out again, since the tile's port budgets
+changed, so a chip that holds release 1.3 takes every view again. The
+tile's RTL changes where the symmetric saturation sits, now before its tap
+word register, and the tile's ports show the same words at the same edges
+(``doc/specification.rst``, section "Release 1.4").
+
+The sign-off figures of release 1.4 (verdicts, slacks, IR drop, power and
+the sums of the final DEFs) are not in these notes; the README's status
+table gives them. The sections after `Release 1.1`_ still give release
+1.3's views with the figures of its sign-off run.
+
+Constraints of each grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes one standalone file for each mode and grade from the
+one layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - grade
+     - clock
+   * - ``bowhead_rse_func.sdc``
+     - 1.35168 GHz
+     - 739.8 ps
+   * - ``bowhead_rse_func_1g23.sdc``
+     - 1.2288 GHz
+     - 813.8 ps
+   * - ``bowhead_rse_shift.sdc``
+     - both
+     - 10 ns
+
+Each file names the port reference register resolved on the final top at
+each corner, as in 1.3 (see `Port budgets`_). ``make handoff`` times each of
+the three with the project's constraints and alone at SS, TT and FF and
+fails unless both give the same reference and port slacks, and it fails
+unless each file creates one clock at the period that its grade's locked
+limits give (``func`` from ``signoff/bowhead_rse-1g35.limits.toml``,
+``func_1g23`` and ``shift`` from ``signoff/bowhead_rse.limits.toml``). The
+top's timing views are written in ``func`` at 739.8 ps and serve both
+grades, since their arcs do not depend on the period. The IR analysis
+counts each memory at 2.75 mW at 1.35168 GHz and at 2.5 mW at 1.2288 GHz.
+The project's flat timing and power ratios run at each grade, into
+``build/1g35/flat_timing/GRADE/`` and ``build/1g35/power_ratios/GRADE/``
+(``1g35`` or ``1g23``).
+
+The tile's budgets bounded by the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to 1.3 the tile's own sign-off gave the top 162.8 ps of every path across
+a tile's edge, and the top took up to 482.8 ps of it
+(``runs/15_boundary_1_3.rst``); only the top's timing bounded these paths.
+Since 1.4 each group of tile ports has a budget of its own, set from the
+top's measured share on routed layouts with 20 ps to spare, and ``make
+tile-boundary`` fails unless at every tile pin the top's share stays at
+least 20 ps under the pin's budget and the tile's need at least 20 ps under
+what the budget leaves it, in ``func`` and ``shift``, at both grades. It is
+a step of ``make signoff`` at each grade (``tile-boundary-1g35`` and
+``tile-boundary-1g23``, reports in ``build/1g35/tile_boundary/GRADE/``). A
+change of the tile that passes the tile's own sign-off therefore keeps these
+paths met while the top's shares stay within their budgets. ``scan_en`` in
+``shift`` is now also checked through the tile's views, so the top's
+``shift`` timing covers the path into the tiles. All of this is inside the
+engine and does not reach the chip's side of the ports.
+
+Release 1.2's open item
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is not released again, but its layouts, rebuilt by ``make
+release-1.2``, got the same boundary check once at 813.8 ps with release
+1.2's own constraints (``make release-1.2-boundary``,
+``runs/16_boundary_1_2.rst``). It ends FAIL on 9 of the 11 groups: the top
+takes up to 524.9 ps of the period where the tile's sign-off allowed
+162.8 ps, and ``ray_rx_gain`` and ``lane_en`` change up to 11.4 ps before
+the tile's mean clock arrival, where that sign-off assumed no change before
+it. Every path across a tile's edge still meets timing by the top's own
+timing: in ``func`` setup by at least +80.3 ps and hold by at
+least +25.0 ps, in ``shift`` setup by at least +6,697.6 ps and hold by
+at least +46.7 ps. The exception is ``scan_en`` in ``shift``, which
+release 1.2's tile views leave untimed and only flat timing times
+(+6,697.6 ps setup, +226.3 ps hold). A chip that holds release 1.2 must therefore take the
+top's timing with the tile's views, and flat timing for ``scan_en``, as the
+bound on these paths, and run both again after any change of the tile.
 
 Release 1.3
 -----------
@@ -174,8 +284,10 @@ side of the paths across the tile boundary takes up to 377.8 ps in and
 482.8 ps out, so the tile's budgets do not bound these paths. The top's
 timing covers them, with at least 44.7 ps of slack at SS on the way out
 and 117.9 ps on the way in, the tiles timed by their views
-(``build/1g35/tile_boundary/report.txt``). This is inside the top and does
-not reach the chip's side of the ports.
+(``build/1g35/tile_boundary/report.txt`` at b9b5f12). This is inside the
+top and does not reach the chip's side of the ports. Release 1.4 sets the
+tile's budgets from these shares (`The tile's budgets bounded by the
+top`_).
 
 Release 1.2
 -----------
@@ -379,9 +491,11 @@ holds.
      - the extracted parasitics of each level at each of sign-off's
        extraction corners; the platform's rules hold one RC model, so a
        level's three files are the same
-   * - ``bowhead_rse_func.sdc``, ``bowhead_rse_shift.sdc``
+   * - ``bowhead_rse_func.sdc``, ``bowhead_rse_shift.sdc``, since 1.4
+       also ``bowhead_rse_func_1g23.sdc``
      - the constraints of each mode as one file that reads no other, with
-       the port reference resolved at each corner (see `Port budgets`_)
+       the port reference resolved at each corner (see `Port budgets`_);
+       ``func`` at 739.8 ps, ``func_1g23`` at 813.8 ps
    * - ``bowhead_rse_spare_cells.txt``, ``rse_tile_spare_cells.txt``
      - the spare cells of each level, one a line: kind, instance, cell,
        lower-left corner in um in the level's own coordinates, orientation
@@ -678,7 +792,7 @@ time at either clock.
    :header-rows: 1
 
    * - ports
-     - ``func`` (739.8 ps)
+     - ``func`` (739.8 ps, and 813.8 ps since 1.4)
      - ``shift`` (10 ns)
    * - ``cfg_tvalid``, ``cfg_tdata``, ``cfg_tlast`` in;
        ``cfg_tready``, ``cfg_status`` out
@@ -1290,14 +1404,15 @@ commit b9b5f12). ``report.json`` is sign-off's report of a level,
        +321.4 ps, mean of the 4,673 top registers 395.1 / 234.9 ps
      - sign-off
      - flat timing output
-     - ``build/1g35/flat_timing/func_SS.out``, ``func_FF.out``,
-       ``shift_SS.out``
+     - ``build/1g35/flat_timing/1g35/func_SS.out``, ``func_FF.out``,
+       ``shift_SS.out`` (``build/1g35/flat_timing/`` itself at b9b5f12)
    * - the top's share of the tile boundary paths, 377.8 ps in and
        482.8 ps out; slack 117.9 ps in and 44.7 ps out with the tiles'
        views
      - tile boundary
      - report
-     - ``build/1g35/tile_boundary/report.txt``
+     - ``build/1g35/tile_boundary/1g35/report.txt``
+       (``build/1g35/tile_boundary/`` itself at b9b5f12)
    * - reset edges, eight cycles, fifth edge, ray tables not loaded
      - repository
      - reset section
@@ -1330,8 +1445,10 @@ commit b9b5f12). ``report.json`` is sign-off's report of a level,
        27.05 / 26.36 / 26.70 mW, ratios 3.3% and 24.0%
      - sign-off
      - power runs
-     - ``build/1g35/power_ratios/workload.power``, ``idle.power``,
-       ``partial.power``, output of ``make power-ratios``
+     - ``build/1g35/power_ratios/1g35/workload.power``, ``idle.power``,
+       ``partial.power``, output of ``make power-ratios-1g35``
+       (``build/1g35/power_ratios/`` itself and ``make power-ratios`` at
+       b9b5f12)
    * - contents of the full-load, idle and partial runs of the top's bench
      - repository
      - ``test_workload``, ``test_idle``, ``test_partial``

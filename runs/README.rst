@@ -443,3 +443,138 @@ each level.
      - 3,684.1 um2 of the top's cells (3,819.0 with taps), engine 53.9%,
        1,235 spare cells, IR 1.53%
      - 14_release_1_3.rst
+   * - boundary paths of release 1.3's layouts, the top's share of each
+       tile port group split by cause (``make boundary-paths`` at 0802672)
+     - both
+     - sign-off layouts, read only
+     -
+     -
+     -
+     -
+     - worst share 377.8 ps in, 482.8 ps out, against 162.8 ps; no budget
+       fits ``tap_word`` or ``tap_valid``
+     - 15_boundary_1_3.rst
+   * - release 1.2's rebuilt layouts, tile boundary check at 813.8 ps with
+       1.2's constraints (``make release-1.2-boundary`` at cb8b803, FAIL on
+       9 of 11 groups)
+     - both
+     - ECO layouts, read only
+     - +80.3 (boundary paths)
+     - +25.0 (boundary paths)
+     -
+     -
+     - top's share up to 524.9 ps against 162.8 ps; two input groups
+       change up to 11.4 ps early
+     - 16_boundary_1_2.rst
+   * - release 1.4: saturation before the tap word register, laid at 1.3's
+       budgets
+     - tile
+     - final
+     - +22.8
+     - +13.0
+     -
+     -
+     - 2,665.9 um2, 59.0%; view arc to ``tap_word[0]`` 326.5 ps
+     - 17_release_1_4.rst
+   * - the same, top
+     - top
+     - final
+     - +21.2
+     - +9.4
+     -
+     -
+     - engine 53.8%
+     - 17_release_1_4.rst
+   * - first trial budgets (``exp_b1``), tile laid with the 20 ps layout
+       margin
+     - tile
+     - final
+     -
+     -
+     -
+     -
+     - 2,653.4 um2, 58.7%; at least 41.4 ps under every budget
+     - 17_release_1_4.rst
+   * - the same, top (return chain clocked about 40 ps late at FF, hold
+       -68.0 ps on the global routes, about 3,500 hold buffers added)
+     - top
+     - final
+     - +8.5
+     -
+     -
+     -
+     - 9,121 buffers, engine 53.9%; shares ``tap_word`` 491.8 ps,
+       ``tap_valid`` 576.7 ps
+     - 17_release_1_4.rst
+   * - west arm's last trunk stage duplicated in the spine's north half
+       (``exp_t1``, not kept)
+     - top
+     - final
+     - -12.1 (return chain, after the ECO rounds)
+     -
+     -
+     -
+     - engine 53.9%; ``ray_phasor`` 323.6 ps, ``ray_tx_gain`` 377.0 ps
+     - 17_release_1_4.rst
+   * - trunk copy in the south half and receive gains beside their pins
+       (``exp_t2`` and ``exp_t3``, equal DEFs, not kept)
+     - top
+     - final
+     - +6.1
+     -
+     -
+     -
+     - 9,340 buffers, engine 54.7%, tile 2,693.7 um2; ``tap_valid``
+       501.7 ps, ``scan_en`` 3,600 ps
+     - 17_release_1_4.rst
+   * - receive gains beside their pins alone, final budgets (``exp_f2r``,
+       not kept)
+     - top
+     - final
+     -
+     -
+     -
+     -
+     - ``ray_rx_gain`` 177.8 ps; ``ray_control`` 380.8 ps, share margin
+       19.2 ps
+     - 17_release_1_4.rst
+   * - first budget setting (70b7c88), both levels laid at it (layout
+       constraints)
+     - tile
+     - final
+     - -7.4
+     - -0.7
+     -
+     -
+     - 2,694 um2 by the flow's count
+     - 17_release_1_4.rst
+   * - the same, top (boundary check FAIL on four groups)
+     - top
+     - final
+     - +27.8
+     - +8.9
+     -
+     -
+     - need margins ``lane_en`` 12.9 ps, ``ray_tx_gain`` 19.3 ps; share
+       margin ``tap_word`` 20.1 ps; ``scan_en`` 3,359.4 ps over 2,950 ps
+     - 17_release_1_4.rst
+   * - second budget setting (2c09f8d), the final layouts by the flow's
+       figures (layout constraints)
+     - tile
+     - final
+     - +3.7
+     - +0.4
+     -
+     -
+     - 2,706.5 um2, 59.9%, SLVT 7.9%
+     - 17_release_1_4.rst
+   * - the same, top (boundary check PASS at both grades: share margins at
+       least 20.4 ps, need margins at least 22.8 ps)
+     - top
+     - final
+     - +30.4
+     - +9.3
+     -
+     - 0
+     - 8,897 buffers, engine 54.6%
+     - 17_release_1_4.rst

@@ -277,7 +277,7 @@ $(POWER_DIR)/%.power: $(POWER_MODELS)/physical.v FORCE
 # the top's, since the top's levels check reads the tile's run of the same
 # grade. The project's own checks then run on the final layouts. Those
 # whose figures depend on the clock run at each grade, into folders of
-# their own: flat timing in func (shift once, see FLAT TIMING), the power
+# their own: flat timing in both modes (see FLAT TIMING), the power
 # ratios and the tile boundary check (boundary.mk). The others run once,
 # since none of them reads a clock period: the layout targets (utilization,
 # channels, pins, layers, SLVT and clock-gated shares) and the spare cells

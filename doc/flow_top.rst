@@ -356,9 +356,10 @@ the registers.
 
 The budgets are times in ps, the same in both speed grades, since the
 fabric and the convolver take the same time at either clock. The scan
-ports' 162.8 ps was a fifth of 813.8 ps up to release 1.2 and stays a fixed
-time at 739.8 ps, as the tile's budgets do (``doc/flow.rst``); the scan
-ports are unused in ``func``.
+ports' 162.8 ps was a fifth of 813.8 ps up to release 1.2 and has stayed a
+fixed time since; the scan ports are unused in ``func``. The tile's own
+budgets are set by port group from the top's measured shares since release
+1.4 (``doc/flow.rst``).
 
 Inputs, the clock included, are driven by ``BUFx4`` and outputs carry 10 fF.
 Uncertainty is 25 ps for setup and 8 ps for hold, derates are 5% on cells and

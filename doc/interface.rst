@@ -439,11 +439,14 @@ Tile ports
 ``rse_tile`` is placed eight times, ``u_tile_0`` to ``u_tile_7``. Its clock
 ``clk`` comes from the top's clock gate for that tile, and its reset ``rst`` is
 synchronous and active high. All inputs come from registers in the top, and
-all outputs come from registers in the tile. From release 1.2, bit 0 of each
-16-bit field of ``tap_word`` passes the saturation logic after its register:
-it is the register's bit 0 OR (bit 15 AND NOT any of bits 14 to 1), so a
-field that the register holds as ``16'h8000`` is seen as ``16'h8001``, and
-each field of ``tap_word`` lies in -32767 to 32767.
+all outputs come from registers in the tile. Each 16-bit field of
+``tap_word`` lies in -32767 to 32767: a field of ``16'h8000`` leaves as
+``16'h8001``. In releases 1.2 and 1.3 the saturation logic stood after the
+tap word register (bit 0 of the port was the register's bit 0 OR (bit 15
+AND NOT any of bits 14 to 1)); from release 1.4 it stands before the
+register, which holds the saturated field, so every ``tap_word`` bit is a
+register output behind its own buffer. The port shows the same word at the
+same edge in all three.
 
 .. list-table::
    :header-rows: 1

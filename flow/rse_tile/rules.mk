@@ -7,21 +7,18 @@ rse_tile_SDC_FILES = constraints/rse_tile/func_layout.sdc constraints/rse_tile/f
 $(eval $(call level_rules,rse_tile))
 
 # LATER STAGES
-# Setup is repaired at SS and hold at FF; the ECO stage repairs hold on the
-# extracted routes.
+# Setup is repaired at SS and hold at FF.
 $(eval $(call layout_stage,rse_tile,2_place,3_cts,clock.tcl,SS FF))
 $(eval $(call layout_stage,rse_tile,3_cts,4_route,route.tcl,SS FF))
-$(eval $(call layout_stage,rse_tile,4_route,4_eco,eco.tcl,SS FF))
-$(eval $(call layout_stage,rse_tile,4_eco,5_final,final.tcl,SS FF))
+$(eval $(call layout_stage,rse_tile,4_route,5_final,final.tcl,SS FF))
 
 $(eval $(call timing_rules,rse_tile,5_final))
 $(eval $(call gds_rules,rse_tile,5_final))
 
 rse_tile-clock: $(BUILD)/rse_tile/3_cts.odb
 rse_tile-route: $(BUILD)/rse_tile/4_route.odb
-rse_tile-eco: $(BUILD)/rse_tile/4_eco.odb
 rse_tile-final: $(BUILD)/rse_tile/5_final.odb
-.PHONY: rse_tile-clock rse_tile-route rse_tile-eco rse_tile-final
+.PHONY: rse_tile-clock rse_tile-route rse_tile-final
 
 # VIEWS
 # The placed tile's views let the top start with the real outline; the views

@@ -70,21 +70,23 @@ tile-boundary: $(foreach grade,$(TILE_BOUNDARY_GRADES),$(addprefix tile-boundary
 	status=0; $(foreach grade,$(TILE_BOUNDARY_GRADES),$(call tile_boundary_report,$(grade)) || status=1;) exit $$status
 
 # BAD INPUTS
-# Each case runs the functional sessions of the 1.35168 GHz grade with one
-# input replaced, and must fail with the text given. $(1) is the case, $(2)
-# the input that it replaces, $(3) the text of its FAIL line and $(4) the
-# groups, if any, whose functional lines must still PASS.
+# Each case runs the sessions of one mode (func unless $(5) names shift) of
+# the 1.35168 GHz grade with one input replaced, and must fail with the text
+# given. $(1) is the case, $(2) the input that it replaces, $(3) the text of
+# its FAIL line and $(4) the groups, if any, whose lines of that mode must
+# still PASS.
 TILE_BOUNDARY_CASES = tests/cases/tile_boundary
-TILE_BOUNDARY_CASE_NAMES = tight_budget empty_spef boundary_cut setup_uncertainty own_group_budget hold_min_delay
+TILE_BOUNDARY_CASE_NAMES = tight_budget empty_spef boundary_cut setup_uncertainty own_group_budget hold_min_delay \
+  scan_en_budget
 
 define tile_boundary_case
 tile-boundary-case-$(1):
 	mkdir -p $(BOUNDARY_DIR)/cases
-	$(MAKE) --no-print-directory tile-boundary-1g35 BOUNDARY_DIR=$(BOUNDARY_DIR)/cases/$(1) TILE_BOUNDARY_MODES=func $(2) \
+	$(MAKE) --no-print-directory tile-boundary-1g35 BOUNDARY_DIR=$(BOUNDARY_DIR)/cases/$(1) TILE_BOUNDARY_MODES=$(or $(5),func) $(2) \
 	  > $(BOUNDARY_DIR)/cases/$(1).out 2>&1; status=$$$$?; \
 	  grep '^tile boundary' $(BOUNDARY_DIR)/cases/$(1).out; \
 	  if [ $$$$status -ne 0 ] && grep -q '^tile boundary .*$(3).* FAIL$$$$' $(BOUNDARY_DIR)/cases/$(1).out \
-	    $(foreach group,$(4),&& grep -q '^tile boundary 1g35 func $(group): .* PASS$$$$' $(BOUNDARY_DIR)/cases/$(1).out); \
+	    $(foreach group,$(4),&& grep -q '^tile boundary 1g35 $(or $(5),func) $(group): .* PASS$$$$' $(BOUNDARY_DIR)/cases/$(1).out); \
 	  then echo "tile boundary case $(1): fails as it must"; \
 	  else echo "tile boundary case $(1): did not fail on '$(3)'$(if $(4), with $(4) passing) FAIL"; exit 1; fi
 
@@ -96,6 +98,7 @@ $(eval $(call tile_boundary_case,boundary_cut,TOP_SDC_FUNC=$(TILE_BOUNDARY_CASES
 $(eval $(call tile_boundary_case,setup_uncertainty,TOP_SDC_FUNC=$(TILE_BOUNDARY_CASES)/setup_uncertainty.sdc,negative slack))
 $(eval $(call tile_boundary_case,own_group_budget,TILE_SDC_FUNC=$(TILE_BOUNDARY_CASES)/own_group_budget.sdc,func ray_phasor: .*budget 210.0 ps.*under 20 ps,ray_control lane_en rst))
 $(eval $(call tile_boundary_case,hold_min_delay,TILE_SDC_FUNC=$(TILE_BOUNDARY_CASES)/hold_min_delay.sdc,func rst: .*before the minimum input delay of 50.0 ps))
+$(eval $(call tile_boundary_case,scan_en_budget,TILE_SDC_SHIFT=$(TILE_BOUNDARY_CASES)/scan_en_budget.sdc,shift scan_en: .*budget 2000.0 ps.*under 20 ps,scan_in scan_out,shift))
 
 tile-boundary-cases: $(addprefix tile-boundary-case-,$(TILE_BOUNDARY_CASE_NAMES))
 

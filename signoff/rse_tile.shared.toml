@@ -27,7 +27,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # and shift.sdc, with the same values. In func they are fixed times, the
 # same at both grades, since the top's side of these paths does not change
 # with the period; in shift scan_en has the top's 2.0 ns and its tree, and
-# every other group a fifth of the 10 ns clock. An input may change 30 ps
+# every other group a fifth of the 10 ns clock. An input may change 25 ps
 # before the mean clock arrival, and an output holds until it. The first
 # entry that names a port binds, so the scan groups of shift come ahead of
 # the entry for every other port. Every input is driven by a buffer of the
@@ -40,32 +40,32 @@ load_ff = 15
 [[timing.port]]
 name = ["ray_valid_next", "ray_valid", "ray_first", "ray_last"]
 modes = ["func"]
-input_ns = [-0.03, 0.4]
+input_ns = [-0.025, 0.4]
 
 [[timing.port]]
 name = ["ray_phasor*"]
 modes = ["func"]
-input_ns = [-0.03, 0.45]
+input_ns = [-0.025, 0.45]
 
 [[timing.port]]
 name = ["ray_rx_gain*"]
 modes = ["func"]
-input_ns = [-0.03, 0.44]
+input_ns = [-0.025, 0.44]
 
 [[timing.port]]
 name = ["ray_tx_gain*"]
 modes = ["func"]
-input_ns = [-0.03, 0.455]
+input_ns = [-0.025, 0.455]
 
 [[timing.port]]
 name = ["lane_en*"]
 modes = ["func"]
-input_ns = [-0.03, 0.21]
+input_ns = [-0.025, 0.21]
 
 [[timing.port]]
 name = ["rst"]
 modes = ["func"]
-input_ns = [-0.03, 0.25]
+input_ns = [-0.025, 0.25]
 
 [[timing.port]]
 name = ["tap_word*"]
@@ -80,12 +80,12 @@ output_ns = [0.0, 0.53]
 [[timing.port]]
 name = ["scan_en"]
 modes = ["func"]
-input_ns = [-0.03, 0.1628]
+input_ns = [-0.025, 0.1628]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [-0.03, 0.1628]
+input_ns = [-0.025, 0.1628]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -95,12 +95,12 @@ output_ns = [0.0, 0.1628]
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [-0.03, 3.7]
+input_ns = [-0.025, 3.7]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [-0.03, 2.0]
+input_ns = [-0.025, 2.0]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -110,7 +110,7 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [-0.03, 2.0]
+input_ns = [-0.025, 2.0]
 output_ns = [0.0, 2.0]
 
 # The tile's sign-off bench is its own, tb/rse_tile_tb.sv (the grade's

@@ -36,28 +36,37 @@ array set port_budget {
 }
 
 # MINIMUM DELAYS
-# An input may change up to 30 ps before the mean clock arrival at the
-# tile's registers, since the top's earliest change reached a few ps before
-# it; an output holds until that arrival.
+# An input may change up to 25 ps before the mean clock arrival at the
+# tile's registers, since the top's earliest change reached up to 19 ps
+# before it on the layouts of release 1.4; an output holds until that
+# arrival.
 array set port_min {
-  ray_control -30
-  ray_phasor -30
-  ray_rx_gain -30
-  ray_tx_gain -30
-  lane_en -30
-  rst -30
+  ray_control -25
+  ray_phasor -25
+  ray_rx_gain -25
+  ray_tx_gain -25
+  lane_en -25
+  rst -25
   tap_word 0
   tap_valid 0
-  scan_en -30
-  scan_in -30
+  scan_en -25
+  scan_in -25
   scan_out 0
 }
 
-# The layout reads these constraints through constraints/rse_tile/func_layout.sdc,
-# which sets port_margin: every budget then grows by it, so that the tile
-# keeps that margin below each budget.
+# The layout reads these constraints through func_layout.sdc, which sets
+# port_margin and port_hold_margin: every budget then grows by the first
+# and every input's minimum delay falls by the second, so that the tile
+# keeps those margins to its budgets and minimum delays.
 if {[info exists port_margin]} {
   foreach group [array names port_budget] {
     set port_budget($group) [expr {$port_budget($group) + $port_margin}]
+  }
+}
+if {[info exists port_hold_margin]} {
+  foreach group [array names port_min] {
+    if {$port_min($group) < 0} {
+      set port_min($group) [expr {$port_min($group) - $port_hold_margin}]
+    }
   }
 }

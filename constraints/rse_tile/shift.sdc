@@ -31,16 +31,16 @@ array set port_budget {
 # MINIMUM DELAYS
 # As in func.
 array set port_min {
-  ray_control -30
-  ray_phasor -30
-  ray_rx_gain -30
-  ray_tx_gain -30
-  lane_en -30
-  rst -30
+  ray_control -25
+  ray_phasor -25
+  ray_rx_gain -25
+  ray_tx_gain -25
+  lane_en -25
+  rst -25
   tap_word 0
   tap_valid 0
-  scan_en -30
-  scan_in -30
+  scan_en -25
+  scan_in -25
   scan_out 0
 }
 

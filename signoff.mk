@@ -146,6 +146,14 @@ worst-paths-cases:
 	$(call worst_paths_case,tap_unclocked,PATHS_CONFIG=$(WORST_PATHS_CASES)/unclocked.toml,no timed path,tap-paths,tap paths)
 .PHONY: worst-paths worst-paths-cases tap-paths
 
+# Each grade's worst paths, each on its own sign-off run of the same
+# layouts and into a folder of its own.
+worst-paths-grades:
+	$(MAKE) --no-print-directory -j2 worst-paths WORST_PATHS_DIR=$(WORST_PATHS_DIR)/1g35
+	$(MAKE) --no-print-directory -j2 worst-paths WORST_PATHS_DIR=$(WORST_PATHS_DIR)/1g23 \
+	  $(foreach level,$(WORST_PATHS_LEVELS),SIGNOFF_NAME_$(level)=$(level))
+.PHONY: worst-paths-grades
+
 # RESET CHECK
 # The RTL top from an unknown start, with the project's simulation models.
 # RESET_X_REPLACE names copies of RTL files that stand in for the files of

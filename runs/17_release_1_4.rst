@@ -194,8 +194,9 @@ Second setting, commit 2c09f8d, counted as a second attempt: ``ray_control``
 ``lane_en`` 210, ``rst`` 250, ``tap_word`` 430, ``tap_valid`` 530 ps in
 ``func``; ``scan_en`` 3,700 ps in ``shift`` (2.0 ns, the trees of up to
 1.6 ns seen on these layouts and a margin); every other shift group 2.0 ns.
-Every input's minimum delay is -30 ps, since the top's earliest change
-reached up to 19.1 ps before the tile's mean clock arrival; outputs keep 0.
+Every input's minimum delay was -30 ps, since the top's earliest change
+reached up to 19.1 ps before the tile's mean clock arrival; outputs keep 0
+(for sign-off -25 ps since 48bfee7, below).
 
 Both levels laid at the second setting: tile 2,706.5 um2 (59.9%, SLVT 7.9%,
 setup +3.7 ps and hold +0.4 ps on its layout constraints), top +30.4 ps and
@@ -211,49 +212,49 @@ tile-boundary-1g35`` and ``-1g23`` on it passed every group:
      - need
      - share margin
      - need margin (739.8 / 813.8)
-     - hold margin
+     - hold margin (-25 ps)
    * - ``ray_control``
      - 400
      - 349.7 (``u_tile_4`` ``ray_last``, flat)
      - 283.9
      - 50.3
      - 30.9 / 104.9
-     - 44.6
+     - 39.6
    * - ``ray_phasor``
      - 450
      - 374.9 (``u_tile_1`` ``[8]``, flat)
      - 236.2
      - 75.1
      - 28.6 / 102.6
-     - 35.2
+     - 30.2
    * - ``ray_rx_gain``
      - 440
      - 339.1 (``u_tile_0`` ``[3]``, flat)
      - 246.2
      - 100.9
      - 28.6 / 102.6
-     - 27.8
+     - 22.8
    * - ``ray_tx_gain``
      - 455
      - 395.4 (``u_tile_1`` ``[19]``, flat)
      - 237.0
      - 59.6
      - 22.8 / 96.8
-     - 43.4
+     - 38.4
    * - ``lane_en``
      - 210
      - 162.7 (``u_tile_3`` ``[1]``, flat)
      - 467.8
      - 47.3
      - 37.0 / 111.0
-     - 29.6
+     - 24.6
    * - ``rst``
      - 250
      - 198.3 (``u_tile_1``, flat)
      - 407.4
      - 51.7
      - 57.4 / 131.4
-     - 37.7
+     - 32.7
    * - ``tap_word``
      - 430
      - 373.8 (``u_tile_5`` ``[120]``, views)
@@ -274,14 +275,14 @@ tile-boundary-1g35`` and ``-1g23`` on it passed every group:
      - 601.9
      - 565.0
      - 6,673.1
-     - 285.8
+     - 280.8
    * - ``scan_in`` (shift)
      - 2,000
      - 287.6 (``u_tile_0`` ``[1]``, flat)
      - 267.6
      - 1,712.4
      - 7,707.4
-     - 42.6
+     - 37.6
    * - ``scan_out`` (shift)
      - 2,000
      - 343.5 (``u_tile_3`` ``[1]``, views)
@@ -290,6 +291,7 @@ tile-boundary-1g35`` and ``-1g23`` on it passed every group:
      - 7,668.7
      - 20.7
 
+The hold margins are those against the final minimum delay of -25 ps.
 Shares and hold figures are the same at both grades; the need margins grow
 by the 74 ps between the periods. ``tap_valid`` is the tightest group: its
 share is the return select's fan-out after the pin, which the top keeps.
@@ -297,6 +299,36 @@ The check's cases (``make tile-boundary-cases``) all fail as they must on
 this layout, ``own_group_budget`` among them (``ray_phasor`` given
 ``lane_en``'s 210 ps fails while ``ray_control``, ``lane_en`` and ``rst``
 pass).
+
+The tile's hold in sign-off
+---------------------------
+
+The first clean ``make signoff`` of these layouts (a clone of a11ac35)
+ended ``rse_tile-1g35`` and ``rse_tile`` SIGNOFF FAIL on one item each:
+hold at FF missed by 0.113 ps, in ``func`` and ``shift``, on the input path
+from ``ray_tx_gain[73]`` to ``g_lane[3].u_lane.tx_gain_i[1]``, 1 of 4,160
+endpoints; the flow's extracted routes had read that tile's worst hold as
++0.4 ps. An input could change 30 ps before the tile's clock, and the port
+paths carry the layout's 20 ps of setup margin, so the route stage's hold
+repair on the global routes had left that path only this much.
+
+- A hold ECO stage on the tile's extracted routes (commit 986551c): aimed
+  at 4 ps at every end, it changed 62 cells and took the receive and
+  transmit gain inputs under the 20 ps need margin (14.7 and 15.1 ps);
+  aimed at 2 ps at the missing ends only, it changed 5 cells, hold went to
+  +2.5 ps and setup stayed +3.7 ps. But the top laid again with that
+  tile's views did not route: global routing ended with 16 gcell edges
+  short of a track round (152.8, 124.3) um, in the spine under
+  ``u_tile_7``. Taken out again (8f41e63).
+- The minimum input delay in sign-off set to -25 ps, while the layout's
+  constraints keep -30 ps (``port_hold_margin`` in ``func_layout.sdc``,
+  48bfee7). The layout's constraints are therefore unchanged, and the
+  tile and top laid from them equal the layouts above byte for byte (tile
+  ``1e661f54...``, top ``c89a69c5...``). On them the top's earliest change
+  at a tile input comes at worst 2.2 ps before the tile's clock
+  (``ray_rx_gain[19]`` of ``u_tile_4``, views), 22.8 ps inside the new
+  minimum delay. This is the third setting of the minimum delays; the
+  budgets stay the second's.
 
 Area after each step
 --------------------

@@ -402,14 +402,19 @@ the return select's fan-out after its pin. The shares and hold figures of
 the layouts of the sign-off run are in its boundary reports
 (``build/1g35/tile_boundary/GRADE/report.txt``), not here.
 
-The minimum input delay is -30 ps, since the top's earliest change reached
-up to 19.1 ps before the tile's mean clock arrival; outputs keep 0. Inputs
+The minimum input delay is -25 ps in sign-off: the top's earliest change
+reached up to 19.1 ps before the tile's mean clock arrival on the layouts
+of 1.4, and 2.2 ps on the final ones; outputs keep 0. The layout keeps
+-30 ps: at -30 ps in sign-off too, one input path of the final tile missed
+hold at FF by 0.1 ps, since its setup carried the layout's margin
+(``runs/17_release_1_4.rst``). Inputs
 are driven by ``BUFx4`` and outputs carry 15 fF (75 um of wire and a
 buffer's input).
 
 Synthesis and every layout stage read ``func_layout.sdc``, which sets
-``port_margin`` to 20 and reads ``func.sdc``, so every budget is 20 ps
-larger there. The tile is thus built to keep 20 ps between its need and the
+``port_margin`` to 20 and ``port_hold_margin`` to 5 and reads ``func.sdc``,
+so every budget is 20 ps larger there and every input's minimum delay 5 ps
+earlier. The tile is thus built to keep 20 ps between its need and the
 budget that sign-off reads, which is the boundary check's need margin. The
 flow's own timing of the tile (the stage reports and ``make
 rse_tile-timing``) uses the same file, so its port paths carry that margin.

@@ -934,7 +934,7 @@ Tile port budgets
 A budget is the time that the top's side of a path across the tile's edge
 may take, counted from the mean clock arrival at the tile's registers: the
 maximum input or output delay of the tile's constraints. The minimum delay
-bounds the top's earliest change at an input (it may come up to 30 ps
+bounds the top's earliest change at an input (it may come up to 25 ps
 before that arrival) and the top's hold requirement at an output. Ports
 whose shares differ have groups of their own. The budgets are fixed times,
 the same at both grades, in ``constraints/rse_tile/func_clock.sdc``
@@ -950,28 +950,28 @@ tables of both tile configurations (``signoff/rse_tile.shared.toml``).
      - ``shift`` max / min (ps)
    * - ``ray_control``
      - ``ray_valid_next``, ``ray_valid``, ``ray_first``, ``ray_last`` in
-     - 400 / -30
-     - 2,000 / -30
+     - 400 / -25
+     - 2,000 / -25
    * - ``ray_phasor``
      - ``ray_phasor[31:0]`` in
-     - 450 / -30
-     - 2,000 / -30
+     - 450 / -25
+     - 2,000 / -25
    * - ``ray_rx_gain``
      - ``ray_rx_gain[23:0]`` in
-     - 440 / -30
-     - 2,000 / -30
+     - 440 / -25
+     - 2,000 / -25
    * - ``ray_tx_gain``
      - ``ray_tx_gain[95:0]`` in
-     - 455 / -30
-     - 2,000 / -30
+     - 455 / -25
+     - 2,000 / -25
    * - ``lane_en``
      - ``lane_en[3:0]`` in
-     - 210 / -30
-     - 2,000 / -30
+     - 210 / -25
+     - 2,000 / -25
    * - ``rst``
      - ``rst`` in
-     - 250 / -30
-     - 2,000 / -30
+     - 250 / -25
+     - 2,000 / -25
    * - ``tap_word``
      - ``tap_word[127:0]`` out
      - 430 / 0
@@ -983,11 +983,11 @@ tables of both tile configurations (``signoff/rse_tile.shared.toml``).
    * - ``scan_en``
      - ``scan_en`` in
      - held at 0
-     - 3,700 / -30
+     - 3,700 / -25
    * - ``scan_in``
      - ``scan_in[3:0]`` in
-     - 162.8 / -30, unused
-     - 2,000 / -30
+     - 162.8 / -25, unused
+     - 2,000 / -25
    * - ``scan_out``
      - ``scan_out[3:0]`` out
      - 162.8 / 0, unused
@@ -1003,9 +1003,10 @@ analysis, so that they keep their checks at ``scan_en`` for the top's
 (``doc/flow.rst``).
 
 Synthesis and layout of the tile read ``func_layout.sdc``, which adds 20 ps
-to every budget, so that the tile keeps at least 20 ps between its own
+to every budget and lets every input change 5 ps earlier (30 ps before the
+mean clock arrival), so that the tile keeps at least 20 ps between its own
 side of each port path and the budget that sign-off reads from
-``func.sdc``.
+``func.sdc``, and 5 ps of hold at its inputs.
 
 The boundary check
 ~~~~~~~~~~~~~~~~~~

@@ -406,9 +406,12 @@ to a later release stays open until that run is made. Test names are runs of the
        (-409.4 ps). The second setting (commit 2c09f8d), counted as the
        second attempt, passes every group at both grades on the layouts
        laid at it (least share margin 20.4 ps at ``tap_valid``, least
-       need margin 22.8 ps at ``ray_tx_gain``). The check on the layouts
-       of the sign-off run is a step of ``make signoff``; its result is in
-       the README
+       need margin 22.8 ps at ``ray_tx_gain``). The minimum input delays
+       were set a third time (commit 48bfee7, -25 ps in sign-off, -30 ps
+       in the layout) after the first clean sign-off missed the tile's hold
+       at FF by 0.1 ps at one input; the layout's constraints and so the
+       layouts stayed the same. The check on the layouts of the sign-off
+       run is a step of ``make signoff``; its result is in the README
    * - HB-5
      - On 1.3's figures one output budget has no solution: ``tap_valid``
        needs at least 482.8 ps plus the margin, and ``tap_word[0]``,

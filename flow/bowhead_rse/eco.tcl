@@ -32,6 +32,7 @@ source [file join [file dirname [info script]] limits.tcl]
 set block [ord::get_db_block]
 set rounds 0
 set violations 0
+set ::eco_extra_nets {}
 proc eco_round {round_name edit} {
   global block build platform reports violations
   set places [dict create]
@@ -96,6 +97,11 @@ proc eco_round {round_name edit} {
       }
     }
   }
+  foreach net $::eco_extra_nets {
+    dict set touched [$net getName] $net
+    incr changed
+  }
+  set ::eco_extra_nets {}
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -120,21 +126,158 @@ proc eco_round {round_name edit} {
   return $changed
 }
 
+# CHAIN ENDS
+# No scan chain may end on a synchronizer's first stage, whose output would
+# then also drive a scan_out pin: the reset crossing's first stage must feed
+# its second stage alone. The stitch after the first placement orders each
+# chain by location only, and on the first layout of release 1.4 chain 4
+# ended on u_reset_tree.u_sync.first_stage, which sign-off's crossing check
+# failed. Such a flop trades places with the flop before it in its chain:
+# three scan pins are connected anew, and their nets routed again.
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco: net [$net getName] has no driving cell"
+}
+
+proc chain_end_swaps {{apply 1}} {
+  global block
+  set swaps 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      continue
+    }
+    set buffer [[driver_iterm [$bterm getNet]] getInst]
+    set buffer_input [$buffer findITerm A]
+    set end_net [$buffer_input getNet]
+    set last [[driver_iterm $end_net] getInst]
+    while {![string match SDF* [[$last getMaster] getName]]} {
+      set last [[driver_iterm [[$last findITerm A] getNet]] getInst]
+    }
+    if {![string match {*u_sync.first_stage*} [$last getName]]} {
+      continue
+    }
+    if {!$apply} {
+      incr swaps
+      continue
+    }
+    set last_input [$last findITerm SI]
+    set hop_net [$last_input getNet]
+    set previous [[driver_iterm $hop_net] getInst]
+    while {![string match SDF* [[$previous getMaster] getName]]} {
+      set previous [[driver_iterm [[$previous findITerm A] getNet]] getInst]
+    }
+    set previous_input [$previous findITerm SI]
+    set chain_net [$previous_input getNet]
+    $previous_input disconnect
+    $last_input disconnect
+    $buffer_input disconnect
+    $last_input connect $chain_net
+    $previous_input connect $end_net
+    $buffer_input connect $hop_net
+    lappend ::eco_extra_nets $chain_net $end_net $hop_net
+    puts "eco chain end [$bterm getName]: [$last getName] moved before [$previous getName]"
+    incr swaps
+  }
+  return $swaps
+}
+
+set ::eco_swaps [chain_end_swaps 0]
+puts "eco chain ends: $::eco_swaps chains end on a synchronizer's first stage"
+if {$::eco_swaps} {
+  eco_round chain_ends {chain_end_swaps}
+  incr rounds
+  if {[chain_end_swaps 0]} {
+    error "eco: a chain still ends on a synchronizer's first stage"
+  }
+}
+
+# SPREAD LOADS
+# A net with up to eight loads gets its buffer beside its driver
+# (limits.tcl). Where the loads lie far apart that only moves the long wire:
+# on the first layout of release 1.4 a node of the scan enable tree drove
+# four buffers up to 140 um apart over 333 um of wire, and four rounds left
+# 0.47 ns of slew at SS. Each load of such a net that lies over 60 um from
+# the driver gets a buffer of its own halfway to it.
+proc spread_loads {net} {
+  set driver {}
+  set far {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } else {
+      incr loads
+      lappend far [list $x $y $iterm]
+    }
+  }
+  if {$driver eq "" || $loads > 8 || [llength [$net getBTerms]]} {
+    return {}
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $driver dx dy
+  set spread {}
+  foreach load $far {
+    lassign $load x y
+    if {abs($x - $dx) + abs($y - $dy) > 60 * $dbu} {
+      lappend spread $load
+    }
+  }
+  return [list $driver $spread]
+}
+
+proc buffer_limit_nets {nets prefix} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set rest {}
+  set index 0
+  foreach net $nets {
+    lassign [spread_loads $net] driver spread
+    if {![llength $spread]} {
+      lappend rest $net
+      continue
+    }
+    lassign $driver dx dy
+    foreach load $spread {
+      lassign $load x y iterm
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_R \
+        -location [list [expr {($x + $dx) / 2.0 / $dbu}] [expr {($y + $dy) / 2.0 / $dbu}]] \
+        -buffer_name ${prefix}_spread_$index -net_name ${prefix}_spread_$index
+      incr index
+    }
+  }
+  if {[llength $rest]} {
+    buffer_nets $rest $prefix
+  }
+}
+
 # LIMIT ROUNDS
-# Hold is not repaired here: the new buffers only add delay to their paths,
-# and a hold repair with its margin padded about 200 endpoints that met
-# hold, each a net to route again. Up to four rounds.
+# The search here takes every pin over 80% of a limit, where the route stage
+# takes 90%: on the first layout of release 1.4 sign-off's extraction read a
+# return select input 12% slower than the flow's (0.3235 ns of slew against
+# the 0.32 ns limit), which a search at 90% had passed. Hold is not
+# repaired here: the new buffers only add delay to their paths, and a hold
+# repair with its margin padded about 200 endpoints that met hold, each a
+# net to route again. Up to four rounds.
+set ::eco_limit_fraction 0.8
 for {set round 1} {$round <= 4} {incr round} {
-  set nets [nets_near_limits $reports/4_eco_search_$round.txt]
+  set nets [nets_near_limits $reports/4_eco_search_$round.txt $::eco_limit_fraction]
   puts "eco round $round: [llength $nets] nets near or over a limit"
   if {![llength $nets]} {
     break
   }
-  eco_round limits_$round [list buffer_nets $nets eco_slew_$round]
+  eco_round limits_$round [list buffer_limit_nets $nets eco_slew_$round]
   incr rounds
 }
 if {$round > 4} {
-  set nets [nets_near_limits $reports/4_eco_search_last.txt]
+  set nets [nets_near_limits $reports/4_eco_search_last.txt $::eco_limit_fraction]
   puts "eco: [llength $nets] nets still near or over a limit after four rounds"
 }
 
@@ -166,10 +309,10 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   incr rounds
-  set nets [nets_near_limits $reports/4_eco_search_timing_$round.txt]
+  set nets [nets_near_limits $reports/4_eco_search_timing_$round.txt $::eco_limit_fraction]
   if {[llength $nets]} {
     puts "eco timing round $round: [llength $nets] nets near or over a limit"
-    eco_round timing_limits_$round [list buffer_nets $nets eco_timing_slew_$round]
+    eco_round timing_limits_$round [list buffer_limit_nets $nets eco_timing_slew_$round]
     incr rounds
   }
 }

@@ -36,7 +36,7 @@ proc find_pin_net {name} {
   return [[find_iterm $name] getNet]
 }
 
-proc nets_near_limits {report} {
+proc nets_near_limits {report {fraction 0.9}} {
   global build
   set all $build/eco_limits_all.txt
   unset_case_analysis [get_ports scan_en]
@@ -61,7 +61,7 @@ proc nets_near_limits {report} {
     if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> name limit value slack]} {
       error "eco: unread line in the limit report: $line"
     }
-    if {$value > 0.9 * $limit} {
+    if {$value > $fraction * $limit} {
       puts $out [format "%-12s %-60s limit %10.2f value %10.2f (%.0f%%)" $section $name $limit $value [expr {100.0 * $value / $limit}]]
       set net [find_pin_net $name]
       dict set nets [$net getName] $net

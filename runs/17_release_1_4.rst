@@ -330,6 +330,38 @@ repair on the global routes had left that path only this much.
   minimum delay. This is the third setting of the minimum delays; the
   budgets stay the second's.
 
+The top in sign-off
+-------------------
+
+The second clean ``make signoff`` (a clone of 48bfee7) passed both tile
+configurations and ended ``bowhead_rse-1g35`` SIGNOFF FAIL on two checks,
+every other check passing (setup +35.5 ps, hold +9.4 ps, IR 1.58%):
+
+- ``crossings``: ``rst_n to u_reset_tree.u_sync.first_stage: stage 1 of 2
+  ... must feed one flip-flop of its own clock and nothing else, and feeds
+  scan_out[4]``. The stitch orders each chain by location only, and chain 4
+  ended on the synchronizer's first stage.
+- ``electrical``: slew at SS 0.4718 ns at ``scan_enable_buffer_1193/A`` and
+  0.3499 ns at ``scan_enable_buffer_1108/A`` (limit 0.32 ns). A node of the
+  scan enable tree drove four buffers up to 140 um apart over 333 um of
+  wire; the ECO stage had found the net in each of its four limit rounds,
+  but a net of up to eight loads gets one buffer beside its driver, which
+  only moved the long wire (0.419 to 0.430 ns in the flow's own search).
+
+Commit f4de866 mends both in the top's ECO stage, so the placed and routed
+top stays as it was: a chain that ends on a synchronizer's first stage
+moves that flop one place earlier (three scan pins connected anew), and
+each load over 60 um from the driver of such a net gets a buffer halfway
+to it. With those two, ``signoff run signoff/bowhead_rse-1g35.toml --only
+crossings,electrical,slack`` still read 0.3235 ns at ``remap7635/A1``, a
+return select input that the flow's search at 90% of the limit had
+passed, so the ECO stage now searches at 80% (the route stage keeps 90%;
+laid again, its stages gave the same DEFs byte for byte). The next trial
+passed all three checks (13 nets then 1 buffered), and ``make
+tile-boundary`` still passed at both grades (least share margin 20.5 ps
+at ``tap_valid``, least need margin 22.8 ps at ``ray_tx_gain``). The final
+top DEF is ``bdb96a3d...``.
+
 Area after each step
 --------------------
 

@@ -362,6 +362,52 @@ tile-boundary`` still passed at both grades (least share margin 20.5 ps
 at ``tap_valid``, least need margin 22.8 ps at ``ray_tx_gain``). The final
 top DEF is ``bdb96a3d...``.
 
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=10`` in a
+clean clone of f4de866 (sign-off command 1.6d) built both levels and ended
+``signoff: 21 passed, 0 failed of 21 steps`` in 78 minutes 14 s. Its final
+DEFs equal those above (tile ``1e661f54...``, top ``bdb96a3d...``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup at SS / hold at FF (``func``)
+     - IR drop VDD / VSS
+   * - ``rse_tile-1g35``
+     - SIGNOFF PASS, 28 checks
+     - +16.2 / +4.9 ps
+     - 0.392% / 0.455%
+   * - ``rse_tile``
+     - SIGNOFF PASS, 28 checks
+     - +90.2 / +4.9 ps
+     - 0.356% / 0.414%
+   * - ``bowhead_rse-1g35``
+     - SIGNOFF PASS, 29 checks
+     - +35.0 / +9.4 ps
+     - 1.584% / 1.417%
+   * - ``bowhead_rse``
+     - SIGNOFF PASS, 29 checks
+     - +109.0 / +9.4 ps
+     - 1.442% / 1.290%
+
+Own checks of the same run: layout targets (tile 59.9%, engine 54.6%, SLVT
+7.9% and 10.6%, flops behind gates 98.5% and 92.0%, widest channel
+12.00 um), spares (tile 24 groups, 444 gates; top 80 groups, 1,125 gates;
+all free), scan shift (4 and 16 chains), flat timing at 739.8 ps (``func``
+setup +10.5 ps, hold +9.3 ps; ``shift`` +332.3 ps, +9.3 ps) and at
+813.8 ps (``func`` +84.5 ps, +9.3 ps; ``shift`` the same as at 739.8 ps),
+the power ratios (idle 3.5% and partial 24.1% of 112.79 mW at 739.8 ps;
+3.7% and 24.2% of 102.65 mW at 813.8 ps), the tile boundary check at both
+grades (every group PASS; the shares of the table above within 1 ps but
+``ray_phasor``, 366.9 ps, and ``scan_en``, 3,168.5 ps, after the top's
+ECO; ``tap_valid`` 509.5 ps, share margin 20.5 ps), the reset check, the clock stop check (0 of
+1,073,882 gated edges outside their conditions) and the decap sums (tile
+3,251 cells, 4.17 pF at SS; top 5,020 cells, 10.13 pF).
+
 Area after each step
 --------------------
 

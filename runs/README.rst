@@ -578,3 +578,47 @@ each level.
      - 0
      - 8,897 buffers, engine 54.6%
      - 17_release_1_4.rst
+   * - clean make signoff at a11ac35: tile hold at FF -0.1 ps at
+       ``ray_tx_gain[73]`` (SIGNOFF FAIL, both tile configurations); a
+       hold ECO stage then made a top that did not route (not kept)
+     - tile
+     - sign-off
+     - +16.2 / 0
+     - -0.1
+     -
+     -
+     - minimum input delay set to -25 ps in sign-off, -30 ps in the layout
+     - 17_release_1_4.rst
+   * - clean make signoff at 48bfee7: top crossings (chain ending on the
+       reset synchronizer's first stage) and slew (0.4718 ns on the scan
+       enable tree) FAIL
+     - top
+     - sign-off
+     - +35.5 / 0
+     - +9.4
+     -
+     - 0
+     - mended in the top's ECO stage (f4de866)
+     - 17_release_1_4.rst
+   * - release 1.4: make signoff from a clean clone at f4de866, tile
+       (``rse_tile-1g35`` and ``rse_tile``, SIGNOFF PASS)
+     - tile
+     - sign-off
+     - +16.2 / +90.2, 0
+     - +4.9
+     -
+     - 0
+     - 2,676.7 um2 (2,706.5 with taps), 59.9%, 468 spare cells, IR
+       0.39% / 0.36%
+     - 17_release_1_4.rst
+   * - the same, top (``bowhead_rse-1g35`` and ``bowhead_rse``, SIGNOFF
+       PASS; signoff: 21 passed, 0 failed of 21 steps)
+     - top
+     - sign-off
+     - +35.0 / +109.0, 0
+     - +9.4
+     -
+     - 0
+     - 3,856.3 um2 of the top's cells (3,991.2 with taps), engine 54.6%,
+       1,205 spare cells, IR 1.58% / 1.44%
+     - 17_release_1_4.rst

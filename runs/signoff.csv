@@ -3,36 +3,36 @@ bowhead_rse,bench_pass_cycles,550
 bowhead_rse,bench_power_from_ns,2849
 bowhead_rse,bench_power_to_ns,5916
 bowhead_rse,bench_tap_latency_cycles,33
-bowhead_rse,cell_area_um2,3614.7
+bowhead_rse,cell_area_um2,3856.26
 bowhead_rse,core_area_um2,81125.5
 bowhead_rse,die_area_um2,82451
 bowhead_rse,excepted_endpoints,4
 bowhead_rse,exceptions,3
-bowhead_rse,hold_slack_ns,0.010596
+bowhead_rse,hold_slack_ns,0.009423
 bowhead_rse,max_delays_ns,0.4
 bowhead_rse,period_ns,0.8138
-bowhead_rse,power_mw,149.508
-bowhead_rse,setup_slack_ns,0.036377
-bowhead_rse,synth_cells,17721
-bowhead_rse,timed_endpoints,28161
-bowhead_rse,wire_length_um,456902
+bowhead_rse,power_mw,154.284
+bowhead_rse,setup_slack_ns,0.109017
+bowhead_rse,synth_cells,18095
+bowhead_rse,timed_endpoints,28169
+bowhead_rse,wire_length_um,454680
 bowhead_rse-1g35,bench_pass_cycles,550
 bowhead_rse-1g35,bench_power_from_ns,2590
 bowhead_rse-1g35,bench_power_to_ns,5378
 bowhead_rse-1g35,bench_tap_latency_cycles,33
-bowhead_rse-1g35,cell_area_um2,3684.1
+bowhead_rse-1g35,cell_area_um2,3856.26
 bowhead_rse-1g35,core_area_um2,81125.5
 bowhead_rse-1g35,die_area_um2,82451
 bowhead_rse-1g35,excepted_endpoints,4
 bowhead_rse-1g35,exceptions,3
-bowhead_rse-1g35,hold_slack_ns,0.010234
+bowhead_rse-1g35,hold_slack_ns,0.009423
 bowhead_rse-1g35,max_delays_ns,0.4
 bowhead_rse-1g35,period_ns,0.7398
-bowhead_rse-1g35,power_mw,167.8
-bowhead_rse-1g35,setup_slack_ns,0.033296
-bowhead_rse-1g35,synth_cells,17974
-bowhead_rse-1g35,timed_endpoints,28161
-bowhead_rse-1g35,wire_length_um,454167
+bowhead_rse-1g35,power_mw,169.489
+bowhead_rse-1g35,setup_slack_ns,0.035017
+bowhead_rse-1g35,synth_cells,18095
+bowhead_rse-1g35,timed_endpoints,28169
+bowhead_rse-1g35,wire_length_um,454680
 bowhead_rse-eco,bench_pass_cycles,550
 bowhead_rse-eco,bench_power_from_ns,2849
 bowhead_rse-eco,bench_power_to_ns,5916
@@ -52,32 +52,32 @@ bowhead_rse-eco,timed_endpoints,28161
 bowhead_rse-eco,wire_length_um,456902
 rse_tile,bench_power_from_ns,8
 rse_tile,bench_power_to_ns,16269
-rse_tile,cell_area_um2,2604.99
+rse_tile,cell_area_um2,2676.68
 rse_tile,core_area_um2,4520.97
 rse_tile,die_area_um2,4852.22
 rse_tile,excepted_endpoints,0
 rse_tile,exceptions,1
-rse_tile,hold_slack_ns,0.012411
+rse_tile,hold_slack_ns,0.004887
 rse_tile,period_ns,0.8138
-rse_tile,power_mw,12.1659
-rse_tile,setup_slack_ns,0.035043
-rse_tile,synth_cells,15524
+rse_tile,power_mw,12.7189
+rse_tile,setup_slack_ns,0.090223
+rse_tile,synth_cells,15899
 rse_tile,timed_endpoints,10714
-rse_tile,wire_length_um,77693.8
+rse_tile,wire_length_um,80117.4
 rse_tile-1g35,bench_power_from_ns,7
 rse_tile-1g35,bench_power_to_ns,14790
-rse_tile-1g35,cell_area_um2,2635.67
+rse_tile-1g35,cell_area_um2,2676.68
 rse_tile-1g35,core_area_um2,4520.97
 rse_tile-1g35,die_area_um2,4852.22
 rse_tile-1g35,excepted_endpoints,0
 rse_tile-1g35,exceptions,1
-rse_tile-1g35,hold_slack_ns,0.013245
+rse_tile-1g35,hold_slack_ns,0.004887
 rse_tile-1g35,period_ns,0.7398
-rse_tile-1g35,power_mw,13.7626
-rse_tile-1g35,setup_slack_ns,0.037185
-rse_tile-1g35,synth_cells,15784
+rse_tile-1g35,power_mw,13.9771
+rse_tile-1g35,setup_slack_ns,0.016223
+rse_tile-1g35,synth_cells,15899
 rse_tile-1g35,timed_endpoints,10714
-rse_tile-1g35,wire_length_um,77225.3
+rse_tile-1g35,wire_length_um,80117.4
 rse_tile-eco,bench_power_from_ns,8
 rse_tile-eco,bench_power_to_ns,16269
 rse_tile-eco,cell_area_um2,2604.99

@@ -408,6 +408,38 @@ ECO; ``tap_valid`` 509.5 ps, share margin 20.5 ps), the reset check, the clock s
 1,073,882 gated edges outside their conditions) and the decap sums (tile
 3,251 cells, 4.17 pF at SS; top 5,020 cells, 10.13 pF).
 
+Worst paths and hand-off
+------------------------
+
+``make worst-paths-grades`` in the same clone, on each grade's sign-off
+parasitics (``build/1g35/worst_paths/GRADE``), agreed with sign-off within
+0.5 ps at every level, mode and corner:
+
+- tile setup at SS: +16.2 ps at 739.8 ps and +90.2 ps at 813.8 ps, the
+  lane multiplier's second stage (``product_rows_imag[75]`` to
+  ``lane_product_q[30]`` of lane 3), as at 1.3 where it was +37.2 ps;
+- tile hold at FF: +4.9 ps, from ``ray_tx_gain[73]`` to lane 3's
+  ``tx_gain_i[1]``, the input path of the first clean sign-off, now against
+  the -25 ps minimum delay;
+- top setup at SS: +34.5 ps and +108.5 ps, the phasor's first
+  micro-rotation stage (``g_stage[0].x[4]`` to ``g_stage[1].x[17]``, 18
+  cell levels, 12 of them AND-OR gates);
+- top hold at FF: +9.4 ps, ``u_tap_port.tap_rd_valid`` to ``tap_swap``;
+- ``shift``: tile +5,683.6 ps, top +332.3 ps in setup, the same hold paths.
+
+``make tap-paths`` shows each tap field's path from its tap word register
+to its ``tap_word`` port at 2 cell levels (the register and its buffer),
+with at least 76.6 ps of slack against the 430 ps budget, and the paths
+from the accumulators into the tap word registers, which now pass the
+saturation, at least +21.0 ps (lane 2, Q).
+
+``make handoff`` in the same clone wrote 22 views in 1 minute 49 s and
+passed its checks: the views' corners at both levels, the spare lists
+(1,205 and 468 cells), the standalone constraints agreeing with the
+project's at every port in ``func``, ``func_1g23`` and ``shift`` at SS, TT
+and FF, and each mode's clock period against its grade's locked limits
+(739.8, 813.8 and 10,000 ps).
+
 Area after each step
 --------------------
 

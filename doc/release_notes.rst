@@ -1,6 +1,159 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is one layout of the engine signed off at two speed grades:
+1.35168 GHz (``func`` at 739.8 ps, the grade of release 1.3) and the
+specification's own 1.2288 GHz (813.8 ps, the grade of releases 1.0 to
+1.2). Scan shift stays at 100 MHz. The function is release 1.3's cycle for
+cycle (and so release 1.2's), and so are the ports, pins, outline,
+floorplan, modes and the top's port budgets in ps. The tile's outputs now
+come straight from registers, and its port budgets are set by group from
+the top's measured shares, so that both levels' own sign-offs bound the
+paths across a tile's edge.
+
+What it is built from
+~~~~~~~~~~~~~~~~~~~~~
+
+- RTL: release 1.3's with one change, the tile's symmetric saturation
+  before its tap word register (commit a4b5f9f); the model and benches are
+  the locked files of 1.3. ``make release-1.2-sources`` checks the model
+  and benches against c87f64c with 1.2's patch applied, and the RTL too
+  but for ``rtl/rse_tile.sv``. ``make rse_tile-rtl-equivalence`` proves the
+  tile's RTL equal to release 1.3's but for the eight saturated register
+  bits, and every output equal from reset.
+- Constraints and configurations: ``func`` at 739.8 ps and, for the
+  1.2288 GHz grade, ``func_1g23.sdc`` at 813.8 ps at both levels; the
+  tile's port budgets by group, fixed times at both grades (ray flags
+  400 ps, phasor 450, receive gains 440, transmit gains 455, lane enables
+  210, reset 250, tap words 430, ``tap_valid`` 530 in ``func``; ``scan_en``
+  3,700 ps and the other groups 2,000 ps in ``shift``; inputs may change
+  25 ps before the tile's mean clock arrival); ``signoff/LEVEL-1g35.toml``
+  and ``signoff/LEVEL.toml`` with each grade's locked limits and
+  ``designs/LEVEL-1g35.json`` and ``designs/LEVEL.json`` at each grade's
+  period.
+- Layouts: ``make signoff SIGNOFF_FLAGS=--record THREADS=8
+  SIGNOFF_JOBS=10`` in a clean clone of commit f4de866, with sign-off
+  command 1.6d. It built both levels from the RTL to GDS in ``build/1g35``
+  and ended ``signoff: 21 passed, 0 failed of 21 steps`` in 78 minutes,
+  with SIGNOFF PASS in all four configurations. Its final DEFs equal byte
+  for byte those of the layouts that the boundary check was run on in
+  ``runs/17_release_1_4.rst``.
+- Release runs: ``signoff run signoff/NAME.toml --release`` on all four
+  configurations in the same clone, on those layouts: SIGNOFF PASS
+  (``rse_tile-1g35`` and ``rse_tile`` 29 checks each, ``bowhead_rse-1g35``
+  30, ``bowhead_rse`` 30).
+- Hand-off views: ``make handoff`` in the same clone, on the same layouts:
+  22 views, with standalone constraints for ``func`` at 739.8 ps,
+  ``func_1g23`` at 813.8 ps and ``shift``; the views' corner check, the
+  spare lists, the constraints against the project's and each mode's clock
+  period against its grade's limits passed.
+
+Each level's final DEF of release 1.4 is its ``5_final.def`` in
+``build/1g35``; both grades judge these same files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``5_final.def``, sha256
+   * - ``rse_tile``
+     - ``1e661f5483f2afaa5a649094029a8058aade752040d6c1d7fcfa3dd2ceb14bd8``
+   * - ``bowhead_rse``
+     - ``bdb96a3d39cf2d220d6d684a1f0fbbe8149ce1367c196787f7404b51040d0afd``
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rse_tile``, 739.8 / 813.8 ps
+     - ``bowhead_rse``, 739.8 / 813.8 ps
+   * - verdict of the recorded runs
+     - SIGNOFF PASS, 28 checks each
+     - SIGNOFF PASS, 29 checks each, ``levels`` among them
+   * - setup at SS, hold at FF (``func``)
+     - +16.2 / +90.2 ps, +4.9 ps
+     - +35.0 / +109.0 ps, +9.4 ps
+   * - setup at SS (``shift``)
+     - +5,683.4 ps
+     - +332.3 ps
+   * - die area against the frozen outline
+     - 4,852.2 of 4,852.3 um2
+     - 82,451.0 of 82,451.1 um2
+   * - static IR drop, VDD and VSS
+     - 0.392%, 0.455% / 0.356%, 0.414% (at most 1%)
+     - 1.584%, 1.417% / 1.442%, 1.290% (at most 2%), each SRAM at 2.75 /
+       2.5 mW
+   * - power at SS on the full-load run
+     - 13.98 / 12.72 mW
+     - 169.5 / 154.3 mW
+   * - coverage of lines and branches
+     - 100%, 100%
+     - 99.6%, 98.5%
+   * - mutants caught, all and control
+     - 29 of 30, 16 of 20
+     - 28 of 30 (2 set aside by the command's rule), 19 of 20
+   * - faults
+     - 3 of 3: the saturation mutants at their new place
+     - none listed
+
+The project's own checks in the same run, on the final layouts: layout
+targets at both levels (tile 59.9% utilization, engine 54.6% of the L,
+widest channel 12.00 um, SLVT 7.9% and 10.6%, flops behind gates 98.5% and
+92.0%), the spare cell checks at both levels (tile 444 gates and top 1,125
+gates, all free), scan shift through all 4 and 16 chains, the reset check,
+the clock-stop check (0 of 1,073,882 gated edges outside their
+conditions), the decap sums, and at each grade flat timing (``func``
++10.5 / +84.5 ps setup and +9.3 ps hold, ``shift`` +332.3 ps and +9.3 ps),
+the power ratios (idle 3.5% / 3.7% and partial load 24.1% / 24.2% of the
+112.79 / 102.65 mW full load) and the tile boundary check (every group
+passing; least share margin 20.5 ps at ``tap_valid``, least need margin
+22.8 / 96.8 ps at ``ray_tx_gain``, least hold margin 12.2 ps at
+``tap_word``).
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Tile RTL: the saturation of each tap field stands before the tap word
+  register, which holds the saturated field; every ``tap_word`` port is a
+  register output behind its own buffer. The view's arc to ``tap_word[0]``
+  fell from 440.1 to 297.0 ps. The three saturation fault cases were
+  rewritten against the new place.
+- Tile constraints: port budgets by group (above) instead of 162.8 ps for
+  every port; synthesis and layout read ``func_layout.sdc``, 20 ps inside
+  every budget and 5 ps inside every minimum input delay. The timing views
+  keep their checks at ``scan_en``.
+- Top: the ECO stage keeps no scan chain ending on a synchronizer's first
+  stage, buffers far loads of a net apart, and searches for pins over 80%
+  of a limit. The top's RTL and floorplan are 1.3's; the fixes at the
+  causes that the boundary record named were tried and not kept
+  (``runs/17_release_1_4.rst``).
+- Sign-off: four configurations, the 1.2288 GHz grade's from main; the
+  tile boundary check is a step of ``make signoff`` at both grades, with
+  flat timing in both modes and the power ratios.
+- Hand-off: standalone constraints for each grade, ``bowhead_rse_func.sdc``
+  at 739.8 ps and ``bowhead_rse_func_1g23.sdc`` at 813.8 ps, and one for
+  ``shift``.
+- The design review's HB-1 to HB-5 are in ``doc/design_review.rst``.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of releases 1.1 to 1.3 below stand but for 1.3's tile boundary,
+which 1.4 closes, and these are added:
+
+- The top's spare pool keeps 1.1's kinds and rules, but its coverage rule
+  laid 80 groups (1,125 gates) on this placement against 1.1's 83 (1,167).
+- ``tap_valid`` keeps the least share margin, 20.5 ps: the return select's
+  fan-out after the pin stays in the top.
+- Release 1.2's tile boundary fails (``make release-1.2-boundary``,
+  ``runs/16_boundary_1_2.rst``); 1.2 is not released again.
+
 Release 1.3
 -----------
 

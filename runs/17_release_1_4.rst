@@ -408,6 +408,15 @@ ECO; ``tap_valid`` 509.5 ps, share margin 20.5 ps), the reset check, the clock s
 1,073,882 gated edges outside their conditions) and the decap sums (tile
 3,251 cells, 4.17 pF at SS; top 5,020 cells, 10.13 pF).
 
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release -j 10`` on all four
+configurations in the same clone, on the same layouts, one after another,
+each into a folder of its own: SIGNOFF PASS for ``rse_tile-1g35`` (29
+checks, 485 s), ``rse_tile`` (29, 672 s), ``bowhead_rse-1g35`` (30,
+1,551 s) and ``bowhead_rse`` (30, 1,506 s).
+
 Worst paths and hand-off
 ------------------------
 

@@ -59,6 +59,19 @@ for the stages after placement and its views are listed in its own sections
 below. ``make sim`` and ``make model-check`` run the top testbench and
 the reference model's test in the simulator, with ``SEED`` (default 1).
 
+A stage runs again when the content of its inputs changes, not their dates.
+Each stage has a stamp in ``build/LEVEL/stamps/`` that holds the sha256 of its
+input files and settings. The stamp is rewritten only when that sum changes,
+and the stage's output depends on the stamp alone. A level adds its stages by
+setting its sources and constraints in ``flow/LEVEL/rules.mk`` and calling the
+``level_rules`` template of the Makefile. The templates ``layout_stage``
+(a stage after placement, with the Liberty corners of its session),
+``view_rules`` (abstract and timing views of a stage), ``timing_rules`` and
+``gds_rules`` add the later steps.
+
+Sign-off at both grades
+-----------------------
+
 Sign-off judges each level with its own bench, named in
 ``designs/LEVEL-1g35.json`` and ``designs/LEVEL.json``, which give every
 bench run ``+period_ns=0.7398`` and ``+period_ns=0.8138`` so that the
@@ -80,18 +93,44 @@ cluster after it and two loads stay at least eight edges apart. The power
 window runs from the first ray to the last tap word (``[power]`` in
 ``signoff/rse_tile.shared.toml``).
 
-``make signoff`` builds the layouts once in ``build/1g35`` and judges them
-at both grades through four configurations: ``signoff/rse_tile-1g35.toml``
-and ``signoff/bowhead_rse-1g35.toml`` at 739.8 ps, ``signoff/rse_tile.toml``
-and ``signoff/bowhead_rse.toml`` at 813.8 ps, each with its grade's locked
-limits, the tile's before the top's. Flat timing, the power ratios and
-the tile boundary check run at each grade into a folder of their own
-(``flat_timing/GRADE``, ``power_ratios/GRADE`` and
-``tile_boundary/GRADE`` under ``build/1g35``), and the other own checks
-once (``signoff.mk``). Releases 1.1 and 1.2 are
-rebuilt by ``make release-1.2`` from a worktree of their sign-off commit
-c87f64c, with that commit's own flow and make files (README, section
-"Release").
+``make signoff`` builds both levels once from the checkout in ``build/1g35``
+(``BUILD``), at 739.8 ps, and judges that one layout through four
+configurations: ``signoff/rse_tile-1g35.toml`` and ``signoff/rse_tile.toml``,
+then ``signoff/bowhead_rse-1g35.toml`` and ``signoff/bowhead_rse.toml``, the
+tile's before the top's. The ``-1g35`` files judge the 1.35168 GHz grade
+(739.8 ps, the locked ``LEVEL-1g35.limits.toml``, 2.75 mW per SRAM); the
+others judge the specification's own 1.2288 GHz (813.8 ps, the locked
+``LEVEL.limits.toml``, 2.5 mW per SRAM), with ``designs/LEVEL.json`` and
+every bench run at ``+period_ns=0.8138``. What both grades share is in
+``signoff/LEVEL.shared.toml``, and the top of each grade reads the tile's
+run of the same grade. The constraints carry each grade's period
+(``constraints/LEVEL/func.sdc`` at 739.8 ps, ``func_1g23.sdc`` at
+813.8 ps; scan shift stays at 100 MHz in ``shift.sdc``).
+
+The project's own checks whose figures depend on the clock run at both
+grades, each into a folder of its grade: flat timing in both modes
+(``build/1g35/flat_timing/GRADE``; the two grades' shift sessions time the
+same paths at the same 10 ns clock), the power ratios
+(``build/1g35/power_ratios/GRADE``, bench runs at 0.7398 and 0.8138 ns) and
+the tile boundary check (``make tile-boundary-1g35`` and
+``tile-boundary-1g23``, into ``build/1g35/tile_boundary/GRADE``). The others
+read no clock period and run once (``signoff.mk``): the layout targets, the
+spare cells, scan shift through every chain, the reset check, the clock
+stop check (at 739.8 ps) and the decap sums. Every one of the 21 steps runs
+even after a failure, and the last line counts them. ``SIGNOFF_JOBS`` sets
+the command's cores apart from the layout's ``THREADS``, and
+``SIGNOFF_FLAGS=--record`` writes the figures to ``runs/signoff.csv``. The
+release runs are ``signoff run signoff/NAME.toml --release`` on all four
+configurations. ``make handoff`` writes the views from the one layout with
+a standalone SDC for each grade (``bowhead_rse_func.sdc`` at 739.8 ps,
+``bowhead_rse_func_1g23.sdc`` at 813.8 ps) and one for ``shift``.
+
+Releases 1.1 and 1.2 are rebuilt by ``make release-1.2`` from a worktree of
+their sign-off commit c87f64c, with that commit's own flow and make files
+(``doc/release_notes.rst``, section "Rebuilding earlier releases").
+
+Pictures and cell counts
+------------------------
 
 ``make images`` draws the final layouts of both levels into ``doc/images/``.
 OpenROAD draws the blocks and the placed cells, registers and clock gates in
@@ -105,15 +144,149 @@ synthesized netlist in ``build/`` (``scripts/cell_breakdown.py``), prints the
 table and writes it to ``build/cell_breakdown/LEVEL.txt``. It builds nothing,
 so a missing netlist fails.
 
-A stage runs again when the content of its inputs changes, not their dates.
-Each stage has a stamp in ``build/LEVEL/stamps/`` that holds the sha256 of its
-input files and settings. The stamp is rewritten only when that sum changes,
-and the stage's output depends on the stamp alone. A level adds its stages by
-setting its sources and constraints in ``flow/LEVEL/rules.mk`` and calling the
-``level_rules`` template of the Makefile. The templates ``layout_stage``
-(a stage after placement, with the Liberty corners of its session),
-``view_rules`` (abstract and timing views of a stage), ``timing_rules`` and
-``gds_rules`` add the later steps.
+Make targets
+------------
+
+Besides the stage targets above, and each level's views under its own
+sections, make has the targets below. The three that concern the top alone
+(the notch test of its abstract, the spine's mouth and the split of the
+boundary paths' time) are listed in ``doc/flow_top.rst``, section "Make
+targets of the top".
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make ci``
+     - the landing checks: sign-off's lock, design, bench, coverage and
+       mutant checks at both levels through the 1.35168 GHz configurations
+       (the tile's with its fault cases), lock, design and bench through the
+       1.2288 GHz ones, the rerun rule's cases, the model's own
+       test, the clock stop check and its faults, the worktree of release
+       1.2's sign-off commit (the first step of ``make release-1.2``) and
+       the sources against 1.2's, the tile through placement with its
+       equivalence, layout target and early sign-off checks at both grades,
+       the tile's views with their corner check and its cases, and the
+       top's synthesis with its early sign-off at both grades; the test
+       command of the repository. A sign-off run whose only fault is a bench
+       refused as it starts ("Text file busy") is made once more, and the
+       first run's log is kept (``scripts/bench_run.sh``)
+   * - ``make rse_tile-gds``, ``make bowhead_rse-gds``
+     - a level from RTL to GDS in ``build/1g35`` (``THREADS`` defaults to 4)
+   * - ``make signoff``
+     - release 1.4: both levels to GDS once, ``signoff run`` on the four
+       configurations of the two grades and the project's own checks on the
+       final layouts, those that depend on the clock at both grades;
+       ``SIGNOFF_JOBS`` sets the command's cores and
+       ``SIGNOFF_FLAGS=--record`` writes the figures to
+       ``runs/signoff.csv``
+   * - ``make release-1.2``
+     - releases 1.1 and 1.2 rebuilt in a worktree of c87f64c with its own
+       make, into ``build/release_1_2/build``, and both 1.2 ECO DEFs
+       checked against the release notes' sums
+   * - ``make release-1.2-sources``
+     - ``model/`` and ``tb/`` against c87f64c's with
+       ``eco/release_1_2.patch`` applied, file for file, and ``rtl/`` too
+       but for the files that release 1.4 changes
+   * - ``make release-1.2-boundary``
+     - the boundary check at 813.8 ps on release 1.2's rebuilt layouts with
+       1.2's constraints (``build/release_1_2/tile_boundary/``)
+   * - ``make tile-pin-places``
+     - ``flow/rse_tile/pins.txt`` written anew from the rebuilt 1.2 tile
+   * - ``make tile-boundary-1g35``, ``make tile-boundary-1g23``,
+       ``make tile-boundary-cases``
+     - every tile pin against its group's budget and minimum delay, setup
+       at SS and hold at FF, in both modes, with views and flat, at each
+       grade (``build/1g35/tile_boundary/GRADE/report.txt``;
+       ``make tile-boundary`` runs both), and the check on seven bad inputs
+   * - ``make rse_tile-rtl-equivalence``, ``make
+       rse_tile-rtl-equivalence-cases``
+     - the tile's RTL against release 1.3's, register for register but for
+       the eight saturated bits and from reset on every output, and each job
+       on a bad candidate
+   * - ``make clock-stop-check``, ``make clock-stop-faults``
+     - every gated clock rises only where its gate may open and reset sets
+       its state, on the bench's own runs, and the 13 faults it must catch
+   * - ``make worst-paths``, ``make worst-paths-grades``
+     - the three worst setup paths at SS and hold paths at FF of each
+       level's final layout in each mode, with where their time goes, on
+       sign-off's parasitics (``build/1g35/worst_paths/``); run after
+       sign-off, whose folder ``PATHS_SIGNOFF_DIR`` may name. It includes
+       ``make tap-paths``, the worst setup slack of each tap field of the
+       tile from its accumulator to the tap word registers and on to the
+       ``tap_word`` ports (``build/1g35/worst_paths/rse_tile/tap_paths.txt``);
+       ``make worst-paths-grades`` runs it for each grade on that grade's
+       sign-off run (``build/1g35/worst_paths/GRADE``)
+   * - ``make handoff``
+     - from the final layouts: the top's GDS, L-shaped abstract and Liberty
+       per corner, the tile's Liberty per corner, the netlists, SPEF per
+       corner and spare cell lists of both levels and the standalone SDC of
+       each mode in ``build/1g35/handoff``; it fails on a missing, empty or
+       dependent view, on a spare cell list whose count differs from its
+       level's final DEF, and on a Liberty view without its own corner's
+       delays
+   * - ``make spare-trial``, ``make LEVEL-spares``
+     - the trial mappings of the representative changes onto the spare
+       kinds (``runs/spare_trial.csv``), and the spare cells of a final
+       layout against its placement, ties, coverage and pool
+   * - ``make decap-cells``, ``make decap-added``
+     - the decap cells' capacitance and leakage in the circuit simulator, and
+       their sums in each level's final layout
+   * - ``make check-faults``
+     - the project's own checks on damaged copies of their inputs, the
+       release check on the rebuilt 1.2 tile among them
+   * - ``make check-view-corners``
+     - the corner check of the Liberty views, which ``make rse_tile-views``,
+       ``make bowhead_rse-views`` and ``make handoff`` run (every delay table
+       slower from FF to TT to SS, so that no view carries another corner's
+       delays), on damaged copies of the tile's fast view
+   * - ``make check-bench-race``
+     - the rule by which the landing checks make a sign-off run once more,
+       on cut-down reports and with a stand-in for the command: only a run
+       whose every unmet item is a refused bench is made again, once
+   * - ``make sim``, ``make model-check``
+     - the testbench and the model's own test in the simulator
+
+Repository
+----------
+
+The repository holds the design, its flow and checks, and their records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - contents
+   * - ``doc/``
+     - specification, interface note, design review, flow notes,
+       integration notes and release notes
+   * - ``rtl/``, ``model/``, ``tb/``, ``sim/``
+     - RTL, reference model, testbench, simulation models of the kit's
+       memory and clock gate
+   * - ``constraints/``
+     - SDC by level and mode
+   * - ``flow/``, ``tools/``
+     - the layout scripts by level and stage; the tool layer (see
+       ``tools/README.rst`` for the tools, their versions and the tool
+       behind each step)
+   * - ``signoff/``, ``designs/``
+     - sign-off configurations of both grades (``LEVEL-1g35`` at
+       1.35168 GHz, ``LEVEL`` at 1.2288 GHz) and what they share
+       (``LEVEL.shared.toml``), locked limits and open items
+   * - ``eco/``
+     - the change of release 1.2 to the RTL, model and benches as a patch,
+       folded into ``rtl/``, ``model/`` and ``tb/`` at 1.3 and kept as the
+       record that ``make release-1.2-sources`` applies
+   * - ``release.mk``, ``boundary.mk``, ``boundary_paths.mk``
+     - the rebuild of releases 1.1 and 1.2, the checks against them and
+       1.2's boundary; the tile boundary check; the split of the boundary
+       paths' time
+   * - ``scripts/``, ``tests/cases/``
+     - the project's own checks, and the damaged inputs that each is seen to
+       fail on (``make check-faults``)
+   * - ``runs/``
+     - the table of runs and a record of each run that decided something
 
 Tile
 ----
@@ -611,7 +784,7 @@ Since release 1.3 folds the patch into the RTL, these scripts and their
 rules are no longer in this tree. They are those of commit c87f64c, release
 1.2's sign-off commit, and ``make release-1.2`` runs them in a worktree of
 that commit, with its own make, and checks the result against the sums of
-1.2 (README, section "Release").
+1.2 (``doc/release_notes.rst``, section "Rebuilding earlier releases").
 
 In the sign-off run of ``runs/13_release_1_2.rst`` the change connected 64
 spare gates and changed 204 nets: 80 routed whole and 124 that kept their

@@ -459,8 +459,8 @@ flow's ``5_final.gds``.
 Hand-off
 ~~~~~~~~
 
-``make handoff`` writes the views for chip integration to ``build/handoff``,
-with a ``README.txt`` that lists them, and ends with a check that fails on a
+``make handoff`` writes the views for chip integration to
+``build/1g35/handoff``, with a ``README.txt`` that lists them, and ends with a check that fails on a
 missing or empty view or on constraints that read another file
 (``make handoff-bad-inputs`` shows each check fail on a spoiled copy).
 The spare cell list of each level is written from its final DEF by
@@ -536,7 +536,8 @@ since the top took no change of its own.
 The stage, its rules and its configuration are those of commit c87f64c,
 release 1.2's sign-off commit. Since release 1.3 they are no longer in this
 tree, and ``make release-1.2`` runs the stage in a worktree of that commit
-with its own make (README, section "Release").
+with its own make (``doc/release_notes.rst``, section "Rebuilding earlier
+releases").
 
 In the sign-off run of ``runs/13_release_1_2.rst`` the copied DEF and
 netlist were the 1.1 top's byte for byte. Timed with the ECO tile's views,
@@ -653,3 +654,24 @@ ones that the ECO stage buffers. Since release 1.1 the return stages of
 ``u_tile_5`` and ``u_tile_6`` and the receive gains of tiles 0, 1 and 7
 stand in the north strip, and their buses no longer cross this cut
 (``runs/11_spine_mouth.rst``).
+
+Make targets of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+These targets concern the top alone. The others, the hand-off among them,
+are listed in ``doc/flow.rst``, section "Make targets".
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make boundary-paths``
+     - where the top's share of the worst boundary paths goes: skew,
+       clock-to-output, buffer trees, wire against the straight distance,
+       logic after the pin, setup, and the tile's need
+   * - ``make handoff-notch-test``
+     - the abstract placed and routed in a small chip, with cells in the notch
+   * - ``make bowhead_rse-mouth``
+     - the nets across the spine's mouth by kind, the router's expected
+       crowding there and a map of routing demand (``build/1g35/mouth/``)

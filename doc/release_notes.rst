@@ -1,6 +1,111 @@
 Release notes
 =============
 
+Each release is one speed grade of the same engine, but for release 1.4,
+which signs off one layout at two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - grade
+     - what it is
+     - how it is built
+   * - 1.0
+     - 1.2288 GHz (813.8 ps)
+     - the first hand-off
+     - ``git checkout ddb5a87`` and ``make signoff``
+   * - 1.1
+     - 1.2288 GHz
+     - 1.0 with spare cells in the base layers and two register groups
+       moved off the spine's mouth
+     - the base build of ``make release-1.2``
+   * - 1.2
+     - 1.2288 GHz
+     - symmetric tap saturation, a metal-only change on 1.1's layouts
+     - ``make release-1.2``
+   * - 1.3
+     - 1.35168 GHz (739.8 ps)
+     - 1.2's function closed at 739.8 ps, laid out again in 1.2's outline
+       and pins
+     - ``git checkout b9b5f12`` and ``make signoff``
+   * - 1.4
+     - 1.35168 GHz and 1.2288 GHz, one layout
+     - 1.3's function with the tile's outputs straight from registers and
+       its port budgets set by group from the top's measured shares; the
+       layout built at 739.8 ps and signed off at both grades
+     - ``make signoff``
+
+Releases 1.0 to 1.2 run at 1.2288 GHz and release 1.3 at 1.35168 GHz.
+Each release's own section below gives what it is built from, its sign-off
+figures, its changes and its known limitations.
+
+Closed at each release
+----------------------
+
+Closed at 1.1: sign-off at both levels, in a whole run and in a release
+run; the outline goals; every target of the table; the spare cells and
+their checks; the hand-off views with the spare cell lists, and the
+integration notes (``doc/integration.rst``), with the abstract tested in a
+small chip (``make handoff-notch-test``).
+
+Closed at 1.2: the change in metal and vias on the 1.1 tile, on M1 to M3
+and V1 and V2 only; the tile's ECO sign-off and the top's sign-off with the
+ECO tile, in the recorded and in the release run; the base check of both
+levels; every own check on the ECO layouts; the hand-off from the ECO
+layouts; the clock stop check for the mutants that survive sign-off.
+
+Closed at 1.3: sign-off of both levels at 739.8 ps, with every own check
+on its layouts; the outline and pins of 1.2, with the tile's core frozen
+and its pins from a table; release 1.2's RTL, model and benches as the
+sources of 1.3; the rebuild of releases 1.1 and 1.2 from a worktree of
+their sign-off commit (``make release-1.2``); the design review's SG-3 and
+SG-4 with their runs.
+
+Closed at 1.4: the tile boundary (SG-2 of 1.3, HB-1 to HB-5 of 1.4 in
+``doc/design_review.rst``): the tile's outputs straight from registers,
+port budgets by group from the routed layouts, the boundary check per pin
+in both modes and both grades as a step of ``make signoff``, passing; the
+one layout signed off at both grades from main, all four configurations
+SIGNOFF PASS in its sign-off run, with every own check that depends on the
+clock at both grades; release 1.2's boundary reported once
+(``runs/16_boundary_1_2.rst``).
+
+Rebuilding earlier releases
+---------------------------
+
+Release 1.0 stays buildable: ``git checkout ddb5a87`` and ``make signoff``
+rebuild its layouts (final DEF ``cb728d32...`` for the tile and
+``cad93875...`` for the top), and its hand-off views came from commit
+2952ae5, whose changes after ddb5a87 touch only the top's abstract.
+
+Release 1.3 is rebuilt with ``git checkout b9b5f12`` and ``make signoff``
+(see its section below).
+
+Closing 1.3 changed the clock periods in the constraints and the synthesis
+and placement settings, which 1.1's base build reads, so 1.1 and 1.2 are
+rebuilt from their own tree. ``make release-1.2`` makes
+``build/release_1_2/tree`` a git worktree of commit c87f64c, the whole tree
+(RTL, model, benches, flow, constraints, tools and make files), and runs
+that tree's own make into ``build/release_1_2/build``: it builds release
+1.1's layouts, stops unless each final DEF hashes to the sum that 1.1
+recorded, and makes 1.2's ECO on both levels. The 1.2 sums in
+release 1.2's section below then judge both ECO DEFs
+(``scripts/check_base.py``). At commit 5805e90 it found both equal, in
+8 minutes 11 s at four threads, and so it did in the clean clone of b9b5f12
+after that clone's sign-off run, with an empty build folder (6 minutes
+54 s; ``runs/14_release_1_3.rst``).
+
+The rebuild runs no sign-off. Release 1.2's sign-off, own checks and
+hand-off, and release 1.1's ``make signoff-1.1``, stay make targets of
+commit c87f64c and so of the worktree; none of them was run there at 1.3.
+The sign-off command's lock check, run inside the worktree,
+compares the worktree with a lock folder beside the worktree. There is
+none, so it reports that nothing was compared (LOCK N/A). Against release
+1.3's locked files it fails on 6 of 10: release 1.2 kept its benches and
+model as 1.1's, with the patch applied only under ``build/eco/src``, and
+the grade's two limits files did not exist at c87f64c.
+
 Release 1.4
 -----------
 
@@ -9,7 +114,8 @@ Release 1.4 is one layout of the engine signed off at two speed grades:
 specification's own 1.2288 GHz (813.8 ps, the grade of releases 1.0 to
 1.2). Scan shift stays at 100 MHz. The function is release 1.3's cycle for
 cycle (and so release 1.2's), and so are the ports, pins, outline,
-floorplan, modes and the top's port budgets in ps. The tile's outputs now
+floorplan, channels, modes and the top's port budgets in ps. The top's RTL
+and floorplan are release 1.3's. The tile's outputs now
 come straight from registers, and its port budgets are set by group from
 the top's measured shares, so that both levels' own sign-offs bound the
 paths across a tile's edge.
@@ -21,9 +127,10 @@ What it is built from
   before its tap word register (commit a4b5f9f); the model and benches are
   the locked files of 1.3. ``make release-1.2-sources`` checks the model
   and benches against c87f64c with 1.2's patch applied, and the RTL too
-  but for ``rtl/rse_tile.sv``. ``make rse_tile-rtl-equivalence`` proves the
-  tile's RTL equal to release 1.3's but for the eight saturated register
-  bits, and every output equal from reset.
+  but for ``rtl/rse_tile.sv``, the files that release 1.4 changes
+  (``RELEASE_1_4_RTL`` in ``release.mk``). ``make rse_tile-rtl-equivalence``
+  proves the tile's RTL equal to release 1.3's but for the eight saturated
+  register bits, and every output equal from reset.
 - Constraints and configurations: ``func`` at 739.8 ps and, for the
   1.2288 GHz grade, ``func_1g23.sdc`` at 813.8 ps at both levels; the
   tile's port budgets by group, fixed times at both grades (ray flags
@@ -50,6 +157,11 @@ What it is built from
   ``func_1g23`` at 813.8 ps and ``shift``; the views' corner check, the
   spare lists, the constraints against the project's and each mode's clock
   period against its grade's limits passed.
+- Worst paths: ``make worst-paths-grades`` in the same clone gave the
+  worst paths of both grades within 0.5 ps of sign-off
+  (``runs/17_release_1_4.rst``).
+- Pictures: the layout pictures in ``doc/images`` (``make images``) are of
+  these layouts.
 
 Each level's final DEF of release 1.4 is its ``5_final.def`` in
 ``build/1g35``; both grades judge these same files.
@@ -116,26 +228,98 @@ passing; least share margin 20.5 ps at ``tap_valid``, least need margin
 22.8 / 96.8 ps at ``ray_tx_gain``, least hold margin 12.2 ps at
 ``tap_word``).
 
+The utilization targets fixed the outline when it was derived at the RTL
+freeze of 1.0, from the first synthesis with an allowance for taps, the
+clock tree and repair. The outline has stayed frozen since, so cells added
+later raise the figure inside it: 1.1's spare cells, the top's repair
+buffers, at 1.3 the layout at 739.8 ps, and at 1.4 the tile's tighter port
+paths (tile +41.1 um2 on 1.3's) and the top's repair and hold buffers (its
+own cells +172.2 um2, ``runs/17_release_1_4.rst``). The plan keeps the
+engine at or below 55% of the L and the tile at or below about 60.3% of its
+core. The layout target check holds each figure within 3 points of its
+target.
+
+Power figures are at SS on the final netlists with extracted parasitics,
+from the bench's runs at each grade's clock. The power ratios run the top
+bench on the final netlists of the top and its eight tiles: at full load
+the standard cells draw 112.79 mW and the memories 27.12 mW at 739.8 ps,
+102.65 mW and 24.74 mW at 813.8 ps. Sign-off's own power figures (tile
+13.98 / 12.72 mW on the tile bench's full-load run; top 169.5 / 154.3 mW,
+which counts each tile at that figure and each memory at its Liberty power
+plus its 2.75 / 2.5 mW) are not the ratios' full load, in which the tiles
+run at the top's load. The memories have a typical timing view only, so
+every figure that rests on them (timing into and out of the SRAMs, their
+power in the IR drop) is an estimate. Decap cells
+(``runs/09_decap_cells.rst``) add capacitance that ``make decap-added``
+sums; the Liberty has no view of them, so no power figure counts their
+leakage.
+
 Changes since release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Tile RTL: the saturation of each tap field stands before the tap word
-  register, which holds the saturated field; every ``tap_word`` port is a
-  register output behind its own buffer. The view's arc to ``tap_word[0]``
-  fell from 440.1 to 297.0 ps. The three saturation fault cases were
-  rewritten against the new place.
-- Tile constraints: port budgets by group (above) instead of 162.8 ps for
-  every port; synthesis and layout read ``func_layout.sdc``, 20 ps inside
-  every budget and 5 ps inside every minimum input delay. The timing views
-  keep their checks at ``scan_en``.
-- Top: the ECO stage keeps no scan chain ending on a synchronizer's first
-  stage, buffers far loads of a net apart, and searches for pins over 80%
-  of a limit. The top's RTL and floorplan are 1.3's; the fixes at the
-  causes that the boundary record named were tried and not kept
+- Tile RTL: the tile's symmetric saturation moved before the tap word
+  register (commit a4b5f9f), so every output of the tile is a register
+  output behind its own buffer. The register now holds the saturated field
+  (``16'h8000`` is stored as ``16'h8001``), and the port shows the same
+  word at the same edge. The view's arc to ``tap_word[0]`` fell from
+  440.1 ps to 297.0 ps on the final layout. The three saturation fault
+  cases were rewritten against the new place in the same commit, and each
+  fails the tile's bench in sign-off's fault check. ``make
+  rse_tile-rtl-equivalence`` proves the rest of the tile equal to release
+  1.3's register for register, and every output equal from reset, the
+  eight saturated bits included; its cases fail on bad candidates
   (``runs/17_release_1_4.rst``).
+- Top: the boundary record of 1.3 (``runs/15_boundary_1_3.rst``, ``make
+  boundary-paths``) named three causes in the top: the return select's
+  256-load fan-out after ``tap_valid``, one west arm register a bit for six
+  tiles on both sides of the spine, and the receive gains' last stage
+  120 um from three tiles' pins. The fixes were tried on layouts and none
+  was kept (``runs/17_release_1_4.rst``): rebuilding the ``tap_valid``
+  select from a top register would change what a disabled tile's return
+  stage holds; a second west arm stage cut the ray in-shares by 50 to
+  110 ps but raised the out-shares and the scan enable tree and left the
+  top's setup at +6.1 ps (or missing by 12.1 ps in its first place); the
+  receive gains beside their pins cut their share to 177.8 ps but pushed
+  ``ray_control`` over its margin. The top's RTL and floorplan are 1.3's.
+  The top's ECO stage keeps no scan chain ending on a synchronizer's first
+  stage, buffers far loads of a net apart, and searches for pins over 80% of
+  a limit.
+- Tile constraints: the tile's port budgets are set by group, instead of
+  162.8 ps for every port, fixed times at both grades
+  (``constraints/rse_tile/func_clock.sdc``, ``shift.sdc`` and the
+  ``[[timing.port]]`` tables of both tile configurations), from the routed
+  layouts: ``ray_control`` 400, ``ray_phasor`` 450, ``ray_rx_gain`` 440,
+  ``ray_tx_gain`` 455, ``lane_en`` 210, ``rst`` 250, ``tap_word`` 430 and
+  ``tap_valid`` 530 ps in ``func``; ``scan_en`` 3,700 ps in ``shift`` (the
+  top's 2.0 ns input budget, its scan enable tree of up to 1.6 ns, and a
+  margin) and 2.0 ns for every other group. An input may change 25 ps
+  before the tile's mean clock arrival; outputs hold until it. This is the
+  second setting of the budgets and the third of the minimum delays: the
+  first budgets failed the boundary check on four groups, and the clean
+  sign-off of the second missed the tile's hold at FF by 0.1 ps at an
+  input that the constraints let change 30 ps early
+  (``runs/17_release_1_4.rst``). Synthesis and layout read
+  ``func_layout.sdc``, which adds 20 ps to every budget and 5 ps to every
+  input's early change, so that the tile keeps those margins.
+- Boundary check: the check (``make tile-boundary-1g35``,
+  ``tile-boundary-1g23``, ``scripts/tile_boundary.tcl``) judges every tile
+  pin against its own group's budget: setup at SS (the top's share plus 20
+  ps within the budget, and the budget plus the tile's need plus 20 ps
+  within the period less the uncertainty) and hold at FF (the top's earliest
+  change at an input no earlier than the tile's minimum input delay, its
+  hold requirement at an output within the tile's minimum output delay), in
+  ``func`` for the functional ports and in ``shift`` for ``scan_en``,
+  ``scan_in*`` and ``scan_out*``, with the tiles as timing views and flat,
+  at both grades. It is a step of ``make signoff``. ``make
+  tile-boundary-cases`` sees it fail on seven bad inputs, one of them a pin
+  over its own group's budget while the other groups pass, and one in
+  ``shift``. The timing views are now written without the ``scan_en`` case
+  analysis, so that they keep the checks at ``scan_en`` that the top's shift
+  mode times.
 - Sign-off: four configurations, the 1.2288 GHz grade's from main; the
   tile boundary check is a step of ``make signoff`` at both grades, with
-  flat timing in both modes and the power ratios.
+  flat timing in both modes and the power ratios (``doc/flow.rst``, section
+  "Sign-off at both grades").
 - Hand-off: standalone constraints for each grade, ``bowhead_rse_func.sdc``
   at 739.8 ps and ``bowhead_rse_func_1g23.sdc`` at 813.8 ps, and one for
   ``shift``.
@@ -144,15 +328,74 @@ Changes since release 1.3
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-Those of releases 1.1 to 1.3 below stand but for 1.3's tile boundary,
-which 1.4 closes, and these are added:
+Those of releases 1.1 to 1.3 below stand, but for 1.3's tile boundary,
+which 1.4 closes. The items open at release 1.4 are these, each with its
+figure and reason:
 
-- The top's spare pool keeps 1.1's kinds and rules, but its coverage rule
-  laid 80 groups (1,125 gates) on this placement against 1.1's 83 (1,167).
-- ``tap_valid`` keeps the least share margin, 20.5 ps: the return select's
-  fan-out after the pin stays in the top.
 - Release 1.2's tile boundary fails (``make release-1.2-boundary``,
-  ``runs/16_boundary_1_2.rst``); 1.2 is not released again.
+  ``runs/16_boundary_1_2.rst``, and release 1.2's section below); 1.2 is
+  not released again.
+- The top's spare pool keeps 1.1's kinds and placement rules, but the
+  coverage rule lays its groups on the placement at hand: 80 groups of
+  1,125 gates on the layout of 1.4 against 1.1's 83 of 1,167 (82 of 1,153
+  at 1.3). The tile's pool is 1.1's exactly. Every spare is free and the
+  spare checks pass.
+- The top's fixes at the causes that the boundary record named were tried
+  and not kept (``runs/17_release_1_4.rst``); the budgets hold the shares
+  as they are. ``tap_valid`` keeps the least share margin, 20.4 ps on the
+  layout that passed the boundary check and 20.5 ps in the sign-off run,
+  since the return select's fan-out after the pin stays in the top.
+- The memories (``fakeram_256x128``) have a typical timing view and no
+  layout, so their timing (derated by 10%), their power (2.75 mW each at
+  the grade's clock in the IR analysis) and the GDS's empty memory cells are
+  the chip's to replace.
+- IR drop is judged with the supply fed at each level's pins: at
+  1.35168 GHz the top's 1.58% and the tile's 0.39% on ``VDD`` leave 1.03%
+  of the 3% per rail for the chip's grid (1.20% at 1.2288 GHz, 1.44% and
+  0.36%), which no run here checks, since there is no bump map.
+- At 1.1 the spine's mouth beside ``u_tile_0`` no longer held the die's
+  tightest place, but that no place there is above what detailed routing
+  can fill was not shown: the router names only the tightest place (then
+  elsewhere, at 126%) and still expected 92 violations in the mouth's box
+  (``runs/11_spine_mouth.rst``). This was not measured again on the
+  layouts of 1.3 and 1.4. The west arm's trunk, which feeds tiles on both
+  sides of the mouth, must cross it by the frozen RTL, and the top's ECO
+  stage stays as the guard against long detours.
+- The top's worst slew at SS is 0.278 ns against the 0.32 ns limit (0.272
+  ns at 1.3); the top's ECO stage searches for pins over 80% of a limit,
+  since sign-off's extraction read one 12% slower than the flow's.
+- The spare cells have no allowance in the sign-off structure check, which
+  reports nothing on them and fails an allowance that matches no finding.
+- Sign-off's mutant check still leaves survivors at both levels (tile 29 of
+  30 and 16 of 20 caught, top 28 of 30 and 19 of 20, in the sign-off runs of
+  both grades): they hold clock-gate enables open or change the reset terms
+  of enables and valid bits. They are 1.1's survivors; the tile's numbered
+  22 at 1.3 and 1.4 is the change at ``rtl/rse_lane.sv`` line 37 that 1.1
+  numbered 21. None changes a port output that the specification fixes, and
+  sign-off's bench may not look inside the design. The project's own check
+  ``make clock-stop-check``, which watches every gated clock and the state
+  that reset sets through the design's hierarchy, catches all eight of them
+  (``make clock-stop-faults``, in the landing checks); sign-off does not
+  count it.
+- Sign-off's RTL check of the top proves all but 65 of its 16,478 compare
+  points in the runs of 1.4 (66 at 1.3); those, products of the scale
+  stage (``u_scale.product_i_high``), rest on 20,000 random cycles without
+  a difference.
+- The hand-off constraints name the reference register that the project's
+  timer resolves at each corner; sign-off's SDC script may pick other
+  registers, whose clock arrivals lay 0.7, 0.8 and 0.7 ps from them at SS,
+  TT and FF in the hand-off of 1.1 (``doc/integration.rst``).
+- The decap cells' effect on supply droop within a cycle is not measured
+  by any check here.
+- The sign-off command runs its benches side by side, and once, in the
+  landing checks at commit 72f9696, a bench script of the tile's mutant
+  check was refused as it started ("Text file busy"): the check ended ERROR
+  with none of its mutants judged, and CI failed. This is a fault of the
+  command's run, not of the design, and is left to the command. The landing
+  checks make such a run once more, whole, when every unmet item of its
+  report is that refusal, and count only the second verdict; the first
+  run's log stays beside it. ``make signoff`` does not: a sign-off run that
+  ends so is run again by hand, and the record says so.
 
 Release 1.3
 -----------
@@ -295,7 +538,8 @@ added:
   the top's paths into and out of the tiles is positive, but the top's
   share of the period is up to 377.8 ps in and 482.8 ps out against the
   tile's 162.8 ps budgets, so the tile's own sign-off does not bound these
-  paths; the top's timing and flat timing cover them.
+  paths; the top's timing and flat timing cover them. Release 1.4 closes
+  it.
 - Each SRAM draws 2.75 mW in the top's IR analysis, its 2.5 mW at
   1.2288 GHz scaled with the clock; the memories' views stay typical only,
   so that figure and the timing into and out of them remain estimates.
@@ -343,7 +587,9 @@ What it is built from
   DEFs, GDS files and sign-off figures, but the top's configuration then
   held a ``[frozen]`` table and ECO goals, and ended OPEN, and FAIL in its
   release run: it asked for a frozen comparison that a level with no change
-  does not have, and it was removed (``runs/13_release_1_2.rst``).
+  does not have, and it was removed (``runs/13_release_1_2.rst``). The
+  worst paths and the picture of the change were made on those layouts
+  with that commit's make.
 
 Each level's final DEF of release 1.2 is its ECO stage's ``6_eco.def``,
 which ``make release-1.2`` rebuilds with its worktree of c87f64c, under
@@ -496,6 +742,23 @@ Those of release 1.1 below stand, and these are added:
 - On the patched RTL, sign-off's mutant check caught 29 of 30 drawn
   mutants of the tile (16 of 20 in its control logic) and 28 of 30 of the
   top (19 of 20), as at 1.1.
+
+Tile boundary
+~~~~~~~~~~~~~
+
+Release 1.2 has one open item, its tile boundary. ``make
+release-1.2-boundary`` runs the boundary check of release 1.4 at 813.8 ps
+on 1.2's rebuilt layouts with 1.2's own constraints, and it ends FAIL on 9
+of 11 port groups (``runs/16_boundary_1_2.rst``). Every path across a
+tile's edge meets timing in the top's own timing, with views and flat
+(``func`` setup at least +80.3 ps, hold at least +25.0 ps), but the top
+takes up to 524.9 ps where the tile's budgets allow 162.8 ps, ``scan_en``
+takes 2,678.5 ps against its 2.0 ns, and ``ray_rx_gain`` and ``lane_en``
+change up to 11.4 ps before the tile's minimum input delay of 0. The
+tile's own sign-off therefore does not bound these paths: for release 1.2
+the top's timing with the tile's views, and flat timing for ``scan_en`` in
+``shift``, is the bound, and it must be run again after any change of the
+tile. Release 1.2 is not released again.
 
 Release 1.1
 -----------
@@ -716,7 +979,8 @@ Changes since the sign-off at 9ab2fd3
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-See the README's release section: typical-only memory views and no memory
+Each of these stays open at release 1.4, with the figures of its own runs
+(see its known limitations): typical-only memory views and no memory
 layout; IR drop fed at the block pins, with 1.28% of the 3% left to the
 chip's grid and not checked here; the full spine mouth, which the ECO stage
 guards; mutant survivors in clock-gate enables and reset terms; the port

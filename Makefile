@@ -204,3 +204,4 @@ include signoff.mk
 include release.mk
 include boundary.mk
 include boundary_paths.mk
+include buffers.mk

@@ -622,3 +622,14 @@ each level.
      - 3,856.3 um2 of the top's cells (3,991.2 with taps), engine 54.6%,
        1,205 spare cells, IR 1.58% / 1.44%
      - 17_release_1_4.rst
+   * - release 1.4's final layouts, buffers and inverters counted by cause
+       (``make bowhead_rse-buffers rse_tile-buffers``, no layout built)
+     - top
+     - final
+     - +30.4 / 0
+     - +9.3
+     -
+     -
+     - 9,133 added cells, 797.6 um2, 8.29 mW: long wire 3,977, hold 2,361
+       (1,832 would meet without them), scan enable 1,387; tile 1,734
+     - 19_top_buffers_1_4.rst

@@ -68,7 +68,19 @@ if {[llength $gates]} {
 set_layout_estimate -figures {leak_price 0.15}
 
 # SYNTHESIS
-synthesize -stages $out/stages
+# Where the level names a VCD of its ports at work (SYNTH_ACTIVITY, scope
+# SYNTH_ACTIVITY_SCOPE), sizes and structure are chosen with a price on the
+# power of that run: 1% of power is worth 1% of area, and four builds at high
+# effort are made, of which the best by that price stands. With the
+# layout's prices (hooks/power_prices.tcl), one build at medium effort took
+# the tile's full-load figure at sign-off from 13.70 to 13.26 mW, and four
+# at high effort to 13.02 mW (runs/20_power_attempt_1.rst).
+set power_options {}
+if {[info exists env(SYNTH_ACTIVITY)] && $env(SYNTH_ACTIVITY) ne ""} {
+  read_activity -scope $env(SYNTH_ACTIVITY_SCOPE) $env(SYNTH_ACTIVITY)
+  set power_options {-power 1 -effort high -tries 4}
+}
+synthesize -stages $out/stages {*}$power_options
 write_netlist $out/netlist.v
 write_register_record $out/reports/registers.tsv
 

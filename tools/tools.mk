@@ -19,7 +19,10 @@ spare_trial_synthesis_command = $(GATESYN) --top $(1) $(foreach lib,$(2),--lib $
 # $(1) is an OpenROAD Tcl script, $(2) its log.
 layout_command = $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 layout_hooks = PNR_HOOK_PLACE_REPORTS=tools/hooks/place_reports.tcl PNR_HOOK_CLOCK_REPORTS=tools/hooks/clock_reports.tcl \
-  PNR_HOOK_ROUTE_REPORTS=tools/hooks/route_reports.tcl PNR_HOOK_ROUTABILITY=tools/hooks/routability.tcl
+  PNR_HOOK_ROUTE_REPORTS=tools/hooks/route_reports.tcl PNR_HOOK_ROUTABILITY=tools/hooks/routability.tcl \
+  PNR_HOOK_POWER_PRICES=tools/hooks/power_prices.tcl
+# The hooks that change a layout, which its stages' stamps count.
+layout_stage_hooks = tools/hooks/power_prices.tcl
 
 # SIMULATION
 # $(1) is the top module, $(2) the source files, $(3) the seed.
@@ -129,6 +132,15 @@ endef
 # SCAN SHIFT SIMULATION
 # The driver appends "-f FILES --top NAME"; cell timing is left out.
 scan_simulation_command = $(POPPY) sim -nospecify --threads $(THREADS) --seed $(SEED)
+
+# PORT ACTIVITY
+# A bench run that dumps the signals of its top two scopes as a VCD, cut at
+# $(4) ps; the layout's power pricing reads the ports from it. $(1) is the
+# top module, $(2) the source files and plusargs, $(3) the seed and $(5) the
+# file. The run passes only when it was cut there. The file's date line is
+# fixed, so that the same run gives the same content.
+port_activity_simulation_command = { $(POPPY) sim --threads 1 -nospecify $(2) --top $(1) --seed $(3) -vcd $(5) --public-depth 2 \
+  -timeout $(4) --status $(5).status --status-ended; grep -qx 'timeout [0-9]*' $(5).status && sed -i '1s/^\$$date .*\$$end$$/$$date none $$end/' $(5); }
 
 # SIMULATION WITH ACTIVITY
 # A netlist run without timing checks, cut at the end of a window. $(1) is

@@ -205,3 +205,4 @@ include release.mk
 include boundary.mk
 include boundary_paths.mk
 include buffers.mk
+include power.mk

@@ -633,3 +633,14 @@ each level.
      - 9,133 added cells, 797.6 um2, 8.29 mW: long wire 3,977, hold 2,361
        (1,832 would meet without them), scan enable 1,387; tile 1,734
      - 19_top_buffers_1_4.rst
+   * - release 1.4's final layouts, power ratios' runs split by group and
+       unit (``make power-breakdown``, no layout built)
+     - both
+     - final
+     -
+     -
+     -
+     -
+     - full load at 739.8 ps: tile 11.616 mW (clock 2.975, logic 5.696,
+       repair 1.227), top's own cells 19.784 mW (18.003 mW at 813.8 ps)
+     - 18_power_breakdown_1_4.rst

@@ -204,3 +204,42 @@ rse_tile-rtl-equivalence-cases:
 	$(call tile_rtl_case,saturation_on_bit1,tests/cases/equivalence/saturation_on_bit1.patch)
 	$(call rtl_register_equivalence_recipe,rse_tile_compared,$(RELEASE_1_3_TILE_SOURCES) $(TILE_COMPARED),$(addprefix $(EQ_TILE_RTL_DIR)/cases/saturation_on_bit1/,$(rse_tile_SOURCES)) $(TILE_COMPARED),$(EQ_TILE_RTL_DIR)/cases/saturation_on_bit1/registers,$(LIBERTY_SS),1)
 .PHONY: rse_tile-rtl-equivalence rse_tile-rtl-equivalence-cases
+
+# RTL EQUIVALENCE WITH RELEASE 1.4: THE MULTIPLIER
+# Release 1.5 writes each Booth row of rtl/rse_tile_multiply.sv without
+# copies of its sign, with the rows' sign constants summed into the last
+# row: the lanes' first multiplier stage drew 4.75 mW of the tile's 13.98 mW
+# in release 1.4's breakdown (runs/18_power_breakdown_1_4.rst), and each of
+# its columns above a row's bit 18 reduced up to twelve copies of signs.
+# The carry-save rows that the lanes and the receive multiply hold in their
+# registers therefore differ from 1.4's, and their sums do not: the job
+# compares both versions joined across those registers
+# (tests/equivalence/rse_tile_multiply_composed.sv), every product of every
+# pair of operands as the lanes and the receive multiply read it. The rest
+# of the tile must be 1.4's, file for file, which the first line checks;
+# with it, the tile's registers but the rows, and its outputs, are 1.4's.
+# The case shifts the sign constants by one place and must end as not
+# equivalent.
+RELEASE_1_4_COMMIT = f4de8669e84b4d3837fffeb76e2ec60c66f502c2
+RELEASE_1_4_MULTIPLY = $(EQ_TILE_RTL_DIR)/release_1_4/rtl/rse_tile_multiply.sv
+MULTIPLY_COMPOSED = tests/equivalence/rse_tile_multiply_composed.sv
+
+define release_1_4_multiply
+	rm -rf $(EQ_TILE_RTL_DIR)/release_1_4 && mkdir -p $(EQ_TILE_RTL_DIR)/release_1_4
+	git archive $(RELEASE_1_4_COMMIT) rtl/rse_tile_multiply.sv | tar -x -C $(EQ_TILE_RTL_DIR)/release_1_4
+endef
+
+rse_tile-multiply-equivalence:
+	git diff --quiet $(RELEASE_1_4_COMMIT) -- $(filter-out rtl/rse_tile_multiply.sv,$(rse_tile_SOURCES)) \
+	  || { echo "tile RTL: files other than rtl/rse_tile_multiply.sv differ from release 1.4 FAIL"; exit 1; }
+	$(release_1_4_multiply)
+	$(call rtl_register_equivalence_recipe,rse_tile_multiply_composed,$(RELEASE_1_4_MULTIPLY) $(MULTIPLY_COMPOSED),rtl/rse_tile_multiply.sv $(MULTIPLY_COMPOSED),$(EQ_TILE_RTL_DIR)/multiply,$(LIBERTY_SS))
+
+rse_tile-multiply-equivalence-cases:
+	$(release_1_4_multiply)
+	rm -rf $(EQ_TILE_RTL_DIR)/cases/multiply_sign_row_shifted && mkdir -p $(EQ_TILE_RTL_DIR)/cases/multiply_sign_row_shifted/rtl
+	cp rtl/rse_tile_multiply.sv $(EQ_TILE_RTL_DIR)/cases/multiply_sign_row_shifted/rtl
+	patch -d $(EQ_TILE_RTL_DIR)/cases/multiply_sign_row_shifted -p1 -s --no-backup-if-mismatch < tests/cases/equivalence/multiply_sign_row_shifted.patch
+	$(call rtl_register_equivalence_recipe,rse_tile_multiply_composed,$(RELEASE_1_4_MULTIPLY) $(MULTIPLY_COMPOSED),$(EQ_TILE_RTL_DIR)/cases/multiply_sign_row_shifted/rtl/rse_tile_multiply.sv $(MULTIPLY_COMPOSED),$(EQ_TILE_RTL_DIR)/cases/multiply_sign_row_shifted/job,$(LIBERTY_SS),1)
+.PHONY: rse_tile-multiply-equivalence rse_tile-multiply-equivalence-cases
+

@@ -75,12 +75,13 @@ module rse_tile_multiply (
     end
 
     // The +1 of a negated row sits in the empty low bits of the next row of
-    // its product. The last two and the bias share one row at weight 2^10.
+    // its product. The last two and the bias share one row at weight 2^10,
+    // with the rows' sign constants, which lie at 2^19 and above.
     for (int j = 1; j < DIGITS; j++) begin
       rows[j][2*j-2] = negate1[j-1];
       rows[DIGITS+j][2*j-2] = negate2[j-1];
     end
-    rows[2*DIGITS] = '0;
+    rows[2*DIGITS] = sign_row();
     rows[2*DIGITS][2*DIGITS-2] = negate1[DIGITS-1] ^ negate2[DIGITS-1] ^ bias;
     rows[2*DIGITS][2*DIGITS-1] = (negate1[DIGITS-1] & negate2[DIGITS-1]) | (negate1[DIGITS-1] & bias) | (negate2[DIGITS-1] & bias);
 
@@ -93,7 +94,12 @@ module rse_tile_multiply (
     return {rows[3*ROWS-7], rows[3*ROWS-8], rows[3*ROWS-9]};
   endfunction
 
-  // One row x * digit << shift, inverted for a negative digit; the +1 of the negation is placed by the caller
+  // One row x * digit << shift, inverted for a negative digit; the +1 of the
+  // negation is placed by the caller. The row is the 19-bit two's complement
+  // value with its sign bit inverted and no sign extension: -s * 2^18 is
+  // (1 - s) * 2^18 - 2^18, and the -2^18 of every row, shifted, is summed
+  // once into sign_row(). The columns above each row's bit 18 then hold no
+  // copies of its sign.
   function automatic row_t booth_row(
     input logic signed [17:0] x,
     input logic               one,
@@ -101,17 +107,31 @@ module rse_tile_multiply (
     input logic               invert,
     input int                 shift
   );
-    row_t magnitude;
+    logic [18:0] magnitude;
+    logic [18:0] value;
 
     if (one) begin
-      magnitude = WIDTH'(x);
+      magnitude = 19'(x);
     end else if (two) begin
-      magnitude = WIDTH'(x) << 1;
+      magnitude = {x, 1'b0};
     end else begin
       magnitude = '0;
     end
 
-    return (invert ? ~magnitude : magnitude) << shift;
+    value = invert ? ~magnitude : magnitude;
+    return WIDTH'({~value[18], value[17:0]}) << shift;
+  endfunction
+
+  // The sum of -2^(2j+18) over the DIGITS rows of both products, modulo 2^WIDTH
+  function automatic row_t sign_row();
+    row_t sum;
+
+    sum = '0;
+    for (int j = 0; j < DIGITS; j++) begin
+      sum = sum - (row_t'(2) << (2 * j + 18));
+    end
+
+    return sum;
   endfunction
 
   // Last carry-save row and the carry-propagate adder

@@ -52,14 +52,14 @@ $(1)_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREA
   FLOW_COMMON=flow/common SDC_FUNC=$$($(1)_SDC_FUNC) SDC_VIEWS=$$($(1)_SDC_VIEWS) \
   MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
   MACRO_LIBS_SS="$$($(1)_MACRO_LIBS_SS)" MACRO_LIBS_TT="$$($(1)_MACRO_LIBS_TT)" MACRO_LIBS_FF="$$($(1)_MACRO_LIBS_FF)" \
-  $(layout_hooks)
+  $(layout_hooks) $$($(1)_LAYOUT_ENV)
 
-$(BUILD)/$(1)/stamps/synthesis.sha256: $$($(1)_MACRO_LIBS) FORCE
-	$$(call content_stamp,$$@,$$($(1)_SOURCES) $$($(1)_SDC_FILES) $$($(1)_MACRO_LIBS) tools/synth.tcl,$$($(1)_BLACKBOXES) $$($(1)_MACRO_LIBS) $(PLATFORM_DIR))
+$(BUILD)/$(1)/stamps/synthesis.sha256: $$($(1)_MACRO_LIBS) $$($(1)_ACTIVITY_VCD) FORCE
+	$$(call content_stamp,$$@,$$($(1)_SOURCES) $$($(1)_SDC_FILES) $$($(1)_MACRO_LIBS) $$($(1)_ACTIVITY_VCD) tools/synth.tcl,$$($(1)_BLACKBOXES) $$($(1)_MACRO_LIBS) $(PLATFORM_DIR) $$($(1)_SYNTH_ENV))
 
 $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/stamps/synthesis.sha256
 	rm -rf $(BUILD)/$(1)/synth && mkdir -p $(BUILD)/$(1)/synth
-	env SYNTH_TOP=$(1) SYNTH_SOURCES="$$($(1)_SOURCES)" SYNTH_SDC=$$($(1)_SDC_FUNC) SYNTH_OUT=$(BUILD)/$(1)/synth \
+	env $$($(1)_SYNTH_ENV) SYNTH_TOP=$(1) SYNTH_SOURCES="$$($(1)_SOURCES)" SYNTH_SDC=$$($(1)_SDC_FUNC) SYNTH_OUT=$(BUILD)/$(1)/synth \
 	  SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(synthesis_command) > $(BUILD)/$(1)/synth/synthesis.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synthesis.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(BUILD)/$(1)/synth/synthesis.log
@@ -70,8 +70,8 @@ $(BUILD)/$(1)/stamps/floorplan.sha256: $(BUILD)/$(1)/synth/netlist.v $$($(1)_MAC
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sha256
 	env $$($(1)_ENV) $$(call layout_command,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/1_floorplan.log) > /dev/null
 
-$(BUILD)/$(1)/stamps/place.sha256: $(BUILD)/$(1)/1_floorplan.odb FORCE
-	$$(call content_stamp,$$@,$$< flow/$(1)/place.tcl $$(wildcard flow/$(1)/setup.tcl) $(FLOW_COMMON_FILES) $$($(1)_SDC_FILES) $$($(1)_MACRO_LIBS),$(PLATFORM_DIR))
+$(BUILD)/$(1)/stamps/place.sha256: $(BUILD)/$(1)/1_floorplan.odb $$($(1)_STAGE_INPUTS) FORCE
+	$$(call content_stamp,$$@,$$< flow/$(1)/place.tcl $$(wildcard flow/$(1)/setup.tcl) $(FLOW_COMMON_FILES) $$($(1)_SDC_FILES) $$($(1)_MACRO_LIBS) $$($(1)_STAGE_INPUTS),$(PLATFORM_DIR) $$($(1)_LAYOUT_ENV))
 
 $(BUILD)/$(1)/2_place.odb: $(BUILD)/$(1)/stamps/place.sha256
 	env $$($(1)_ENV) $$(call layout_command,flow/$(1)/place.tcl,$(BUILD)/$(1)/2_place.log) > /dev/null
@@ -101,8 +101,8 @@ endef
 # Liberty corners of its session. A level's setup.tcl and limits.tcl, where
 # it has them, are read by several of its stages.
 define layout_stage
-$(BUILD)/$(1)/stamps/$(3).sha256: $(BUILD)/$(1)/$(2).odb FORCE
-	$$(call content_stamp,$$@,$$< flow/$(1)/$(4) $$(wildcard flow/$(1)/setup.tcl flow/$(1)/limits.tcl) $(FLOW_COMMON_FILES) $$($(1)_SDC_FILES) $$($(1)_MACRO_LIBS_SS) $$($(1)_MACRO_LIBS_FF),$(PLATFORM_DIR) $(5))
+$(BUILD)/$(1)/stamps/$(3).sha256: $(BUILD)/$(1)/$(2).odb $$($(1)_STAGE_INPUTS) FORCE
+	$$(call content_stamp,$$@,$$< flow/$(1)/$(4) $$(wildcard flow/$(1)/setup.tcl flow/$(1)/limits.tcl) $(FLOW_COMMON_FILES) $$($(1)_SDC_FILES) $$($(1)_MACRO_LIBS_SS) $$($(1)_MACRO_LIBS_FF) $$($(1)_STAGE_INPUTS),$(PLATFORM_DIR) $(5) $$($(1)_LAYOUT_ENV))
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/stamps/$(3).sha256
 	env $$($(1)_ENV) CORNERS="$(5)" $$(call layout_command,flow/$(1)/$(4),$(BUILD)/$(1)/$(3).log) > /dev/null

@@ -243,3 +243,20 @@ rse_tile-multiply-equivalence-cases:
 	$(call rtl_register_equivalence_recipe,rse_tile_multiply_composed,$(RELEASE_1_4_MULTIPLY) $(MULTIPLY_COMPOSED),$(EQ_TILE_RTL_DIR)/cases/multiply_sign_row_shifted/rtl/rse_tile_multiply.sv $(MULTIPLY_COMPOSED),$(EQ_TILE_RTL_DIR)/cases/multiply_sign_row_shifted/job,$(LIBERTY_SS),1)
 .PHONY: rse_tile-multiply-equivalence rse_tile-multiply-equivalence-cases
 
+# PORT DRIVERS
+# Each functional output of the final tile has release 1.4's buffer,
+# inverter and register (flow/rse_tile/port_drivers.tsv, written by
+# scripts/port_drivers.py from 1.4's final netlist; the layout sets them
+# after placement and holds them). The cases must pass on a matching table
+# and fail on a resized driver and on a buffer inserted before the inverter.
+PORT_DRIVER_PORTS = tap_valid|tap_word\[\d+\]
+
+rse_tile-port-drivers: $(BUILD)/rse_tile/5_final.odb
+	python3 scripts/port_drivers.py --check flow/rse_tile/port_drivers.tsv $(BUILD)/rse_tile/5_final.v '$(PORT_DRIVER_PORTS)'
+
+port-drivers-cases:
+	python3 scripts/port_drivers.py --check tests/cases/port_drivers/table.tsv tests/cases/port_drivers/netlist.v 'q|p'
+	! python3 scripts/port_drivers.py --check tests/cases/port_drivers/resized.tsv tests/cases/port_drivers/netlist.v 'q|p'
+	! python3 scripts/port_drivers.py --check tests/cases/port_drivers/table.tsv tests/cases/port_drivers/buffered.v 'q|p'
+	@echo "port drivers cases: a matching table passes, a resized driver and an inserted buffer fail PASS"
+.PHONY: rse_tile-port-drivers port-drivers-cases

@@ -1,6 +1,6 @@
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/reports.tcl
-read_stage 4_route
+read_stage 4_vt
 set ::clock_tree_built 1
 read_constraints
 

@@ -2,15 +2,21 @@ source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/scan_stitch.tcl
 source $::env(FLOW_COMMON)/scan_enable_tree.tcl
 source $::env(FLOW_COMMON)/spares.tcl
+source $::env(FLOW_COMMON)/port_drivers.tcl
 read_stage 1_floorplan
 read_constraints
+run_hook power_prices
 
 # GLOBAL PLACEMENT
 # The scan enable is left alone here and buffered by location below.
+# The outputs' inverters and their nets to the pins are held too, for the
+# port drivers below.
 set scan_enable [get_nets -of_objects [get_ports scan_en]]
 set_dont_touch $scan_enable
+set port_chains [hold_port_chains [file join [file dirname [info script]] port_drivers.tsv]]
 global_placement -timing_driven -density 0.65
 unset_dont_touch $scan_enable
+release_port_chains $port_chains
 
 # SPARE CELLS
 # Spare gates for later metal-only changes, fixed here, before the chains,
@@ -45,6 +51,13 @@ puts "scan enable tree: $loads loads, $buffers buffers"
 # arc to tap_word[0] where the tile's own timing gave 484 ps.
 buffer_ports -inputs
 buffer_ports -outputs
+
+# PORT DRIVERS
+# Every functional output keeps release 1.4's cells from the register to the
+# pin (port_drivers.tsv, written from 1.4's final netlist by
+# scripts/port_drivers.py): the top's share of each port's path and the
+# tile's timing views count on them.
+puts "port drivers: [apply_port_drivers [file join [file dirname [info script]] port_drivers.tsv]] outputs"
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

@@ -4,6 +4,7 @@ source $::env(FLOW_COMMON)/decap.tcl
 read_stage 3_cts
 set ::clock_tree_built 1
 read_constraints
+run_hook power_prices
 
 # ROUTING LAYERS
 # Signals route on M2 to M6 and the clock on M4 to M6, below the top's M7.

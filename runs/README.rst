@@ -644,3 +644,8 @@ each level.
      - full load at 739.8 ps: tile 11.616 mW (clock 2.975, logic 5.696,
        repair 1.227), top's own cells 19.784 mW (18.003 mW at 813.8 ps)
      - 18_power_breakdown_1_4.rst
+   * - 20
+     - release 1.5 tile power, attempt 1 (committed flow at 4712524)
+     - tile 12.818 mW at 739.8 ps, setup -22.4 ps and hold -4.7 ps at
+       sign-off: not usable
+     - 20_power_attempt_1.rst

@@ -18,3 +18,14 @@ sdc = ["constraints/bowhead_rse/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bowhead_rse/shift.sdc"]
+
+# RELEASE 1.5 GOAL
+# The top's own cells: its power less its macros (seven memories at
+# 2.75 mW, eight tiles at the tile's own sign-off figure). Release 1.4's
+# recorded power_mw of 169.489 mW less 7 x 2.75 and 8 x 13.977 mW leaves
+# 38.423 mW, from which the goal is 10% lower. The 1.4 value is derived
+# from recorded figures, not read from a report of macro_power_mw.
+[[goal]]
+figure = "top_own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 34.58

@@ -13,3 +13,10 @@ sdc = ["constraints/rse_tile/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rse_tile/shift.sdc"]
+
+# RELEASE 1.5 GOAL
+# Full-load power of the tile bench at sign-off, 10% below release 1.4's
+# 13.977 mW at 739.8 ps.
+[[goal]]
+figure = "power_mw"
+max = 12.58

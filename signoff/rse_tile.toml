@@ -13,3 +13,10 @@ sdc = ["constraints/rse_tile/func_1g23.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rse_tile/shift.sdc"]
+
+# RELEASE 1.5 GOAL
+# Full-load power of the tile bench at sign-off, 10% below release 1.4's
+# 12.719 mW at 813.8 ps.
+[[goal]]
+figure = "power_mw"
+max = 11.45

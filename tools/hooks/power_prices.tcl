@@ -6,6 +6,6 @@
 # each stage sets them again.
 if {[info exists ::env(POWER_TEST_VCD)] && $::env(POWER_TEST_VCD) ne ""} {
   set_power_test -input_vcd $::env(POWER_TEST_VCD) -scope $::env(POWER_TEST_SCOPE)
-  set_opt_config -area_per_power 1 -spend_slack 1
+  set_opt_config -area_per_power 1 -spend_slack 0 -area_per_period 20 -close_reachable 1
   puts "power prices: $::env(POWER_TEST_VCD), scope $::env(POWER_TEST_SCOPE)"
 }

@@ -25,6 +25,58 @@ stage_reports 4_route_global
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 12
+
+# HOLD ENDS LEFT AT SCAN INPUTS
+# Hold repair leaves an end inside its margin where its buffer would take
+# setup slack from another path through the same driver: a scan input
+# behind an ungated launch, such as tap_fields to the accumulators' SI
+# (4.7 ps short at sign-off in the first layout of this flow,
+# runs/20_power_attempt_1.rst). Each such scan input gets a buffer at its
+# own pin, which no functional path passes; up to three rounds. Any other
+# end left below 6 ps is only reported here, and sign-off judges it.
+proc hold_ends_below {margin_ps} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  return $ends
+}
+set scan_hold_buffers 0
+foreach round {1 2 3} {
+  set scan_ends {}
+  foreach end [hold_ends_below 12] {
+    lassign $end pin slack
+    if {[string match */SI $pin]} {
+      lappend scan_ends $pin
+    } elseif {$round == 1 && $slack < 6.0} {
+      puts [format "hold end left below 6 ps: %s %.1f ps" $pin $slack]
+    }
+  }
+  if {![llength $scan_ends]} {
+    break
+  }
+  foreach pin $scan_ends {
+    incr scan_hold_buffers
+    # The net or the register may be a held port driver's (a register
+    # whose output also drives its port): they are released for the
+    # insertion alone, and the port path keeps its cells.
+    set sta_pin [get_pins [string map {[ \\[ ] \\]} $pin]]
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    set held {}
+    foreach object [list [$iterm getNet] [$iterm getInst]] {
+      lappend held [list $object [$object isDoNotTouch]]
+      $object setDoNotTouch 0
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $sta_pin \
+      -buffer_name scan_hold_$scan_hold_buffers -net_name scan_hold_net_$scan_hold_buffers
+    foreach object_held $held {
+      lassign $object_held object was_held
+      $object setDoNotTouch $was_held
+    }
+  }
+  estimate_parasitics -global_routing
+}
+puts "scan input hold buffers: $scan_hold_buffers, ends left inside 12 ps: [llength [hold_ends_below 12]]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/4_route_congestion_repair.rpt
 check_placement -verbose

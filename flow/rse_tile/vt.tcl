@@ -87,6 +87,67 @@ if {$after_setup < $before_setup - 0.05 && $after_setup < $keep_ps} {
   error "threshold classes: worst setup fell from $before_setup to $after_setup ps"
 }
 
+# INPUT PATHS HELD FOR HOLD
+# An input whose window is narrow carries a chain of hold buffers in RVT:
+# in a trial layout of release 1.5 (attempt 3, runs/21_power_attempts_2_3.rst)
+# ray_tx_gain to lane 1's transmit gain took five buffers, 200 ps at SS, and
+# ended at +10.0 ps in sign-off's setup and +10.1 ps in hold. In the layout
+# of this flow no input path is that short, and the step changes no cell
+# (its log line counts them). An LVT twin is some 15% faster at
+# SS and only a few ps at FF. On each input path that misses the layout's
+# setup target by more than PORT_SETUP_PS (its port margin is 20 ps), the
+# hold buffers become LVT one at a time, the slowest first, while the
+# endpoint keeps HOLD_KEEP_PS of hold at FF, until the path meets that
+# figure; a buffer whose twin leaves less hold goes back.
+set port_setup_ps -5.0
+set hold_keep_ps 8.0
+proc pin_slack {name property} {
+  set value [get_property [get_pins [string map {[ \\[ ] \\]} $name]] $property]
+  if {![string is double -strict $value]} {
+    error "threshold classes: no $property at $name"
+  }
+  return $value
+}
+set input_swaps 0
+set input_returned 0
+foreach path [find_timing_paths -path_delay max -slack_max $port_setup_ps -group_path_count 1000 -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  if {[get_ports -quiet [get_full_name $start]] eq ""} {
+    continue
+  }
+  set end [get_full_name [get_property $path endpoint]]
+  set chain {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set inst [get_cells -quiet -of_objects $pin]
+    if {$inst ne "" && [string match hold* [get_full_name $inst]] && [get_property $pin direction] eq "output"} {
+      lappend chain [list [expr {$arrival - $previous}] [get_full_name $inst]]
+    }
+    set previous $arrival
+  }
+  foreach link [lsort -real -decreasing -index 0 $chain] {
+    if {[pin_slack $end slack_max] >= $port_setup_ps} {
+      break
+    }
+    set name [lindex $link 1]
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(.+)_ASAP7_75t_R$} $master -> base]} {
+      continue
+    }
+    replace_cell [get_cells $name] ${base}_ASAP7_75t_L
+    if {[pin_slack $end slack_min] < $hold_keep_ps} {
+      replace_cell [get_cells $name] $master
+      incr input_returned
+    } else {
+      incr input_swaps
+    }
+  }
+}
+puts [format "input paths: %d hold buffers made LVT, %d taken back; worst setup %.1f ps, hold %.1f ps" \
+  $input_swaps $input_returned [worst_slack -max] [worst_slack -min]]
+
 # The DEF and database keep the routes; the parasitics are the route
 # stage's, since no wire changed.
 write_stage 4_vt

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $::env(FLOW_COMMON)/reports.tcl
-read_stage 4_eco
+read_stage 4_vt
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -34,7 +34,8 @@ $(BUILD)/bowhead_rse/1_floorplan.odb: $(bowhead_rse_MACRO_LEFS) $(bowhead_rse_MA
 $(eval $(call layout_stage,bowhead_rse,2_place,3_cts,clock.tcl,SS FF))
 $(eval $(call layout_stage,bowhead_rse,3_cts,4_route,route.tcl,SS FF))
 $(eval $(call layout_stage,bowhead_rse,4_route,4_eco,eco.tcl,SS FF))
-$(eval $(call layout_stage,bowhead_rse,4_eco,5_final,final.tcl,SS FF))
+$(eval $(call layout_stage,bowhead_rse,4_eco,4_vt,vt.tcl,SS FF))
+$(eval $(call layout_stage,bowhead_rse,4_vt,5_final,final.tcl,SS FF))
 
 $(eval $(call timing_rules,bowhead_rse,5_final))
 $(eval $(call gds_rules,bowhead_rse,5_final))
@@ -43,8 +44,9 @@ $(BUILD)/bowhead_rse/stamps/gds_5_final.sha256: $(bowhead_rse_TILE_GDS)
 bowhead_rse-clock: $(BUILD)/bowhead_rse/3_cts.odb
 bowhead_rse-route: $(BUILD)/bowhead_rse/4_route.odb
 bowhead_rse-eco: $(BUILD)/bowhead_rse/4_eco.odb
+bowhead_rse-vt: $(BUILD)/bowhead_rse/4_vt.odb
 bowhead_rse-final: $(BUILD)/bowhead_rse/5_final.odb
-.PHONY: bowhead_rse-clock bowhead_rse-route bowhead_rse-eco bowhead_rse-final
+.PHONY: bowhead_rse-clock bowhead_rse-route bowhead_rse-eco bowhead_rse-vt bowhead_rse-final
 
 # HAND-OFF VIEWS
 # The abstract LEF and one Liberty view per corner of the final top. The

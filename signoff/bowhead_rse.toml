@@ -19,12 +19,13 @@ name = "shift"
 sdc = ["constraints/bowhead_rse/shift.sdc"]
 
 # RELEASE 1.5 GOAL
-# The top's own cells: its power less its macros (seven memories at
-# 2.75 mW, eight tiles at the tile's own sign-off figure). Release 1.4's
-# recorded power_mw of 154.284 mW less 7 x 2.75 and 8 x 12.719 mW leaves
-# 33.282 mW, from which the goal is 10% lower. The 1.4 value is derived
-# from recorded figures, not read from a report of macro_power_mw.
+# The top's own cells: sign-off's power less its macros (the memories and
+# the tiles as the power check counts them). Release 1.4's layouts, built
+# again from f4de866 (the tile's figures equal to its recorded ones), gave
+# power_mw 52.533 and macro_power_mw 41.965 mW at 813.8 ps with --only power,
+# so 10.569 mW of the top's own (runs/22_top_power_attempts.rst); the goal is
+# 10% lower.
 [[goal]]
 figure = "top_own_power_mw"
 value = "power_mw - macro_power_mw"
-max = 29.95
+max = 9.51

@@ -171,6 +171,66 @@ foreach round {1 2 3 4 5 6 7 8 9 10} {
     break
   }
 }
+# PATHS NEAR THE LIMIT
+# Sign-off's extraction read the return chain's hop from stage 6 to stage
+# 0, a long wire behind a weak register and a hold-buffer cell, at +9.7 ps
+# where this stage read over 20 ps (runs/22_top_power_attempts.rst). On
+# every path under NEAR_PS here, each RVT cell that is not a hold buffer,
+# a clock cell or a boundary cell becomes LVT, the slowest first, until the
+# path reaches NEAR_PS, if its end keeps HOLD_KEEP_PS of hold at FF.
+set near_ps 30.0
+set hold_keep_ps 8.0
+set faster 0
+set faster_returned 0
+foreach path [find_timing_paths -path_delay max -slack_max $near_ps -group_path_count 1000 -endpoint_path_count 1] {
+  set end [get_pins -quiet [get_property $path endpoint]]
+  if {$end eq ""} {
+    continue
+  }
+  set links {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && $previous ne "" && [get_property $pin direction] eq "output"} {
+      lappend links [list [expr {$arrival - $previous}] [get_full_name $cell]]
+    }
+    set previous $arrival
+  }
+  foreach link [lsort -real -decreasing -index 0 $links] {
+    if {[get_property $end slack_max] >= $near_ps} {
+      break
+    }
+    set name [lindex $link 1]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [string match hold* $name] || [dict exists $boundary $name] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+)_ASAP7_75t_R$} $master -> base] || [regexp {^(SDF|DFF|ICG)} $base]} {
+      continue
+    }
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock || [$db findMaster ${base}_ASAP7_75t_L] eq "NULL"} {
+      continue
+    }
+    replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] ${base}_ASAP7_75t_L
+    if {[get_property $end slack_min] < $hold_keep_ps} {
+      replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $master
+      incr faster_returned
+    } else {
+      incr faster
+    }
+  }
+}
+puts [format "threshold classes: %d cells on paths under %.0f ps made LVT, %d taken back" $faster $near_ps $faster_returned]
+
 set after_setup [worst_slack -max]
 set after_hold [worst_slack -min]
 puts [format "threshold classes: %d of %d LVT and SLVT candidates made RVT, %d taken back; worst setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \

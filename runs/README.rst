@@ -644,8 +644,36 @@ each level.
      - full load at 739.8 ps: tile 11.616 mW (clock 2.975, logic 5.696,
        repair 1.227), top's own cells 19.784 mW (18.003 mW at 813.8 ps)
      - 18_power_breakdown_1_4.rst
-   * - 20
-     - release 1.5 tile power, attempt 1 (committed flow at 4712524)
-     - tile 12.818 mW at 739.8 ps, setup -22.4 ps and hold -4.7 ps at
-       sign-off: not usable
+   * - release 1.5 tile power, attempt 1 (committed flow at 4712524):
+       12.818 mW at 739.8 ps, not usable
+     - tile
+     - final, sign-off
+     - -22.4 / -60.9
+     - -4.7
+     -
+     -
+     -
      - 20_power_attempt_1.rst
+   * - release 1.5 tile power, attempt 2 (repair prices, scan input hold
+       buffers): 13.017 mW at 739.8 ps, 11.842 mW at 813.8 ps; kept.
+       Attempt 3 (constant row registers, 12.849 mW) stopped: proof
+       undecided, its top failed flat setup and the boundary check
+     - tile
+     - final, sign-off
+     - +18.4 / 0
+     - +5.4
+     - 0
+     - 0
+     - 2,657 um2, 59%
+     - 21_power_attempts_2_3.rst
+   * - release 1.5 top power: threshold classes after the ECO stage, near
+       paths LVT; own cells 11.341 mW at 739.8 ps by sign-off (1.4 rebuilt:
+       11.601), 19.398 mW in the breakdown (19.784); engine 105.796 mW
+     - top
+     - final, sign-off
+     - +21.0 / 0
+     - +8.3
+     - 0 after global route; 101 edges rerouted after repair
+     - 0
+     -
+     - 22_top_power_attempts.rst

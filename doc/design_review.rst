@@ -14,7 +14,11 @@ release 1.4, the tile's port budgets bounded by the top and one layout
 signed off at both grades, was read against the requirements, the locked
 limits, the flow notes' port budgets, the 1.3 run record, the integration
 notes' clock arrivals, the tile's RTL and fault cases, the boundary script
-and the make files, with no flow run (HB-1 to HB-5). Each finding
+and the make files, with no flow run (HB-1 to HB-5). The plan for
+release 1.5, power recovery on the same engine, was read against the
+requirements, the 1.4 run record, the sign-off configurations, the power
+ratios' script and the sign-off command's power check and goals, with no
+flow run (PW-1 to PW-5). Each finding
 below has the failing case, its severity, the fix now in the specification
 or the plan, and the test or run that covers it. A finding whose run belongs
 to a later release stays open until that run is made. Test names are runs of the top testbench
@@ -436,6 +440,85 @@ to a later release stays open until that run is made. Test names are runs of the
        of ``tap_valid``'s share, the return select fed from a register of
        the top, was not taken, since a disabled tile's return stage would
        no longer follow 1.3 cycle for cycle
+   * - PW-1
+     - Attempts judged at placement or after the tree have no power figure,
+       and setup still moves by up to 28.6 ps before routing; a +10 ps
+       floor read under the layout's constraints already fails on 1.4.
+     - high
+     - Every attempt is judged on its routed and extracted layout with the
+       commands that gave 1.4's figures (sign-off's power and slack checks
+       with ``--only``, each with its own ``--out``; power ratios; flat
+       timing; the boundary check), and the +10 ps floor is read under
+       sign-off's constraints.
+     - run: ``runs/21_power_attempts_2_3.rst`` (tile attempts 2 and 3 and
+       four trials, each with sign-off power and slack; attempt 3's top with
+       flat timing and the boundary check) and
+       ``runs/22_top_power_attempts.rst`` (the top's attempts with sign-off
+       power and slack, the breakdown, flat timing and the boundary check).
+       The floor rejected two layouts that the layout's own reports passed:
+       the top at +9.7 ps and attempt 3's top at +9.2 ps flat. The final
+       layouts' figures are in ``runs/23_release_1_5.rst``
+   * - PW-2
+     - The tile's goal met exactly leaves the engine at about 101.6 mW
+       (92.5 mW), over its 101.5 (92.4) mW target, with the top's own cells
+       only held level.
+     - medium
+     - The top's own cells get their own target, 10% below their measured
+       1.4 figure, so that the two level targets together give the
+       engine's.
+     - run: the power ratios' breakdown of 1.4
+       (``runs/18_power_breakdown_1_4.rst``) and of the final layouts at
+       both grades (``runs/22_top_power_attempts.rst``): engine 105.796 mW
+       (target 101.5) and 96.248 mW (92.4), top's own cells 19.398 and
+       17.647 mW (targets 17.81 and 16.20). Neither level met its target,
+       so the engine's is missed; both goals stand open in
+       ``signoff/pending``
+   * - PW-3
+     - The top's ``power_mw`` counts each tile at the tile's own run, so
+       the tiles' saving alone would pass a goal on it; the top's own
+       figure at 1.4 was never recorded.
+     - medium
+     - The top's own cells measured on 1.4's layouts at both grades; a
+       goal with the ``value`` ``power_mw - macro_power_mw`` in both top
+       configurations; the power ratios' breakdown in any case.
+     - run: ``runs/22_top_power_attempts.rst``: 1.4's layouts built again
+       from f4de866 (the tile's figures equal to the recorded 13.977 and
+       12.719 mW) gave 11.601 and 10.569 mW of the top's own by sign-off,
+       and the goals are 10.44 and 9.51 mW. The goals first written (34.58
+       and 29.95 mW) rested on recorded figures and were wrong; they were
+       replaced before any sign-off judged them
+   * - PW-4
+     - Both power figures come from activity without cell delays, so no
+       glitch is counted, and a change that removes glitches earns nothing.
+     - medium
+     - A data-path change only where the breakdown shows nets that toggle
+       when their result is not used, or capacitance per toggle above what
+       the function needs.
+     - run: the breakdown's toggle rates and capacitance per unit
+       (``runs/18_power_breakdown_1_4.rst``, ``runs/22_top_power_attempts.rst``),
+       and the sign-off activity of tile attempt 2, in which 114 row
+       registers never toggle while their clock pins draw 0.148 mW: the
+       only data-path change tried (attempt 3, ``runs/21_power_attempts_2_3.rst``),
+       not kept, since its equivalence proof stayed undecided. The records
+       say that glitches are not counted
+   * - PW-5
+     - Leakage is about 1% of the figures, so threshold swaps are worth
+       under 1%, and downsizing by slack reaches the tile's ``tap_valid``
+       driver, whose top share has 0.5 ps over the boundary check's margin.
+     - medium
+     - Clock network and sizing first, threshold swaps last; the tile's
+       port drivers and the registers behind them are not resized
+       (``flow/rse_tile/port_drivers.tsv``, held through the layout), and
+       the top's swaps leave every cell between a tile pin and the top's
+       registers alone; a changed tile gets the boundary check before its
+       top is judged.
+     - run: ``make rse_tile-port-drivers`` (129 ports as listed) on every
+       tile built, ``make tile-boundary`` on each top in
+       ``runs/21_power_attempts_2_3.rst`` (FAIL on attempt 3's) and
+       ``runs/22_top_power_attempts.rst`` (PASS at both grades), and in the
+       final sign-off (``runs/23_release_1_5.rst``). The threshold stages
+       were worth 0.51 mW of the top's 19.88 mW, 2.6%, by internal energy
+       rather than leakage
 
 Not taken: measuring the top's utilization with the tiles as solid blocks,
 which would need an L of about 127,000 um2 with a third of it empty.

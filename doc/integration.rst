@@ -3,12 +3,13 @@ Bowhead-RSE integration notes
 
 ``bowhead_rse`` is a hard block with eight ``rse_tile`` blocks and seven
 256x128 memories inside, one clock ``clk`` (in ``func`` either grade at
-release 1.4, 1.35168 GHz at release 1.3 and 1.2288 GHz in releases 1.0 to
+releases 1.4 and 1.5, 1.35168 GHz at release 1.3 and 1.2288 GHz in releases 1.0 to
 1.2; 100 MHz in ``shift``)
 and one supply pair ``VDD``/``VSS`` at 0.63 V (SS). These notes
 give what the chip needs to place, power, clock and time it from its views.
 
-Every figure below names the run that gave it. `Release 1.4`_ gives what
+Every figure below names the run that gave it. `Release 1.5`_ gives the
+power of the release-1.5 layouts by level and group, `Release 1.4`_ what
 changes for the chip with one layout at both grades, `Release 1.3`_ what
 changes at the 1.35168 GHz grade, `Release 1.2`_ the metal-only change of
 1.2 and `Release 1.1`_ the changes of 1.1. Figures of 1.1 and 1.2 in these
@@ -51,6 +52,90 @@ commit b9b5f12, whose build folder for the grade is ``build/1g35``:
 The last section lists each figure with the file it was read from, so that
 the notes can be brought up to date when the views are written again.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's engine, cycle for cycle, with less power at
+the same work. Its RTL is 1.4's but for the tile's multiplier rows (stored
+without sign copies, proven equal to 1.4 by ``make
+rse_tile-multiply-equivalence``); ports, pins, outline, modes, supply and
+the tile's port budgets are 1.4's. Both levels are laid out again, so a
+chip takes every view again. Its sign-off figures, the sums of the final
+DEFs and the release runs are in ``doc/release_notes.rst``.
+
+Power by level and group
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power ratios' full-load run of the engine (``make power-ratios-GRADE``
+and ``make power-breakdown-GRADE`` on the final layouts, whose DEF sums
+are in ``doc/release_notes.rst``; ``runs/22_top_power_attempts.rst``), standard cells at SS, in
+mW; the memories are their Liberty figures (27.078 mW at 739.8 ps and
+24.697 mW at 813.8 ps in this run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - one tile, 739.8 ps
+     - one tile, 813.8 ps
+     - top's own cells, 739.8 ps
+     - top's own cells, 813.8 ps
+   * - clock tree buffers and inverters
+     - 0.980
+     - 0.891
+     - 3.052
+     - 2.775
+   * - clock gates
+     - 0.008
+     - 0.008
+     - 0.026
+     - 0.023
+   * - register clock pins
+     - 1.965
+     - 1.786
+     - 4.469
+     - 4.062
+   * - registers, data and outputs
+     - 1.681
+     - 1.529
+     - 2.899
+     - 2.636
+   * - combinational logic
+     - 5.175
+     - 4.709
+     - 4.086
+     - 3.724
+   * - repair and hold buffers
+     - 0.979
+     - 0.891
+     - 4.858
+     - 4.418
+   * - spare cells
+     - 0.004
+     - 0.004
+     - 0.009
+     - 0.009
+   * - total (of it leakage about 1%)
+     - 10.792
+     - 9.818
+     - 19.398
+     - 17.647
+
+The engine's standard cells draw 105.796 mW at 739.8 ps and 96.248 mW at
+813.8 ps at full load (release 1.4: 112.793 and 102.645 mW), 3.252 and
+3.110 mW idle, 25.420 and 23.193 mW at partial load. A tile's own bench at
+full load gives 13.017 mW at 739.8 ps and 11.842 mW at 813.8 ps in
+sign-off's power check (1.4: 13.977 and 12.719 mW); a tile in the engine's
+run draws 0.83 of that (10.792 of 13.017 mW), the two benches' workloads
+being different.
+
+What these figures leave out: the activity comes from simulations without
+cell delays, so glitches are not counted; the memories' power is their
+views' figure; the corner is SS at 0.63 V, where leakage is about 1% of
+every figure, and at a hotter or faster corner leakage grows several
+times. The full-load runs are the worst case of the benches; a chip's
+budget should take its own traffic.
+
 Release 1.4
 -----------
 
@@ -80,8 +165,8 @@ word register, and the tile's ports show the same words at the same edges
 (``doc/specification.rst``, section "Release 1.4").
 
 The sign-off figures of release 1.4 (verdicts, slacks, IR drop, power and
-the sums of the final DEFs) are not in these notes; the README's status
-table gives them. The sections after `Release 1.1`_ still give release
+the sums of the final DEFs) are not in these notes; ``doc/release_notes.rst``
+gives them, with those of every release. The sections after `Release 1.1`_ still give release
 1.3's views with the figures of its sign-off run.
 
 Constraints of each grade

@@ -37,6 +37,10 @@ behind each stage are listed in ``tools/README.rst``.
    * - routing
      - ``make LEVEL-route``
      - ``4_route.odb``, ``4_route.def``, ``4_route.spef``, ``reports/4_route_*``
+   * - threshold classes on the routed layout (since release 1.5)
+     - part of ``make LEVEL-final``; ``make bowhead_rse-vt`` at the top
+     - ``4_vt.odb``, ``4_vt.def``, ``4_vt.spef`` (the route's or ECO's
+       parasitics), ``reports/4_vt_*``
    * - final
      - ``make LEVEL-final``
      - ``5_final.odb``, ``5_final.def``, ``5_final.v``, ``5_final.spef``
@@ -49,6 +53,13 @@ behind each stage are listed in ``tools/README.rst``.
    * - equivalence of the final netlist
      - ``make LEVEL-equivalence-final``
      - ``equivalence_final/``
+
+Since release 1.5 the tile's layout is priced by its bench's port activity
+(``flow/rse_tile/rules.mk``), its route stage buffers scan inputs left
+inside the hold margin at their own pins, and its ``4_vt`` stage
+(``flow/rse_tile/vt.tcl``) makes LVT and SLVT cells RVT where every path
+keeps 15 ps at SS, and hold buffers of short input paths LVT
+(``runs/21_power_attempts_2_3.rst``).
 
 ``make synthesis``, ``floorplan``, ``place``, ``picture``, ``equivalence``,
 ``equivalence-place`` and ``equivalence-final`` run the stage for ``LEVEL``

@@ -8,9 +8,14 @@ tile flow writes them to, the routed tile's by default;
 ``bowhead_rse_TILE_VIEWS=DIR`` on make's command line names another folder,
 such as ``build/rse_tile/views_place`` to start from the placed tile, and
 ``bowhead_rse_TILE_GDS`` the tile's layout for the GDS. The stages beyond
-placement are ``make bowhead_rse-clock``, ``bowhead_rse-route`` and
-``bowhead_rse-eco`` and ``bowhead_rse-final`` (``3_cts``, ``4_route``,
-``4_eco``, ``5_final``), with setup repaired at SS and hold at FF;
+placement are ``make bowhead_rse-clock``, ``bowhead_rse-route``,
+``bowhead_rse-eco``, ``bowhead_rse-vt`` and ``bowhead_rse-final``
+(``3_cts``, ``4_route``, ``4_eco``, ``4_vt``, ``5_final``), with setup
+repaired at SS and hold at FF. Since release 1.5, ``4_vt``
+(``flow/bowhead_rse/vt.tcl``) makes LVT and SLVT cells RVT where every
+path keeps 15 ps at SS, leaves every cell between a tile pin and the top's
+registers as routed, and makes the RVT cells of paths under 30 ps LVT, on
+the routed database without new wires (``runs/22_top_power_attempts.rst``);
 ``bowhead_rse-timing``, ``bowhead_rse-gds`` and
 ``bowhead_rse-picture-final`` time, stream and draw the final layout.
 Release 1.2's stage ``6_eco`` is no longer in this tree (see `ECO stage of

@@ -3,36 +3,38 @@ bowhead_rse,bench_pass_cycles,550
 bowhead_rse,bench_power_from_ns,2849
 bowhead_rse,bench_power_to_ns,5916
 bowhead_rse,bench_tap_latency_cycles,33
-bowhead_rse,cell_area_um2,3856.26
+bowhead_rse,cell_area_um2,3695.32
 bowhead_rse,core_area_um2,81125.5
 bowhead_rse,die_area_um2,82451
 bowhead_rse,excepted_endpoints,4
 bowhead_rse,exceptions,3
-bowhead_rse,hold_slack_ns,0.009423
+bowhead_rse,hold_slack_ns,0.008311
 bowhead_rse,max_delays_ns,0.4
 bowhead_rse,period_ns,0.8138
-bowhead_rse,power_mw,154.284
-bowhead_rse,setup_slack_ns,0.109017
-bowhead_rse,synth_cells,18095
+bowhead_rse,power_mw,147.002
+bowhead_rse,setup_slack_ns,0.094974
+bowhead_rse,synth_cells,18041
 bowhead_rse,timed_endpoints,28169
-bowhead_rse,wire_length_um,454680
+bowhead_rse,top_own_power_mw,10.3266
+bowhead_rse,wire_length_um,454008
 bowhead_rse-1g35,bench_pass_cycles,550
 bowhead_rse-1g35,bench_power_from_ns,2590
 bowhead_rse-1g35,bench_power_to_ns,5378
 bowhead_rse-1g35,bench_tap_latency_cycles,33
-bowhead_rse-1g35,cell_area_um2,3856.26
+bowhead_rse-1g35,cell_area_um2,3695.32
 bowhead_rse-1g35,core_area_um2,81125.5
 bowhead_rse-1g35,die_area_um2,82451
 bowhead_rse-1g35,excepted_endpoints,4
 bowhead_rse-1g35,exceptions,3
-bowhead_rse-1g35,hold_slack_ns,0.009423
+bowhead_rse-1g35,hold_slack_ns,0.008311
 bowhead_rse-1g35,max_delays_ns,0.4
 bowhead_rse-1g35,period_ns,0.7398
-bowhead_rse-1g35,power_mw,169.489
-bowhead_rse-1g35,setup_slack_ns,0.035017
-bowhead_rse-1g35,synth_cells,18095
+bowhead_rse-1g35,power_mw,161.519
+bowhead_rse-1g35,setup_slack_ns,0.020974
+bowhead_rse-1g35,synth_cells,18041
 bowhead_rse-1g35,timed_endpoints,28169
-bowhead_rse-1g35,wire_length_um,454680
+bowhead_rse-1g35,top_own_power_mw,11.3407
+bowhead_rse-1g35,wire_length_um,454008
 bowhead_rse-eco,bench_pass_cycles,550
 bowhead_rse-eco,bench_power_from_ns,2849
 bowhead_rse-eco,bench_power_to_ns,5916
@@ -52,32 +54,32 @@ bowhead_rse-eco,timed_endpoints,28161
 bowhead_rse-eco,wire_length_um,456902
 rse_tile,bench_power_from_ns,8
 rse_tile,bench_power_to_ns,16269
-rse_tile,cell_area_um2,2676.68
+rse_tile,cell_area_um2,2626.79
 rse_tile,core_area_um2,4520.97
 rse_tile,die_area_um2,4852.22
 rse_tile,excepted_endpoints,0
 rse_tile,exceptions,1
-rse_tile,hold_slack_ns,0.004887
+rse_tile,hold_slack_ns,0.005367
 rse_tile,period_ns,0.8138
-rse_tile,power_mw,12.7189
-rse_tile,setup_slack_ns,0.090223
-rse_tile,synth_cells,15899
-rse_tile,timed_endpoints,10714
-rse_tile,wire_length_um,80117.4
+rse_tile,power_mw,11.8416
+rse_tile,setup_slack_ns,0.092418
+rse_tile,synth_cells,15822
+rse_tile,timed_endpoints,10666
+rse_tile,wire_length_um,72289.6
 rse_tile-1g35,bench_power_from_ns,7
 rse_tile-1g35,bench_power_to_ns,14790
-rse_tile-1g35,cell_area_um2,2676.68
+rse_tile-1g35,cell_area_um2,2626.79
 rse_tile-1g35,core_area_um2,4520.97
 rse_tile-1g35,die_area_um2,4852.22
 rse_tile-1g35,excepted_endpoints,0
 rse_tile-1g35,exceptions,1
-rse_tile-1g35,hold_slack_ns,0.004887
+rse_tile-1g35,hold_slack_ns,0.005367
 rse_tile-1g35,period_ns,0.7398
-rse_tile-1g35,power_mw,13.9771
-rse_tile-1g35,setup_slack_ns,0.016223
-rse_tile-1g35,synth_cells,15899
-rse_tile-1g35,timed_endpoints,10714
-rse_tile-1g35,wire_length_um,80117.4
+rse_tile-1g35,power_mw,13.0166
+rse_tile-1g35,setup_slack_ns,0.018418
+rse_tile-1g35,synth_cells,15822
+rse_tile-1g35,timed_endpoints,10666
+rse_tile-1g35,wire_length_um,72289.6
 rse_tile-eco,bench_power_from_ns,8
 rse_tile-eco,bench_power_to_ns,16269
 rse_tile-eco,cell_area_um2,2604.99

@@ -1,8 +1,8 @@
 Release notes
 =============
 
-Each release is one speed grade of the same engine, but for release 1.4,
-which signs off one layout at two:
+Each release is one speed grade of the same engine, but for releases 1.4
+and 1.5, which sign off one layout at two:
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +34,12 @@ which signs off one layout at two:
      - 1.3's function with the tile's outputs straight from registers and
        its port budgets set by group from the top's measured shares; the
        layout built at 739.8 ps and signed off at both grades
+     - ``make signoff``
+   * - 1.5
+     - 1.35168 GHz and 1.2288 GHz, one layout
+     - 1.4's function with less power: the tile 6.9% and the top's own
+       cells 2.2% below 1.4; not signed off at its power goals, which stay
+       open
      - ``make signoff``
 
 Releases 1.0 to 1.2 run at 1.2288 GHz and release 1.3 at 1.35168 GHz.
@@ -71,6 +77,12 @@ SIGNOFF PASS in its sign-off run, with every own check that depends on the
 clock at both grades; release 1.2's boundary reported once
 (``runs/16_boundary_1_2.rst``).
 
+Closed at 1.5: the power breakdown of 1.4 and of 1.5 by level, group and
+unit at both grades (``make power-breakdown``); the top's own power
+measured on 1.4's layouts; the review's PW-1 to PW-5 with their runs; a
+6.9% lower tile and 2.2% lower top's own cells with every target but the
+power goals held. Not closed: the four power goals (``signoff/pending``).
+
 Rebuilding earlier releases
 ---------------------------
 
@@ -105,6 +117,118 @@ none, so it reports that nothing was compared (LOCK N/A). Against release
 1.3's locked files it fails on 6 of 10: release 1.2 kept its benches and
 model as 1.1's, with the patch applied only under ``build/eco/src``, and
 the grade's two limits files did not exist at c87f64c.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's engine, cycle for cycle, laid out again for
+less power at the same work. Ports, pins, outline, floorplan, channels,
+modes, the tile's port budgets and minimum delays, the locked benches and
+model and the ``[power]`` tables of the configurations are 1.4's. Its
+goals, 10% below 1.4 at both grades for the tile and for the top's own
+cells, are not met after three attempts at each level and stay open in
+``signoff/pending``. Release 1.5 is not signed off at them; release 1.4 is
+the last release signed off whole.
+
+What it is built from
+~~~~~~~~~~~~~~~~~~~~~
+
+- RTL: 1.4's but for the tile's multiplier, whose Booth rows carry no sign
+  copies, their constants summed into one row (commit 153753d);
+  ``make rse_tile-multiply-equivalence`` proves both versions equal across
+  the row registers, and the rest of the tile is 1.4's file for file.
+- Flow: synthesis priced by the tile bench's port activity; placement,
+  tree and repair priced by it, the repair closing the clock before it
+  spends slack on power (``tools/hooks/power_prices.tcl``); the tile's
+  tree leaves at a 70 ps slew; 1.4's port drivers held on every tile
+  output; scan inputs left inside the tile's hold margin buffered at their
+  own pins; a threshold-class stage after routing at each level, which
+  makes cells RVT where 15 ps remain, keeps every cell between a tile pin
+  and the top's registers as routed, and makes the cells of the top's
+  paths under 30 ps LVT.
+- Goals: ``[[goal]]`` on ``power_mw`` in both tile configurations (12.58
+  and 11.45 mW) and on ``power_mw - macro_power_mw`` in both top
+  configurations (10.44 and 9.51 mW, 10% below 1.4's 11.601 and 10.569 mW
+  measured on 1.4's layouts built again).
+- Layouts: ``make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=10``
+  in a clean clone of commit 1c2ff4b, sign-off command 1.6d: ``signoff: 21
+  passed, 0 failed of 21 steps`` in 48 minutes, all four configurations
+  SIGNOFF OPEN, open only on their goals (the top's ``levels`` check on the
+  tile's open goal) (``runs/23_release_1_5.rst``).
+- Release runs in the same clone: SIGNOFF FAIL on the goals alone, every
+  other check passing (``rse_tile-1g35`` and ``rse_tile`` 28 checks passed
+  each; ``bowhead_rse-1g35`` 28, failed ``levels`` and ``goals``;
+  ``bowhead_rse`` the same).
+- Hand-off: ``make handoff`` in the same clone, 22 views, every check
+  passing; worst paths within 0.3 ps of sign-off; the spine's mouth
+  measured (``runs/23_release_1_5.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``5_final.def``, sha256
+   * - ``rse_tile``
+     - ``7186fb311f8317113f115fc99dd1d977c4505dc1295b17145819d9a4460493e4``
+   * - ``bowhead_rse``
+     - ``b79e4932a422f06914e0fe7a04dc9484eaa14a1fe68c800b95ff8f9b2aecd9a8``
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rse_tile``, 739.8 / 813.8 ps
+     - ``bowhead_rse``, 739.8 / 813.8 ps
+   * - verdict of the recorded runs
+     - SIGNOFF OPEN, 27 checks passed, ``goals`` open
+     - SIGNOFF OPEN, 27 checks passed, ``goals`` and ``levels`` open
+   * - setup at SS, hold at FF (``func``)
+     - +18.4 / +92.4 ps, +5.4 ps
+     - +21.0 / +95.0 ps, +8.3 ps
+   * - static IR drop on VDD
+     - 0.41% / 0.38% (at most 1%)
+     - 1.62% / 1.48% (at most 2%)
+   * - power at SS on the full-load run
+     - 13.017 / 11.842 mW (goals 12.58 / 11.45; 1.4 13.977 / 12.719)
+     - own cells 11.341 / 10.327 mW (goals 10.44 / 9.51; 1.4 11.601 /
+       10.569); ``power_mw`` 161.5 / 147.0 mW
+   * - engine's standard cells, power ratios' full load
+     - \-
+     - 105.796 / 96.248 mW (targets 101.5 / 92.4; 1.4 112.793 / 102.645)
+
+The project's own checks in the same run, all passing: layout targets
+(tile 58.8% utilization, engine 53.8% of the L, widest channel 12.00 um,
+SLVT 6.1% and 7.9%, flops behind gates 98.5% and 92.0%), spare cells,
+scan shift, the reset and clock stop checks, the decap sums, and at each
+grade flat timing (``func`` +12.0 / +86.0 ps setup, +5.7 ps hold), the
+power ratios (idle 3.1% / 3.2%, partial 24.0% / 24.1%) and the tile
+boundary (least share margin 40.3 ps at ``lane_en``, need margin 22.6 /
+96.6 ps at ``ray_tx_gain``, hold margin 8.6 ps at ``tap_word``). Power by
+level and group is in the integration notes and the README.
+
+Attempts and what limits the goals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three attempts at each level (``runs/20_power_attempt_1.rst``,
+``runs/21_power_attempts_2_3.rst``, ``runs/22_top_power_attempts.rst``).
+The tile's best usable layout is attempt 2; attempt 3, which stopped
+holding 114 row bits that never change (12.849 mW), was not kept, since
+its RTL-to-RTL proof ended undecided and its top missed flat setup and the
+boundary check. The lanes' 744 row registers and the multipliers at random
+data draw most of the tile; the top's own cells are two thirds register
+clock pins, tree and trunk repeaters, set by the floorplan and the port
+budgets that this release keeps.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The four power goals and the engine's standard-cell targets are open.
+- The tile's hold at FF is +5.4 ps alone (1.4: +4.9 ps) on an input path
+  against its budgeted minimum delay; flat timing reads +5.7 ps.
+- All limitations of release 1.4 below stand.
 
 Release 1.4
 -----------

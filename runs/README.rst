@@ -677,3 +677,15 @@ each level.
      - 0
      -
      - 22_top_power_attempts.rst
+   * - release 1.5: make signoff from a clean clone at 1c2ff4b (21 of 21
+       steps, all four configurations SIGNOFF OPEN on their power goals
+       alone), release runs (FAIL on the goals alone), worst paths, the
+       spine's mouth, hand-off
+     - both
+     - final, sign-off
+     - +18.4 / 0 (tile), +21.0 / 0 (top)
+     - +5.4, +8.3
+     - 0
+     - 0
+     - tile 58.8%, engine 53.8%
+     - 23_release_1_5.rst

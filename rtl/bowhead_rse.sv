@@ -31,6 +31,7 @@ module bowhead_rse
   assign scan_out = '0;
 
   // RESET
+  logic             ports_open;
   logic             rst_hub;
   logic             rst_ray_path;
   logic             rst_corner;
@@ -39,6 +40,7 @@ module bowhead_rse
   rse_reset_tree u_reset_tree (
     .clk(clk),
     .rst_n(rst_n),
+    .ports_open(ports_open),
     .rst_hub(rst_hub),
     .rst_ray_path(rst_ray_path),
     .rst_corner(rst_corner),
@@ -119,6 +121,7 @@ module bowhead_rse
   rse_pass_control u_pass_control (
     .clk(clk),
     .rst(rst_hub),
+    .ports_open(ports_open),
     .tick(tick),
     .cfg_tready(cfg_tready),
     .enable_next(enable_next),

@@ -4,6 +4,7 @@ module rse_pass_control
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             ports_open,
 
   input  logic             tick,
   output logic             cfg_tready,
@@ -113,13 +114,16 @@ module rse_pass_control
   end
 
   // WINDOW AND READY
+  // cfg_tready also falls with ports_open, at edge F+2 after rst_n is first
+  // sampled low at F, so that every beat it takes is processed at F+3 at the
+  // latest, one edge before the parser resets.
   always_ff @(posedge clk) begin
     if (rst) begin
       window <= 1'b0;
       cfg_tready <= 1'b0;
     end else begin
       window <= start || (window && !ending);
-      cfg_tready <= settle[1] && !start && !(window && !ending);
+      cfg_tready <= ports_open && settle[1] && !start && !(window && !ending);
     end
   end
 

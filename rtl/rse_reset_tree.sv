@@ -2,6 +2,7 @@
 module rse_reset_tree (
   input  logic       clk,
   input  logic       rst_n,
+  output logic       ports_open,
   output logic       rst_hub,
   output logic       rst_ray_path,
   output logic       rst_corner,
@@ -12,11 +13,18 @@ module rse_reset_tree (
   logic rst_root;
 
   // SYNCHRONIZER
+  // Let F be the first edge that samples rst_n low. The synchronizer's output
+  // falls at edge F+1, the root rises at F+2 and the branches at F+3, so the
+  // registers behind them reset at edge F+4. ports_open is the synchronizer's
+  // output: a ready register that it clears is sampled 0 from edge F+3, so a
+  // transfer taken up to edge F+2 is processed at F+3, before the reset acts.
   rse_sync u_sync (
     .clk(clk),
     .async_in(rst_n),
     .sync_out(reset_released)
   );
+
+  assign ports_open = reset_released;
 
   // ROOT
   always_ff @(posedge clk) begin

@@ -957,10 +957,11 @@ Reset
 No register has an asynchronous reset, so ``clk`` must run while ``rst_n``
 is low; reset opens every clock gate so that the synchronous resets reach
 every register. ``rst_n`` may fall at any time and must stay low for at least
-eight cycles. The outputs take their reset values by the fifth rising edge
-after ``rst_n`` falls (the project's four-state reset check,
-``make reset-x-check`` in the sign-off run, found every control output known
-from the fifth edge).
+eight cycles, and the configuration master need not be reset with the engine:
+``cfg_tready`` falls before the parser resets, and every beat it took is
+processed (``doc/interface.rst``, "Reset", gives the edges). The project's
+four-state reset check (``make reset-x-check``, in the sign-off run) found
+every control output known from the fifth edge after ``rst_n`` falls.
 
 Edge 1 is the first rising edge at which ``rst_n`` is sampled high. At edges
 1 to 7 no port accepts a transfer; from edge 8 on ``cfg_tready`` is high and

@@ -97,9 +97,15 @@ external delays in functional mode at 1.2288 GHz (813.8 ps).
 Reset
 -----
 
-``rst_n`` may fall at any time. The outputs take their reset values by the
-fifth rising edge after ``rst_n`` falls, and ``rst_n`` must stay low for at
-least eight cycles. Edge 1 is the first rising edge at which ``rst_n`` is
+``rst_n`` may fall at any time and must stay low for at least eight cycles.
+The configuration master need not be reset with the engine. Let F be the
+first rising edge that samples ``rst_n`` low. ``cfg_tready`` is sampled 0
+from edge F+3, and every beat accepted before it is processed as if no reset
+had come, so a table word whose second data beat was accepted is written.
+A read sampled at edge F+2 or later, up to edge 7 after the reset, returns no
+``tap_rd_valid``. Until an output takes its reset value it shows either its
+value as without the reset or its reset value; from edge F+5 every output
+has its reset value. Edge 1 is the first rising edge at which ``rst_n`` is
 sampled high. At edges 1 to 7 no port accepts a transfer. From edge 8 on,
 every port is ready.
 
@@ -110,7 +116,7 @@ every port is ready.
      - value in reset
      - first edge at which it can change after reset
    * - ``cfg_tready``
-     - 0
+     - 0, sampled from edge F+3
      - sampled 1 at edge 8
    * - ``tick``
      - ignored, no status
@@ -235,12 +241,14 @@ of a packet that is only missing its ``cfg_tlast``.
      - nothing written
    * - data beat expected, beat without tag 0x5A
      - the beat is dropped (never taken as a header), a half word is
-       discarded, then beats are dropped up to ``cfg_tlast``
+       discarded, then beats are dropped up to and including the first with
+       ``cfg_tlast``, which may be this beat
    * - ``cfg_tlast`` before the last data beat
      - the packet ends there; a word completed by that beat is written, a
        half word is discarded
    * - no ``cfg_tlast`` on the last data beat
-     - the last word is written, then beats are dropped up to ``cfg_tlast``
+     - the last word is written, then beats are dropped up to ``cfg_tlast``;
+       the fault is at that beat
 
 Data beats never carry tag 0xA5, so beats left over from a packet that a reset
 cut are never taken as a header.
@@ -312,17 +320,20 @@ Status
      - refused
      - a tick while the engine is enabled but the ray tables are not loaded
 
-Every bit is sticky until cleared by ``STATUS_CLEAR``. A bit is seen on
-``cfg_status`` at most four edges after the beat, tick or pass end that sets
-it, and a clear at most four edges after its beat. A set and a clear of one bit
-in the same cycle leave it set.
+Every bit is sticky until cleared by ``STATUS_CLEAR``. A bit set by a beat or
+tick sampled at edge e, or by a pass that ends at edge W, is sampled set from
+edge e+4 (W+4) at the latest. A bit cleared by a beat sampled at edge k is
+sampled cleared from edge k+4 at the latest, unless it is set again. A clear
+whose beat is sampled at edge k clears the events sampled before k. An event
+sampled at k or later leaves the bit set (for the cluster error, the event is
+edge W).
 
 Ticks and passes
 ----------------
 
 Let ``tick`` be sampled high at edge T (T at least 8). The tick is judged in
-this order, against the registers as written by beats accepted at edges up to
-T-1:
+this order, against the registers, and the loaded state of the ray tables, as
+written by beats accepted at edges up to T-1:
 
 1. A pass window is open at edge T: the tick is ignored and sets the overrun
    bit.
@@ -337,11 +348,11 @@ A tick that starts a pass opens the pass window at edge T+1. Ray i of the
 pass (0 to ``RAY_COUNT``-1) is read from its table at edge T+6+i, and every
 pass reads and writes back all ``RAY_COUNT`` rays. When ray e carries a
 counted cluster end, the last of that cluster's eight tap words is written at
-edge T+6+e+33 exactly. The window stays open through edge W, the later of
-T+6+e+33 for the pass's last counted end and T+6+``RAY_COUNT``-1+16, at which
-the pass's last ray has left the top's ray pipeline (all phase write-backs are
-done before). A tick sampled at any edge from T+1 to W-1 is therefore an
-overrun, and one at W or later is judged again.
+edge T+6+e+33 exactly. The pass ends at edge W, the later of T+6+e+33 for
+the pass's last counted end and T+6+``RAY_COUNT``-1+16, at which the pass's
+last ray has left the top's ray pipeline (all phase write-backs are done
+before). A tick sampled at any edge from T+1 to W-1 is an overrun, and one
+sampled at W or later is judged again.
 
 ``cfg_tready`` is sampled high at edge T+1 and is sampled low from edge T+2
 through edge W. It is sampled high again from edge W+1 (unless a later tick
@@ -368,8 +379,8 @@ Every pass writes the other, active, buffer. A tick sampled at T that starts a
 pass swaps the buffers if the previous pass since reset was clean: then
 ``tap_swap`` is sampled high at edge T+3 only, and ``tap_bank`` and
 ``tap_clusters`` are sampled with their new values from edge T+3. After a bad
-pass, or at the first pass after reset, there is no swap and the idle buffer
-keeps the last published taps.
+pass there is no swap, and the idle buffer keeps the last published taps. The
+first pass after a reset does not swap either.
 
 Tap word layout, lane k (transmit antenna k) in bits ``32k+31:32k``:
 
@@ -402,7 +413,8 @@ request in the cycle in which ``tap_swap`` is seen, or later, reads the new
 idle buffer. Requests never reach the active buffer, so the tap writer and the
 reader never meet on one macro, and no order between them needs stating.
 
-Before the first swap after power-up the idle buffer holds undefined data.
+Before the first swap after power-up or a reset, the idle buffer holds
+undefined data.
 Words of clusters that a pass did not write (address cluster at or above
 ``tap_clusters``) hold older contents.
 
@@ -426,12 +438,13 @@ Requests that meet
      - accepted and applied before the first ray read of the pass
    * - tap read in the ``tap_swap`` cycle
      - reads the new idle buffer
-   * - tap read before the first pass
+   * - tap read before the first swap after power-up or a reset
      - returns undefined data with ``tap_rd_valid``
    * - tap writer and tap reader
      - always on different buffers
-   * - status set and clear of one bit in the same cycle
-     - the bit stays set
+   * - status clear and an event of one bit
+     - a clear whose beat is sampled at edge k clears the events sampled
+       before k; an event sampled at k or later leaves the bit set
 
 Tile ports
 ----------

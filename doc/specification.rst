@@ -192,7 +192,9 @@ Gain words hold four complex gains, entry k in bits ``24k+23:24k`` with the
 in-phase part in the low 12 bits and the quadrature part above, both signed
 (2047 is just under 1.0). In ``u_tx_gain`` entry k is transmit antenna k. In
 ``u_rx_gain_lo`` entry k is receive antenna k, in ``u_rx_gain_hi`` receive
-antenna k+4. Bits 127:96 are not used.
+antenna k+4. ``u_tile_k`` serves receive antenna k: entry k of
+``u_rx_gain_lo`` for k below 4, entry k-4 of ``u_rx_gain_hi`` above. Bits
+127:96 are not used.
 
 Arithmetic
 ----------

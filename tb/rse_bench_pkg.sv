@@ -67,6 +67,7 @@ package rse_bench_pkg;
     int           reset_request_low;  // edges low for a requested reset, 0 if none
     int           cfg_resume_rel;     // first edge after reset at which new beats are offered
     bit           ray_tables_stale;
+    logic         ramp_ready [5];     // cfg_tready sampled at edges F to F+4
 
     // CONFIGURATION DRIVER
     beat_t        cfg_queue [$];
@@ -81,6 +82,9 @@ package rse_bench_pkg;
     int           packet_beats [int];
     int           packet_data_beats [int];
     int           open_packet;
+    bit           cfg_through_reset;  // beats start and stay offered while a reset falls
+    int           watched_packet;
+    int           watched_edges [$];  // edges at which the watched packet's beats were taken
 
     // TICK AND READ DRIVERS
     bit           tick_schedule [int];
@@ -122,6 +126,8 @@ package rse_bench_pkg;
     bit           idle_unknown [256];
     bit           tap_unknown [2][256];
     read_t        read_pipe [$];
+    logic [127:0] read_words [256];   // last word read from each address
+    int           tap_mismatches;
 
     // SCENARIO DATA
     logic [127:0] image [5][256];
@@ -253,6 +259,9 @@ package rse_bench_pkg;
       reset_request_low = 0;
       cfg_resume_rel = 8;
       ray_tables_stale = 0;
+      for (int i = 0; i < 5; i++) begin
+        ramp_ready[i] = 'x;
+      end
       cfg_queue.delete();
       cfg_offering = 0;
       cfg_current = '{default: 0};
@@ -263,6 +272,9 @@ package rse_bench_pkg;
       last_unsafe_edge = -100;
       packet_count = 0;
       open_packet = -1;
+      cfg_through_reset = 0;
+      watched_packet = -1;
+      watched_edges.delete();
       tick_schedule.delete();
       read_burst.delete();
       read_queue.delete();
@@ -309,6 +321,10 @@ package rse_bench_pkg;
         plan_end[r] = 0;
       end
       read_pipe.delete();
+      for (int a = 0; a < 256; a++) begin
+        read_words[a] = 'x;
+      end
+      tap_mismatches = 0;
       for (int i = 0; i < 4; i++) begin
         tick_counts[i] = 0;
       end
@@ -592,9 +608,11 @@ package rse_bench_pkg;
         expected_valid = 1;
         request = read_pipe.pop_front();
         if (port.tap_rd_valid === 1'b1) begin
+          read_words[request.address] = port.tap_rd_data;
           if (request.known) begin
             words_checked++;
             if (port.tap_rd_data !== request.expected) begin
+              tap_mismatches++;
               report_error($sformatf("tap word %02h read at %0d: got %032h expected %032h", request.address,
                                      request.edge_number, port.tap_rd_data, request.expected));
             end
@@ -632,13 +650,15 @@ package rse_bench_pkg;
         return 0;
       end
       next = cfg_queue[0];
+      // A master that is not reset with the engine goes on through the fall
       if (edge_number < fall_edge + 5 && edge_number >= fall_edge) begin
+        if (!cfg_through_reset) begin
+          return 0;
+        end
+      end else if (edge_number < rise_edge || relative < cfg_resume_rel) begin
         return 0;
       end
-      if (edge_number < rise_edge || relative < cfg_resume_rel) begin
-        return 0;
-      end
-      if (reset_request_low > 0 && next.unsafe) begin
+      if (reset_request_low > 0 && next.unsafe && !cfg_through_reset) begin
         return 0;
       end
       if (edge_number < cfg_hold_until) begin
@@ -664,6 +684,9 @@ package rse_bench_pkg;
     endfunction
 
     function bit reset_guard_ok(int edge_number);
+      if (cfg_through_reset) begin
+        return 1;
+      end
       if (cfg_offering && cfg_current.unsafe) begin
         return 0;
       end
@@ -786,6 +809,9 @@ package rse_bench_pkg;
         last_unsafe_edge = edge_number;
       end
       beats_accepted++;
+      if (cfg_current.packet == watched_packet) begin
+        watched_edges.push_back(edge_number);
+      end
       if (!packet_beats.exists(cfg_current.packet)) begin
         packet_beats[cfg_current.packet] = 0;
         packet_data_beats[cfg_current.packet] = 0;
@@ -906,7 +932,8 @@ package rse_bench_pkg;
       ramp = edge_number >= fall_edge && edge_number < fall_edge + 5;
       held = edge_number >= fall_edge + 5 && relative < READY_EDGE;
       if (ramp) begin
-        // Beats still taken while the reset spreads are lost with the parser state
+        ramp_ready[edge_number - fall_edge] = port.cfg_tready;
+        // Beats taken while the reset spreads are processed before it acts
         if (port.cfg_tvalid && port.cfg_tready === 1'b1) begin
           accept_beat(edge_number);
         end
@@ -1868,6 +1895,176 @@ package rse_bench_pkg;
       require(words_published >= 4 * 8 * 8, "every written tap word of four publishes checked");
     endtask
 
+    // CONFIGURATION BEATS ACROSS A RESET
+    // One ray of steady phase at bins 0 and real receive gains of full scale,
+    // so that every tap follows the transmit gain word at bin 0
+    function void handshake_tables();
+      for (int r = 0; r < 2; r++) begin
+        set_ray(r, ray_word(random_word(), 32'h0, 16'hFFFF, 8'h00, 8'h00, 1'b1));
+      end
+      for (int k = 0; k < 4; k++) begin
+        image[TABLE_RX_GAIN_LO][0][24 * k +: 24] = {12'h000, chance(50) ? 12'h7FF : 12'h801};
+        image[TABLE_RX_GAIN_HI][0][24 * k +: 24] = {12'h000, chance(50) ? 12'h7FF : 12'h801};
+      end
+      image[TABLE_TX_GAIN][0] = gain_word();
+    endfunction
+
+    function string from_fall(int relative);
+      return relative < 0 ? $sformatf("F-%0d", -relative) : $sformatf("F+%0d", relative);
+    endfunction
+
+    // Lanes whose tap differs between two tile words
+    function int lanes_changed(logic [127:0] earlier, logic [127:0] later);
+      int count;
+      count = 0;
+      for (int k = 0; k < LANES; k++) begin
+        if (later[32 * k +: 32] !== earlier[32 * k +: 32]) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // A one-word transmit gain packet whose beats are offered back to back
+    // while rst_n falls, F being the first edge that samples it low. Outside a
+    // pass its last beat is first offered at F+offset. In a pass the header is
+    // taken with the tick at T, the last beat waits on the window, and F is
+    // W-2. The master is not reset, so a beat not taken stays offered.
+    task handshake_case(string name, int offset, bit in_pass, output int taken_relative);
+      logic [127:0] words [$];
+      logic [127:0] new_word;
+      logic [127:0] old_taps;
+      logic [127:0] new_taps;
+      int tile;
+      int fall;
+      int tick_edge;
+      int taken;
+      int first_after;
+      int changed;
+      bit in_time;
+      string beats_taken;
+
+      // old word published from one tile
+      // One tile only, so that a word left unwritten costs one tap error and
+      // not eight, and every case still reports within the error limit.
+      tile = random_range(0, TILES - 1);
+      image[TABLE_TX_GAIN][0] = gain_word();
+      queue_table(TABLE_TX_GAIN, 0, 1, 1);
+      queue_register(REG_TILE_MASK, 32'(1) << tile, 0);
+      run_pass($sformatf("%s: pass with the old word", name));
+      publish($sformatf("%s: pass with the old word", name));
+      old_taps = read_words[{5'd0, 3'(tile)}];
+      require(!$isunknown(old_taps), $sformatf("%s: taps of the old word read", name));
+
+      // new word in every field
+      new_word = image[TABLE_TX_GAIN][0];
+      for (int k = 0; k < 8; k++) begin
+        new_word[12 * k +: 12] = new_word[12 * k +: 12] + 12'h400;
+      end
+      words.push_back(new_word);
+      watched_packet = packet_count;
+      watched_edges.delete();
+      cfg_through_reset = 1;
+      if (in_pass) begin
+        tick_edge = processed_edge + 4;
+        tick_schedule[tick_edge] = 1;
+        cfg_hold_until = tick_edge;
+      end else begin
+        fall = processed_edge + 6;
+        cfg_hold_until = fall + offset - 2;
+      end
+      queue_words(TABLE_TX_GAIN, 0, words, 1);
+      if (in_pass) begin
+        wait_next_edge(tick_edge + 3);
+        require(last_tick_edge == tick_edge && last_tick_result == TICK_STARTS,
+                $sformatf("%s: tick at %0d starts a pass", name, tick_edge));
+        require(watched_edges.size() == 2 && watched_edges[0] == tick_edge && watched_edges[1] == tick_edge + 1,
+                $sformatf("%s: header taken at T and low beat at T+1", name));
+        fall = pass_window_end - 2;
+      end
+
+      // reset
+      wait_next_edge(fall);
+      reset_engine(9, READY_EDGE);
+      require(fall_edge == fall, $sformatf("%s: rst_n first sampled low at %0d, planned %0d", name, fall_edge, fall));
+      wait_ready();
+      wait_cfg_idle();
+      cfg_through_reset = 0;
+      watched_packet = -1;
+
+      // where the last beat was taken
+      taken = watched_edges.size() == 3 ? watched_edges[2] : -1;
+      in_time = taken >= 0 && taken < rise_edge;
+      taken_relative = taken - fall;
+      first_after = -1;
+      foreach (watched_edges[i]) begin
+        if (first_after < 0 && watched_edges[i] >= rise_edge) begin
+          first_after = watched_edges[i];
+        end
+      end
+      beats_taken = "";
+      foreach (watched_edges[i]) begin
+        beats_taken = {beats_taken, " ", from_fall(watched_edges[i] - fall)};
+      end
+      $display("reset handshake %s: F %0d, W %s, cfg_tready at F to F+4 %b%b%b%b%b, beats taken at%s, last beat %s", name,
+               fall, in_pass ? from_fall(pass_window_end - fall) : "none", ramp_ready[0], ramp_ready[1], ramp_ready[2],
+               ramp_ready[3], ramp_ready[4], beats_taken,
+               in_time ? "taken before the reset" : $sformatf("taken at edge %0d after the reset", taken - rise_edge + 1));
+      require(watched_edges.size() == 3, $sformatf("%s: every beat of the packet taken", name));
+      require(ramp_ready[3] === 1'b0 && ramp_ready[4] === 1'b0, $sformatf("%s: cfg_tready sampled 0 at F+3 and F+4", name));
+      if (in_pass) begin
+        require(pass_window_end == fall + 2 && ramp_ready[0] === 1'b0 && ramp_ready[1] === 1'b0 && ramp_ready[2] === 1'b0,
+                $sformatf("%s: window open through W = F+2", name));
+      end
+      if (!in_time) begin
+        require(first_after == rise_edge + READY_EDGE - 1,
+                $sformatf("%s: leftover beat taken at edge %0d after the reset, expected %0d", name,
+                          first_after - rise_edge + 1, READY_EDGE));
+        require(port.cfg_status[STATUS_PACKET] === 1'b1, $sformatf("%s: leftover beat sets cfg_status[0]", name));
+        clear_status();
+      end
+
+      // one-ray pass after the reset, published
+      queue_table(TABLE_RAY_EVEN, 0, 1, 1);
+      queue_table(TABLE_RAY_ODD, 0, 1, 1);
+      queue_register(REG_RAY_COUNT, 1, 0);
+      queue_register(REG_TILE_MASK, 32'(1) << tile, 0);
+      queue_register(REG_CTRL, 1, 0);
+      wait_cfg_idle();
+      ray_tables_stale = 0;
+      run_pass($sformatf("%s: pass after the reset", name));
+      publish($sformatf("%s: pass after the reset", name));
+      new_taps = read_words[{5'd0, 3'(tile)}];
+      changed = lanes_changed(old_taps, new_taps);
+      if (in_time) begin
+        require(changed == LANES, $sformatf("%s: last beat taken at %s, so every lane of tile %0d uses the new transmit gain word (%0d of %0d changed)",
+                                            name, from_fall(taken - fall), tile, changed, LANES));
+      end else begin
+        require(changed == 0, $sformatf("%s: last beat not taken before the reset, so tile %0d keeps the old transmit gain word (%0d of %0d lanes changed)",
+                                        name, tile, changed, LANES));
+      end
+    endtask
+
+    // Configuration beats offered through the fall of rst_n, the last beat of a
+    // table word at each of F to F+4 and at the end of a pass window
+    task test_reset_handshake();
+      int taken [6];
+      handshake_tables();
+      queue_rays(2, 1);
+      queue_gains(1, 1);
+      queue_register(REG_RAY_COUNT, 1, 0);
+      queue_register(REG_CTRL, 1, 0);
+      wait_cfg_idle();
+      for (int offset = 0; offset <= 4; offset++) begin
+        handshake_case($sformatf("F+%0d", offset), offset, 0, taken[offset]);
+      end
+      handshake_case("window", 0, 1, taken[5]);
+      $display("reset handshake: last beats taken at %s %s %s %s %s, in the window case at %s", from_fall(taken[0]),
+               from_fall(taken[1]), from_fall(taken[2]), from_fall(taken[3]), from_fall(taken[4]), from_fall(taken[5]));
+      require(resets_applied == 6 && resets_in_pass == 1, "six resets, one in a pass window");
+      require(tap_mismatches == 0, "every tap word read after a reset as the model gives");
+    endtask
+
     // SATURATION BOUNDS
     // Tap values at, just inside and just beyond both saturation bounds, one per tile and cluster
     function void bound_targets(output int targets [BOUND_CLUSTERS * TILES]);
@@ -2377,6 +2574,7 @@ package rse_bench_pkg;
         "reset": test_reset();
         "extremes": test_extremes();
         "random": test_random();
+        "reset_handshake": test_reset_handshake();
         default: report_error($sformatf("unknown test %s", test_name));
       endcase
       wait_all_done();

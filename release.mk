@@ -32,23 +32,30 @@ tile-pin-places: release-1.2
 # Release 1.3 changed no RTL: its rtl/, model/ and tb/ equal the sign-off
 # commit's with eco/release_1_2.patch applied. Release 1.4 changes only the
 # RTL files that RELEASE_1_4_RTL names, for reasons of the boundary record
-# (runs/15_boundary_1_3.rst), and release 1.5 those that RELEASE_1_5_RTL
+# (runs/15_boundary_1_3.rst), release 1.5 those that RELEASE_1_5_RTL
 # names, for reasons of its power breakdown (runs/18_power_breakdown_1_4.rst;
-# make rse_tile-multiply-equivalence). The check fails on any other
+# make rse_tile-multiply-equivalence), and release 1.6 the RTL files of
+# RELEASE_1_6_RTL and the bench file of RELEASE_1_6_TB, for cfg_tready at
+# the fall of rst_n (runs/24_release_1_6.rst). The check fails on any other
 # difference, a file added or a file missing, and on a file of those lists
 # that no longer differs, so that the lists stay exact.
 RELEASE_1_4_RTL = rse_tile.sv
 RELEASE_1_5_RTL = rse_tile_multiply.sv
-CHANGED_RTL = $(RELEASE_1_4_RTL) $(RELEASE_1_5_RTL)
+RELEASE_1_6_RTL = bowhead_rse.sv rse_pass_control.sv rse_reset_tree.sv
+RELEASE_1_6_TB = rse_bench_pkg.sv
+CHANGED_RTL = $(RELEASE_1_4_RTL) $(RELEASE_1_5_RTL) $(RELEASE_1_6_RTL)
+CHANGED_TB = $(RELEASE_1_6_TB)
 
 release-1.2-sources:
 	rm -rf $(RELEASE_1_2_DIR)/sources && mkdir -p $(RELEASE_1_2_DIR)/sources
 	git archive $(RELEASE_1_2_COMMIT) rtl model tb | tar -x -C $(RELEASE_1_2_DIR)/sources
 	patch -d $(RELEASE_1_2_DIR)/sources -p1 -s --no-backup-if-mismatch < eco/release_1_2.patch
-	diff -r $(RELEASE_1_2_DIR)/sources/model model && diff -r $(RELEASE_1_2_DIR)/sources/tb tb
+	diff -r $(RELEASE_1_2_DIR)/sources/model model
+	diff -r $(addprefix -x ,$(CHANGED_TB)) $(RELEASE_1_2_DIR)/sources/tb tb
 	diff -r $(addprefix -x ,$(CHANGED_RTL)) $(RELEASE_1_2_DIR)/sources/rtl rtl
+	$(foreach file,$(CHANGED_TB),! cmp -s $(RELEASE_1_2_DIR)/sources/tb/$(file) tb/$(file) &&) true
 	$(foreach file,$(CHANGED_RTL),! cmp -s $(RELEASE_1_2_DIR)/sources/rtl/$(file) rtl/$(file) &&) true
-	@echo "release 1.2 sources: model and tb equal c87f64c's with eco/release_1_2.patch applied, and rtl but for $(CHANGED_RTL) PASS"
+	@echo "release 1.2 sources: model equal to c87f64c's with eco/release_1_2.patch applied, tb but for $(CHANGED_TB), and rtl but for $(CHANGED_RTL) PASS"
 .PHONY: release-1.2-sources
 
 # RELEASE 1.2'S TILE BOUNDARY

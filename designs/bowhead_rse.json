@@ -63,8 +63,7 @@
    "+test=random +seed=9 +period_ns=0.8138",
    "+test=random +seed=10 +period_ns=0.8138",
    "+test=random +seed=11 +period_ns=0.8138",
-   "+test=collide +seed=12 +period_ns=0.8138",
-   "+test=reset_handshake +seed=13 +period_ns=0.8138"
+   "+test=collide +seed=12 +period_ns=0.8138"
   ],
   "timescale": "1ns/1ps"
  },

@@ -197,9 +197,9 @@ targets of the top".
        make, into ``build/release_1_2/build``, and both 1.2 ECO DEFs
        checked against the release notes' sums
    * - ``make release-1.2-sources``
-     - ``model/`` and ``tb/`` against c87f64c's with
-       ``eco/release_1_2.patch`` applied, file for file, and ``rtl/`` too
-       but for the files that release 1.4 changes
+     - ``model/``, ``tb/`` and ``rtl/`` against c87f64c's with
+       ``eco/release_1_2.patch`` applied, file for file, but for the files
+       that releases 1.4 to 1.6 change (``release.mk`` lists them)
    * - ``make release-1.2-boundary``
      - the boundary check at 813.8 ps on release 1.2's rebuilt layouts with
        1.2's constraints (``build/release_1_2/tile_boundary/``)

@@ -1893,6 +1893,9 @@ package rse_bench_pkg;
       require(resets_applied == 3, "three resets after power-up");
       // Eight clusters write 64 of the 256 words, so each publish checks 64
       require(words_published >= 4 * 8 * 8, "every written tap word of four publishes checked");
+
+      // configuration beats offered through the fall of rst_n
+      reset_handshake_cases();
     endtask
 
     // CONFIGURATION BEATS ACROSS A RESET
@@ -2046,9 +2049,16 @@ package rse_bench_pkg;
     endtask
 
     // Configuration beats offered through the fall of rst_n, the last beat of a
-    // table word at each of F to F+4 and at the end of a pass window
-    task test_reset_handshake();
+    // table word at each of F to F+4 and at the end of a pass window. The
+    // reset test ends with these cases; reset_handshake runs them alone.
+    task reset_handshake_cases();
       int taken [6];
+      int resets_before;
+      int in_pass_before;
+      int mismatches_before;
+      resets_before = resets_applied;
+      in_pass_before = resets_in_pass;
+      mismatches_before = tap_mismatches;
       handshake_tables();
       queue_rays(2, 1);
       queue_gains(1, 1);
@@ -2061,8 +2071,13 @@ package rse_bench_pkg;
       handshake_case("window", 0, 1, taken[5]);
       $display("reset handshake: last beats taken at %s %s %s %s %s, in the window case at %s", from_fall(taken[0]),
                from_fall(taken[1]), from_fall(taken[2]), from_fall(taken[3]), from_fall(taken[4]), from_fall(taken[5]));
-      require(resets_applied == 6 && resets_in_pass == 1, "six resets, one in a pass window");
-      require(tap_mismatches == 0, "every tap word read after a reset as the model gives");
+      require(resets_applied - resets_before == 6 && resets_in_pass - in_pass_before == 1,
+              "six resets, one in a pass window");
+      require(tap_mismatches == mismatches_before, "every tap word read after a reset as the model gives");
+    endtask
+
+    task test_reset_handshake();
+      reset_handshake_cases();
     endtask
 
     // SATURATION BOUNDS

@@ -114,7 +114,9 @@ to a later release stays open until that run is made. Test names are runs of the
      - A sync tag and word count in each header, resynchronization up to
        ``tlast``, written words stay written, out-of-range values rejected.
      - ``packets`` (13 malformed kinds, a reset cutting a packet) and
-       ``reset``
+       ``reset`` (also a master that goes on offering beats through the
+       fall of ``rst_n``: a word whose last beat ``cfg_tready`` took is
+       written, one whose last beat waits is dropped with a packet error)
    * - DR-10
      - The top's area left out the hold buffers that about 800 SRAM inputs
        need at the fast corner.

@@ -689,3 +689,16 @@ each level.
      - 0
      - tile 58.8%, engine 53.8%
      - 23_release_1_5.rst
+   * - release 1.6: cfg_tready cleared by the reset synchronizer's output;
+       the bench's reset run fails on 1.5's RTL and passes on 1.6's; the
+       top laid out again; make signoff from a clean clone at 4fb892c (21
+       of 21 steps, all four configurations SIGNOFF OPEN on 1.5's power
+       goals alone), release runs, worst paths, hand-off
+     - both
+     - final, sign-off
+     - +18.4 / 0 (tile), +20.8 / 0 (top)
+     - +5.4, +11.5
+     - 0 after global route; an overflow of 121 after repair, rerouted
+     - 0
+     - tile 58.8%, engine 53.8%
+     - 24_release_1_6.rst

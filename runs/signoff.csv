@@ -3,38 +3,38 @@ bowhead_rse,bench_pass_cycles,550
 bowhead_rse,bench_power_from_ns,2849
 bowhead_rse,bench_power_to_ns,5916
 bowhead_rse,bench_tap_latency_cycles,33
-bowhead_rse,cell_area_um2,3695.32
+bowhead_rse,cell_area_um2,3698.76
 bowhead_rse,core_area_um2,81125.5
 bowhead_rse,die_area_um2,82451
 bowhead_rse,excepted_endpoints,4
 bowhead_rse,exceptions,3
-bowhead_rse,hold_slack_ns,0.008311
+bowhead_rse,hold_slack_ns,0.011495
 bowhead_rse,max_delays_ns,0.4
 bowhead_rse,period_ns,0.8138
-bowhead_rse,power_mw,147.002
-bowhead_rse,setup_slack_ns,0.094974
-bowhead_rse,synth_cells,18041
+bowhead_rse,power_mw,146.941
+bowhead_rse,setup_slack_ns,0.094785
+bowhead_rse,synth_cells,18022
 bowhead_rse,timed_endpoints,28169
-bowhead_rse,top_own_power_mw,10.3266
-bowhead_rse,wire_length_um,454008
+bowhead_rse,top_own_power_mw,10.2477
+bowhead_rse,wire_length_um,455292
 bowhead_rse-1g35,bench_pass_cycles,550
 bowhead_rse-1g35,bench_power_from_ns,2590
 bowhead_rse-1g35,bench_power_to_ns,5378
 bowhead_rse-1g35,bench_tap_latency_cycles,33
-bowhead_rse-1g35,cell_area_um2,3695.32
+bowhead_rse-1g35,cell_area_um2,3698.76
 bowhead_rse-1g35,core_area_um2,81125.5
 bowhead_rse-1g35,die_area_um2,82451
 bowhead_rse-1g35,excepted_endpoints,4
 bowhead_rse-1g35,exceptions,3
-bowhead_rse-1g35,hold_slack_ns,0.008311
+bowhead_rse-1g35,hold_slack_ns,0.011495
 bowhead_rse-1g35,max_delays_ns,0.4
 bowhead_rse-1g35,period_ns,0.7398
-bowhead_rse-1g35,power_mw,161.519
-bowhead_rse-1g35,setup_slack_ns,0.020974
-bowhead_rse-1g35,synth_cells,18041
+bowhead_rse-1g35,power_mw,161.455
+bowhead_rse-1g35,setup_slack_ns,0.020785
+bowhead_rse-1g35,synth_cells,18022
 bowhead_rse-1g35,timed_endpoints,28169
-bowhead_rse-1g35,top_own_power_mw,11.3407
-bowhead_rse-1g35,wire_length_um,454008
+bowhead_rse-1g35,top_own_power_mw,11.2563
+bowhead_rse-1g35,wire_length_um,455292
 bowhead_rse-eco,bench_pass_cycles,550
 bowhead_rse-eco,bench_power_from_ns,2849
 bowhead_rse-eco,bench_power_to_ns,5916

@@ -3,12 +3,13 @@ Bowhead-RSE integration notes
 
 ``bowhead_rse`` is a hard block with eight ``rse_tile`` blocks and seven
 256x128 memories inside, one clock ``clk`` (in ``func`` either grade at
-releases 1.4 and 1.5, 1.35168 GHz at release 1.3 and 1.2288 GHz in releases 1.0 to
+releases 1.4 to 1.6, 1.35168 GHz at release 1.3 and 1.2288 GHz in releases 1.0 to
 1.2; 100 MHz in ``shift``)
 and one supply pair ``VDD``/``VSS`` at 0.63 V (SS). These notes
 give what the chip needs to place, power, clock and time it from its views.
 
-Every figure below names the run that gave it. `Release 1.5`_ gives the
+Every figure below names the run that gave it. `Release 1.6`_ gives what
+changes at the configuration port and which views change, `Release 1.5`_ the
 power of the release-1.5 layouts by level and group, `Release 1.4`_ what
 changes for the chip with one layout at both grades, `Release 1.3`_ what
 changes at the 1.35168 GHz grade, `Release 1.2`_ the metal-only change of
@@ -51,6 +52,21 @@ commit b9b5f12, whose build folder for the grade is ``build/1g35``:
 
 The last section lists each figure with the file it was read from, so that
 the notes can be brought up to date when the views are written again.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with one change: ``cfg_tready`` falls before
+the parser resets when ``rst_n`` falls, so a configuration master that is
+not reset with the engine loses no beat (``doc/interface.rst``, "Reset",
+gives the edges). The tile, its layout and its views are 1.5's, byte for
+byte. The top is laid out again, so a chip takes the top's views again;
+its pins, outline, modes and budgets are 1.5's. In the engine's full-load
+run (``make power-breakdown-GRADE``, ``runs/24_release_1_6.rst``) the
+top's own cells draw 19.285 mW at 739.8 ps and 17.543 mW at 813.8 ps, and
+the engine's standard cells 105.689 and 96.148 mW; the tile's figures
+below stand. Sign-off figures and DEF sums are in
+``doc/release_notes.rst``.
 
 Release 1.5
 -----------

@@ -2,7 +2,7 @@ Release notes
 =============
 
 Each release is one speed grade of the same engine, but for releases 1.4
-and 1.5, which sign off one layout at two:
+to 1.6, which sign off one layout at two:
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +40,12 @@ and 1.5, which sign off one layout at two:
      - 1.4's function with less power: the tile 6.9% and the top's own
        cells 2.2% below 1.4; not signed off at its power goals, which stay
        open
+     - ``git checkout 1c2ff4b`` and ``make signoff``
+   * - 1.6
+     - 1.35168 GHz and 1.2288 GHz, one layout
+     - 1.5 with ``cfg_tready`` falling before the parser resets at the fall
+       of ``rst_n``; 1.5's tile, the top laid out again; not signed off at
+       1.5's power goals, which stay open
      - ``make signoff``
 
 Releases 1.0 to 1.2 run at 1.2288 GHz and release 1.3 at 1.35168 GHz.
@@ -83,6 +89,12 @@ measured on 1.4's layouts; the review's PW-1 to PW-5 with their runs; a
 6.9% lower tile and 2.2% lower top's own cells with every target but the
 power goals held. Not closed: the four power goals (``signoff/pending``).
 
+Closed at 1.6: ``cfg_tready`` sampled 0 from edge F+3 after the fall of
+``rst_n``, with every beat it took processed; the bench's ``reset`` run
+requiring it, failing on 1.5's RTL; the top laid out again and signed
+off at both grades with every check but the goals passing; the interface
+note's reset edges. Not closed: 1.5's four power goals.
+
 Rebuilding earlier releases
 ---------------------------
 
@@ -117,6 +129,105 @@ none, so it reports that nothing was compared (LOCK N/A). Against release
 1.3's locked files it fails on 6 of 10: release 1.2 kept its benches and
 model as 1.1's, with the patch applied only under ``build/eco/src``, and
 the grade's two limits files did not exist at c87f64c.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with one change at the configuration port. Let
+F be the first edge that samples ``rst_n`` low. In 1.5, ``cfg_tready`` was
+a register on the hub's branch reset, which acts at edge F+4, so it was
+still sampled 1 at F+3 and F+4, and beats taken there reached a parser
+already in reset: a table word whose last beat was taken there was never
+written, and no packet error said so. In 1.6 ``cfg_tready`` also falls
+with the reset synchronizer's output, so it is sampled 0 from edge F+3 and
+every beat it takes is processed at F+3 at the latest
+(``doc/interface.rst``, "Reset"). Ports, pins, outline, floorplan, modes,
+budgets, the tile and its layout, the locked model and benches and the
+goals are 1.5's; the bench package gains the test below. The 1.5 power
+goals stay open in ``signoff/pending``, so 1.6 is not signed off at them.
+
+What it is built from
+~~~~~~~~~~~~~~~~~~~~~
+
+- RTL: 1.5's but for ``rse_reset_tree.sv`` (the synchronizer's output as
+  ``ports_open``), ``rse_pass_control.sv`` (``cfg_tready`` cleared by it)
+  and ``bowhead_rse.sv`` (the wire between them), commit a418fff.
+- Bench: the ``reset`` test ends with configuration beats offered through
+  the fall of ``rst_n``, the last beat of a word at each of F to F+4 and
+  at the end of a pass window that ends at F+2; it requires the word
+  written whenever ``cfg_tready`` took its last beat, and ``cfg_tready``
+  sampled 0 at F+3 and F+4. It passes on 1.6 and fails on 1.5's RTL
+  (``runs/24_release_1_6.rst``). ``+test=reset_handshake`` runs those
+  cases alone.
+- Layouts: the tile's flow gives 1.5's final DEF byte for byte; the top
+  was laid out again by its flow from the new RTL, not changed by an ECO,
+  since the change is in the top alone. ``make signoff
+  SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=10`` in a clean clone of
+  commit 4fb892c, sign-off command 1.6d: ``signoff: 21 passed, 0 failed of
+  21 steps`` in 59 minutes, all four configurations SIGNOFF OPEN, open only
+  on their goals (the top's ``levels`` check on the tile's open goal).
+- Release runs in the same clone: SIGNOFF FAIL on the goals alone (and
+  the top's ``levels`` check on the tile's goal), 28 checks passed in each
+  of the four.
+- Hand-off: ``make handoff`` in the same clone, 22 views, every check
+  passing; worst paths within 0.2 ps of sign-off
+  (``runs/24_release_1_6.rst``). The spine's mouth was not measured on
+  this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``5_final.def``, sha256
+   * - ``rse_tile``
+     - ``7186fb311f8317113f115fc99dd1d977c4505dc1295b17145819d9a4460493e4``
+   * - ``bowhead_rse``
+     - ``ccecfa9a27781802f4525066c3d658f866891655e73029e4ca495495db133f88``
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rse_tile``, 739.8 / 813.8 ps
+     - ``bowhead_rse``, 739.8 / 813.8 ps
+   * - verdict of the recorded runs
+     - SIGNOFF OPEN, 27 checks passed, ``goals`` open
+     - SIGNOFF OPEN, 27 checks passed, ``goals`` and ``levels`` open
+   * - setup at SS, hold at FF (``func``)
+     - +18.4 / +92.4 ps, +5.4 ps
+     - +20.8 / +94.8 ps, +11.5 ps
+   * - static IR drop, worst rail
+     - 0.41% / 0.38% (at most 1%)
+     - 1.80% / 1.64% (at most 2%)
+   * - power at SS on the full-load run
+     - 13.017 / 11.842 mW (goals 12.58 / 11.45)
+     - own cells 11.256 / 10.248 mW (goals 10.44 / 9.51); ``power_mw``
+       161.5 / 146.9 mW
+   * - engine's standard cells, power ratios' full load
+     - \-
+     - 105.689 / 96.148 mW (targets 101.5 / 92.4)
+
+The project's own checks in the same run, all passing: layout targets
+(tile 58.8% utilization, engine 53.8% of the L, widest channel 12.00 um,
+SLVT 6.1% and 5.8%, flops behind gates 98.5% and 92.0%), spare cells
+(top 1,125 gates and 80 ties in 80 groups, 14.97 um), scan shift, the
+reset and clock stop checks, the decap sums, and at each grade flat timing
+(``func`` +12.0 / +86.0 ps setup, +9.8 ps hold), the power ratios (idle
+3.0% / 3.1%, partial 24.0% at both) and the tile boundary (least share
+margin 31.7 ps at ``rst``, need margin 22.6 / 96.6 ps at ``ray_tx_gain``,
+hold margin 11.0 ps at ``ray_rx_gain``).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The four power goals of 1.5 and the engine's standard-cell targets are
+  open.
+- A read sampled from edge F+2 is dropped without ``tap_rd_valid``; the
+  read port has no handshake, and the interface note states it.
+- All limitations of releases 1.5 and 1.4 below stand.
 
 Release 1.5
 -----------

@@ -105,7 +105,7 @@ had come, so a table word whose second data beat was accepted is written.
 A read sampled at edge F+2 or later, up to edge 7 after the reset, returns no
 ``tap_rd_valid``. Until an output takes its reset value it shows either its
 value as without the reset or its reset value; from edge F+5 every output
-has its reset value. Edge 1 is the first rising edge at which ``rst_n`` is
+that has a reset value (table below) has it. Edge 1 is the first rising edge at which ``rst_n`` is
 sampled high. At edges 1 to 7 no port accepts a transfer. From edge 8 on,
 every port is ready.
 
